@@ -1,0 +1,500 @@
+Yser-FLD specification
+======================
+
+Yser-FLD demodulates the forward link of one cdma2000 1xEV-DO carrier received on two
+antennas. An ADC delivers 8-bit I and Q samples of both antennas at eight samples per chip
+on a system-synchronous bus. The chip decimates them to four samples per chip, stores two
+half slots in a ring of eight SRAM banks, and despreads them in a rake of ``FINGERS``
+fingers (planned 8, accepted 6 to 12). Each finger tracks its path on the pilot bursts.
+The pilot estimates weight the fingers of the serving sector, which are combined into soft
+symbols for the host FPGA. The MAC channel gives reverse power control (RPC) and DRCLock
+for up to six sectors, and a selector maps the filtered SINR to a 4-bit DRC once a slot.
+
+Ports, registers and the order of events that meet on one resource are in the interface
+note (Yser-FLD interface, all sections). This note gives the function, the timing of the
+datapath, the memories, the clocks and resets, and the floorplan.
+
+Timing units
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Chip rate
+     - 1.2288 Mcps
+   * - Core clock ``clk_core``
+     - 117.9648 MHz, 96 cycles a chip (SDC period 8.477 ns)
+   * - Sample clock ``clk_sample``
+     - 39.3216 MHz, 32 cycles a chip (SDC period 25.431 ns)
+   * - SPI clock ``spi_sck``
+     - 10 MHz at most (SDC period 100 ns)
+   * - Scan shift
+     - 25 MHz on ``clk_core`` (40 ns)
+   * - Half slot
+     - 1024 chips: data 0 to 399, MAC 400 to 463, pilot 464 to 559, MAC 560 to 623, data 624 to 1023
+   * - Slot
+     - two half slots, 2048 chips
+   * - PN period
+     - 16 slots, 32 half slots, 32768 chips
+
+``clk_sample`` and ``clk_core`` come from one board reference, so they are locked in
+frequency (exactly 1 to 3) but not in phase. ``spi_sck`` is unrelated to both.
+
+Sample input
+------------
+
+Bus format
+~~~~~~~~~~
+
+One byte arrives on ``smp_data`` at each rising edge of ``clk_sample``. Four bytes form a
+group in the order I of antenna 0, Q of antenna 0, I of antenna 1, Q of antenna 1, and
+``smp_frame`` is high with the first byte of each group. Samples are two's complement.
+Eight groups make a chip.
+
+``smp_rx`` registers ``smp_data`` and ``smp_frame`` in the cycle they arrive and counts
+bytes 0 to 3:
+
+- ``smp_frame`` high makes the byte byte 0 of a new group.
+- Without ``smp_frame`` the count goes on, and a group that starts without the strobe is
+  still taken. STATUS.FRAME_MISS is set.
+- ``smp_frame`` high while the count is not at 3 (a misplaced strobe) drops the partial group,
+  starts a new one and sets STATUS.FRAME_ERR.
+- After a sample reset or a datapath reset, bytes are discarded until the first
+  ``smp_frame``.
+
+A complete group is written into the sample FIFO as one 33-bit word
+{tag, Q1, I1, Q0, I0}. If the FIFO is full the group is dropped and
+STATUS.BUF_OVERFLOW is set, which also clears the alignment.
+
+Slot strobe tag
+~~~~~~~~~~~~~~~
+
+``slot_strobe`` is asynchronous. It is synchronized into ``clk_sample`` by ``sync2``, and a
+rising edge marks the next group as tagged. If the strobe meets the first synchronizer
+stage at edge e0, the tag goes to the first group whose byte 3 is registered at edge e0+3
+or later. A strobe must stay high for at least four ``clk_sample`` cycles and low for at
+least four. The tag travels with its samples through the FIFO, so the relation between
+system time and stored samples is the same after every start.
+
+Decimation
+~~~~~~~~~~
+
+``hbf_decim`` filters each of the four components (I and Q of both antennas) with the
+half-band taps h = (-1, 0, 9, 16, 9, 0, -1) and keeps every second output. With input
+samples x[n] of one component, numbered so that the tagged group is n = 0, the output
+sample is
+
+   z[m] = sat8(floor((sum over k = 0..6 of h[k] * x[2m + 3 - k] + 16) / 32))
+
+where sat8 clips to -128..127. The filter history holds every sample since the last reset
+of the decimator (zeros before that), so samples before the tag enter z[0] and z[1]. The
+decimation phase is set by the tag that aligns system time. Later tags do not move it.
+
+Ring words
+~~~~~~~~~~
+
+``smp_buf`` packs the four decimated samples of one chip of one antenna into a 64-bit word.
+For chip c (c = 0 is the chip of the aligning tag) and antenna a, quarter q = 0..3 holds
+z[4c + q]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 16q+7 .. 16q
+     - I of antenna a, quarter q
+   * - 16q+15 .. 16q+8
+     - Q of antenna a, quarter q
+
+The word address is {chip[10:0], a}. The bank is address[11:9] and the row address[8:0],
+so each 512x64 bank holds 256 chips of both antennas and the ring holds 2048 chips.
+
+System time and alignment
+-------------------------
+
+``time_base`` runs the 96-cycle chip frame ``frame_cycle`` (0 to 95) from the end of the
+datapath reset, without reference to the samples. System time is the count of chips
+written into the ring since alignment, as a 15-bit number ``sys_chip`` (modulo 32768). The
+ring write pointer ``wr_chip`` is the system time of the last chip written, and the ring
+address of chip c is c modulo 2048.
+
+The chip is aligned when the first tag arrives while alignment is armed. Alignment is
+armed, and the current alignment cleared, by:
+
+- the end of ``rst_n``, or of the datapath reset (CTRL.DP_RESET),
+- a sample reset (CTRL.SMP_RESET),
+- a write of 1 to CTRL.RESYNC,
+- a buffer overflow or underflow (STATUS.BUF_OVERFLOW, STATUS.BUF_UNDERFLOW).
+
+The group that carries the aligning tag becomes input sample n = 0, its chip becomes
+chip 0 and the ring address 0. STATUS.ALIGNED rises when chip 0 is written. Until then
+the fingers are idle, and ``sym_valid`` and ``fb_strobe`` stay low.
+
+Later tags are compared with system time. If the tagged group falls in a chip whose
+``sys_chip`` is not 32767, 0 or 1, STATUS.STROBE_ERR is set. System time does not move.
+
+Losing the alignment stops every finger at once, clears the pilot history counts, the
+combiner's accumulators and the MAC accumulators, and stops new output symbols and
+feedback words. Words already in the output FIFOs are still sent.
+
+Write slots
+~~~~~~~~~~~
+
+``smp_buf`` writes the two words of a chip (antenna 0, then antenna 1) in the cycles in
+which ``frame_cycle`` is 94 and 95. It holds up to two complete chips between the sample
+FIFO and these slots. A chip that completes while two are waiting is an overflow. Two
+whole frames without a chip to write while aligned is an underflow. Both are status bits
+and interrupts and clear the alignment, so no sample is lost silently.
+
+The rake
+--------
+
+The hardened block ``rake`` holds ``FINGERS`` copies of ``finger`` and the read scheduler
+``rake_sched``. A finger f has two streams, s = 2f (antenna 0) and s = 2f + 1 (antenna 1),
+which always work on the same chip in the same frame.
+
+Finger configuration
+~~~~~~~~~~~~~~~~~~~~
+
+Each finger has an enable, a tracking enable, a sector number (0 to 5), a delay D in
+quarter chips (0 to 1023) and a PN offset o in units of 64 chips (0 to 511). They are
+written into shadow registers, and a write of the FCTL register commits them together.
+A commit takes effect at the finger's first start event (below) that comes at least eight
+frames after the write and finds the finger idle or with at most one word left to read.
+A finger that starts under a new commit marks its first pilot report as ``first``.
+Clearing the enable stops the finger at the end of its current half slot.
+
+Start events and processing order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a chip c of half slot k, the early, on-time and late samples of the path are the
+quarter-chip samples e, e + 2 and e + 4 with e = 4(1024k + c) + D - 2. They lie in the two
+adjacent words W = floor(e / 4) and W + 1, with r = e mod 4:
+
+- early: word W, quarter r
+- on-time: word W, quarter r + 2 when r < 2, else word W + 1, quarter r - 2
+- late: word W + 1, quarter r
+
+Half slot k of the finger starts when ``wr_chip`` becomes
+
+   T(k) = 1024k + 560 + floor((D - 2) / 4) + 2   (modulo 32768)
+
+which is the last word of its pilot burst plus a margin of two chips. The finger then reads
+three runs: the pilot burst (chips 464 to 559, 97 words), the first data and MAC part
+(chips 0 to 463, 465 words) and the second part (chips 560 to 1023, 465 words). The pilot
+comes first because the data on both sides of it needs this half slot's estimate.
+
+Read slots and the read pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stream has two read slots in the frame. The schedule of a half slot reads two words
+in the first frame of each run and one word in every other frame, so it takes exactly 1024
+frames for 1027 words. A stream reads in its first slot in every frame in which it has a
+word left, and also in its second slot while it is behind that schedule, which happens at
+a run start and after a start event that came one frame early (a timing step one chip
+earlier). A start event that finds more than one word left of the previous half slot is
+skipped.
+
+Reads use frame cycles 1 to 90 and writes cycles 94 and 95, so reads and writes never meet
+and there is no bank arbitration. At 12 fingers the frame uses 50 of 96 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - E0
+     - ``rake_sched`` launches ``rd_valid`` and ``rd_addr``
+   * - E1
+     - the bank's SRAM samples address and enables
+   * - E2
+     - 64 capture flops beside the bank take A_DOUT (clock-gated by that bank's read) and are AND-ed with the bank's one-hot read select
+   * - E3
+     - the OR of the eight banks (per channel, per column, across the gap) is registered beside the rake
+   * - E4
+     - the despreader input register in the rake takes ``rd_data``
+
+``rd_data`` carries the word for a request exactly three cycles after the cycle in which
+``rd_valid`` was high. The 512x64 read takes 6.42 ns from A_CLK at the slow corner, so E1 to
+E2 leaves about 1.2 ns for the capture flops' wire and setup, and E2 to E3 carries the OR
+tree and the wire from the farthest strip (about 3.2 ns of the 8.2 ns left after
+uncertainty).
+
+PN generator
+~~~~~~~~~~~~
+
+The I and Q short codes are the two 15-stage sequences with the recurrences
+
+   i(n) = i(n-2) xor i(n-6) xor i(n-7) xor i(n-8) xor i(n-10) xor i(n-15)
+
+   q(n) = q(n-3) xor q(n-4) xor q(n-5) xor q(n-6) xor q(n-10) xor q(n-11) xor q(n-12) xor q(n-15)
+
+(the characteristic polynomials x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
+x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1). Position 0 of the PN period starts
+with the window (x(-15), ..., x(-1)) = (1, 0, ..., 0) for both codes, positions 0 to 32766
+follow the recurrence, and position 32767 is the inserted zero (both codes 0). The window
+then returns to its start. A bit b maps to 1 - 2b, and the code of chip n is
+c(n) = (1 - 2 i(n)) + j (1 - 2 q(n)).
+
+A finger with PN offset o uses the position (sys_chip - 64o) modulo 32768 for system chip
+sys_chip = (1024k + chip) modulo 32768. ``pn_gen`` steps one chip or 64 chips in a cycle.
+The start of every half slot is a multiple of 64 chips, so a new offset is reached from
+position 0 in at most 511 steps of 64 chips, well inside the eight frames that a commit
+allows. The state at the start of the half slot and at the end of the pilot burst is kept
+for the later runs.
+
+Despreading and Walsh transform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a sample x = xi + j xq and code c = ci + j cq, the despread value is
+
+   y = x * conj(c) = (xi ci + xq cq) + j (xq ci - xi cq)
+
+which lies in -256..254 for both parts (9 bits). The on-time sample gives the data and the
+pilot sums, the early and late samples give the tracking sums.
+
+The data chips of a half slot form 50 periods of 16 chips (period p = 0..24 for chips 0 to
+399, p = 25..49 for chips 624 to 1023), and the MAC chips form 8 groups (g = 0..3 for chips
+400 to 463, g = 4..7 for chips 560 to 623). For the chips t = 0..15 of a period or group,
+``walsh16`` gives for each code w = 0..15
+
+   d(w) = sum over t of (-1)^popcount(w and t) * y(t)
+
+in 13 bits (-4096..4095). The codes are sent in order 0 to 15, both antennas in one
+transfer, periods and groups in chip order.
+
+Pilot sums and tracking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Over the pilot chips 464 to 559 of antenna a, a finger forms the on-time sum P = sum y, the
+half sums P1 (chips 464 to 511) and P2 (chips 512 to 559), and the early and late sums PE
+and PL. It reports P and Dp = P1 - P2 (16 bits each part) on the ``pil_`` port, with the
+stream, sector, half slot and the ``first`` flag.
+
+With tracking enabled, the finger compares
+
+   e = |Re PE0| + |Im PE0| + |Re PE1| + |Im PE1| and l = the same of PL0 and PL1.
+
+If e > l + floor(l / 4) the delay D decreases by one quarter chip (not below 0); else if
+l > e + floor(e / 4) it increases by one (not above 1023). The new delay holds from the
+next start event, so one pilot burst steers the next half slot's reads.
+
+Pilot estimator
+---------------
+
+``pilot_est`` receives the pilot report of each stream and keeps, in ``u_est_ram``, the
+previous report's P and Dp and a count of valid history bursts. The count is cleared by
+reset, by loss of alignment and by a report marked ``first``, and saturates at 2 (the
+late pilot-filter change uses two previous bursts).
+
+For the current report (P, Dp) and the previous one (Pprev, Dpprev):
+
+- filtered pilot F = P when the count is 0, else floor((P + Pprev) / 2), per part;
+- channel estimate E = sat8(floor(F / 128)) per part, the weight is conj(E);
+- signal S = floor(Re F / 16)^2 + floor(Im F / 16)^2;
+- noise N = |Dp|16 when the count is 0, else floor((|Dp|16 + |Dpprev|16) / 2), where
+  |v|16 = floor(Re v / 16)^2 + floor(Im v / 16)^2.
+
+The estimate E serves the data and MAC chips of the same half slot, which the finger
+reads after its pilot. S and N are kept for the DRC selector.
+
+The 64x64 RAM holds four 32-bit entries for each of up to 32 streams. Word {s, 0} holds
+Pprev (bits 31..0: I in 15..0, Q in 31..16) and the burst before it (bits 63..32, for the
+pilot-filter change), word {s, 1} holds Dpprev in bits 31..0 and the count in bits 33..32.
+
+Combiner
+--------
+
+The combiner takes the data transfers of fingers whose sector is the serving sector
+(register SERVING). For a transfer (finger f, half slot k, period p, code w) with the
+antenna values d0, d1 and the estimates E0, E1 of the finger's two streams for half slot k:
+
+   v = d0 * conj(E0) + d1 * conj(E1)
+
+   u = sat16(floor(v / 64)) per part
+
+and u is added, with 16-bit saturation per part, into the deskew RAM at address
+{(50k + p) mod 16, w}. The antennas are added before the RAM, so an address sees one
+update per finger, and a forwarding register covers back-to-back updates of one address,
+so no update is lost when two fingers sit at the same delay.
+
+Readout follows a reference path at the deskew lag L (register DESKEW_LAG, in chips,
+0 to 200). It starts half slot k when ``wr_chip`` becomes V(k) = 1024k + 562 + L, and reads
+out period p when ``wr_chip`` becomes V(k) + Q(p), with Q(p) = 116 + 16p for p < 25 and
+Q(p) = 644 + 16(p - 25) for p >= 25. That is four frames after a finger with
+floor((D - 2) / 4) = L has finished the period. Each readout sends the 16 codes in order,
+each as sat8(floor(acc / 2^SYM_SHIFT)) for I and Q, and clears the address. A transfer for a
+period already read out is dropped and sets STATUS.LATE_SYMBOL.
+
+Half slot k is sent only if some serving finger reported its pilot for half slot k. The
+first byte of period 0 carries ``sym_hslot``.
+
+MAC decoder and DRC selector
+----------------------------
+
+Each sector j has a MAC index i (register MAC_INDEX). With i = 16 r1 + r2, the finger's code
+r2 of group g contributes with the sign (-1)^popcount(r1 and (g mod 4)), which completes the
+64-point Walsh transform over the four 16-chip groups of a burst. For a MAC transfer of a
+finger of sector j the decoder forms v as the combiner does and adds
+sign * floor(Re v / 64) to the RPC sum and sign * floor(Im v / 64) to the DRCLock sum of
+sector j, over both half slots of a slot and all fingers of the sector.
+
+At the reference path's frame 1000 of the second half slot of each slot (``wr_chip`` =
+V(2n + 1) + 1000), the decoder decides for each sector: RPC = 1 when the RPC sum is
+negative, DRCLock = 1 when the DRCLock sum is not negative. Sectors without a finger give
+0 and 0. The sums are then cleared.
+
+At the same point the DRC selector sums S and N of the streams whose latest pilot report is
+of half slot 2n + 1, per sector. For sector j, DRC(j) is the number of thresholds k = 1..15
+(register DRC_THR) with 16 S(j) >= THR(k) N(j), or 0 when the sector has no finger. The best
+sector is the one with the highest DRC (the lowest number on a tie). The chip sends
+DRC = DRC(best) and cover = best + 1, or DRC 0 and cover 0 when that DRC is 0.
+
+Feedback port
+~~~~~~~~~~~~~
+
+``fb_tx`` receives the 16-bit word {cover[2:0], 0, RPC5, LOCK5, ..., RPC0, LOCK0} and the
+DRC through a held-data handshake. It changes ``fb_drc`` and raises ``fb_strobe`` for one
+``clk_sample`` cycle, in which ``fb_rpc`` carries bit 15. Bits 14 to 0 follow in the next
+15 cycles. ``fb_drc`` holds its value until the next word.
+
+Symbol port
+-----------
+
+``sym_tx`` sends each symbol as two bytes on ``sym_data``, I then Q, with ``sym_valid`` high
+for both. ``sym_hslot`` is high with the I byte of the first symbol of a half slot. Symbols
+pass from the combiner through a 16-entry asynchronous FIFO. A symbol that finds the FIFO
+full is dropped and sets STATUS.SYM_OVERFLOW.
+
+Register access
+---------------
+
+``spi_slave`` shifts 32-bit frames, most significant bit first, while ``spi_cs_n`` is low:
+bit 31 is 1 for a write, bits 30 to 24 the address, bits 23 to 16 a turnaround, bits 15 to 0
+the data. ``spi_mosi`` is sampled and ``spi_miso`` launched on the rising edge of
+``spi_sck``. A read request crosses into the core after the address, and the read data is
+launched from the rising edge that samples bit 16, so bit 15 is taken by the host at the
+next rising edge. A write crosses after bit 0. Both cross through a held-data handshake.
+The registers are listed in the interface note.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Reaches
+   * - ``clk_core``
+     - north pad
+     - core logic, the rake, all ten SRAMs
+   * - ``clk_sample``
+     - west pad, then ``clk_mux``
+     - ``smp_rx``, the FIFO ends, ``sym_tx``, ``fb_tx`` (three islands)
+   * - ``spi_sck``
+     - north pad, then ``clk_mux``
+     - ``spi_slave``
+
+Every crossing goes through ``sync2``, a Gray-coded FIFO or a held-data handshake:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - sample groups, ``clk_sample`` to ``clk_core``
+     - ``async_fifo``, 8 x 33 bits, Gray pointers
+   * - symbols, ``clk_core`` to ``clk_sample``
+     - ``async_fifo``, 16 x 17 bits
+   * - feedback word, ``clk_core`` to ``clk_sample``
+     - held data, toggle through ``sync2``
+   * - SPI read and write, ``spi_sck`` and ``clk_core``
+     - held data, toggles through ``sync2`` both ways
+   * - sample-domain status events to ``clk_core``
+     - toggles through ``sync2``
+   * - ``slot_strobe``, ``rst_n``, reset bits
+     - ``sync2`` or ``rst_sync``
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously and is released through ``rst_sync`` in each clock domain.
+The SPI shifter and bit counter have no synchronizer: they are reset while ``rst_n`` is low
+or ``spi_cs_n`` is high, and ``spi_cs_n`` is timed as a recovery check against ``spi_sck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``rst_n``
+     - everything
+     - nothing
+     - 200 ns (covers two synchronizer stages and the FIFO reset handshake of the slower clock)
+   * - CTRL.DP_RESET (datapath)
+     - time base, decimator, ring writer, rake (finger settings too), pilot estimator, combiner, MAC and DRC, the core side of every FIFO and handshake, alignment
+     - registers, status, the sample domain
+     - 16 ``clk_core`` cycles of the bit set (any SPI write sequence is far longer)
+   * - CTRL.SMP_RESET (sample)
+     - ``smp_rx``, ``sym_tx``, ``fb_tx``, both sides of every FIFO and handshake to the sample domain, alignment
+     - registers, status, the rest of the core
+     - 8 ``clk_sample`` cycles of the bit set
+
+Each crossing FIFO and handshake is reset as one unit. A reset on either side is
+synchronized into the other, both pointers are held at zero until both sides have seen it,
+and ``sym_valid`` and ``fb_strobe`` stay low meanwhile. No port accepts a transfer while
+the logic behind it is in reset.
+
+Modes
+~~~~~
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode ``test_mode`` is 1,
+the two ``clk_mux`` instances select ``clk_core`` (they are selected by ``test_mode`` alone,
+so capture uses the same clock), every internal reset follows ``rst_n`` alone (``rst_sync``
+bypassed, reset bits and ``spi_cs_n`` gated off), and ``rst_n`` is held inactive. Four scan
+chains run from ``smp_data[3:0]`` to ``sym_data[3:0]``, through the top and the rake.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Content
+   * - ``rake``
+     - fingers and read scheduler, a hardened block; grid of Metal1 rails and TopMetal1 straps, pins on Metal2 to Metal5, supply pins on TopMetal1
+   * - ``yser_fld``
+     - pads, ten SRAMs, all other units, ``rake`` as a block; ring and grid on TopMetal1 and TopMetal2, Metal5 straps over the SRAMs
+
+Signals route on Metal1 to Metal5 at both levels. The 3% static drop is shared as 2% at the
+top and 1% inside the rake.
+
+Floorplan
+---------
+
+The eight 512x64 strips form a band along the south edge of the core, in two columns of
+two facing pairs. In each pair the upper strip is R0 (pins down) and the lower one MX (pins
+up), and the two face a channel of at least 80 um that holds the capture flops and the
+first OR level. The columns are split by a gap of about 80 um that carries the one 64-bit
+read bus north, with the write bus and controls (review finding R1). ``rake`` sits north
+of the E3 read register with its ``rd_*`` pins on its south edge. ``pilot_est`` and
+``u_est_ram``, and ``combiner`` with ``u_deskew_ram``, sit to the east of the rake, with
+free area beside ``u_est_ram`` for the pilot-filter change. The sample input sits by the
+west pads, the symbol port by the east pads, and ``fb_tx`` by the south-east pads, so
+``clk_sample`` reaches three islands without crossing the band.
+
+Sizes, from the plan's estimate until the first synthesis replaces them:
+
+- band: two columns of 784.5 um strips and an 80 um gap, 1649 um wide; four strips of
+  191.3 um and two 80 um channels per column, 925 um high;
+- core: 0.70 mm2 of synthesized cells, plus 12% for scan and 15 to 20% for the tree and
+  repair, is about 0.92 mm2; with 1.30 mm2 of SRAM at 53% the core is near 2.05 mm square;
+- die: each side adds 70 um of bond pad, 70 um of seal-ring offset, 180 um of pad and about
+  17 um of core ring (review finding R8), so the die is the core plus 0.68 mm, near 2.72 mm.
