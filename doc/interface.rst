@@ -261,7 +261,7 @@ Registers
      - DRC_THR k
      - RW
      - 0
-     - [7:0] threshold of DRC k, k = 1 to 15 (0x11 to 0x1F)
+     - [15:0] threshold of DRC k, k = 1 to 15 (0x11 to 0x1F)
    * - 0x40 + 4f
      - FCTL f
      - RW

@@ -86,9 +86,10 @@ half-band taps h = (-1, 0, 9, 16, 9, 0, -1) and keeps every second output. With 
 samples x[n] of one component, numbered so that the tagged group is n = 0, the output
 sample is
 
-   z[m] = sat8(floor((sum over k = 0..6 of h[k] * x[2m + 3 - k] + 16) / 32))
+   z[m] = clip(floor((sum over k = 0..6 of h[k] * x[2m + 3 - k] + 16) / 32))
 
-where sat8 clips to -128..127. The filter history holds every sample since the last reset
+where clip limits the value to -127..127. The clip is symmetric so that despreading cannot
+reach +256. The filter history holds every sample since the last reset
 of the decimator (zeros before that), so samples before the tag enter z[0] and z[1]. The
 decimation phase is set by the tag that aligns system time. Later tags do not move it.
 
@@ -253,7 +254,7 @@ For a sample x = xi + j xq and code c = ci + j cq, the despread value is
 
    y = x * conj(c) = (xi ci + xq cq) + j (xq ci - xi cq)
 
-which lies in -256..254 for both parts (9 bits). The on-time sample gives the data and the
+which lies in -254..254 for both parts (9 bits). The on-time sample gives the data and the
 pilot sums, the early and late samples give the tracking sums.
 
 The data chips of a half slot form 50 periods of 16 chips (period p = 0..24 for chips 0 to
@@ -263,7 +264,7 @@ The data chips of a half slot form 50 periods of 16 chips (period p = 0..24 for 
 
    d(w) = sum over t of (-1)^popcount(w and t) * y(t)
 
-in 13 bits (-4096..4095). The codes are sent in order 0 to 15, both antennas in one
+in 13 bits (-4064..4064). The codes are sent in order 0 to 15, both antennas in one
 transfer, periods and groups in chip order.
 
 Pilot sums and tracking
@@ -349,7 +350,7 @@ negative, DRCLock = 1 when the DRCLock sum is not negative. Sectors without a fi
 
 At the same point the DRC selector sums S and N of the streams whose latest pilot report is
 of half slot 2n + 1, per sector. For sector j, DRC(j) is the number of thresholds k = 1..15
-(register DRC_THR) with 16 S(j) >= THR(k) N(j), or 0 when the sector has no finger. The best
+(register DRC_THR, 16 bits) with 16 S(j) >= THR(k) N(j), or 0 when the sector has no finger. The best
 sector is the one with the highest DRC (the lowest number on a tie). The chip sends
 DRC = DRC(best) and cover = best + 1, or DRC 0 and cover 0 when that DRC is 0.
 
