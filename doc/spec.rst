@@ -134,8 +134,15 @@ The group that carries the aligning tag becomes input sample n = 0, its chip bec
 chip 0 and the ring address 0. STATUS.ALIGNED rises when chip 0 is written. Until then
 the fingers are idle, and ``sym_valid`` and ``fb_strobe`` stay low.
 
-Later tags are compared with system time. If the tagged group falls in a chip whose
-``sys_chip`` is not 32767, 0 or 1, STATUS.STROBE_ERR is set. System time does not move.
+Later tags are compared with system time while STATUS.ALIGNED is set (tags between the
+aligning tag and the write of chip 0 are ignored). Group n falls in chip floor(n / 8). If
+the tagged group falls in a chip whose ``sys_chip`` is not 32767, 0 or 1,
+STATUS.STROBE_ERR is set. System time does not move. A strobe that is already high when a
+reset ends is not an edge.
+
+Chips before the aligning tag are not written into the ring, a new alignment drops any
+chip left from the old one, an overflow counts only after the aligning tag and an
+underflow only while aligned.
 
 Losing the alignment stops every finger at once, clears the pilot history counts, the
 combiner's accumulators and the MAC accumulators, and stops new output symbols and
@@ -183,7 +190,10 @@ Half slot k of the finger starts when ``wr_chip`` becomes
 
    T(k) = 1024k + 560 + floor((D - 2) / 4) + 2   (modulo 32768)
 
-which is the last word of its pilot burst plus a margin of two chips. The finger then reads
+which is the last word of its pilot burst plus a margin of two chips. For D < 2 the first
+data run of half slot 0 reads one word before chip 0, which was never written since the
+alignment. Only the early sample of chip 0 lies there, and early samples are used only in
+the pilot burst, so no output depends on it. The finger then reads
 three runs: the pilot burst (chips 464 to 559, 97 words), the first data and MAC part
 (chips 0 to 463, 465 words) and the second part (chips 560 to 1023, 465 words). The pilot
 comes first because the data on both sides of it needs this half slot's estimate.

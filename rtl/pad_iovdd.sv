@@ -1,0 +1,7 @@
+// Pad ring supply pad.
+module pad_iovdd;
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule

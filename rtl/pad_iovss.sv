@@ -1,0 +1,7 @@
+// Pad ring ground pad.
+module pad_iovss;
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+
+endmodule
