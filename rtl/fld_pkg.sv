@@ -1,4 +1,6 @@
 // Constants shared by the Yser-FLD core and the rake.
+// Each unit uses only some of these constants.
+/* verilator lint_off UNUSEDPARAM */
 package fld_pkg;
 
   // SIZE
@@ -29,4 +31,16 @@ package fld_pkg;
   localparam int CODE_VALUE_W = 13;            // walsh16 output
   localparam int PILOT_SUM_W = 16;
 
+  // RAKE
+  localparam int FINGER_W = 4;                 // finger field of cfg_addr and ds_finger
+  localparam int HSLOT_W = 5;                  // half slot modulo 32
+  localparam int PERIOD_W = 6;
+  localparam int WALSH_CODES = 16;
+  localparam int PILOT_WORDS = 97;             // words of the pilot run
+  localparam int RUN_WORDS = 465;              // words of each data and MAC run
+  localparam int WALSH_BLOCKS = 58;            // 50 data periods and 8 MAC groups
+  localparam int DESPREAD_W = 9;               // x * conj(c), -254 to 254
+  localparam int RD_SLOT_FIRST = 6;            // frame cycle of the first read slot
+
 endpackage
+/* verilator lint_on UNUSEDPARAM */
