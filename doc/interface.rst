@@ -281,7 +281,7 @@ Registers
      - FSTAT f
      - RO
      - 0
-     - [9:0] delay in use, after tracking; [15] finger running
+     - [9:0] delay, updated by tracking when the pilot is processed; [15] high from a start event to the last read of that half slot
 
 Finger registers exist for f = 0 to ``FINGERS`` - 1. They sit in the rake and are cleared
 by the datapath reset; while it is asserted they read 0 and ignore writes. DRC_THR 0x10
@@ -296,7 +296,7 @@ Requests that meet
    * - Case
      - Outcome
    * - SPI write of a finger register while the finger runs
-     - the shadow changes at once; the running half slot is unchanged; FCTL commits at the next start event at least eight frames later
+     - the shadow changes at once; the running half slot is unchanged; an FCTL write latches the shadow, and the commit applies at the first start event of the new delay after eight ``wr_chip`` changes that finds at most one word left
    * - two FCTL writes before the commit takes effect
      - the last one counts
    * - SPI write of SERVING, SYM_SHIFT, DESKEW_LAG or MAC_INDEX while symbols flow

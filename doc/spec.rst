@@ -168,12 +168,18 @@ Finger configuration
 ~~~~~~~~~~~~~~~~~~~~
 
 Each finger has an enable, a tracking enable, a sector number (0 to 5), a delay D in
-quarter chips (0 to 1023) and a PN offset o in units of 64 chips (0 to 511). They are
-written into shadow registers, and a write of the FCTL register commits them together.
-A commit takes effect at the finger's first start event (below) that comes at least eight
-frames after the write and finds the finger idle or with at most one word left to read.
-A finger that starts under a new commit marks its first pilot report as ``first``.
-Clearing the enable stops the finger at the end of its current half slot.
+quarter chips (0 to 1023) and a PN offset o in units of 64 chips (0 to 511). FDELAY and
+FPN are written into shadow registers, and a write of FCTL latches them with its own
+fields as one commit; a later FDELAY or FPN write needs another FCTL write. The commit is
+ready eight ``wr_chip`` changes after the write (the PN seek is done by then). Until it is
+ready the start events of the current settings count; after that only the start events of
+the committed delay count, and the first one that finds the finger idle or with at most
+one word left to read applies the commit. A finger that starts under a new commit marks
+the first pilot reports of both its streams as ``first``. A commit with the enable clear
+stops the finger at that event, after its running half slot.
+
+Losing the alignment stops the finger but keeps its settings and a pending commit, so
+an enabled finger starts again at its first start event after the next alignment.
 
 Start events and processing order
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,8 +215,10 @@ a run start and after a start event that came one frame early (a timing step one
 earlier). A start event that finds more than one word left of the previous half slot is
 skipped.
 
-Reads use frame cycles 1 to 90 and writes cycles 94 and 95, so reads and writes never meet
-and there is no bank arbitration. At 12 fingers the frame uses 50 of 96 cycles.
+Finger f reads antenna 0 and antenna 1 in frame cycles 6 + 2f and 7 + 2f (first slots)
+and 6 + 2F + 2f and 7 + 2F + 2f (second slots), with F = ``FINGERS``. Reads therefore
+stay within frame cycles 6 to 53 and writes use cycles 94 and 95, so reads and writes never
+meet and there is no bank arbitration. At 12 fingers the frame uses 50 of 96 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +262,8 @@ A finger with PN offset o uses the position (sys_chip - 64o) modulo 32768 for sy
 sys_chip = (1024k + chip) modulo 32768. ``pn_gen`` steps one chip or 64 chips in a cycle.
 The start of every half slot is a multiple of 64 chips, so a new offset is reached from
 position 0 in at most 511 steps of 64 chips, well inside the eight frames that a commit
-allows. The state at the start of the half slot and at the end of the pilot burst is kept
-for the later runs.
+allows. The seek starts from position 0 for chip 0 or from position 16 for chip 464
+(16 + 7 x 64), and the state at chip 560 is kept for the third run.
 
 Despreading and Walsh transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,7 +283,9 @@ The data chips of a half slot form 50 periods of 16 chips (period p = 0..24 for 
    d(w) = sum over t of (-1)^popcount(w and t) * y(t)
 
 in 13 bits (-4064..4064). The codes are sent in order 0 to 15, both antennas in one
-transfer, periods and groups in chip order.
+transfer, periods and groups in chip order. A finger's 16 codes go out in 16 consecutive
+cycles, and the fingers share the ``ds_`` port round-robin by block. Pilot reports go out
+one finger at a time, round-robin, antenna 0 then antenna 1.
 
 Pilot sums and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +301,9 @@ With tracking enabled, the finger compares
 
 If e > l + floor(l / 4) the delay D decreases by one quarter chip (not below 0); else if
 l > e + floor(e / 4) it increases by one (not above 1023). The new delay holds from the
-next start event, so one pilot burst steers the next half slot's reads.
+next start event, so one pilot burst steers the next half slot's reads. FSTAT shows the
+new delay as soon as the pilot is processed. One tracker in ``rake_sched`` serves every
+finger in turn from its early and late sums; the delay register stays in the finger.
 
 Pilot estimator
 ---------------
