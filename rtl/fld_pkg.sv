@@ -4,7 +4,7 @@
 package fld_pkg;
 
   // SIZE
-  localparam int FINGERS = 8;                  // 6 to 12
+  localparam int FINGERS = 6;                  // 6 to 12, set from the first synthesis
   localparam int STREAMS = 2 * FINGERS;        // finger-antenna streams
 
   // CHIP FRAME AND HALF SLOT

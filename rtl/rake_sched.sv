@@ -204,6 +204,8 @@ module rake_sched
   // Every finger's code ring turns with walsh_phase, so a finished block streams out in the
   // 16 cycles from phase 0. One finger owns each 16-cycle window.
   logic                window;
+  logic [1:0]          turn;
+  logic [1:0]          pace;
   logic [FINGER_W-1:0] window_finger;
   logic [FINGERS-1:0]  ds_request;
 
@@ -213,15 +215,25 @@ module rake_sched
     if (!rst_n) begin
       walsh_phase <= '0;
       window <= 1'b0;
+      turn <= '0;
+      pace <= '0;
       window_finger <= FINGER_W'(FINGERS - 1);
     end else begin
       walsh_phase <= walsh_phase + 4'd1;
+      pace <= (pace == 2'd2) ? 2'd0 : pace + 2'd1;
       if (!aligned) begin
         window <= 1'b0;
+        turn <= '0;
       end else if (walsh_phase == 4'd15) begin
-        window <= |ds_request;
-        if (|ds_request) begin
-          window_finger <= next_winner(ds_request, window_finger);
+        if (window && (turn != 2'd2)) begin
+          turn <= turn + 2'd1;
+        end else begin
+          turn <= '0;
+          pace <= '0;
+          window <= |ds_request;
+          if (|ds_request) begin
+            window_finger <= next_winner(ds_request, window_finger);
+          end
         end
       end
     end
@@ -229,7 +241,7 @@ module rake_sched
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      ds_send[f] = window & (window_finger == FINGER_W'(f));
+      ds_send[f] = window & (turn == 2'd2) & (window_finger == FINGER_W'(f));
     end
   end
 
@@ -244,7 +256,7 @@ module rake_sched
       ds_code <= '0;
       {ds_q1, ds_i1, ds_q0, ds_i0} <= '0;
     end else begin
-      ds_valid <= window & aligned;
+      ds_valid <= window & aligned & (pace == 2'd0);
       if (window) begin
         ds_finger <= window_finger;
         ds_code <= walsh_phase;
@@ -265,14 +277,14 @@ module rake_sched
   // One finger at a time, over two turns of its sum ring from sum 0: the antenna-0 report
   // in the first turn, the antenna-1 report in the second, and Re then Im of PE and PL into
   // the shared tracker. The sums stay until the finger's next pilot, so waiting is free.
-  logic                     report_busy;
-  logic [4:0]               report_count;
-  logic [FINGER_W-1:0]      report_finger;
+  logic                   report_busy;
+  logic [6:0]             report_count;
+  logic [FINGER_W-1:0]    report_finger;
   logic [2*PILOT_SUM_W-1:0] head;
-  logic [PILOT_SUM_W-1:0]   track_value;
-  logic                     track_add_early;
-  logic                     track_add_late;
-  logic                     track_done;
+  logic [PILOT_SUM_W-1:0] track_value;
+  logic                   track_add_early;
+  logic                   track_add_late;
+  logic                   track_done;
 
   always_comb begin
     head = '0;
@@ -297,10 +309,10 @@ module rake_sched
         report_finger <= next_winner(pil_req, report_finger);
       end
     end else begin
-      if (report_count != 5'd31) begin
-        report_count <= report_count + 5'd1;
+      if (report_count != 7'd127) begin
+        report_count <= report_count + 7'd1;
       end
-      if (track_done) begin
+      if (report_count == 7'd75) begin
         report_busy <= 1'b0;
       end
     end
@@ -310,7 +322,7 @@ module rake_sched
   logic tracking_turn;
 
   assign second_turn = report_count[3];
-  assign tracking_turn = report_busy & (report_count < 5'd16) & report_count[2];
+  assign tracking_turn = report_busy & (report_count < 7'd16) & report_count[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -327,10 +339,10 @@ module rake_sched
   time_track u_time_track (
     .clk       (clk),
     .rst_n     (rst_n),
-    .start     (report_busy & (report_count == 5'd0)),
+    .start     (report_busy & (report_count == 7'd0)),
     .add_early (track_add_early),
     .add_late  (track_add_late),
-    .decide    (report_busy & (report_count == 5'd17)),
+    .decide    (report_busy & (report_count == 7'd17)),
     .value     (signed'(track_value)),
     .done      (track_done),
     .earlier   (track_earlier),
@@ -347,8 +359,8 @@ module rake_sched
   logic take_sum;
   logic take_diff;
 
-  assign take_sum = report_busy & ((report_count == 5'd0) | (report_count == 5'd9));
-  assign take_diff = report_busy & ((report_count == 5'd2) | (report_count == 5'd11));
+  assign take_sum = report_busy & ((report_count == 7'd0) | (report_count == 7'd41));
+  assign take_diff = report_busy & ((report_count == 7'd2) | (report_count == 7'd43));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -366,7 +378,7 @@ module rake_sched
       end
       if (take_diff) begin
         {pil_diff_q, pil_diff_i} <= head;
-        pil_stream <= {report_finger, second_turn};
+        pil_stream <= {report_finger, report_count >= 7'd40};
         for (int f = 0; f < FINGERS; f++) begin
           if (report_finger == FINGER_W'(f)) begin
             pil_sector <= pil_sector_in[f];

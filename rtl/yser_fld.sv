@@ -609,7 +609,7 @@ module yser_fld (
 
   // MAC AND DRC
   logic [2*SECTORS-1:0] rpc_lock;
-  logic [15*8-1:0]      drc_thr;
+  logic [15*16-1:0]     drc_thr;
   logic                 decision_valid;
   logic [3:0]           decision_drc;
   logic [2:0]           decision_cover;

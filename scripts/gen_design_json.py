@@ -1,0 +1,108 @@
+#!/usr/bin/env python3
+"""Writes design.json and designs/rake.json from the RTL files in rtl/."""
+import json
+import pathlib
+import re
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RAKE_TOP = "rake"
+CHIP_TOP = "yser_fld"
+
+
+def modules():
+    found = {}
+    for path in sorted((ROOT / "rtl").glob("*.sv")):
+        text = path.read_text()
+        for name in re.findall(r"^\s*module\s+(\w+)", text, re.M):
+            found[name] = path
+    return found
+
+
+def instantiated(path, names):
+    text = re.sub(r"//.*", "", path.read_text())
+    return {n for n in names if re.search(r"\b%s\b\s*(#\s*\(.*?\))?\s*\w+\s*\(" % n, text, re.S)}
+
+
+def closure(top, mods):
+    seen = []
+    todo = [top]
+    while todo:
+        name = todo.pop()
+        if name in seen:
+            continue
+        seen.append(name)
+        todo.extend(sorted(instantiated(mods[name], set(mods) - {name})))
+    return seen
+
+
+def ordered(names, mods):
+    # package first, leaves before their parents
+    files = ["rtl/fld_pkg.sv"]
+    for name in reversed(names):
+        rel = str(mods[name].relative_to(ROOT))
+        if rel not in files:
+            files.append(rel)
+    return files
+
+
+def main():
+    mods = modules()
+    if CHIP_TOP not in mods:
+        sys.exit("rtl/yser_fld.sv is missing")
+    chip_files = ordered(closure(CHIP_TOP, mods), mods)
+    rake_files = ordered(closure(RAKE_TOP, mods), mods)
+    rest = [f for f in chip_files if f not in rake_files or f == "rtl/fld_pkg.sv"]
+    bench_files = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "tb").glob("*.sv"))
+    top_bench = [f for f in bench_files if f.endswith("yser_fld_tb.sv")]
+    bench_files = [f for f in bench_files if f not in top_bench] + top_bench
+    runs_file = ROOT / "tb" / "runs.txt"
+    runs = [line.strip() for line in runs_file.read_text().splitlines()
+            if line.strip() and not line.startswith("#")]
+    reset = {"port": "rst_n", "active": "low", "sync": False}
+    chip = {
+        "top": CHIP_TOP,
+        "files": chip_files,
+        "inc": [],
+        "clocks": [
+            {"port": "clk_core", "period_ns": 8.477, "target_ns": 8.477},
+            {"port": "clk_sample", "period_ns": 25.431, "target_ns": 25.431},
+            {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0},
+        ],
+        "reset": reset,
+        "bench": {"top": "yser_fld_tb", "files": bench_files, "inc": [],
+                  "data": ["tests/cases"], "seconds": 40, "plusargs": runs},
+        "spec": "doc/spec.rst",
+        "model": "model/fld_model.py",
+        "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist",
+                   "RM_IHPSG13_1P_256x32_c2_bm_bist", "rake"],
+        "platform": "ihp-sg13g2",
+        "flow": {"config": "flow/yser_fld/config.mk",
+                 "sdc": ["constraints/yser_fld_func.sdc"]},
+        "goal": {"figure": "bench_chip_cycles", "claimed": 96.0},
+        "lineage": {"kind": "own", "documents": []},
+    }
+    rake = {
+        "top": RAKE_TOP,
+        "files": rake_files,
+        "inc": [],
+        "clocks": [{"port": "clk_core", "period_ns": 8.477, "target_ns": 8.477}],
+        "reset": reset,
+        "bench": {"top": "yser_fld_tb", "files": rest + bench_files, "inc": [],
+                  "data": ["tests/cases"], "seconds": 40,
+                  "instance": "dut.u_rake", "plusargs": ["+test=workload"]},
+        "spec": "doc/spec.rst",
+        "model": "model/fld_model.py",
+        "macros": [],
+        "platform": "ihp-sg13g2",
+        "flow": {"config": "flow/rake/config.mk", "sdc": ["constraints/rake_func.sdc"]},
+        "goal": {"figure": "bench_chip_cycles", "claimed": 96.0},
+        "lineage": {"kind": "own", "documents": []},
+    }
+    (ROOT / "design.json").write_text(json.dumps(chip, indent=2) + "\n")
+    (ROOT / "designs").mkdir(exist_ok=True)
+    (ROOT / "designs" / "rake.json").write_text(json.dumps(rake, indent=2) + "\n")
+
+
+if __name__ == "__main__":
+    main()
