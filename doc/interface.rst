@@ -122,7 +122,9 @@ Outputs in reset
 ~~~~~~~~~~~~~~~~
 
 While the sample domain is in reset ``sym_data``, ``sym_valid``, ``sym_hslot``,
-``fb_drc``, ``fb_rpc`` and ``fb_strobe`` are 0. ``spi_miso`` is 0 while ``rst_n`` is low or
+``fb_drc``, ``fb_rpc`` and ``fb_strobe`` are 0. The held DRC belongs to the feedback
+handshake, so a datapath reset, which resets that handshake as a unit, also sets
+``fb_drc`` to 0. ``spi_miso`` is 0 while ``rst_n`` is low or
 ``spi_cs_n`` is high. ``irq`` is 0 while ``rst_n`` is low.
 
 Sample bus
