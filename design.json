@@ -76,7 +76,8 @@
       "+test=resets",
       "+test=spi",
       "+test=frame",
-      "+test=strobe"
+      "+test=strobe",
+      "+test=reassign"
     ]
   },
   "spec": "doc/spec.rst",

@@ -80,7 +80,7 @@ whether that test or run has been seen to pass.
      - A reassigned finger averaged its new path with the old path's pilot estimate, giving a weight of the wrong sign for a half slot.
      - medium
      - A count of valid history bursts per stream is cleared by reset, by loss of alignment and by a new assignment; a commit takes effect only at a start event, and its first pilot report is marked.
-     - Bench case with a finger reassigned between sectors, compared with the model (planned).
+     - Reassign bench run: three fingers moved, stopped or restarted in mid-run, every symbol and feedback word compared with the model; the model shows that keeping the history would change 1558 of 6400 symbol bytes.
 
 The plan leaves two choices to the design, which the specification now fixes: ``pn_gen``
 keeps the PN state at the start of the half slot and after the pilot burst, so the runs

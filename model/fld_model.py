@@ -30,6 +30,11 @@ MAC_GROUPS = np.r_[400:464, 560:624].reshape(8, 16)
 REPORT_MARGIN = 8
 LATE_MARGIN = 5
 
+# A commit is ready this many wr_chip changes after its FCTL write, and the write is kept
+# this many chips inside the span in which the commit takes effect at the chosen start event.
+COMMIT_READY = 8
+COMMIT_MARGIN = 16
+
 
 class CaseError(Exception):
     pass
@@ -81,29 +86,34 @@ class Registers:
         self.drc_thr = [0] * 16
         self.fingers = [dict(enable=0, track=0, sector=0, delay=0, offset=0)
                         for _ in range(FINGERS)]
-        shadow = [dict(delay=0, offset=0) for _ in range(FINGERS)]
-
+        self.shadow = [dict(delay=0, offset=0) for _ in range(FINGERS)]
         for address, data in writes:
-            if address == REG_SERVING:
-                self.serving = data & 7
-            elif address == REG_DESKEW_LAG:
-                self.deskew_lag = min(data & 0xFF, 200)
-            elif address == REG_SYM_SHIFT:
-                self.sym_shift = data & 0xF
-            elif REG_MAC_INDEX <= address < REG_MAC_INDEX + SECTORS:
-                self.mac_index[address - REG_MAC_INDEX] = data & 0x3F
-            elif REG_DRC_THR < address < REG_DRC_THR + 16:
-                self.drc_thr[address - REG_DRC_THR] = data & 0xFFFF
-            elif REG_FINGER <= address < REG_FINGER + 4 * FINGERS:
-                finger = (address - REG_FINGER) >> 2
-                field = address & 3
-                if field == 0:
-                    self.fingers[finger] = dict(enable=data & 1, track=(data >> 1) & 1,
-                                                sector=(data >> 2) & 7, **shadow[finger])
-                elif field == 1:
-                    shadow[finger]["delay"] = data & 0x3FF
-                elif field == 2:
-                    shadow[finger]["offset"] = data & 0x1FF
+            self.write(address, data)
+
+    def write(self, address, data):
+        """Apply one register write. Returns the finger that an FCTL write commits, else None."""
+        if address == REG_SERVING:
+            self.serving = data & 7
+        elif address == REG_DESKEW_LAG:
+            self.deskew_lag = min(data & 0xFF, 200)
+        elif address == REG_SYM_SHIFT:
+            self.sym_shift = data & 0xF
+        elif REG_MAC_INDEX <= address < REG_MAC_INDEX + SECTORS:
+            self.mac_index[address - REG_MAC_INDEX] = data & 0x3F
+        elif REG_DRC_THR < address < REG_DRC_THR + 16:
+            self.drc_thr[address - REG_DRC_THR] = data & 0xFFFF
+        elif REG_FINGER <= address < REG_FINGER + 4 * FINGERS:
+            finger = (address - REG_FINGER) >> 2
+            field = address & 3
+            if field == 0:
+                self.fingers[finger] = dict(enable=data & 1, track=(data >> 1) & 1,
+                                            sector=(data >> 2) & 7, **self.shadow[finger])
+                return finger
+            if field == 1:
+                self.shadow[finger]["delay"] = data & 0x3FF
+            elif field == 2:
+                self.shadow[finger]["offset"] = data & 0x1FF
+        return None
 
 
 def receive(lines, strobes, tail_groups, tail_fill=None):
@@ -269,12 +279,20 @@ def chip_lag(delay):
     return (delay - 2) // 4
 
 
+def start_event(half_slot, delay):
+    """wr_chip value at which a finger at this delay starts the half slot."""
+    return HALF_SLOT * half_slot + 562 + chip_lag(delay)
+
+
 def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, trace=None,
-        settled_end=True):
+        settled_end=True, moves=(), clear_on_commit=True):
     """Compute what the chip sends for a sample stream, its slot strobes and register writes.
 
     half_slots is the number of whole half slots expected on the symbol port. The feedback
-    words of the slots that these half slots complete are returned with them.
+    words of the slots that these half slots complete are returned with them. moves lists
+    (half slot, finger register writes) of commits made while the case runs, each taking
+    effect at the start event of that half slot. clear_on_commit False keeps the pilot
+    history across a commit, which shows what a chip without the first flag would send.
     """
     registers = Registers(writes)
     codes = short_codes()
@@ -284,27 +302,70 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     groups, tag, status = receive(lines, strobes, tail_groups, tail_fill)
     z = decimate(groups, tag)
 
-    fingers = [dict(index=f, **cfg) for f, cfg in enumerate(registers.fingers) if cfg["enable"]]
-    streams = {(f["index"], a): Stream() for f in fingers for a in range(2)}
+    configured = [f for f, cfg in enumerate(registers.fingers) if cfg["enable"]]
+    current = {f: dict(registers.fingers[f]) for f in configured}
+    streams = {(f, a): Stream() for f in configured for a in range(2)}
+    fresh = set(configured)
+    last_event = {f: 0 for f in configured}
     lag = registers.deskew_lag
-    serving = [f for f in fingers if f["sector"] == registers.serving]
+
+    move_writes = {}
+    for half_slot, commit_writes in moves:
+        if not 1 <= half_slot < half_slots:
+            raise CaseError("a commit at half slot %d falls outside half slots 1 to %d"
+                            % (half_slot, half_slots - 1))
+        for address, _ in commit_writes:
+            if not REG_FINGER <= address < REG_FINGER + 4 * FINGERS:
+                raise CaseError("register %02x written while the case runs; only finger "
+                                "registers are timed by the model" % address)
+        move_writes.setdefault(half_slot, []).extend(commit_writes)
 
     # RAKE AND PILOT ESTIMATOR
     reports = []
-    delays = {f["index"]: [] for f in fingers}
-    steps = {f["index"]: [] for f in fingers}
+    delays = {f: [] for f in configured}
+    steps = {f: [] for f in configured}
+    commits = []
     for k in range(run_half_slots):
+        committed = []
+        for address, data in move_writes.get(k, []):
+            finger = registers.write(address, data)
+            if finger is not None:
+                if finger not in current:
+                    raise CaseError("finger %d is committed while the case runs but was not "
+                                    "set up before it" % finger)
+                if finger in committed:
+                    raise CaseError("finger %d has two commits at half slot %d" % (finger, k))
+                committed.append(finger)
+        for finger in committed:
+            new = dict(registers.fingers[finger])
+            first_write, last_write = commit_window(finger, k, new, current[finger],
+                                                    delays[finger], steps[finger],
+                                                    last_event[finger])
+            commits.append(dict(finger=finger, half_slot=k, first_write=first_write,
+                                last_write=last_write))
+            last_event[finger] = start_event(k, new["delay"])
+            current[finger] = new
+            if clear_on_commit:
+                fresh.add(finger)
+
         hslot = {}
-        for finger in fingers:
-            index = finger["index"]
+        for index in configured:
+            finger = current[index]
+            if not finger["enable"]:
+                delays[index].append(None)
+                steps[index].append(0)
+                continue
             delay = finger["delay"]
             delays[index].append(delay)
+            last_event[index] = start_event(k, delay)
             result = finger_half_slot(z, codes, k, delay, finger["offset"])
+            result["sector"] = finger["sector"]
             for antenna in range(2):
                 values = result["antennas"][antenna]
                 estimate, signal, noise = streams[(index, antenna)].report(
-                    values["sum"], values["diff"], first=(k == 0))
+                    values["sum"], values["diff"], first=index in fresh)
                 values.update(estimate=estimate, signal=signal, noise=noise)
+            fresh.discard(index)
             if finger["track"]:
                 new_delay, early, late = track(delay, result["antennas"])
                 steps[index].append(new_delay - delay)
@@ -320,12 +381,13 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     # COMBINER
     symbols = []
     combined = []
+    sent_half_slots = 0
     late_transfers = False
     for k in range(half_slots):
         accumulator = [np.zeros((50, 16), dtype=np.int64), np.zeros((50, 16), dtype=np.int64)]
         magnitude = [np.zeros((50, 16), dtype=np.int64), np.zeros((50, 16), dtype=np.int64)]
-        for finger in serving:
-            index = finger["index"]
+        serving = [f for f, result in reports[k].items() if result["sector"] == registers.serving]
+        for index in serving:
             behind = chip_lag(delays[index][k]) - lag
             if behind >= LATE_MARGIN:
                 late_transfers = True
@@ -352,6 +414,7 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
         combined.append((out_i, out_q))
         if not serving:
             continue
+        sent_half_slots += 1
         for p in range(50):
             for w in range(16):
                 symbols.append(((1 if p == 0 and w == 0 else 0) << 8) | (int(out_i[p, w]) & 0xFF))
@@ -364,11 +427,12 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     decisions = []
     for n in range(half_slots // 2):
         decision_time = HALF_SLOT * (2 * n + 1) + 562 + lag + 1000
+        check_decision_order(reports, delays, n, decision_time)
         rpc_bits = [0] * SECTORS
         lock_bits = [0] * SECTORS
         drc = [0] * SECTORS
         for sector in range(SECTORS):
-            members = [f for f in fingers if f["sector"] == sector]
+            members = [f for f, result in reports[2 * n + 1].items() if result["sector"] == sector]
             if not members:
                 continue
             index = registers.mac_index[sector]
@@ -377,16 +441,15 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
             lock_sum = 0
             signal = 0
             noise = 0
-            for finger in members:
-                f = finger["index"]
-                for k in (2 * n, 2 * n + 1):
-                    check_decision_order(delays[f], k, decision_time)
-                    antennas = reports[k][f]["antennas"]
+            for k in (2 * n, 2 * n + 1):
+                for result in reports[k].values():
+                    if result["sector"] != sector:
+                        continue
                     for g in range(8):
                         sign = 1 - 2 * (popcount(high & (g % 4)) & 1)
                         v_i = 0
                         v_q = 0
-                        for antenna in antennas:
+                        for antenna in result["antennas"]:
                             w_i, w_q = complex_weight(int(antenna["mac"][0][g, low]),
                                                       int(antenna["mac"][1][g, low]),
                                                       *antenna["estimate"])
@@ -394,6 +457,7 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
                             v_q += w_q
                         rpc_sum += sign * (v_i // 64)
                         lock_sum += sign * (v_q // 64)
+            for f in members:
                 for antenna in reports[2 * n + 1][f]["antennas"]:
                     signal += antenna["signal"]
                     noise += antenna["noise"]
@@ -413,29 +477,66 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
         feedback.append((value << 16) | word)
 
     # FINGER STATUS
-    for finger in fingers:
-        index = finger["index"]
+    fstat = []
+    for index in configured:
         if settled_end and (steps[index][half_slots - 1] or steps[index][half_slots]):
             raise CaseError("finger %d still steps near the end of the case, so FSTAT "
                             "depends on when it is read" % index)
-    fstat = [delays[f["index"]][half_slots] | (1 << 15) for f in fingers]
+        if delays[index][half_slots] is None:
+            fstat.append(current[index]["delay"])
+        else:
+            fstat.append(delays[index][half_slots] | (1 << 15))
 
     return dict(symbols=symbols, feedback=feedback, fstat=fstat, status=status,
-                half_slots=half_slots if serving else 0, fingers=len(fingers),
-                combined=combined, decisions=decisions, delays=delays, reports=reports,
-                registers=registers)
+                half_slots=sent_half_slots, fingers=len(configured), combined=combined,
+                decisions=decisions, delays=delays, reports=reports, registers=registers,
+                commits=commits)
 
 
-def check_decision_order(delays, half_slot, decision_time):
-    # The decision must come after the finger's MAC and pilot work on half slot 2n + 1 and
-    # before it reports the pilot of half slot 2n + 2.
-    start = HALF_SLOT * half_slot + 562 + chip_lag(delays[half_slot])
-    last_mac = start + 560 + 64 + 1
-    if last_mac + REPORT_MARGIN > decision_time:
-        raise CaseError("MAC transfers of half slot %d end too close to the decision"
-                        % half_slot)
-    if half_slot % 2 == 1:
-        next_report = HALF_SLOT * (half_slot + 1) + 562 + chip_lag(delays[half_slot + 1]) + 97
+def commit_window(finger, half_slot, new, old, delays, steps, last_event):
+    """wr_chip values between which the FCTL write must land so that the commit takes
+    effect exactly at the start event of half_slot.
+
+    The commit must be ready after the start event that acted last on the finger and after
+    the new delay's event of the half slot before, and no later than the new delay's event
+    of half_slot or, while the old settings run, the old delay's event of half_slot.
+    """
+    new_event = start_event(half_slot, new["delay"])
+    low = max(start_event(half_slot - 1, new["delay"]), last_event)
+    high = new_event
+    previous = delays[half_slot - 1]
+    if previous is not None:
+        if steps[half_slot - 1]:
+            raise CaseError("finger %d steps its delay in half slot %d, just before its "
+                            "commit" % (finger, half_slot - 1))
+        # The old half slot ends 1024 frames after its start event, and the new event must
+        # find at most one word of it left.
+        if new_event < start_event(half_slot - 1, previous) + HALF_SLOT - 1:
+            raise CaseError("finger %d moves more than one chip earlier at half slot %d, so "
+                            "the commit would wait for the next half slot" % (finger, half_slot))
+    if old["enable"]:
+        high = min(high, start_event(half_slot, old["delay"]))
+    first_write = low - COMMIT_READY + COMMIT_MARGIN
+    last_write = high - COMMIT_READY - COMMIT_MARGIN
+    if last_write - first_write < 4 * COMMIT_MARGIN:
+        raise CaseError("the commit of finger %d at half slot %d leaves only %d chips for "
+                        "its write" % (finger, half_slot, last_write - first_write))
+    if last_write >= PN_PERIOD:
+        raise CaseError("the commit of finger %d falls after the end of the PN period" % finger)
+    return first_write, last_write
+
+
+def check_decision_order(reports, delays, slot, decision_time):
+    # The decision must come after every finger's MAC and pilot work on half slots 2n and
+    # 2n + 1 and before any finger reports the pilot of half slot 2n + 2.
+    for half_slot in (2 * slot, 2 * slot + 1):
+        for index in reports[half_slot]:
+            last_mac = start_event(half_slot, delays[index][half_slot]) + 560 + 64 + 1
+            if last_mac + REPORT_MARGIN > decision_time:
+                raise CaseError("MAC transfers of half slot %d end too close to the decision"
+                                % half_slot)
+    for index in reports[2 * slot + 2]:
+        next_report = start_event(2 * slot + 2, delays[index][2 * slot + 2]) + 97
         if next_report - REPORT_MARGIN < decision_time:
             raise CaseError("pilot report of half slot %d comes too close to the decision"
-                            % (half_slot + 1))
+                            % (2 * slot + 2))

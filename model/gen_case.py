@@ -37,11 +37,33 @@ def register_writes(case):
     for k, threshold in enumerate(registers.get("DRC_THR", []), start=1):
         writes.append((fld_model.REG_DRC_THR + k, threshold))
     for index, finger in enumerate(case["fingers"]):
-        base = fld_model.REG_FINGER + 4 * index
-        offset = case["sectors"][finger["sector"]]["pn_offset"]
-        control = 1 | (int(finger.get("track", False)) << 1) | (finger["sector"] << 2)
-        writes += [(base + 1, finger["delay"]), (base + 2, offset), (base, control)]
+        writes += finger_writes(case, index, finger)
     return writes
+
+
+def finger_writes(case, index, finger):
+    base = fld_model.REG_FINGER + 4 * index
+    offset = finger.get("pn_offset", case["sectors"][finger["sector"]]["pn_offset"])
+    control = (int(finger.get("enable", True)) | (int(finger.get("track", False)) << 1)
+               | (finger["sector"] << 2))
+    return [(base + 1, finger["delay"]), (base + 2, offset), (base, control)]
+
+
+def move_list(case):
+    return [(move["half_slot"], finger_writes(case, move["finger"], move))
+            for move in case.get("reassign", [])]
+
+
+def move_items(case, commits):
+    """Mid-run writes with the wr_chip span in which each must land, in time order."""
+    windows = {(c["finger"], c["half_slot"]): (c["first_write"], c["last_write"])
+               for c in commits}
+    items = []
+    for half_slot, writes in move_list(case):
+        first, last = windows[(writes[-1][0] - fld_model.REG_FINGER) >> 2, half_slot]
+        items += [((first + last) // 2, (first << 48) | (last << 32) | (address << 16) | data)
+                  for address, data in writes]
+    return [item for _, item in sorted(items, key=lambda pair: pair[0])]
 
 
 def write_hex(path, items, digits):
@@ -56,10 +78,16 @@ def check_case(case):
         raise SystemExit("more fingers than the rake has")
     if len(case["sectors"]) > SECTORS:
         raise SystemExit("more sectors than the chip decodes")
-    for finger in case["fingers"]:
+    for finger in case["fingers"] + case.get("reassign", []):
         if not 2 <= finger["delay"] <= 1023:
             raise SystemExit("finger delays start at 2, so that half slot 0 reads no ring "
                              "word before chip 0")
+        if finger["sector"] >= len(case["sectors"]):
+            raise SystemExit("a finger names sector %d, which the case does not send"
+                             % finger["sector"])
+    for move in case.get("reassign", []):
+        if not 0 <= move["finger"] < len(case["fingers"]):
+            raise SystemExit("a commit names finger %d, which is not set up" % move["finger"])
 
 
 def sanity(case, sectors, result, half_slots):
@@ -82,6 +110,37 @@ def sanity(case, sectors, result, half_slots):
     return errors, total, mac_errors, mac_total
 
 
+def report_commits(result, kept):
+    for commit in result["commits"]:
+        finger = commit["finger"]
+        k = commit["half_slot"]
+        print("finger %d commit at half slot %d: FCTL write lands at wr_chip %d to %d"
+              % (finger, k, commit["first_write"], commit["last_write"]))
+        if finger not in result["reports"][k]:
+            print("  finger %d stops at half slot %d" % (finger, k))
+            continue
+        earlier = [j for j in range(k) if finger in result["reports"][j]]
+        for antenna in range(2):
+            new = result["reports"][k][finger]["antennas"][antenna]
+            alone = tuple(int(fld_model.saturate(part // 128, 8)) for part in new["sum"])
+            if new["estimate"] != alone:
+                raise SystemExit("finger %d: the first estimate after the commit is not "
+                                 "made from the new burst alone" % finger)
+            line = ("  antenna %d: pilot sum %s, estimate %s from this burst alone"
+                    % (antenna, new["sum"], new["estimate"]))
+            if earlier:
+                old = result["reports"][earlier[-1]][finger]["antennas"][antenna]
+                averaged = kept["reports"][k][finger]["antennas"][antenna]["estimate"]
+                line += (", averaged with the burst of half slot %d %s it would be %s"
+                         % (earlier[-1], old["sum"], averaged))
+            print(line)
+    symbols = sum(1 for a, b in zip(result["symbols"], kept["symbols"]) if a != b)
+    words = sum(1 for a, b in zip(result["feedback"], kept["feedback"]) if a != b)
+    print("with the pilot history kept across commits, %d of %d symbol bytes and %d of %d "
+          "feedback words would differ" % (symbols, len(result["symbols"]), words,
+                                           len(result["feedback"])))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the vectors of one test case.")
     parser.add_argument("case", help="case folder holding case.json")
@@ -96,7 +155,7 @@ def main():
 
     # STREAM
     half_slots = case["half_slots"]
-    max_delay = max(f["delay"] for f in case["fingers"]) + half_slots
+    max_delay = max(f["delay"] for f in case["fingers"] + case.get("reassign", [])) + half_slots
     case["end_chip"] = HALF_SLOT * half_slots + (max_delay + 2) // 4 + 4
     codes = fld_model.short_codes()
     samples, sectors, clipped = signal.generate(case, codes)
@@ -104,14 +163,15 @@ def main():
     tag_group = 8 * case["lead_chips"]
     strobes = [4 * tag_group - 2]
     writes = register_writes(case)
+    moves = move_list(case)
 
     # MODEL
     trace = print if arguments.trace else None
-    result = fld_model.run(lines, strobes, writes, half_slots, trace=trace)
+    result = fld_model.run(lines, strobes, writes, half_slots, trace=trace, moves=moves)
     rng = np.random.default_rng(case["seed"] + 1)
     tail = rng.integers(-127, 128, size=(8 * HALF_SLOT * (half_slots + 4), 4))
     check = fld_model.run(lines, strobes, writes, half_slots, tail_groups=tail.shape[0],
-                          tail_fill=tail, settled_end=False)
+                          tail_fill=tail, settled_end=False, moves=moves)
     if check["symbols"] != result["symbols"] or check["feedback"] != result["feedback"]:
         raise SystemExit("expected outputs depend on samples after the stream, so the "
                          "stream is too short")
@@ -131,6 +191,8 @@ def main():
     write_hex(os.path.join(folder, "sym.hex"), result["symbols"], 3)
     write_hex(os.path.join(folder, "fb.hex"), result["feedback"], 5)
     write_hex(os.path.join(folder, "fstat.hex"), result["fstat"], 4)
+    if moves:
+        write_hex(os.path.join(folder, "reassign.hex"), move_items(case, result["commits"]), 16)
 
     # REPORT
     errors, total, mac_errors, mac_total = sanity(case, sectors, result, half_slots)
@@ -155,6 +217,9 @@ def main():
         print("feedback: DRC %d, word %04x" % (word >> 16, word & 0xFFFF))
     for index, delays in result["delays"].items():
         print("finger %d delays by half slot: %s" % (index, delays))
+    if moves:
+        report_commits(result, fld_model.run(lines, strobes, writes, half_slots, moves=moves,
+                                             clear_on_commit=False))
     print("status %02x, run time %.1f s" % (result["status"], time.time() - started))
 
 

@@ -772,6 +772,16 @@ module yser_fld_tb;
     end
   endtask
 
+  task automatic check_fstat();
+    logic [15:0] value;
+    foreach (case_fingers[i]) begin
+      spi_read(finger_reg(case_fingers[i], 3), value);
+      check_count++;
+      if ({value[15], value[9:0]} !== {fstat_mem[i][15], fstat_mem[i][9:0]})
+        fail($sformatf("FSTAT of finger %0d: expected %04h, read %04h", case_fingers[i], fstat_mem[i], value));
+    end
+  endtask
+
   task automatic check_irq(input bit expected, input string what);
     #(20.0 * period_ns);
     check_count++;
@@ -813,12 +823,7 @@ module yser_fld_tb;
     spi_read(REG_STATUS, value);
     if (value[LATE_SYMBOL])
       fail("STATUS.LATE_SYMBOL set: a stream fell behind its schedule");
-    foreach (case_fingers[i]) begin
-      spi_read(finger_reg(case_fingers[i], 3), value);
-      check_count++;
-      if ({value[15], value[9:0]} !== {fstat_mem[i][15], fstat_mem[i][9:0]})
-        fail($sformatf("FSTAT of finger %0d: expected %04h, read %04h", case_fingers[i], fstat_mem[i], value));
-    end
+    check_fstat();
 
     if (marker_time.size() != hslots_expected)
       fail($sformatf("%0d half-slot markers, %0d expected", marker_time.size(), hslots_expected));
@@ -1341,6 +1346,84 @@ module yser_fld_tb;
     check_irq(1'b0, "irq at the end");
   endtask
 
+  // REASSIGN TEST
+  // Each write of reassign.hex must land while wr_chip is inside its span, or the commit
+  // takes effect at another start event than the model's. The write is aimed at the middle
+  // of the span by SYSTIME polling, and a SYSTIME read after the frame bounds its landing.
+  localparam int MAX_MOVES = 64;
+
+  logic [63:0] move_mem [0:MAX_MOVES-1];
+  int          move_lines = 0;
+
+  // Items are counted up to the first one with bit 63 set, because Verilator has no X to mark
+  // the end of the file.
+  task automatic load_moves(input string name);
+    foreach (move_mem[i])
+      move_mem[i] = '1;
+    $readmemh({"tests/cases/", name, "/reassign.hex"}, move_mem);
+    move_lines = 0;
+    while (move_lines < MAX_MOVES && !move_mem[move_lines][63])
+      move_lines++;
+    if (move_lines == 0) begin
+      fail({"no mid-run writes in tests/cases/", name, "/reassign.hex"});
+      finish_run();
+    end
+    note($sformatf("case %0s: %0d mid-run writes", name, move_lines));
+  endtask
+
+  task automatic make_moves();
+    logic [15:0] systime;
+    int first;
+    int last;
+    int aim;
+    int systime_before;
+    spi_read(REG_SYSTIME, systime);
+    for (int i = 0; i < move_lines; i++) begin
+      first = int'(move_mem[i][62:48]);
+      last = int'(move_mem[i][46:32]);
+      aim = (first + last) / 2;
+
+      // sleep to a few chips short of the aim, then poll
+      if (int'(systime[14:0]) < aim - 8)
+        #(real'(aim - 8 - int'(systime[14:0])) * chip_ns());
+      while (int'(systime[14:0]) < aim)
+        spi_read(REG_SYSTIME, systime);
+      systime_before = int'(systime[14:0]);
+
+      spi_write(move_mem[i][22:16], move_mem[i][15:0]);
+      spi_read(REG_SYSTIME, systime);
+      check_count++;
+      if (int'(systime[14:0]) > last)
+        fail($sformatf("write of %04h to %02h landed between wr_chip %0d and %0d, outside %0d to %0d",
+                       move_mem[i][15:0], move_mem[i][22:16], systime_before, systime[14:0], first, last));
+      else
+        note($sformatf("write of %04h to %02h landed between wr_chip %0d and %0d", move_mem[i][15:0],
+                       move_mem[i][22:16], systime_before, systime[14:0]));
+    end
+  endtask
+
+  task automatic test_reassign();
+    load_case("reassign");
+    load_moves("reassign");
+    power_on();
+    write_case_regs();
+    restart_check();
+    start_case(STREAM_IDLE);
+    fork
+      make_moves();
+      begin
+        wait (stream != STREAM_CASE);
+        wait_symbols(sym_lines, 2048.0);
+        wait_fb(fb_lines, 2048.0);
+      end
+    join
+
+    check_status(status_expected, 1'b1, "STATUS at the end of the case");
+    check_fstat();
+    if (marker_time.size() != hslots_expected)
+      fail($sformatf("%0d half-slot markers, %0d expected", marker_time.size(), hslots_expected));
+  endtask
+
   // RUN CONTROL
   function automatic void finish_run();
     finished = 1'b1;
@@ -1388,6 +1471,10 @@ module yser_fld_tb;
         phase_fraction = 0.88;
         watchdog_us = 8000.0;
       end
+      "reassign": begin
+        phase_fraction = 0.47;
+        watchdog_us = 8000.0;
+      end
       default: begin
         phase_fraction = 0.34;
         watchdog_us = 8000.0;
@@ -1406,6 +1493,7 @@ module yser_fld_tb;
       "spi": test_spi();
       "frame": test_frame();
       "strobe": test_strobe();
+      "reassign": test_reassign();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
