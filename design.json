@@ -77,7 +77,9 @@
       "+test=spi",
       "+test=frame",
       "+test=strobe",
-      "+test=reassign"
+      "+test=reassign",
+      "+test=drc",
+      "+test=modes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -209,10 +209,10 @@ def main():
           % (errors, total, 100.0 * errors / max(total, 1)))
     print("MAC decision errors: %d of %d" % (mac_errors, mac_total))
     for decision in result["decisions"]:
-        print("slot %d sector %d: RPC sum %d, DRCLock sum %d, 16S/N %.2f, DRC %d"
+        print("slot %d sector %d: RPC sum %d, DRCLock sum %d, S %d, N %d, 16S/N %.2f, DRC %d"
               % (decision["slot"], decision["sector"], decision["rpc_sum"],
-                 decision["lock_sum"], 16.0 * decision["signal"] / max(decision["noise"], 1),
-                 decision["drc"]))
+                 decision["lock_sum"], decision["signal"], decision["noise"],
+                 16.0 * decision["signal"] / max(decision["noise"], 1), decision["drc"]))
     for word in result["feedback"]:
         print("feedback: DRC %d, word %04x" % (word >> 16, word & 0xFFFF))
     for index, delays in result["delays"].items():

@@ -91,6 +91,7 @@ module yser_fld_tb;
   real   watchdog_us = 20000.0;
   int    seed = 1;
   bit    settings_ready = 1'b0;
+  bit    sample_clock_hold = 1'b0;   // clk_sample held low, its edges still counted
   bit    finished = 1'b0;
   int    error_count = 0;
   int    check_count = 0;
@@ -145,7 +146,7 @@ module yser_fld_tb;
     forever begin
       edge_time = sample_phase_ns + edge_index * 1.5 * period_ns;
       #(edge_time - $realtime);
-      clk_sample = ~clk_sample;
+      clk_sample = edge_index[0] & !sample_clock_hold;
       edge_index++;
     end
   end
@@ -806,11 +807,11 @@ module yser_fld_tb;
   endfunction
 
   // WORKLOAD TEST
-  task automatic test_workload();
+  task automatic test_workload(input string name = "workload");
     real worst;
     real interval;
     logic [15:0] value;
-    load_case("workload");
+    load_case(name);
     power_on();
     write_case_regs();
     restart_check();
@@ -827,7 +828,10 @@ module yser_fld_tb;
 
     if (marker_time.size() != hslots_expected)
       fail($sformatf("%0d half-slot markers, %0d expected", marker_time.size(), hslots_expected));
-    if (marker_time.size() < 2) begin
+    if (name != "workload") begin
+      spi_read(REG_DRC_LAST, value);
+      expect_equal(value[3:0], fb_mem[fb_lines - 1][19:16], "DRC_LAST after the last feedback word");
+    end else if (marker_time.size() < 2) begin
       fail("fewer than two whole half slots, so no chip_cycles figure");
     end else begin
       worst = 0.0;
@@ -1252,6 +1256,14 @@ module yser_fld_tb;
     check_status(7'(1 << FRAME_ERR) | 7'(1 << BUF_UNDERFLOW), 1'b1, "STATUS after the strobe that follows the underflow");
     spi_write(REG_STATUS, 16'h007f);
     check_irq(1'b0, "irq after clearing the underflow");
+    check_status(7'h00, 1'b1, "STATUS after clearing the underflow");
+
+    // one chip of groups dropped leaves a single frame without a chip, which is no underflow
+    fill_misplaced_frames = 8;
+    #(8.0 * chip_ns());
+    check_irq(1'b0, "irq after one chip was dropped");
+    check_status(7'(1 << FRAME_ERR), 1'b1, "STATUS after one chip was dropped while aligned");
+    spi_write(REG_STATUS, 16'h007f);
     check_status(7'h00, 1'b1, "STATUS at the end");
   endtask
 
@@ -1424,6 +1436,72 @@ module yser_fld_tb;
       fail($sformatf("%0d half-slot markers, %0d expected", marker_time.size(), hslots_expected));
   endtask
 
+  // TEST MODE TEST
+  // With test_mode high both clock muxes pass clk_core, so the sample receiver must take
+  // bytes from clk_core while clk_sample stands still. SPI is gated off in this mode, so
+  // the receiver's FRAME_ERR is seen on irq and read back after the return to func mode.
+  task automatic drive_core_bytes(input int count, input bit framed);
+    repeat (count) begin
+      @(posedge clk_core);
+      #(1.0);
+      smp_frame = framed;
+      smp_data = 8'($urandom);
+    end
+  endtask
+
+  task automatic test_modes();
+    logic [15:0] value;
+    power_on();
+    spi_write(REG_IRQ_MASK, 16'(1 << FRAME_ERR));
+    start_filler();
+    #(4.0 * chip_ns());
+    stop_stream();
+    spi_write(REG_STATUS, 16'h007f);
+    spi_read(REG_STATUS, value);
+    expect_equal(value[FRAME_ERR], 1'b0, "FRAME_ERR before test mode");
+    check_irq(1'b0, "irq before test mode");
+
+    // sample clock stopped, bus on clk_core
+    out_mode = OUT_IGNORE;
+    sample_clock_hold = 1'b1;
+    #(2.0 * sample_ns());
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    drive_core_bytes(64, 1'b0);
+    check_count++;
+    if (sym_valid !== 1'b0 || fb_strobe !== 1'b0 || sym_data[3:0] !== 4'h0)
+      fail($sformatf("test mode outputs: sym_valid %b fb_strobe %b sym_data %02h", sym_valid, fb_strobe, sym_data));
+    drive_core_bytes(16, 1'b1);
+    drive_core_bytes(8, 1'b0);
+    check_irq(1'b1, "irq after misplaced smp_frame bytes on clk_core in test mode");
+    scan_en = 1'b1;
+    drive_core_bytes(16, 1'b0);
+    scan_en = 1'b0;
+    smp_frame = 1'b0;
+    smp_data = 8'h00;
+
+    // back to func mode
+    test_mode = 1'b0;
+    #(2.0 * sample_ns());
+    sample_clock_hold = 1'b0;
+    wait_samples(8);
+    out_mode = OUT_QUIET;
+    spi_read(REG_STATUS, value);
+    expect_equal(value[FRAME_ERR], 1'b1, "FRAME_ERR raised in test mode");
+    spi_write(REG_STATUS, 16'h007f);
+    spi_read(REG_STATUS, value);
+    expect_equal(value[FRAME_ERR], 1'b0, "FRAME_ERR cleared after test mode");
+    check_irq(1'b0, "irq after clearing FRAME_ERR");
+
+    // the chip aligns again after a reset
+    pulse_rst_n(200.0);
+    spi_write(REG_IRQ_MASK, 16'h0000);
+    check_status(7'h00, 1'b0, "STATUS after the reset that follows test mode");
+    strobe_in(3, 4);
+    #(4.0 * chip_ns());
+    check_status(7'h00, 1'b1, "STATUS after the strobe that follows test mode");
+  endtask
+
   // RUN CONTROL
   function automatic void finish_run();
     finished = 1'b1;
@@ -1475,6 +1553,14 @@ module yser_fld_tb;
         phase_fraction = 0.47;
         watchdog_us = 8000.0;
       end
+      "drc": begin
+        phase_fraction = 0.62;
+        watchdog_us = 5000.0;
+      end
+      "modes": begin
+        phase_fraction = 0.25;
+        watchdog_us = 500.0;
+      end
       default: begin
         phase_fraction = 0.34;
         watchdog_us = 8000.0;
@@ -1494,6 +1580,8 @@ module yser_fld_tb;
       "frame": test_frame();
       "strobe": test_strobe();
       "reassign": test_reassign();
+      "drc": test_workload("drc_edge");
+      "modes": test_modes();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
