@@ -1,0 +1,183 @@
+NUM_CORES ?= 8
+BUILD ?= build
+RTL_DIR ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+BLOCKS := rake
+STAGES := synth floorplan place dplace cts route final
+
+.PHONY: all ci-flow FORCE
+FORCE:
+
+# BLOCK SOURCES
+# A block reads the package and every file whose module it instantiates, searched from its
+# own file down. Module and file names are equal, and an instance starts its line.
+rtl_files = $(strip $(shell \
+  todo=$(1); seen=; \
+  while [ -n "$$todo" ]; do \
+    set -- $$todo; module=$$1; shift; todo="$$*"; \
+    case " $$seen " in (*" $$module "*) continue;; esac; \
+    seen="$$seen $$module"; \
+    [ -f $(RTL_DIR)/$$module.sv ] || continue; \
+    for file in $(RTL_DIR)/*.sv; do \
+      name=$$(basename $$file .sv); \
+      if grep -Eq "^[[:space:]]*$$name[[:space:]]+(\#|[A-Za-z_])" $(RTL_DIR)/$$module.sv; then todo="$$todo $$name"; fi; \
+    done; \
+  done; \
+  echo $(RTL_DIR)/fld_pkg.sv; \
+  for module in $$seen; do echo $(RTL_DIR)/$$module.sv; done))
+
+block_rtl = $(or $($(1)_RTL),$(call rtl_files,$(1)))
+check_scripts = flow/lib/gate.tcl flow/lib/abstract.tcl flow/$(1)/targets.tcl
+block_inputs = $(filter-out $(call check_scripts,$(1)),$(wildcard flow/$(1)/* flow/lib/*.tcl)) \
+  $(wildcard constraints/$(1)_*.sdc) $($(1)_INPUTS)
+synth_inputs = flow/$(1)/config.mk $(wildcard constraints/$(1)_*.sdc) $(call block_rtl,$(1)) \
+  $(BUILD)/$(1)/stamp/tools.sum $($(1)_NEEDS)
+results = $(BUILD)/$(1)/results/ihp-sg13g2/$(1)/base
+modes = $(or $($(1)_MODES),$(patsubst constraints/$(1)_%.sdc,%,$(wildcard constraints/$(1)_*.sdc)))
+slow_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $($(1)_SLOW_LIBS)
+stamp = $(BUILD)/$(1)/stamp/$(2).done
+
+tool_versions = { openroad -version; yosys -V; cat $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/*.{mk,tcl}; }
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+  NUM_CORES=$(NUM_CORES) \
+  VERILOG_FILES="$(abspath $(call block_rtl,$(1)))"
+
+# STAGES
+previous.floorplan := synth
+previous.place := floorplan
+previous.dplace := place
+previous.cts := dplace
+previous.route := cts
+previous.final := route
+
+orfs_targets.synth := do-yosys-canonicalize do-yosys do-1_synth
+orfs_targets.floorplan := do-floorplan
+orfs_targets.place := do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+orfs_targets.dplace := do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+orfs_targets.cts := do-cts
+orfs_targets.route := do-route
+orfs_targets.final := do-finish do-gds
+
+result.synth := 1_synth.odb
+result.floorplan := 2_floorplan.odb
+result.place := 3_3_place_gp.odb
+result.dplace := 3_place.odb
+result.cts := 4_cts.odb
+result.route := 5_route.odb
+result.final := 6_final.gds
+
+# A stage runs again when the hash of its inputs changes. Synthesis reads the block's
+# settings, constraints and RTL, the tools, and the stamps of the blocks it needs. A later
+# stage reads the block's flow files, less the scripts of the checks and views, and the
+# stamp of the stage before. The .sum file is
+# rewritten only when its content differs, so that dates alone never start a stage, and a
+# stamp holds the input hash of its stage.
+stage_inputs = $(if $(previous.$(2)),$(call block_inputs,$(1)) $(call stamp,$(1),$(previous.$(2))),$(call synth_inputs,$(1)))
+
+define stage_rules
+$(BUILD)/$(1)/stamp/$(2).sum: $(call stage_inputs,$(1),$(2)) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $$(sort $$(filter-out FORCE,$$^)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call stamp,$(1),$(2)): $(BUILD)/$(1)/stamp/$(2).sum $(if $(wildcard $(call results,$(1))/$(result.$(2))),,FORCE)
+	$$(call orfs,$(1)) $(orfs_targets.$(2))
+	cp $$< $$@
+
+.PHONY: $(2)-$(1)
+$(2)-$(1): $(call stamp,$(1),$(2))
+endef
+
+define block_rules
+$(BUILD)/$(1)/stamp/tools.sum: FORCE
+	@mkdir -p $$(@D)
+	@$$(tool_versions) 2>&1 | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# ABSTRACT
+# LEF and one Liberty view per corner from the placed database, each corner in a session
+# of its own, for the top to start with.
+$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),dplace) flow/lib/abstract.tcl FORCE
+	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(call stamp,$(1),abstract): $(BUILD)/$(1)/stamp/abstract.sum $(if $(wildcard $(BUILD)/$(1)/abstract/$(1)_typ.lib),,FORCE)
+	@mkdir -p $(BUILD)/$(1)/abstract
+	for corner in slow:1p08V_125C fast:1p32V_m40C typ:1p20V_25C; do \
+	  ABSTRACT_DESIGN=$(call results,$(1))/3_place.odb ABSTRACT_SDC=constraints/$(1)_func.sdc \
+	  ABSTRACT_CORNER=$$$${corner%%:*} ABSTRACT_LIBS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$$${corner%%:*}_$$$${corner#*:}.lib \
+	  ABSTRACT_DIR=$(BUILD)/$(1)/abstract SCAN_ENABLE_FREE=1 \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/abstract.tcl > $(BUILD)/$(1)/abstract/$$$${corner%%:*}.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/abstract/$$$${corner%%:*}.log; exit 1; }; \
+	done
+	cp $$< $$@
+
+.PHONY: abstract-$(1)
+abstract-$(1): $(call stamp,$(1),abstract)
+
+# CHECKS
+# The gate reads each mode's constraints on the global placement, the floorplan check holds
+# it to the level's targets, and early sign-off reads the copy under ci/.
+$(BUILD)/$(1)/ci/placed.odb: $(call stamp,$(1),place)
+	@mkdir -p $$(@D)
+	cp $(call results,$(1))/3_3_place_gp.odb $$@
+
+.PHONY: gate-$(1) check-floorplan-$(1)
+gate-$(1): $(call stamp,$(1),place)
+	@mkdir -p $(BUILD)/$(1)/checks
+	for mode in $(call modes,$(1)); do \
+	  GATE_DESIGN=$(call results,$(1))/3_3_place_gp.odb GATE_SDC=constraints/$(1)_$$$$mode.sdc \
+	  GATE_LIBS="$(call slow_libs,$(1))" \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/gate.tcl > $(BUILD)/$(1)/checks/gate_$$$$mode.log 2>&1 \
+	  || { grep -E '^FAIL|failures' $(BUILD)/$(1)/checks/gate_$$$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD)/$(1)/checks/gate_$$$$mode.log; \
+	done
+
+check-floorplan-$(1): $(call stamp,$(1),place)
+	@mkdir -p $(BUILD)/$(1)/checks
+	CHECK_DESIGN=$(call results,$(1))/$(or $(CHECK_STAGE),3_3_place_gp).odb CHECK_TARGETS=flow/$(1)/targets.tcl \
+	  CHECK_CONFIG=flow/$(1)/config.mk openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/checks/floorplan.log 2>&1 || { grep -E '^(PASS|FAIL)' $(BUILD)/$(1)/checks/floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)|passed' $(BUILD)/$(1)/checks/floorplan.log
+
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -rf $(BUILD)/$(1)
+endef
+
+# The top level adds itself to BLOCKS here, with its own settings.
+-include flow/yser_fld.mk
+
+all: $(foreach block,$(BLOCKS),final-$(block)) abstract-rake
+
+$(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
+$(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(block),$(stage)))))
+
+# CI
+# The floorplan check must also be seen to fail on a floorplan that breaks its targets.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/checks
+	@if CHECK_DESIGN=tests/cases/floorplan_bad.def CHECK_TARGETS=flow/rake/targets.tcl \
+	  CHECK_CONFIG=flow/rake/config.mk openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(BUILD)/checks/floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a floorplan that breaks its targets"; exit 1; fi
+	@grep -E '^(PASS|FAIL)' $(BUILD)/checks/floorplan_bad.log
+	@grep -q '^FAIL pins: .*rd_valid on left' $(BUILD)/checks/floorplan_bad.log
+	@grep -q '^FAIL scan: ' $(BUILD)/checks/floorplan_bad.log
+	@grep -q '^FAIL macros: ' $(BUILD)/checks/floorplan_bad.log
+	@echo "tests/cases/floorplan_bad.def fails the floorplan check, as it must"
+
+ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/placed.odb

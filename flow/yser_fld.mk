@@ -1,0 +1,27 @@
+# TOP LEVEL
+# yser_fld takes the rake as a hardened block: every stage, synthesis included, reads the
+# abstract (LEF and one Liberty view per corner) that the rake flow writes under
+# build/rake/abstract.
+YSER_FLD_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# Every RTL file but rake.sv, whose Liberty view stands in for it. The supply pads start
+# their lines with an attribute, which the search for instances does not follow.
+yser_fld_RTL = $(RTL_DIR)/fld_pkg.sv \
+  $(filter-out $(RTL_DIR)/fld_pkg.sv $(RTL_DIR)/rake.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+yser_fld_NEEDS = $(call stamp,rake,abstract)
+
+yser_fld_MODES := func shift
+yser_fld_SLOW_LIBS = \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(YSER_FLD_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+  $(BUILD)/rake/abstract/rake_slow.lib
+
+BLOCKS += yser_fld
+
+# The synthesized netlist, where CI's early sign-off of the top reads it.
+$(BUILD)/yser_fld/ci/synth.v: $(call stamp,yser_fld,synth)
+	@mkdir -p $(@D)
+	cp $(call results,yser_fld)/1_2_yosys.v $@
+
+synth-yser_fld: $(BUILD)/yser_fld/ci/synth.v

@@ -1,0 +1,42 @@
+# GLOBAL CONNECTIONS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Ring and straps on TopMetal1 and TopMetal2, joined to the pad ring.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
+  -core_offsets 4.5 -connect_to_pads
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
+  -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 \
+  -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The SRAMs' supply pins run upright on Metal4 (VDD! next to the pins,
+# VDDARRAY! over the array), so Metal5 straps cross them at a pitch that puts
+# two VDD straps over the 38.8 um VDD! stretch in either orientation.
+define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
+  -cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x32_c2_bm_bist}
+add_pdn_stripe -grid sram -layer Metal5 -width 2.8 -pitch 16.0 -offset 4.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# RAKE GRID
+# The rake brings its own TopMetal1 straps, and the core's TopMetal2 crosses them.
+define_pdn_grid -name rake -macro -voltage_domains CORE -cells rake
+add_pdn_connect -grid rake -layers {TopMetal1 TopMetal2}

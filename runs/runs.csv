@@ -1,0 +1,13 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+rake-place-1,rake,detailed placement,0.130,0.000,0.088,,,,eight fingers; 1579 um core
+rake-place-2,rake,detailed placement,-0.194,-15.362,0.114,,,924299,six fingers; 1292 um core; rst_n and scan_en at 50% outside
+rake-place-3,rake,detailed placement,0.516,0.000,0.109,,,923181,rst_n and scan_en at 30% outside
+rake-cts-3,rake,clock tree,0.342,0.000,0.031,,,,repaired after the tree; placement parasitics
+rake-route-3,rake,detailed route,0.606,0.000,0.039,0,0,,OpenRCX parasitics for both corners; no antenna violations
+yser_fld-place-1,yser_fld,detailed placement,,,,615,,,stand-in rake view; band flush with the core's west edge
+yser_fld-place-2,yser_fld,detailed placement,,,,0,,,stand-in rake view; 40 um west margin; Metal2 reserve 0.15 in the gap
+yser_fld-place-3,yser_fld,detailed placement,-0.686,-0.763,-0.314,176,,432353,rake abstract; 2578.56 um core; overflow at the mouth of channel 3
+yser_fld-place-4,yser_fld,detailed placement,,,,50,,,gap 100.8 um; channels 113.4 um
+yser_fld-place-5,yser_fld,detailed placement,,,,114,,,gap filled to 50%
+yser_fld-place-6,yser_fld,detailed placement,0.321,0.000,-0.315,0,,434553,channel and column sums kept; 2581.92 um core; hold with ideal clocks
+yser_fld-cts-1,yser_fld,clock tree,-16.306,-2672.9,-37.231,,,,one macro tree for SRAMs and rake; SRAM clock 10.9 ns late; 3551 hold buffers
