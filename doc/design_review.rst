@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and
 the plan, and a second time by reading the plan against the requirements. Each finding
 below holds a failing case that was worked through the plan, the fix that the plan or the
-specification now carries, and the test or run that covers it. The status column says
-whether that test or run has been seen to pass.
+specification now carries, and the test or run that covers it, with whether it has been
+seen to pass.
 
 .. list-table::
    :header-rows: 1
@@ -20,32 +20,32 @@ whether that test or run has been seen to pass.
      - 512 capture outputs, the write bus and controls (about 600 nets) crossed the 80 um gap between the bank columns, which offers about 230 usable vertical tracks.
      - high
      - The capture registers are AND-ed with the bank's one-hot select at E2 and OR-ed per channel, per column and across the gap, so one 64-bit bus leaves the band. E3 is a plain register beside the rake.
-     - Top-level global route with zero overflow in the band and gap, and the E2 to E3 path at the slow corner, in a run record (not yet run).
+     - Run yser_fld-place-6: global route with zero overflow in the band and gap; the E2 to E3 path has 4.373 ns of slack at the slow corner with placement parasitics (top placement record).
    * - R2
      - The pilot burst needs 97 words for 96 chips, and a timing step one chip earlier needs a word ahead. With one read slot per stream and frame, one early or late product per burst is wrong or the stream slips a chip per half slot.
      - medium
      - Two read slots per stream and frame; the second serves run starts and catch-up after an early start event.
-     - Workload bench run: fingers with the on-time sample in each quarter-chip phase and two tracking fingers that step once each way across a chip boundary, compared with the model; FIGURE chip_cycles.
+     - Workload bench run (passes): fingers with the on-time sample in each quarter-chip phase and two tracking fingers that step once each way, moving their word window and start event by a chip, compared with the model; FIGURE chip_cycles 96.00.
    * - R3
      - Read-modify-write of one deskew address by a finger's two antennas, or by two serving fingers less than a chip apart, lost the first term.
      - medium
      - A finger's two weighted antenna values are added before the RAM, and a forwarding register covers back-to-back updates of one address.
-     - Workload bench run: two serving fingers at the same delay and two at 10.25 and 10.75 chips, compared symbol by symbol.
+     - Workload bench run (passes): two serving fingers at the same delay and two at 10.25 and 10.75 chips, compared symbol by symbol.
    * - R4
      - A one-domain reset restarted only one side of a Gray-pointer FIFO, which then repeated stale words.
      - high
      - Each crossing FIFO and handshake is reset as one unit; both pointers stay at zero until both sides have seen the reset, and the outputs stay low.
-     - Resets bench run: each reset alone in mid-traffic with the FIFOs not empty, and an access in the first cycle after it.
+     - Resets bench run (passes): each reset alone in mid-traffic with the FIFOs not empty, an access in the first cycle after it, and 26 shortest resets across 12 release phases.
    * - R5
      - Every slot strobe re-aligned system time, so a strobe one cycle either side of a frame boundary moved every finger by a chip.
      - high
      - Only the first strobe after a reset or a resync aligns; later strobes are compared, and more than a chip of difference sets STROBE_ERR. Fingers idle until aligned.
-     - Strobe bench run: strobes at each frame phase, a strobe moved by two chips, a datapath reset in mid-traffic.
+     - Strobe bench run (passes): strobes at each frame phase, a strobe moved by two chips, a datapath reset in mid-traffic. A no-error strobe at system chip 32767 is not covered, since it needs 27 ms of simulation.
    * - R6
      - The SPI domain was released through a synchronizer clocked by ``spi_sck``, which only runs inside frames, so the first two bits after reset were lost.
      - high
      - The SPI shifter and bit counter are reset asynchronously by ``rst_n`` or a high ``spi_cs_n``, with no synchronizer; ``spi_cs_n`` is timed as a recovery check.
-     - SPI bench run: a write as the first access after ``rst_n`` rises, read back; recovery on ``spi_cs_n`` in sign-off timing.
+     - SPI bench run (passes): a write as the first access after ``rst_n`` rises, read back. Recovery on ``spi_cs_n`` in sign-off timing is not yet run.
    * - R7
      - In shift mode the reset bits and ``spi_cs_n`` still drove resets, so a 1 shifting through DP_RESET cleared the core mid-load.
      - medium
@@ -55,7 +55,7 @@ whether that test or run has been seen to pass.
      - A 2.45 mm die could not hold a 1.95 mm core once bond pad, seal-ring offset, pad and core ring (337 um a side) were counted.
      - medium
      - The die is the core plus 0.68 mm.
-     - Floorplan check in CI; DRC of the sealed, filled top (not yet run).
+     - Top floorplan record: a 2578.56 um core in a 3259.20 um die, 340 um a side. DRC of the sealed, filled top is not yet run.
    * - R9
      - The core was sized for 53% at the first synthesis, but scan, the tree and repair add about 30%, so the final layout would sit near 59%.
      - medium
@@ -65,12 +65,12 @@ whether that test or run has been seen to pass.
      - The strobe reached the time base directly while samples waited in the FIFO and the write slot, so the offset between system time and stored samples changed by up to two chips from one start to the next.
      - high
      - The strobe is synchronized into ``clk_sample`` and tags its sample group; the tag sets the decimation phase, word packing and system time zero, and later strobes are compared by their tags.
-     - Workload and strobe bench runs with the model's fixed tag position (the same delay selects the same samples).
+     - Workload, restart and strobe bench runs (pass) with the model's tag position, after each reset too: the same delay selects the same samples.
    * - S2
      - A sample reset alone broke the sample alignment while the fingers went on with the old system time.
      - high
      - A sample reset, and any overflow or underflow of the sample buffer, clears the alignment exactly as a datapath reset does.
-     - Resets bench run: sample reset in mid-traffic, outputs quiet until the next strobe.
+     - Resets bench run (passes): sample reset in mid-traffic, outputs quiet until the next strobe, then equal to the model.
    * - S3
      - Scan capture between clock domains was timed in neither mode, because shift held ``scan_en`` at 1.
      - medium
@@ -80,7 +80,7 @@ whether that test or run has been seen to pass.
      - A reassigned finger averaged its new path with the old path's pilot estimate, giving a weight of the wrong sign for a half slot.
      - medium
      - A count of valid history bursts per stream is cleared by reset, by loss of alignment and by a new assignment; a commit takes effect only at a start event, and its first pilot report is marked.
-     - Reassign bench run: three fingers moved, stopped or restarted in mid-run, every symbol and feedback word compared with the model; the model shows that keeping the history would change 1558 of 6400 symbol bytes.
+     - Reassign bench run (passes): three fingers moved, stopped or restarted in mid-run, every symbol and feedback word compared with the model; the model shows that keeping the history would change 1558 of 6400 symbol bytes.
 
 The plan leaves two choices to the design, which the specification now fixes: ``pn_gen``
 keeps the PN state at the start of the half slot and after the pilot burst, so the runs

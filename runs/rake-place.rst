@@ -1,10 +1,11 @@
-Rake through placement
-======================
+Rake block runs
+===============
 
 The rake is synthesized with slang and hierarchy kept for the finger units, swapped to scan
 flops before the grid, stitched into four chains after the first global placement, and
-placed timing-driven at the slow corner. These runs take the RTL of ``FINGERS`` = 6 and
-were made with ``make ci-flow dplace-rake abstract-rake cts-rake``.
+placed timing-driven at the slow corner. Apart from rake-place-1, these runs take the RTL
+of ``FINGERS`` = 6 and were made with ``make ci-flow dplace-rake abstract-rake cts-rake``
+and then ``make route-rake``.
 
 Synthesis and size
 ------------------
@@ -101,11 +102,35 @@ violations = 0``), and antenna repair left none (``ANT-0002 Found 0 net violatio
 With parasitics from OpenRCX and the flow's IHP rules, read for both corners, setup slack
 was 0.606 ns and hold slack 0.039 ns, and the clock latency spread from 0.70 to 1.84 ns.
 
+Full rebuild and sign-off timing
+--------------------------------
+
+From an empty build folder, ``make ci-flow`` took 6 minutes at 8 threads, and
+``make dplace-rake abstract-rake cts-rake route-rake final-rake`` another 44 minutes, 28 of
+them in detailed routing (rake-final-4). Placement and tree gave the figures of
+rake-place-3 and rake-cts-3 again, and routing those of rake-route-3.
+
+``signoff run --only timing`` on the final database, with the port budgets of the
+constraints entered as ``[[timing.port]]``, passed in both modes at all three corners::
+
+   PASS  slack        36 of 36 items passed, 143 s
+   PASS  clocks       10 of 10 items passed, 290 s
+   figures: period_ns=8.477 setup_slack_ns=0.028271 hold_slack_ns=0.036728
+
+The setup figure is a recovery check at the slow corner. ``rst_n`` enters through a port
+buffer ``input262`` of size 1 that drives 229 fF with a slew of 1.45 ns, and the reset tree
+that repair built below it is mostly of size 1. Register paths keep 0.26 ns or more. The
+mean clock arrival is 1.74 ns at the slow corner and the port skew 0.14 ns.
+
+The flow's own drop estimate in the final report gave 0.75% on VSS and 1.34% on VDD
+against a 1% share for the rake. The average drop is 0.03%, and the worst VDD nodes sit in
+one stretch of row 77 (x 860 to 900 um, y 295 um) between straps at 812.2 and 887.8 um,
+whose vias are all present. The cause is not found yet.
+
 Checks and what was not run
 ---------------------------
 
 The gate passed both modes on the global placement, and the floorplan check passed with
-chains of 2609 and 2610 flops. From an empty build folder, ``make ci-flow`` took 6 minutes
-at 8 threads. The routed slack rests on one extraction for both corners and is an
-estimate. Sign-off timing, the port skew check against the tree's latency spread, drop,
-DRC and LVS were not run.
+chains of 2609 and 2610 flops. The sign-off run above covered timing only, from a
+configuration kept in the build folder. Drop with the real supply sources, DRC, LVS and
+the rest of sign-off were not run.

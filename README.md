@@ -9,22 +9,31 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![rake after placement](runs/rake-place.png)
+![the top after detailed placement: pad ring, SRAM band with its channels and gap, rake block, est and deskew RAMs](runs/yser_fld-place.png)
 
-**Status: not signed off.** The RTL, the testbench, the constraints and both levels through
-placement are in; the table below says what has been measured and by which run.
+**Status: not signed off.** The RTL, the reference model, the testbench, the constraints
+of both modes and both levels are in. The rake is routed; the top is placed, and its clock
+tree, routing, GDS and the whole `signoff` run are still open. The figures below come from
+commit `FIGURES_COMMIT` and the runs that the table names (records in `runs/`).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock | 117.9648 MHz, slow corner with OCV | RESULT_WNS | RUN_WNS |
-| Sample clock insertion / skew | 3.5 ns / 0.6 ns | not yet measured (no top-level tree) | |
-| Throughput | 96 core cycles a chip per stream | RESULT_CHIP | bench workload |
-| Cells | about 31,000 | RESULT_CELLS | first synthesis |
-| Utilization | 53% of a square core | RESULT_UTIL | |
-| IR drop | 3% per rail (2% top, 1% rake) | not yet measured | |
-| Sign-off | SIGNOFF PASS at every level | not yet run whole | |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: WNS +0.606 ns after detailed routing (OpenRCX); top: WNS +0.321 ns after detailed placement (placement parasitics, ideal clocks) | rake-route-3, yser_fld-place-6 |
+| Hold at fast | 50 ps uncertainty | rake: +0.039 ns after routing; top: not yet (no tree) | rake-route-3 |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | not measured: the top's tree is not built | |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | in the SDC; early sign-off of the top passes sdc, constrained, exceptions | scripts/ci.sh (top-early) |
+| Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
+| Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
+| Square core at 53% | 53% of the final layout | core 2578.56 um, die 3259.20 um; 51% at detailed placement (final layout not yet built) | yser_fld-place-6 |
+| SRAM band routability (review R1) | no overflow | 0 global-route overflow in band and gap | yser_fld-place-6 |
+| Static IR drop | 3% a rail (2% top, 1% rake) | not measured | |
+| Seal ring, fill, DRC, LVS | clean | not yet run | |
+| Mutants | 85% and 70% | 26 of 30 and 14 of 20 | runs/function.rst |
+
+Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
+rests on a typical-only model.
 
 ## Layout of the repository
 
