@@ -26,6 +26,7 @@ set_case_analysis 0 [get_ports test_mode]
 # register behind the muxes as a second clock. Cutting the test input of each mux leaves
 # those registers with their own clock alone.
 set_disable_timing -from A1 -to X [get_cells {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell}]
+
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # scan_en is low in functional mode. The flow sets SCAN_ENABLE_FREE so that shift paths
   # are timed as well and get their hold repair.

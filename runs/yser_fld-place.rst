@@ -5,8 +5,8 @@ The top is synthesized with the rake's Liberty view standing in for ``rake.sv``,
 as in the floorplan record, globally placed timing-driven and legalized. After legalization
 ``flow/yser_fld/report.tcl`` writes the slack at the slow corner, the E2 to E3 path and a
 global route kept in memory, whose overflow it counts over the band and the gap. The last
-run was made with ``make dplace-yser_fld gate-yser_fld check-floorplan-yser_fld`` on the
-rake abstract of 1301.76 x 1300.32 um, with 4 threads.
+run, yser_fld-place-7, was made with ``make dplace-yser_fld gate-yser_fld
+check-floorplan-yser_fld`` on the rake abstract of 1301.76 x 1300.32 um, with 4 threads.
 
 Read tree
 ---------
@@ -69,29 +69,42 @@ Results
 
    * - Figure
      - yser_fld-place-6
+     - yser_fld-place-7
    * - core, die (um)
      - 2581.92 x 2581.74, 3262.56 x 3262.14
+     - same
    * - cells without buffers, area
-     - 25,698, 408,153 um2 (1,978 ties at SRAM pins)
+     - 25,698, 408,153 um2
+     - 25,698, 408,144 um2
    * - buffers
      - 3,123, 26,400 um2
+     - 3,112, 26,347 um2
    * - cells and macros over the core
+     - 51.4%
      - 51.4%
    * - setup WNS, TNS (slow)
      - 0.321 ns, 0 ns
+     - 0.174 ns, 0 ns
    * - hold (fast, ideal clocks)
+     - -0.315 ns
      - -0.315 ns
    * - E2 to E3 slack (slow)
      - 4.373 ns
+     - 4.358 ns
    * - global-route overflow
-     - 0 in all, 0 in the band and the gap
+     - 0, 0 in the band and the gap
+     - 0, 0 in the band and the gap
+
+yser_fld-place-7 differs from yser_fld-place-6 only in the west and east pad groups, which
+are now centred between the band as built and the core's top, 22 um further north. The
+cells include 1,978 ties on the SRAMs' BIST and mask pins.
 
 Slack is at the slow corner with placement parasitics, ideal clocks and 5% derates, in
 the functional constraints with ``scan_en`` free. The worst paths are the MAC sums, 34 to
-39 cells deep::
+39 cells deep (yser_fld-place-7)::
 
-   0.321  39  u_mac_dec.decide_now$_DFF_PN0_/Q -> u_mac_dec.rpc_sum[23]$_DFFE_PN0P_/D
-   0.321  34  u_mac_dec.decide_now$_DFF_PN0_/Q -> u_mac_dec.lock_sum[23]$_DFFE_PN0P_/D
+   0.174  36  u_mac_dec.decide_now$_DFF_PN0_/Q -> u_mac_dec.lock_sum[67]$_DFFE_PN0P_/D
+   0.193  36  u_mac_dec.decide_now$_DFF_PN0_/Q -> u_mac_dec.lock_sum[43]$_DFFE_PN0P_/D
 
 In yser_fld-place-3 the worst path was ``scan_en`` to ``u_rake/scan_en`` (-0.686 ns), with
 4.0 ns of input delay in the flow and a pad and a wire to the rake's north edge ahead of
@@ -101,19 +114,23 @@ first bound of 16 ns by 0.076 ns and now has 21 ns, the input's 13 ns and one co
 
 Stage run times of yser_fld-place-6: synthesis 58 s, floorplan 21 s, global placement
 3 min 30 s, resizing 20 s, legalization with the report and its global route 1 min 44 s.
+yser_fld-place-7 took 9 min 20 s from floorplan to the checks, with global placement at
+5 min 8 s beside the rake's own runs.
 The global route of yser_fld-place-3 alone took 11 minutes, most of it in congestion
 iterations.
 
 Checks
 ------
 
-* ``make gate-yser_fld``: both modes pass on the global placement (no constraint that
+* ``make gate-yser_fld`` (yser_fld-place-7): both modes pass on the global placement (no constraint that
   matches nothing, no unconstrained endpoint, macros on the grid, every supply pin on the
   grid).
-* The early sign-off, run with the rake's abstract named as a macro, passes ``sdc``,
-  ``constrained`` and ``exceptions`` in both modes on the synthesized netlist and on the
-  placed database.
-* ``make check-floorplan-yser_fld`` passes aspect, utilization, macros, keep-outs and
+* The early sign-off, run from a copy of ``signoff/yser_fld.toml`` that names the rake's
+  abstract as a macro, passes ``sdc``, ``constrained`` and ``exceptions`` in both modes on
+  the synthesized netlist and on the placed databases of yser_fld-place-6 and -7. The
+  configuration itself names no rake view yet, and the early run on it stops with
+  ``ORD-2013 instance u_rake LEF master rake not found``.
+* ``make check-floorplan-yser_fld`` (yser_fld-place-7) passes aspect, utilization, macros, keep-outs and
   layers. It fails pins, since it takes a port on the die's edge and the top's ports are
   bond pads 70 um inside it, and it fails scan, since the top has no chains yet.
 

@@ -34,3 +34,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The hardened rake, by the views its own flow writes.
+[[macro]]
+name = "rake"
+lef = "build/rake/abstract/rake.lef"
+gds = "build/rake/results/ihp-sg13g2/rake/base/6_final.gds"
+lib = { slow = "build/rake/abstract/rake_slow.lib", typical = "build/rake/abstract/rake_typ.lib", fast = "build/rake/abstract/rake_fast.lib" }

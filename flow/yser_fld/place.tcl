@@ -63,7 +63,6 @@ foreach bank [dict keys $capture_flops] {
   utl::info FLW 905 "Bank $bank: $placed capture flops along its pins."
 }
 
-
 # SUPPLY
 # Buffers that timing-driven placement adds join no supply net by themselves.
 global_connect

@@ -16,7 +16,7 @@ report_checks -path_delay max -corner slow -format full_clock_expanded \
 
 # BAND CONGESTION
 # A global route of the placed cells, kept in memory only, for the overflow in the
-# channels and the gap.
+# channels and the gap. The routing setup also gives the gap's box.
 source $::env(YSER_FLD_DIR)/setup.tcl
 set congestion $::env(REPORTS_DIR)/congestion_placed.rpt
 file delete $congestion
