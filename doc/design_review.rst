@@ -20,7 +20,7 @@ seen to pass.
      - 512 capture outputs, the write bus and controls (about 600 nets) crossed the 80 um gap between the bank columns, which offers about 230 usable vertical tracks.
      - high
      - The capture registers are AND-ed with the bank's one-hot select at E2 and OR-ed per channel, per column and across the gap, so one 64-bit bus leaves the band. E3 is a plain register beside the rake.
-     - Run yser_fld-place-6: global route with zero overflow in the band and gap; the E2 to E3 path has 4.373 ns of slack at the slow corner with placement parasitics (top placement record).
+     - Run yser_fld-place-7: global route with zero overflow in the band and gap; the E2 to E3 path has 4.358 ns of slack at the slow corner with placement parasitics (top placement record).
    * - R2
      - The pilot burst needs 97 words for 96 chips, and a timing step one chip earlier needs a word ahead. With one read slot per stream and frame, one early or late product per burst is wrong or the stream slips a chip per half slot.
      - medium
@@ -55,7 +55,7 @@ seen to pass.
      - A 2.45 mm die could not hold a 1.95 mm core once bond pad, seal-ring offset, pad and core ring (337 um a side) were counted.
      - medium
      - The die is the core plus 0.68 mm.
-     - Top floorplan record: a 2578.56 um core in a 3259.20 um die, 340 um a side. DRC of the sealed, filled top is not yet run.
+     - Top floorplan record: a 2581.92 um core in a 3262.56 um die, 340 um a side. DRC of the sealed, filled top is not yet run.
    * - R9
      - The core was sized for 53% at the first synthesis, but scan, the tree and repair add about 30%, so the final layout would sit near 59%.
      - medium

@@ -513,11 +513,16 @@ free area beside ``u_est_ram`` for the pilot-filter change. The sample input sit
 west pads, the symbol port by the east pads, and ``fb_tx`` by the south-east pads, so
 ``clk_sample`` reaches three islands without crossing the band.
 
-Sizes, from the plan's estimate until the first synthesis replaces them:
+Sizes from the first synthesis (``FINGERS`` = 6), as the floorplan scripts derive them:
 
-- band: two columns of 784.5 um strips and an 80 um gap, 1649 um wide; four strips of
-  191.3 um and two 80 um channels per column, 925 um high;
-- core: 0.70 mm2 of synthesized cells, plus 12% for scan and 15 to 20% for the tree and
-  repair, is about 0.92 mm2; with 1.30 mm2 of SRAM at 53% the core is near 2.05 mm square;
-- die: each side adds 70 um of bond pad, 70 um of seal-ring offset, 180 um of pad and about
-  17 um of core ring (review finding R8), so the die is the core plus 0.68 mm, near 2.72 mm.
+- band: two columns of 784.5 um strips and a gap of 100.8 um, 1670 um wide; four strips of
+  191.3 um and two channels of 113.4 um per column, 992 um high; the channels and gap are
+  wider than the 80 um that their nets need, because global routing overflowed at the
+  channel mouths with less (top floorplan record);
+- rake: 34,400 cells without buffers, 0.877 mm2 after the scan swap, on a 1292 um core at
+  62% after routing, a 1302 um block;
+- core: 0.54 mm2 of top cells after scan, tree and repair, 1.30 mm2 of SRAM and the
+  1.69 mm2 rake block, 3.54 mm2 in all, at 53% give a core of 2582 um square; the plan's
+  2.05 mm counted the rake's cells instead of its block;
+- die: each side adds 70 um of bond pad, 70 um of seal-ring offset, 180 um of pad and 20 um
+  of core ring (review finding R8), so the die is the core plus 0.68 mm, 3263 um square.

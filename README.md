@@ -20,14 +20,14 @@ commit `FIGURES_COMMIT` and the runs that the table names (records in `runs/`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: WNS +0.606 ns after detailed routing (OpenRCX); top: WNS +0.321 ns after detailed placement (placement parasitics, ideal clocks) | rake-route-3, yser_fld-place-6 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: WNS +0.606 ns after detailed routing (OpenRCX); top: WNS +0.174 ns after detailed placement (placement parasitics, ideal clocks) | rake-route-3, yser_fld-place-7 |
 | Hold at fast | 50 ps uncertainty | rake: +0.039 ns after routing; top: not yet (no tree) | rake-route-3 |
 | Sample clock insertion and skew | 3.5 ns and 0.6 ns | not measured: the top's tree is not built | |
 | Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | in the SDC; early sign-off of the top passes sdc, constrained, exceptions | scripts/ci.sh (top-early) |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
-| Square core at 53% | 53% of the final layout | core 2578.56 um, die 3259.20 um; 51% at detailed placement (final layout not yet built) | yser_fld-place-6 |
-| SRAM band routability (review R1) | no overflow | 0 global-route overflow in band and gap | yser_fld-place-6 |
+| Square core at 53% | 53% of the final layout | core 2581.92 um, die 3262.56 um; 51.4% at detailed placement (final layout not yet built) | yser_fld-place-7 |
+| SRAM band routability (review R1) | no overflow | 0 global-route overflow in band and gap; E2 to E3 slack 4.358 ns | yser_fld-place-7 |
 | Static IR drop | 3% a rail (2% top, 1% rake) | not measured | |
 | Seal ring, fill, DRC, LVS | clean | not yet run | |
 | Mutants | 85% and 70% | 26 of 30 and 14 of 20 | runs/function.rst |
