@@ -14,6 +14,17 @@ sdc = ["constraints/rake_func.sdc"]
 name = "shift"
 sdc = ["constraints/rake_shift.sdc"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ds_finger[3]", "pil_stream[4]"]
+reason = "the finger fields are sized for twelve fingers, and with FINGERS = 6 their top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the register bus is 16 bits wide and the widest finger register (FDELAY) has 10"
+
 # PORT BUDGETS
 # The rake's share of each path that crosses its edge; the top holds the rest.
 [[timing.port]]
