@@ -43,7 +43,7 @@ module yser_fld_tb;
   // PORTS
   logic       clk_core = 1'b0;
   logic       clk_sample = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic [7:0] smp_data = 8'h00;
   logic       smp_frame = 1'b0;
   logic       spi_sck = 1'b0;
@@ -717,6 +717,10 @@ module yser_fld_tb;
     slot_strobe = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
+    // rst_n falls after time 0, so that asynchronous resets act in an event-driven
+    // simulator even on registers whose clock does not run during reset (spi_sck).
+    rst_n = 1'b1;
+    #(1.0);
     rst_n = 1'b0;
     #(20.0);
     out_mode = OUT_QUIET;

@@ -1,0 +1,47 @@
+Rake: first whole sign-off run
+==============================
+
+``signoff run signoff/rake.toml -j 4`` on the routed rake of rake-final-4 (RTL of commit
+``db24205``, ``FINGERS`` = 6). The run was stopped after 72 minutes, before mutants,
+levels, goals and the rest had printed, so it gives no verdict. What it printed::
+
+   PASS  size         2 of 2 items passed
+   FAIL  structure    4 of 6 items passed
+           fail constant_output: ... ds_finger[3], pil_stream[4]
+           fail unread_input: ... cfg_wdata[10], cfg_wdata[11], ...
+   PASS  equiv        5 of 5 items passed
+   PASS  bench        4 of 4 items passed
+   PASS  crossings    2 of 2 items passed
+   PASS  lvs          9 of 9 items passed, 1407 s
+   PASS  routing      6 of 6 items passed
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  power        3 of 3 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  sdc          20 of 20 items passed
+   PASS  ir           2 of 2 items passed      (VDD 0.19%, against a 1% share)
+   FAIL  gatesim      0 of 2 items passed
+           fail synth/test=workload: fails from seed2, seed3: BENCH FAIL workload:
+           spi_miso 1 outside the data phase (bit 31 of a write of 04) (at 1.200 us)
+   PASS  rtl          5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+
+Structure. With six fingers the top bit of the finger fields of ``ds_finger`` and
+``pil_stream`` is always 0, and the finger registers use at most 10 bits of the 16-bit
+register bus. Both are by design; ``[[allow]]`` entries with these reasons were added to
+``signoff/rake.toml`` after the run.
+
+Gatesim. From two of the random start states the SPI shifter of the top (simulated as RTL
+around the rake's netlist) shifted its random content out on ``spi_miso`` during the first
+write. The bench held ``rst_n`` low from time 0, so the asynchronous reset never saw an
+edge, and ``spi_sck`` does not run during reset, so those registers never took their reset
+value in the event-driven simulation. The silicon reset is a level. The bench now starts
+with ``rst_n`` high and drops it 1 ns later; the bench passes with the change (13 of 13),
+and gatesim has not been rerun.
+
+Not run or not finished: mutants and gatesim at this level after the fix, levels, goals,
+faults and record. Both are listed in ``signoff/pending``.

@@ -14,7 +14,7 @@ core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output port
 **Status: not signed off.** The RTL, the reference model, the testbench, the constraints
 of both modes and both levels are in. The rake is routed; the top is placed, and its clock
 tree, routing, GDS and the whole `signoff` run are still open. The figures below come from
-commit `FIGURES_COMMIT` and the runs that the table names (records in `runs/`).
+the RTL of commit `db24205` (unchanged since in function) and the runs that the table names (records in `runs/`).
 
 ## Targets and results
 
@@ -28,9 +28,11 @@ commit `FIGURES_COMMIT` and the runs that the table names (records in `runs/`).
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
 | Square core at 53% | 53% of the final layout | core 2581.92 um, die 3262.56 um; 51.4% at detailed placement (final layout not yet built) | yser_fld-place-7 |
 | SRAM band routability (review R1) | no overflow | 0 global-route overflow in band and gap; E2 to E3 slack 4.358 ns | yser_fld-place-7 |
-| Static IR drop | 3% a rail (2% top, 1% rake) | not measured | |
-| Seal ring, fill, DRC, LVS | clean | not yet run | |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD; top not measured | rake-signoff-1 |
+| DRC, LVS | clean | rake: drc and lvs pass; top not built | rake-signoff-1 |
+| Seal ring and fill | at the top | not yet built | |
 | Mutants | 85% and 70% | 26 of 30 and 14 of 20 | runs/function.rst |
+| Sign-off | SIGNOFF PASS at every level | rake: a whole run stopped before its verdict, with structure and gatesim failing (fixed in the configuration and the bench, not rerun); top: not run; open items in `signoff/pending` | rake-signoff-1 |
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
