@@ -84,7 +84,9 @@ result.final := 6_final.gds
 # stamp of the stage before. The .sum file is
 # rewritten only when its content differs, so that dates alone never start a stage, and a
 # stamp holds the input hash of its stage.
-stage_inputs = $(if $(previous.$(2)),$(call block_inputs,$(1)) $(call stamp,$(1),$(previous.$(2))),$(call synth_inputs,$(1)))
+# A level may name the files of each stage (LEVEL_FILES.STAGE), so that a change to a later
+# stage's script leaves the earlier stages standing.
+stage_inputs = $(if $(previous.$(2)),$(or $($(1)_FILES.$(2)),$(call block_inputs,$(1))) $(call stamp,$(1),$(previous.$(2))),$(call synth_inputs,$(1)))
 
 define stage_rules
 $(BUILD)/$(1)/stamp/$(2).sum: $(call stage_inputs,$(1),$(2)) FORCE
@@ -107,16 +109,17 @@ $(BUILD)/$(1)/stamp/tools.sum: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # ABSTRACT
-# LEF and one Liberty view per corner from the placed database, each corner in a session
-# of its own, for the top to start with.
-$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),dplace) flow/lib/abstract.tcl FORCE
+# LEF and one Liberty view per corner from the routed database and its parasitics, each
+# corner in a session of its own, since with several corners loaded the fast view gets the
+# slow corner's clock-to-output.
+$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),final) flow/lib/abstract.tcl FORCE
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call stamp,$(1),abstract): $(BUILD)/$(1)/stamp/abstract.sum $(if $(wildcard $(BUILD)/$(1)/abstract/$(1)_typ.lib),,FORCE)
 	@mkdir -p $(BUILD)/$(1)/abstract
 	for corner in slow:1p08V_125C fast:1p32V_m40C typ:1p20V_25C; do \
-	  ABSTRACT_DESIGN=$(call results,$(1))/3_place.odb ABSTRACT_SDC=constraints/$(1)_func.sdc \
+	  ABSTRACT_DESIGN=$(call results,$(1))/6_final.odb ABSTRACT_SPEF=$(call results,$(1))/6_final.spef ABSTRACT_SDC=constraints/$(1)_func.sdc \
 	  ABSTRACT_CORNER=$$$${corner%%:*} ABSTRACT_LIBS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$$${corner%%:*}_$$$${corner#*:}.lib \
 	  ABSTRACT_DIR=$(BUILD)/$(1)/abstract SCAN_ENABLE_FREE=1 \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/abstract.tcl > $(BUILD)/$(1)/abstract/$$$${corner%%:*}.log 2>&1 \
@@ -181,3 +184,29 @@ check-floorplan-bad:
 	@echo "tests/cases/floorplan_bad.def fails the floorplan check, as it must"
 
 ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/placed.odb
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each level, and the project's own checks, each
+# of which is also run on an input that it must fail. A failing step does not stop the
+# others, and the target fails at the end if any did.
+include scripts/own.mk
+
+SIGNOFF_LEVELS := rake yser_fld
+OWN_CHECKS := own-flat-timing own-clock-sample own-utilization
+OWN_BAD_CHECKS := own-checks-bad
+
+.PHONY: signoff signoff-levels signoff-own
+signoff: all
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-levels || failed=1; \
+	$(MAKE) --no-print-directory -k signoff-own || failed=1; \
+	exit $$failed
+
+signoff-levels:
+	@failed=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$$level || failed=1; \
+	done; \
+	exit $$failed
+
+signoff-own: $(OWN_CHECKS) $(OWN_BAD_CHECKS)

@@ -68,6 +68,10 @@ if {[info exists ::env(SCAN_ENABLE_FREE)]} {
   # Left free for the flow, scan_en has three quarters of a core period to fan out.
   set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+
+  # In shift every register runs on clk_core, so the enable is timed against clk_core
+  # alone. Against the sample and SPI clocks it would be a crossing of a static signal.
+  set_false_path -from [get_ports scan_en] -to [get_clocks {clk_sample spi_sck}]
 }
 
 # Asynchronous inputs: the pin reaches its synchronizers, and the reset pins of the spi_sck

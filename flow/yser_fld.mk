@@ -17,6 +17,17 @@ yser_fld_SLOW_LIBS = \
   $(foreach macro,$(YSER_FLD_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
   $(BUILD)/rake/abstract/rake_slow.lib
 
+# Files of each stage. The settings, constraints and library scripts reach every stage.
+yser_fld_COMMON = flow/yser_fld/config.mk $(wildcard constraints/yser_fld_*.sdc) \
+  $(filter-out flow/lib/gate.tcl flow/lib/abstract.tcl,$(wildcard flow/lib/*.tcl))
+yser_fld_FILES.floorplan = $(yser_fld_COMMON) \
+  $(addprefix flow/yser_fld/,floorplan.tcl scan_swap.tcl pads.tcl setup.tcl pdn.tcl)
+yser_fld_FILES.place = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,place.tcl scan.tcl pads.tcl)
+yser_fld_FILES.dplace = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,report.tcl setup.tcl)
+yser_fld_FILES.cts = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,clock_pre.tcl clock.tcl)
+yser_fld_FILES.route = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,route_pre.tcl setup.tcl)
+yser_fld_FILES.final = $(yser_fld_COMMON)
+
 BLOCKS += yser_fld
 
 # The synthesized netlist, where CI's early sign-off of the top reads it.

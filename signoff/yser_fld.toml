@@ -41,3 +41,17 @@ name = "rake"
 lef = "build/rake/abstract/rake.lef"
 gds = "build/rake/results/ihp-sg13g2/rake/base/6_final.gds"
 lib = { slow = "build/rake/abstract/rake_slow.lib", typical = "build/rake/abstract/rake_typ.lib", fast = "build/rake/abstract/rake_fast.lib" }
+
+# SCAN
+# The chains pass through the rake and leave on sym_data[3:0] through a mux on test_mode,
+# where the RTL drives 0 in test mode. Compared with both held at 0, those outputs match.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan flops, lock-up latches and the scan output muxes are added by the flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lock-up latches where a scan chain passes from one clock branch to the next"

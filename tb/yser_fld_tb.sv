@@ -711,18 +711,22 @@ module yser_fld_tb;
   endtask
 
   task automatic power_on(input real low_ns = 1000.0);
-    spi_cs_n = 1'b1;
     spi_sck = 1'b0;
     spi_mosi = 1'b0;
     slot_strobe = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
-    // rst_n falls after time 0, so that asynchronous resets act in an event-driven
-    // simulator even on registers whose clock does not run during reset (spi_sck).
+    // rst_n falls after time 0, and spi_cs_n rises after it, so that every asynchronous
+    // reset sees an edge in an event-driven simulator. The SPI frame reset (rst_n and not
+    // spi_cs_n) would otherwise be low from time 0, and its registers, whose clock does
+    // not run during reset, would keep their start state.
+    spi_cs_n = 1'b0;
     rst_n = 1'b1;
     #(1.0);
     rst_n = 1'b0;
-    #(20.0);
+    #(1.0);
+    spi_cs_n = 1'b1;
+    #(19.0);
     out_mode = OUT_QUIET;
     pulse_rst_n(low_ns, 1'b0);
   endtask

@@ -15,6 +15,7 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/fld_pkg.sv \
 export SDC_FILE      ?= $(PROJECT_ROOT)/constraints/yser_fld_func.sdc
 export SCAN_ENABLE_FREE = 1
 export YSER_FLD_SDC  := $(SDC_FILE)
+export YSER_FLD_SHIFT_SDC = $(PROJECT_ROOT)/constraints/yser_fld_shift.sdc
 
 # MACROS
 SRAM_VIEWS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -26,6 +27,7 @@ RAKE_LEF      ?= $(PROJECT_ROOT)/build/rake/abstract/rake.lef
 RAKE_SLOW_LIB ?= $(PROJECT_ROOT)/build/rake/abstract/rake_slow.lib
 RAKE_TYP_LIB  ?= $(PROJECT_ROOT)/build/rake/abstract/rake_typ.lib
 RAKE_FAST_LIB ?= $(PROJECT_ROOT)/build/rake/abstract/rake_fast.lib
+export RAKE_LATENCY_FILE ?= $(PROJECT_ROOT)/build/rake/abstract/rake_slow_latency.txt
 
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef) $(RAKE_LEF)
 export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m).gds)
@@ -71,6 +73,7 @@ export CORE_AREA := $(shell awk 'BEGIN { c = $(YSER_FLD_CORE_SIDE); x = int(c / 
                      printf "340.32 340.20 %.2f %.2f", x + 340.32, y + 340.2 }')
 
 export FOOTPRINT_TCL = $(YSER_FLD_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(YSER_FLD_DIR)/scan_swap.tcl
 export MAKE_TRACKS   = $(FLOW_LIB_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(YSER_FLD_DIR)/setup.tcl
 export PDN_TCL       = $(YSER_FLD_DIR)/pdn.tcl
@@ -83,7 +86,7 @@ export MACRO_PLACE_HALO = 20 20
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(YSER_FLD_DIR)/place.tcl
-export POST_GLOBAL_PLACE_TCL = $(YSER_FLD_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(YSER_FLD_DIR)/scan.tcl
 export POST_DETAIL_PLACE_TCL = $(YSER_FLD_DIR)/report.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -91,14 +94,15 @@ export GPL_TIMING_DRIVEN = 1
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+export CTS_BUF_DISTANCE  = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL       = $(YSER_FLD_DIR)/clock_pre.tcl
 export POST_CTS_TCL      = $(YSER_FLD_DIR)/clock.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(YSER_FLD_DIR)/setup.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(YSER_FLD_DIR)/route_pre.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,72 @@
+# MACRO CLOCK PINS
+# The tree builder puts the SRAMs and the rake on one macro tree of their own, which
+# clocked the SRAMs 10.9 ns late (yser_fld-cts-1). Their clock pins leave the net here, so
+# that the tree serves the registers alone, and join the built tree in the post-tree step.
+set ::macro_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match RM_IHPSG13_* $master]} {
+    set pin A_CLK
+  } elseif {$master eq "rake"} {
+    set pin clk_core
+  } else {
+    continue
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 930 "[$inst getName]/$pin has no clock net"
+  }
+  lappend ::macro_clock_pins [list [$inst getName] $pin [$net getName]]
+  $iterm disconnect
+}
+utl::info FLW 931 "Took [llength $::macro_clock_pins] macro clock pins off their nets for the tree."
+
+# CLOCK MUXES
+# Each clock mux stands beside its own clock's pad, so that the pad drives a short wire.
+source $::env(YSER_FLD_DIR)/pads.tcl
+
+proc core_point {box} {
+  set core [[ord::get_db_block] getCoreArea]
+  set margin 10000
+  set x [expr {min(max([$box xMin], [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max([$box yMin], [$core yMin] + $margin), [$core yMax] - $margin)}]
+  return [list $x $y]
+}
+foreach {mux port} {u_clk_sample_mux.u_cell clk_sample u_spi_sck_mux.u_cell spi_sck} {
+  set inst [[ord::get_db_block] findInst $mux]
+  if {$inst eq "NULL"} {
+    utl::error FLW 935 "no clock mux $mux"
+  }
+  set pin_net [pad_core_net $port p2c]
+  lassign [core_point [[$pin_net getFirstOutput] getBBox]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# CORE CLOCK ROOT
+# The pad cell drives the root through a buffer beside it, since its own output is slow
+# into a long wire.
+set block [ord::get_db_block]
+set pad_net [pad_core_net clk_core p2c]
+set root_net [odb::dbNet_create $block clk_core_root]
+$root_net setSigType CLOCK
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_core_pad]
+foreach iterm [$pad_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root findITerm A] connect $pad_net
+[$root findITerm X] connect $root_net
+lassign [core_point [[$pad_net getFirstOutput] getBBox]] x y
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+
+# The tree builder moves a clock mux towards its sinks, so the muxes and the root buffer
+# are legalized here and held.
+detailed_placement
+foreach name {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell clkbuf_core_pad} {
+  [$block findInst $name] setPlacementStatus FIRM
+}

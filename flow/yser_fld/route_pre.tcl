@@ -1,0 +1,44 @@
+source $::env(YSER_FLD_DIR)/setup.tcl
+
+# RAKE EDGE DIODES
+# The rake's abstract carries no antenna figures, so a net that crosses its edge can break
+# the rule in the GDS while the router's check passes. Each net into the rake gets a diode
+# beside the rake's pin, and each gate that the rake drives gets one beside its input.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+
+proc add_diode {block master net iterm name} {
+  set box [$iterm getBBox]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach rake [$block getInsts] {
+  if {[[$rake getMaster] getName] ne "rake"} {
+    continue
+  }
+  foreach iterm [$rake getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      add_diode $block $diode $net $iterm "rake_edge_diode_$diodes"
+      incr diodes
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink getInst] ne $rake && [$sink isInputSignal]} {
+        add_diode $block $diode $net $sink "rake_edge_diode_$diodes"
+        incr diodes
+      }
+    }
+  }
+}
+utl::info FLW 940 "Placed $diodes diodes on the nets across the rake's edge."
+global_connect
+detailed_placement
+check_placement
