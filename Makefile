@@ -96,6 +96,7 @@ $(BUILD)/$(1)/stamp/$(2).sum: $(call stage_inputs,$(1),$(2)) FORCE
 
 $(call stamp,$(1),$(2)): $(BUILD)/$(1)/stamp/$(2).sum $(if $(wildcard $(call results,$(1))/$(result.$(2))),,FORCE)
 	$$(call orfs,$(1)) $(orfs_targets.$(2))
+	$(value $(1)_AFTER.$(2))
 	cp $$< $$@
 
 .PHONY: $(2)-$(1)

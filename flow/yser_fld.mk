@@ -22,9 +22,15 @@ yser_fld_COMMON = flow/yser_fld/config.mk $(wildcard constraints/yser_fld_*.sdc)
   $(filter-out flow/lib/gate.tcl flow/lib/abstract.tcl,$(wildcard flow/lib/*.tcl))
 yser_fld_FILES.floorplan = $(yser_fld_COMMON) \
   $(addprefix flow/yser_fld/,floorplan.tcl scan_swap.tcl pads.tcl setup.tcl pdn.tcl)
-yser_fld_FILES.place = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,place.tcl scan.tcl pads.tcl)
+yser_fld_FILES.place = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,place.tcl scan.tcl pads.tcl islands.tcl)
 yser_fld_FILES.dplace = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,report.tcl setup.tcl)
-yser_fld_FILES.cts = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,clock_pre.tcl clock.tcl)
+yser_fld_FILES.cts = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,clock_pre.tcl clock.tcl shift_hold.tcl sample_tree.tcl)
+
+# Shift-mode hold is repaired after the tree in a session of its own.
+yser_fld_AFTER.cts = SHIFT_DESIGN=$(call results,yser_fld)/4_cts.odb RAKE_VIEWS=$(BUILD)/rake/abstract \
+  YSER_FLD_SHIFT_SDC=constraints/yser_fld_shift.sdc HOLD_SLACK_MARGIN=0.03 DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/shift_hold.tcl > $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/4_2_shift_hold.log 2>&1 \
+  || { tail -20 $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/4_2_shift_hold.log; exit 1; }
 yser_fld_FILES.route = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,route_pre.tcl setup.tcl)
 yser_fld_FILES.final = $(yser_fld_COMMON)
 

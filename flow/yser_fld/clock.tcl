@@ -228,6 +228,8 @@ set sample_root [$block findNet clk_smp]
 if {$sample_root eq "NULL"} {
   utl::error FLW 937 "no net clk_smp"
 }
+source $::env(YSER_FLD_DIR)/sample_tree.tcl
+balance_sample_islands
 split_mixed_nets $sample_root 0 sample
 set sample_arrivals [lmap leaf [leaf_arrivals [tree_nets $sample_root 0]] {lindex $leaf 1}]
 balance_leaves $sample_root 0 [tcl::mathfunc::max {*}$sample_arrivals] 0.25 sample
@@ -315,13 +317,9 @@ report_clock_latency > $::env(REPORTS_DIR)/clock_latency_tree.txt
 # the tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1
 
-# SHIFT HOLD
-# In shift every register runs on clk_core, and paths between the functional clocks become
-# hold checks. They are repaired first, then functional timing.
-read_sdc $::env(YSER_FLD_SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
 # REPAIR
+# Shift-mode hold follows in a session of its own (shift_hold.tcl), since the port delays
+# of one mode's constraints can't be replaced by another's in one session.
 read_sdc $::env(YSER_FLD_SDC)
 estimate_parasitics -placement
 repair_timing_helper

@@ -70,3 +70,19 @@ detailed_placement
 foreach name {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell clkbuf_core_pad} {
   [$block findInst $name] setPlacementStatus FIRM
 }
+
+# TREE NETS
+# The tree builder gets every clock net by name: the core root, the capture gates' outputs,
+# the SPI clock, and the sample islands, so that it leaves the sample trunks alone.
+source $::env(YSER_FLD_DIR)/sample_tree.tcl
+set clock_nets [build_sample_trunks 600]
+lappend clock_nets clk_core_root clk_spi
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -clk_nets [join $clock_nets " "]]
+utl::info FLW 953 "Tree nets: [llength $clock_nets]."

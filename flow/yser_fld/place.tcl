@@ -66,3 +66,4 @@ foreach bank [dict keys $capture_flops] {
 # SUPPLY
 # Buffers that timing-driven placement adds join no supply net by themselves.
 global_connect
+

@@ -1,5 +1,6 @@
 source $::env(FLOW_LIB_DIR)/scan.tcl
 source $::env(YSER_FLD_DIR)/pads.tcl
+source $::env(YSER_FLD_DIR)/islands.tcl
 
 # Chain i runs from smp_data[i] through the rake's chain i, then through a quarter of the
 # top's flops of each clock branch, and leaves on sym_data[i] through the test-mode mux.
