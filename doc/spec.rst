@@ -483,6 +483,72 @@ so capture uses the same clock), every internal reset follows ``rst_n`` alone (`
 bypassed, reset bits and ``spi_cs_n`` gated off), and ``rst_n`` is held inactive. Four scan
 chains run from ``smp_data[3:0]`` to ``sym_data[3:0]``, through the top and the rake.
 
+Scan chains
+~~~~~~~~~~~
+
+Every flip-flop at both levels is a scan flop. The rake's flow stitches its own four
+chains between its ``scan_in`` and ``scan_out`` ports; the top's flow stitches the rest
+after global placement:
+
+- chain i enters on ``smp_data[i]``, passes the rake's chain i, then a quarter of the
+  top's flops of each clock branch, and leaves on ``sym_data[i]`` through a mux on
+  ``test_mode`` (the RTL drives 0 there in test mode);
+- the top's flops are taken branch by branch (SPI, core, the eight capture gates, sample),
+  each branch split into four strips from west to east;
+- a lock-up latch (``sg13g2_dllrq_1``, open while its launching clock is low, reset tied
+  inactive) stands at every change of clock branch, the step out of the rake included,
+  so 11 in each chain and 44 in all;
+- no chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Rake flops
+     - Top flops
+     - Lock-up latches
+     - Length
+   * - 0
+     - 2609
+     - 1148
+     - 11
+     - 3757
+   * - 1
+     - 2610
+     - 1150
+     - 11
+     - 3760
+   * - 2
+     - 2610
+     - 1149
+     - 11
+     - 3759
+   * - 3
+     - 2610
+     - 1151
+     - 11
+     - 3761
+
+Clock trees
+~~~~~~~~~~~
+
+``clk_core`` enters through a buffer beside its pad. The tree builder sees the registers
+only: the SRAM clock pins and the rake's pin leave the net before the tree is built, since
+the builder put them on a macro tree of their own that clocked the SRAMs 10.9 ns late. After
+the tree each SRAM gets a buffer beside its clock pin, fed from the net that feeds the
+nearest leaf buffer. The rake's pin takes the tree net whose arrival leaves the rake's
+registers at the median of the top's (the rake's own mean latency, 1.45 ns at slow, comes
+with its views), with delay cells for what no nearby net gives. Leaf nets that arrive
+early, the capture gates' branches among them, get a delay cell ahead of their driver.
+
+``clk_sample`` serves three islands by its pads: the sample input and the write side of
+the sample FIFO west of the rake, ``sym_tx`` by the east pads, and ``fb_tx`` by the
+south-east pads. The flow moves those units into their islands after global placement.
+Its clock mux stands beside the pad and drives a trunk of repeaters to each island's root,
+each island gets a tree of its own, and the nearer islands' roots wait behind delay cells
+until their registers meet the farthest island's. ``spi_sck`` has its mux beside its pad
+and one tree.
+
 Levels
 ------
 

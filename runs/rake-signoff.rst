@@ -45,3 +45,39 @@ and gatesim has not been rerun.
 
 Not run or not finished: mutants and gatesim at this level after the fix, levels, goals,
 faults and record. Both are listed in ``signoff/pending``.
+
+Rake: second whole sign-off run (rake-signoff-2)
+=================================================
+
+``signoff run signoff/rake.toml -j 4 --record`` on the same routed rake, with the
+structure allowances in and the bench dropping ``rst_n`` after time 0. It ran to its
+verdict in 75 minutes::
+
+   SIGNOFF FAIL rake (not signed off): 24 passed; failed: structure; open: mutants, gatesim
+   FAIL  structure    7 of 8 items passed
+           fail pending/*: nothing fails under the pending row rake:structure: remove the row
+   OPEN  gatesim      0 of 2 items passed
+           fail synth/test=workload: fails from seed2, seed3: BENCH FAIL workload:
+           spi_miso 1 outside the data phase (bit 31 of a write of 04) (at 1.201 us)
+   OPEN  mutants      1 of 2 items passed
+           fail all: 70 %, 21 of 30 caught (1 others proved equivalent)
+
+Every other check passed: lvs, drc, routing, antenna, placement, grid, ir, power,
+parasitics, electrical, corners, slack (setup +0.028 ns, hold +0.037 ns), clocks,
+constrained, exceptions, sdc, crossings, equiv, rtl, coverage, bench and size. Levels,
+goals, faults and record had nothing to judge at this level.
+
+Structure now passes; only its stale pending row failed, and the row is gone.
+
+Gatesim still failed from the same two start states. Dropping ``rst_n`` after time 0 was
+not enough: the SPI frame reset is ``rst_n`` and not ``spi_cs_n``, and the bench held
+``spi_cs_n`` high from time 0, so that reset was already low when ``rst_n`` fell and never
+saw an edge. The bench now holds ``spi_cs_n`` low until 1 ns after ``rst_n`` falls. With
+that change ``signoff run signoff/rake.toml --only gatesim`` passes (3 of 3 items, 418 s),
+and the top's bench still passes 13 of 13 with ``FIGURE chip_cycles 96.00``.
+
+Mutants. The all draw caught 21 of 30 (bar 85%); the control draw passes. The nine
+survivors are in ``rake_sched`` (slot offset constant, report routing of ``pil_hslot`` and
+``pil_first``), ``finger`` (return flags, commit conditions, ``next_number``) and
+``walsh16`` (``hslot``, queue reset). They stay listed in ``signoff/pending`` until the
+bench catches them.

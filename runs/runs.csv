@@ -14,3 +14,4 @@ yser_fld-cts-1,yser_fld,clock tree,-16.306,-2672.9,-37.231,,,,one macro tree for
 rake-final-4,rake,final,0.028,0.000,0.037,0,0,,signoff --only timing; worst is rst_n recovery; flow drop estimate 1.34% on VDD
 yser_fld-place-7,yser_fld,detailed placement,0.174,0.000,-0.315,0,,434491,pad groups centred on the built band; gate and floorplan check run
 rake-signoff-1,rake,sign-off,0.028,0.000,0.037,0,0,,whole run stopped before its verdict; lvs drc routing antenna timing ir(0.19%) pass; structure and gatesim fail
+rake-signoff-2,rake,sign-off,0.028,0.000,0.037,0,0,1029430,whole run to verdict (75 min); structure passes once its stale row is gone; gatesim fixed after (SPI frame reset edge); mutants all 21 of 30

@@ -1,4 +1,15 @@
-source $::env(YSER_FLD_DIR)/setup.tcl
+# ROUTING LAYERS
+# Region adjustments (set_global_routing_region_adjustment) raised the derated capacity
+# instead of lowering it: Metal2 read 7.4 million tracks of 1.46 million, -409%, with the
+# gap's 0.15, and Metal3 and Metal5 over -1200% with a strip of their own. The router
+# therefore gets layer adjustments alone. With those, one cell at the mouth of the gap, where
+# the bank addresses turn along the band's top edge, overflowed by one Metal5 track at a
+# reserve of 0.15 (yser_fld-route-12, Metal5 at 11.5% overall), so Metal5 keeps 0.10.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
 
 # RAKE EDGE DIODES
 # The rake's abstract carries no antenna figures, so a net that crosses its edge can break

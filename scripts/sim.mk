@@ -1,0 +1,54 @@
+# SIMULATION CHECKS
+# The scan shift runs in Verilator, which builds the top with the rake in a few minutes and
+# shifts its chains in seconds. An empty SIM_SEED draws a new seed, which every run prints.
+SIM_SEED ?=
+SIM_SIMULATOR ?= verilator
+SIM_JOBS ?= $(shell echo $$(( $(NUM_CORES) < 4 ? $(NUM_CORES) : 4 )))
+SIM_TOP_NETLIST ?= $(call results,yser_fld)/6_final.v
+SIM_RAKE_NETLIST ?= $(call results,rake)/6_final.v
+SIM_XPROP_NETLIST ?= $(call results,yser_fld)/1_2_yosys.v
+SIM_XPROP_NS ?= 20000
+
+sim_scan = python3 scripts/scan_shift.py --simulator $(SIM_SIMULATOR) --jobs $(SIM_JOBS) \
+  $(if $(SIM_SEED),--seed $(SIM_SEED))
+
+# Icarus stops on the member selects of combiner's operation array, so the four-state run
+# reads the synthesized top with the rake's final netlist.
+sim_xprop = python3 scripts/xprop.py --netlist $(SIM_XPROP_NETLIST) --rake-netlist $(SIM_RAKE_NETLIST)
+
+.PHONY: own-scan-shift own-scan-shift-rake own-xprop own-sim-bad
+
+# SCAN SHIFT
+own-scan-shift:
+	@mkdir -p $(BUILD)/own/scan_shift
+	$(sim_scan) --level yser_fld --netlist $(SIM_TOP_NETLIST) --rake-netlist $(SIM_RAKE_NETLIST) \
+	  --out $(BUILD)/own/scan_shift 2>&1 | tee $(BUILD)/own/scan_shift/scan_shift.log
+
+own-scan-shift-rake:
+	@mkdir -p $(BUILD)/own/scan_shift_rake
+	$(sim_scan) --level rake --netlist $(SIM_RAKE_NETLIST) \
+	  --out $(BUILD)/own/scan_shift_rake 2>&1 | tee $(BUILD)/own/scan_shift_rake/scan_shift.log
+
+# FOUR-STATE RESET
+own-xprop:
+	@mkdir -p $(BUILD)/own/xprop
+	$(sim_xprop) --run-ns $(SIM_XPROP_NS) --out $(BUILD)/own/xprop 2>&1 | tee $(BUILD)/own/xprop/xprop.log
+
+# FAILING INPUTS
+# The rake's netlist with the scan inputs of two flops in chains 0 and 1 swapped must fail
+# both the trace and the shift, and the reset run must fail on an X forced onto irq.
+own-sim-bad:
+	@mkdir -p $(BUILD)/own/sim_bad
+	@bad=$(BUILD)/own/sim_bad; \
+	python3 tests/cases/scan_swap/swap_links.py --level rake $(SIM_RAKE_NETLIST) $$bad/rake_swapped.v; \
+	if $(sim_scan) --level rake --netlist $$bad/rake_swapped.v --out $$bad/scan > $$bad/scan.log 2>&1; then \
+	  echo "scan_shift passed a netlist with two chain links swapped"; exit 1; fi; \
+	grep -q '^FAIL chain 0 ends at scan_out\[1\]' $$bad/scan.log \
+	  && grep -q '^FAIL chain 0: [0-9]* mismatches' $$bad/scan.log || { tail -5 $$bad/scan.log; exit 1; }; \
+	grep '^FAIL' $$bad/scan.log; \
+	if $(sim_xprop) --run-ns 8000 --plusargs "$$(cat tests/cases/xprop_x/plusargs)" \
+	  --out $$bad/xprop > $$bad/xprop.log 2>&1; then \
+	  echo "xprop passed with irq forced to X"; exit 1; fi; \
+	grep -q '^FAIL irq unknown' $$bad/xprop.log || { tail -5 $$bad/xprop.log; exit 1; }; \
+	grep '^FAIL' $$bad/xprop.log
+	@echo "scan_shift and xprop fail on their failing inputs, as they must"
