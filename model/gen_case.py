@@ -54,10 +54,28 @@ def move_list(case):
             for move in case.get("reassign", [])]
 
 
-def move_items(case, commits):
+def early_window(move, delays):
+    """Span for a write that is ready between the old and the new delay's events of the
+    half slot before the commit. The new event then finds the finger running and is
+    skipped, so the commit still takes effect at the chosen half slot."""
+    old = delays[move["finger"]][move["half_slot"] - 1]
+    old_event = fld_model.start_event(move["half_slot"] - 1, old)
+    new_event = fld_model.start_event(move["half_slot"] - 1, move["delay"])
+    first = old_event - fld_model.COMMIT_READY + 3
+    last = new_event - fld_model.COMMIT_READY - 2
+    if last - first < 2 * fld_model.COMMIT_MARGIN:
+        raise SystemExit("finger %d: an early write needs a new delay at least %d chips "
+                         "after the old one" % (move["finger"], 2 * fld_model.COMMIT_MARGIN + 5))
+    return first, last
+
+
+def move_items(case, commits, delays):
     """Mid-run writes with the wr_chip span in which each must land, in time order."""
     windows = {(c["finger"], c["half_slot"]): (c["first_write"], c["last_write"])
                for c in commits}
+    for move in case.get("reassign", []):
+        if move.get("early_write", False):
+            windows[move["finger"], move["half_slot"]] = early_window(move, delays)
     items = []
     for half_slot, writes in move_list(case):
         first, last = windows[(writes[-1][0] - fld_model.REG_FINGER) >> 2, half_slot]
@@ -192,7 +210,8 @@ def main():
     write_hex(os.path.join(folder, "fb.hex"), result["feedback"], 5)
     write_hex(os.path.join(folder, "fstat.hex"), result["fstat"], 4)
     if moves:
-        write_hex(os.path.join(folder, "reassign.hex"), move_items(case, result["commits"]), 16)
+        write_hex(os.path.join(folder, "reassign.hex"),
+                  move_items(case, result["commits"], result["delays"]), 16)
 
     # REPORT
     errors, total, mac_errors, mac_total = sanity(case, sectors, result, half_slots)

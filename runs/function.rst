@@ -31,35 +31,109 @@ Mutants
 The first draw caught 22 of 30 mutants over all modules (73%, against 85%) and 14 of 20 in
 control logic. Three runs were added: ``modes`` (test mode, in which the sample domain
 follows ``clk_core``), ``drc`` (thresholds one LSB either side of 16 S = THR N, and a
-tracking finger just below its step point) and a dropped chip in ``frame``. The second
-run, 693 s::
+tracking finger just below its step point) and a dropped chip in ``frame``. That gave 26 of
+30 and 14 of 20 at the top (693 s).
 
-   PASS  mutants      2 of 2 items passed, 693 s
+The rake's own draw (``signoff/rake.toml``) is run on the ``workload`` run alone, and it
+caught only 21 of 30. Its survivors all sat in fingers or cases that the workload case never
+exercises, so the workload run now goes on, after its figure, with a second case
+``finger_mix`` (three half slots, all six fingers) that replays under mid-run commits like
+``reassign``:
+
+- fingers 3 and 5 at the same delay, so their second read slots are used in the same frames,
+- finger 0 tracking one step later and finger 2 one step earlier across a chip boundary, so
+  its next start finds one word left,
+- finger 1 alone in sector 1, whose DRC is the best and is not saturated, so its pilot
+  half slot and its Dp both reach the feedback word,
+- a commit of finger 0 with pilot history, whose first report must clear the count,
+- a commit of finger 5 to a delay 70 chips later, written so that it is ready between the
+  old and the new start events of the half slot before. The new event finds the finger
+  running and must be skipped. ``model/gen_case.py`` gives this write its own span
+  (``early_write``), and the expected vectors are the model's for the commit at half slot 2.
+
+Two checks were added elsewhere. The ``spi`` run reads back a second pass, written in
+descending address order with a value of its own at each address (the random patterns of
+seed 1 happened to leave MAC_INDEX 3 equal to the last write in both passes). The
+``strobe`` run writes 0 to CTRL while aligned and expects ALIGNED to stay. ``test=reassign``
+now uses the same task and also checks DRC_LAST.
+
+Runs with the default seed, ``-j 3``::
+
+   signoff run signoff/yser_fld.toml --only bench     --out build/mut-dev/bench   131 s
+   signoff run signoff/rake.toml     --only mutants   --out build/mut-dev/rake    839 s
+   signoff run signoff/yser_fld.toml --only mutants   --out build/mut-dev/top    1335 s
+
+The bench passes all eight runs. Its simulation time (``rtl_simulation_s``) went from
+32.8 s (build/signoff-bench-final) to 36.1 s (build/mut-dev/bench), and the workload run
+alone from 5.4 s to 11.2 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - All modules
-     - Control logic
+     - Top, all modules
+     - Top, control logic
+     - Rake, all modules
+     - Rake, control logic
    * - first draw
      - 22 of 30
      - 14 of 20
+     -
+     -
    * - with the modes and drc runs
      - 26 of 30
      - 14 of 20
+     - 21 of 30
+     - 17 of 20
+   * - with finger_mix and the two checks (build/mut-dev/top, build/mut-dev/rake)
+     - 26 of 30
+     - 17 of 20
+     - 26 of 30
+     - 18 of 20
 
-Survivors that no test reaches yet, listed as weaknesses of the bench:
+Caught by the new tests: rake 3, 12, 18, 20, 24 and control 92 (all in ``finger_mix``),
+top control 99 (``finger_mix``), 107 (``spi``) and 110 (``strobe``). The rake passes its bars,
+so the ``rake:mutants`` row in ``signoff/pending`` no longer holds and the check fails on it
+until the row is removed.
 
-- 7, the symbol FIFO's storage never reset: an entry is read only after it is written and
-  ``sym_data`` is 0 while ``sym_valid`` is low, so this looks equivalent (not proved).
-- 19, ``decide_now`` in the MAC decoder's base sum: it shows only if a MAC transfer lands in
-  the decision cycle, which the model's cases keep eight frames away from.
-- 21, the core reset synchronizer's first stage never reset: the register file leaves reset
-  a cycle early, which no port shows because SPI access starts 100 ns later.
-- 32, the tracker deciding at report count 21 instead of 17: the decision comes a few
-  cycles later; not proved equivalent.
-- control 95, 99, 100, 103, 107, 110: a finger's pending-match flag never reset, the
-  tracker's later step stuck, the ``first`` flag's condition inverted, DRC search
-  continuing without alignment, a MAC_INDEX write decode stuck, and RESYNC on a stuck
-  data bit. These were not worked on.
+Survivors left, with the reason no port shows them:
+
+- top 7, the symbol FIFO's storage never reset: ``sym_tx`` loads ``sym_data`` from the FIFO
+  only on a pop, which needs a written entry, so a stale entry never reaches a port.
+- top 19, ``decide_now`` in the MAC decoder's base sum: it needs a MAC transfer in the
+  decision cycle. The decision comes at ``wr_chip`` mod 1024 = 538 + L (L >= 0), and a
+  finger's MAC transfers end at 163 + floor((D - 2) / 4) <= 418, so no legal setting makes
+  them meet.
+- top 21, the core reset synchronizer's first stage never reset: the core leaves reset one
+  cycle early. The specification fixes no port latency to that cycle, so a test would have
+  to compare timing with the RTL itself.
+- top 32, the tracker deciding at report count 21 instead of 17: every add is in by count
+  16, so the same decision is made four cycles later, inside the report. Only an FSTAT read
+  landing in those 34 ns could see it.
+- top control 95, a finger's pending-match flag never reset: it is reloaded every cycle
+  from reset logic, so the first clock of any ``rst_n`` pulse (200 ns at least) clears it.
+- top control 100, ``take_diff`` inverted for ``pil_first``: the flag is then taken one
+  cycle before the report, from the same finger, and a finger's ``first`` changes only at
+  its next pilot, a half slot later.
+- top control 103, ``aligned`` stuck for ``best_sector``: a search starts only while
+  aligned and clears ``best_sector`` first, so a value left from before a loss of
+  alignment is never used.
+- rake 9, finger 5's ``return_first`` taken in every cycle of ``pilot_start`` but the first
+  word's: it then follows ``start_first`` from the start event on, which already holds the
+  value the first word would take, and the previous report is done long before.
+- rake 14 and 15, bit 2 of a finger's half-slot number (``ds_hslot`` of finger 5, and the
+  PN seek target of finger 1): both show from half slot 4 on, which needs a case of five
+  half slots, about 6 s more of bench time. Left to a longer run.
+- rake 16, a Walsh queue never reset: an entry is read only while ``count`` covers it,
+  and ``count`` is reset, so every read follows a write.
+- rake control 95, ``start_first`` of finger 5 inverted: with the inversion on its own
+  hold path the flag toggles every cycle after a start, and the first pilot word always
+  returns an even number of cycles after the start (read slots sit on even frame cycles,
+  frames are 96 cycles), so ``return_first`` takes the right value.
+- rake control 97, ``start`` inverted for ``start_phase``: the register follows the delay in
+  use every cycle but the start cycle, and is right again one cycle after a commit, frames
+  before the first pilot word uses it.
+
+The rake's bench list is fixed to ``+test=workload`` by ``scripts/gen_design_json.py``, so
+every rake test has to live in that run. A rake run list there would let ``reassign`` and
+``drc`` count at that level and keep the workload run short.

@@ -15,3 +15,6 @@ rake-final-4,rake,final,0.028,0.000,0.037,0,0,,signoff --only timing; worst is r
 yser_fld-place-7,yser_fld,detailed placement,0.174,0.000,-0.315,0,,434491,pad groups centred on the built band; gate and floorplan check run
 rake-signoff-1,rake,sign-off,0.028,0.000,0.037,0,0,,whole run stopped before its verdict; lvs drc routing antenna timing ir(0.19%) pass; structure and gatesim fail
 rake-signoff-2,rake,sign-off,0.028,0.000,0.037,0,0,1029430,whole run to verdict (75 min); structure passes once its stale row is gone; gatesim fixed after (SPI frame reset edge); mutants all 21 of 30
+yser_fld-cts-8,yser_fld,clock tree,,,,,,,scan chains; SRAM and rake pins hung after the tree; core 0.95-4.85 ns; sample 1.54-4.55 ns; CTS step failed on reading a second SDC
+yser_fld-cts-12,yser_fld,clock tree,0.001,0.000,0.030,,,,sample islands and trunks; core 3.25-4.50 ns; sample insertion 2.81-3.01 ns skew 0.19 ns (estimate); shift hold +0.03 after 312 buffers
+yser_fld-route-12,yser_fld,global route,,,,1,,,without region adjustments; 1 Metal5 overflow at the gap mouth

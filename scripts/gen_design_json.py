@@ -53,9 +53,8 @@ def main():
     chip_files = ordered(closure(CHIP_TOP, mods), mods)
     rake_files = ordered(closure(RAKE_TOP, mods), mods)
     rest = [f for f in chip_files if f not in rake_files or f == "rtl/fld_pkg.sv"]
-    bench_files = sorted(str(p.relative_to(ROOT)) for p in (ROOT / "tb").glob("*.sv"))
-    top_bench = [f for f in bench_files if f.endswith("yser_fld_tb.sv")]
-    bench_files = [f for f in bench_files if f not in top_bench] + top_bench
+    # The scan and reset benches under tb/ run on netlists through their own scripts.
+    bench_files = ["tb/yser_fld_tb.sv"]
     runs_file = ROOT / "tb" / "runs.txt"
     runs = [line.strip() for line in runs_file.read_text().splitlines()
             if line.strip() and not line.startswith("#")]

@@ -850,6 +850,11 @@ module yser_fld_tb;
           worst = interval;
       end
       $display("FIGURE chip_cycles %0.2f", worst);
+
+      // Finger corners that the workload case does not reach: two fingers whose second
+      // read slots meet, tracking steps both ways, a lone finger deciding the DRC, and two
+      // mid-run commits, one of them written before a start event that must be skipped.
+      test_moves("finger_mix");
     end
   endtask
 
@@ -1033,6 +1038,21 @@ module yser_fld_tb;
         if (rw_mask(address) != 0)
           spi_expect(address, pattern[address] & rw_mask(address), "read-back");
       end
+    end
+
+    // descending pass with a value of its own at each address, so that a write decoded
+    // for every address leaves a wrong value behind
+    for (int a = 127; a >= 0; a--) begin
+      address = 7'(a);
+      if (rw_mask(address) != 0) begin
+        pattern[address] = {1'b0, address, 1'b0, address} ^ 16'h5a5a;
+        spi_write(address, pattern[address]);
+      end
+    end
+    for (int a = 0; a < 128; a++) begin
+      address = 7'(a);
+      if (rw_mask(address) != 0)
+        spi_expect(address, pattern[address] & rw_mask(address), "descending read-back");
     end
 
     // number of fingers seen at the port
@@ -1345,6 +1365,10 @@ module yser_fld_tb;
     #(4.0 * chip_ns());
     check_status(7'(1 << STROBE_ERR), 1'b1, "STATUS after a strobe in mid half slot");
     spi_write(REG_STATUS, 16'(1 << STROBE_ERR));
+
+    // a CTRL write with no action bit set leaves the alignment alone
+    spi_write(REG_CTRL, 16'h0000);
+    check_status(7'h00, 1'b1, "STATUS after a write of 0 to CTRL");
     wait_symbols((50 + 47) * PERIOD_BYTES + 1, 2800.0);
     wait_fb(1, 100.0);
 
@@ -1422,10 +1446,14 @@ module yser_fld_tb;
     end
   endtask
 
-  task automatic test_reassign();
-    load_case("reassign");
-    load_moves("reassign");
-    power_on();
+  task automatic test_moves(input string name);
+    logic [15:0] value;
+    load_case(name);
+    load_moves(name);
+    if (rst_rise_time > 0.0)
+      pulse_rst_n(1000.0, 1'b0);
+    else
+      power_on();
     write_case_regs();
     restart_check();
     start_case(STREAM_IDLE);
@@ -1438,10 +1466,12 @@ module yser_fld_tb;
       end
     join
 
-    check_status(status_expected, 1'b1, "STATUS at the end of the case");
+    check_status(status_expected, 1'b1, $sformatf("STATUS at the end of case %0s", name));
     check_fstat();
     if (marker_time.size() != hslots_expected)
-      fail($sformatf("%0d half-slot markers, %0d expected", marker_time.size(), hslots_expected));
+      fail($sformatf("%0d half-slot markers in case %0s, %0d expected", marker_time.size(), name, hslots_expected));
+    spi_read(REG_DRC_LAST, value);
+    expect_equal(value[3:0], fb_mem[fb_lines - 1][19:16], "DRC_LAST after the last feedback word");
   endtask
 
   // TEST MODE TEST
@@ -1571,7 +1601,7 @@ module yser_fld_tb;
       end
       default: begin
         phase_fraction = 0.34;
-        watchdog_us = 8000.0;
+        watchdog_us = 16000.0;
       end
     endcase
     void'($value$plusargs("phase=%f", phase_fraction));
@@ -1587,7 +1617,7 @@ module yser_fld_tb;
       "spi": test_spi();
       "frame": test_frame();
       "strobe": test_strobe();
-      "reassign": test_reassign();
+      "reassign": test_moves("reassign");
       "drc": test_workload("drc_edge");
       "modes": test_modes();
       default: fail({"unknown test ", test_name});

@@ -1,0 +1,35 @@
+# REPAIR ON GLOBAL ROUTES
+# The flow's own repair ends with an incremental global route that stops on any overflow,
+# and the hold buffers of the first routed top left some there (yser_fld-route-13). This
+# repair runs the same steps, lets the incremental route finish with the overflow, and
+# reports it, so that detailed routing can judge it.
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_post_repair_timing.rpt
+
+set overflow 0
+if {[file exists $reports/congestion_post_repair_timing.rpt]} {
+  set stream [open $reports/congestion_post_repair_timing.rpt]
+  foreach {all amount} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
+    incr overflow $amount
+  }
+  close $stream
+}
+utl::info FLW 960 "Global-route overflow after repair: $overflow."
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas_post_repair.log
+estimate_parasitics -global_routing
+source $::env(FLOW_LIB_DIR)/report.tcl
+write_timing_summary $reports/timing_grt.txt
