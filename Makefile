@@ -78,6 +78,12 @@ result.cts := 4_cts.odb
 result.route := 5_route.odb
 result.final := 6_final.gds
 
+VIEW_STAGE ?= final
+view_db.final := 6_final.odb
+view_spef.final := 6_final.spef
+view_db.dplace := 3_place.odb
+view_spef.dplace :=
+
 # A stage runs again when the hash of its inputs changes. Synthesis reads the block's
 # settings, constraints and RTL, the tools, and the stamps of the blocks it needs. A later
 # stage reads the block's flow files, less the scripts of the checks and views, and the
@@ -112,15 +118,16 @@ $(BUILD)/$(1)/stamp/tools.sum: FORCE
 # ABSTRACT
 # LEF and one Liberty view per corner from the routed database and its parasitics, each
 # corner in a session of its own, since with several corners loaded the fast view gets the
-# slow corner's clock-to-output.
-$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),final) flow/lib/abstract.tcl FORCE
+# slow corner's clock-to-output. CI, which goes no further than placement, sets
+# VIEW_STAGE=dplace for views from the placed database with estimated parasitics.
+$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),$(VIEW_STAGE)) flow/lib/abstract.tcl FORCE
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call stamp,$(1),abstract): $(BUILD)/$(1)/stamp/abstract.sum $(if $(wildcard $(BUILD)/$(1)/abstract/$(1)_typ.lib),,FORCE)
 	@mkdir -p $(BUILD)/$(1)/abstract
 	for corner in slow:1p08V_125C fast:1p32V_m40C typ:1p20V_25C; do \
-	  ABSTRACT_DESIGN=$(call results,$(1))/6_final.odb ABSTRACT_SPEF=$(call results,$(1))/6_final.spef ABSTRACT_SDC=constraints/$(1)_func.sdc \
+	  ABSTRACT_DESIGN=$(call results,$(1))/$(view_db.$(VIEW_STAGE)) ABSTRACT_SPEF=$(view_spef.$(VIEW_STAGE):%=$(call results,$(1))/%) ABSTRACT_SDC=constraints/$(1)_func.sdc \
 	  ABSTRACT_CORNER=$$$${corner%%:*} ABSTRACT_LIBS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$$${corner%%:*}_$$$${corner#*:}.lib \
 	  ABSTRACT_DIR=$(BUILD)/$(1)/abstract SCAN_ENABLE_FREE=1 \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/abstract.tcl > $(BUILD)/$(1)/abstract/$$$${corner%%:*}.log 2>&1 \

@@ -24,7 +24,7 @@ step() {
 }
 
 # FUNCTION
-step top-function signoff run signoff/yser_fld.toml -j "$THREADS" --only lock,design,bench,mutants --out build/ci/top-function
+step top-function signoff run signoff/yser_fld.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/ci/top-function
 step rake-function signoff run signoff/rake.toml -j "$THREADS" --only lock,design,bench --out build/ci/rake-function
 
 # RAKE THROUGH GLOBAL PLACEMENT
@@ -33,8 +33,8 @@ step rake-flow make ci-flow NUM_CORES="$THREADS"
 step rake-early signoff run signoff/rake.toml -j "$THREADS" --early build/rake/ci/placed.odb --out build/ci/rake-early
 
 # TOP LEVEL ON ITS SYNTHESIZED NETLIST
-# The top reads the rake's abstract, written from its detailed placement.
-step top-synth make synth-yser_fld NUM_CORES="$THREADS"
+# The top reads the rake's views, written here from its detailed placement.
+step top-synth make synth-yser_fld NUM_CORES="$THREADS" VIEW_STAGE=dplace
 step top-early signoff run signoff/yser_fld.toml -j "$THREADS" --early build/yser_fld/ci/synth.v --out build/ci/top-early
 
 echo

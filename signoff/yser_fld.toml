@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/1_2_yosys.v"
 odb = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/6_final.odb"
-gds = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/6_final.gds"
+gds = "build/yser_fld/gds/yser_fld.gds"
 
 [[mode]]
 name = "func"

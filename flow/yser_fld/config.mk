@@ -105,6 +105,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(YSER_FLD_DIR)/route_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(YSER_FLD_DIR)/route_post.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -2,7 +2,8 @@
 # The flow's own repair ends with an incremental global route that stops on any overflow,
 # and the hold buffers of the first routed top left some there (yser_fld-route-13). This
 # repair runs the same steps, lets the incremental route finish with the overflow, and
-# reports it, so that detailed routing can judge it.
+# reports it, so that detailed routing can judge it. Antennas are repaired after it, since
+# repair_design stopped on a parasitics state (EST-0104) after the flow's own antenna repair.
 set reports $::env(REPORTS_DIR)
 estimate_parasitics -global_routing
 repair_design_helper
@@ -26,10 +27,12 @@ if {[file exists $reports/congestion_post_repair_timing.rpt]} {
 }
 utl::info FLW 960 "Global-route overflow after repair: $overflow."
 
-# ANTENNAS
-repair_antennas -iterations 5
-check_placement -verbose
-check_antennas -report_file $reports/grt_antennas_post_repair.log
 estimate_parasitics -global_routing
 source $::env(FLOW_LIB_DIR)/report.tcl
 write_timing_summary $reports/timing_grt.txt
+
+# ANTENNAS
+# The repair leaves no global routes to estimate from (EST-0005), so it comes last.
+repair_antennas -iterations 5
+check_placement -verbose
+check_antennas -report_file $reports/grt_antennas_post_repair.log
