@@ -197,14 +197,14 @@ ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/pla
 # Every level to GDS, the sign-off command on each level, and the project's own checks, each
 # of which is also run on an input that it must fail. A failing step does not stop the
 # others, and the target fails at the end if any did.
-include scripts/own.mk scripts/sim.mk
+include scripts/own.mk scripts/sim.mk scripts/gds.mk
 
 SIGNOFF_LEVELS := rake yser_fld
-OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-scan-shift own-scan-shift-rake own-xprop
-OWN_BAD_CHECKS := own-checks-bad own-sim-bad
+OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-scan-shift own-scan-shift-rake own-xprop gds-density-yser_fld
+OWN_BAD_CHECKS := own-checks-bad own-sim-bad gds-density-bad
 
 .PHONY: signoff signoff-levels signoff-own
-signoff: all
+signoff: all gds-yser_fld
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-levels || failed=1; \
 	$(MAKE) --no-print-directory -k signoff-own || failed=1; \

@@ -18,3 +18,6 @@ rake-signoff-2,rake,sign-off,0.028,0.000,0.037,0,0,1029430,whole run to verdict 
 yser_fld-cts-8,yser_fld,clock tree,,,,,,,scan chains; SRAM and rake pins hung after the tree; core 0.95-4.85 ns; sample 1.54-4.55 ns; CTS step failed on reading a second SDC
 yser_fld-cts-12,yser_fld,clock tree,0.001,0.000,0.030,,,,sample islands and trunks; core 3.25-4.50 ns; sample insertion 2.81-3.01 ns skew 0.19 ns (estimate); shift hold +0.03 after 312 buffers
 yser_fld-route-12,yser_fld,global route,,,,1,,,without region adjustments; 1 Metal5 overflow at the gap mouth
+yser_fld-route-13,yser_fld,global route,0.002,0.000,,0,,,Metal5 reserve 0.10; zero overflow at first route; flow's incremental route after hold repair stopped on congestion
+yser_fld-route-15,yser_fld,global route,,,,0,,,own repair step; overflow 0 after repair; antenna repair removed the global routes
+yser_fld-route-17,yser_fld,detailed route,0.002,0.000,,0,0,,repairs on global routes; detailed route 15 min with 0 violations; 488 then 21 then 4 antenna violations repaired to 0; flow IR estimate 4.40%; utilization 54.29% (rake by outline)

@@ -30,7 +30,8 @@ RAKE_FAST_LIB ?= $(PROJECT_ROOT)/build/rake/abstract/rake_fast.lib
 export RAKE_LATENCY_FILE ?= $(PROJECT_ROOT)/build/rake/abstract/rake_slow_latency.txt
 
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef) $(RAKE_LEF)
-export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m).gds) \
+  $(PROJECT_ROOT)/build/rake/results/ihp-sg13g2/rake/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(RAKE_SLOW_LIB)
 export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib) $(RAKE_TYP_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib) $(RAKE_FAST_LIB)

@@ -2,8 +2,7 @@
 # The flow's own repair ends with an incremental global route that stops on any overflow,
 # and the hold buffers of the first routed top left some there (yser_fld-route-13). This
 # repair runs the same steps, lets the incremental route finish with the overflow, and
-# reports it, so that detailed routing can judge it. Antennas are repaired after it, since
-# repair_design stopped on a parasitics state (EST-0104) after the flow's own antenna repair.
+# reports it, so that detailed routing can judge it.
 set reports $::env(REPORTS_DIR)
 estimate_parasitics -global_routing
 repair_design_helper
@@ -32,7 +31,9 @@ source $::env(FLOW_LIB_DIR)/report.tcl
 write_timing_summary $reports/timing_grt.txt
 
 # ANTENNAS
-# The repair leaves no global routes to estimate from (EST-0005), so it comes last.
-repair_antennas -iterations 5
-check_placement -verbose
-check_antennas -report_file $reports/grt_antennas_post_repair.log
+# Repaired after detailed routing only: repair_antennas here left the database without
+# global routes (EST-0005 after it, and detailed routing found none), and before the
+# timing repair it stopped repair_design (EST-0104).
+if {![grt::have_routes]} {
+  utl::error FLW 961 "no global routes left for detailed routing"
+}

@@ -1,0 +1,61 @@
+# SEALED AND FILLED LAYOUT
+# The kit's seal ring goes around the die and the fill into the top cell of the flow's
+# GDS. Sign-off reads the result. The layout is built again when the flow's GDS or these
+# scripts change in content, not in date alone.
+PYTHON_EXE ?= python3
+GDS_THREADS ?= 4
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+# Kit cells whose outline takes no fill on the layers that they draw, and bond pads, under
+# which no fill goes at all. The rake is not among them: its own wiring is kept clear like
+# the top's.
+GDS_BLOCKS := sg13g2_IOPad*,sg13g2_Filler*,sg13g2_Corner,RM_IHPSG13_*
+GDS_SOLID := bondpad_*
+
+seal_ring = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
+  klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py
+density_check = $(PYTHON_EXE) scripts/fill_density.py --threads $(GDS_THREADS)
+
+GDS_FLOW := $(BUILD)/yser_fld/results/ihp-sg13g2/yser_fld/base
+GDS_DIR := $(BUILD)/yser_fld/gds
+
+$(GDS_DIR)/inputs.sum: $(BUILD)/yser_fld/stamp/final.done scripts/seal_fill.py scripts/gds.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(GDS_FLOW)/6_final.gds $(GDS_FLOW)/6_final.def scripts/seal_fill.py scripts/gds.mk | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The kit's script takes its width along y and its height along x.
+$(GDS_DIR)/yser_fld.gds: $(GDS_DIR)/inputs.sum
+	read left bottom width height < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+	  /^DIEAREA/ { printf "%.3f %.3f %.3f %.3f\n", $$3 / unit, $$4 / unit, ($$7 - $$3) / unit, ($$8 - $$4) / unit }' \
+	  $(GDS_FLOW)/6_final.def); \
+	$(seal_ring) -rd width=$$height -rd height=$$width -rd offset_x=$$left -rd offset_y=$$bottom \
+	  -rd output=$(abspath $(@D))/sealring.gds > $(@D)/sealring.log 2>&1 \
+	  || { tail -20 $(@D)/sealring.log; exit 1; }
+	/usr/bin/time -f 'seal_fill: %e s, %M KB' $(PYTHON_EXE) scripts/seal_fill.py --input $(GDS_FLOW)/6_final.gds \
+	  --seal $(@D)/sealring.gds --output $@.new --top yser_fld --blocks '$(GDS_BLOCKS)' --solid '$(GDS_SOLID)' --threads $(GDS_THREADS) \
+	  > $(@D)/seal_fill.log 2>&1 || { tail -20 $(@D)/seal_fill.log; exit 1; }
+	@tail -12 $(@D)/seal_fill.log
+	mv $@.new $@
+
+.PHONY: gds-yser_fld gds-density-yser_fld gds-density-bad
+gds-yser_fld: $(GDS_DIR)/yser_fld.gds
+
+# DENSITY
+gds-density-yser_fld: $(GDS_DIR)/yser_fld.gds
+	$(density_check) --gds $< --top yser_fld --folder $(GDS_DIR)/density
+
+# An empty die inside the kit's seal ring must fail the density check on every layer's
+# minimum.
+gds-density-bad:
+	@mkdir -p $(BUILD)/checks/gds_density_bad
+	@$(seal_ring) -rd width=400 -rd height=400 -rd output=$(abspath $(BUILD))/checks/gds_density_bad/empty.gds \
+	  > $(BUILD)/checks/gds_density_bad/sealring.log 2>&1 || { tail -20 $(BUILD)/checks/gds_density_bad/sealring.log; exit 1; }
+	@if $(density_check) --gds $(BUILD)/checks/gds_density_bad/empty.gds --top sealring_top \
+	  --folder $(BUILD)/checks/gds_density_bad/density > $(BUILD)/checks/gds_density_bad/check.log 2>&1; then \
+	  cat $(BUILD)/checks/gds_density_bad/check.log; echo "the density check passed a die without fill"; exit 1; fi
+	@cat $(BUILD)/checks/gds_density_bad/check.log
+	@for rule in AFil.g GFil.g M1.j M2.j M3.j M4.j M5.j TM1.c TM2.c; do \
+	  grep -q "^FAIL density: .*\b$$rule\b" $(BUILD)/checks/gds_density_bad/check.log \
+	  || { echo "the density check did not name $$rule"; exit 1; }; done
+	@echo "an empty sealed die fails the density check, as it must"

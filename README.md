@@ -11,28 +11,31 @@ core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output port
 
 ![the top after detailed placement: pad ring, SRAM band with its channels and gap, rake block, est and deskew RAMs](runs/yser_fld-place.png)
 
-**Status: not signed off.** The RTL, the reference model, the testbench, the constraints
-of both modes and both levels are in. The rake is routed; the top is placed, and its clock
-tree, routing, GDS and the whole `signoff` run are still open. The figures below come from
-the RTL of commit `db24205` (unchanged since in function) and the runs that the table names (records in `runs/`).
+**Status: not signed off.** Both levels are routed. The rake has had two whole
+`signoff` runs; the top is routed with zero overflow and zero routing violations, and its
+sealed, filled GDS and its whole `signoff` run are still to come. The RTL is frozen at
+commit `db24205`, unchanged in this pass: from there on an RTL change needs a reason from a report, a review or a
+failing test. The figures below come from the runs that the table names (records in
+`runs/`).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: WNS +0.606 ns after detailed routing (OpenRCX); top: WNS +0.174 ns after detailed placement (placement parasitics, ideal clocks) | rake-route-3, yser_fld-place-7 |
-| Hold at fast | 50 ps uncertainty | rake: +0.039 ns after routing; top: not yet (no tree) | rake-route-3 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | not measured: the top's tree is not built | |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: +0.002 ns after repair on global routes (estimated parasitics), not yet signed off | rake-signoff-2, yser_fld-route-13 |
+| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: repaired at the tree in both modes (shift -1.74 ns to +0.03 ns) and on global routes | rake-signoff-2, yser_fld-cts-12 |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | slow 2.81 to 3.01 ns, skew 0.19 ns; typ skew 0.37 ns; fast skew 0.49 ns (placement parasitics at the tree, an estimate) | yser_fld-cts-12 |
 | Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | in the SDC; early sign-off of the top passes sdc, constrained, exceptions | scripts/ci.sh (top-early) |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
-| Square core at 53% | 53% of the final layout | core 2581.92 um, die 3262.56 um; 51.4% at detailed placement (final layout not yet built) | yser_fld-place-7 |
-| SRAM band routability (review R1) | no overflow | 0 global-route overflow in band and gap; E2 to E3 slack 4.358 ns | yser_fld-place-7 |
-| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD; top not measured | rake-signoff-1 |
-| DRC, LVS | clean | rake: drc and lvs pass; top not built | rake-signoff-1 |
-| Seal ring and fill | at the top | not yet built | |
-| Mutants | 85% and 70% | 26 of 30 and 14 of 20 | runs/function.rst |
-| Sign-off | SIGNOFF PASS at every level | rake: a whole run stopped before its verdict, with structure and gatesim failing (fixed in the configuration and the bench, not rerun); top: not run; open items in `signoff/pending` | rake-signoff-1 |
+| Square core at 53% | 53% of the final layout | 54.29% on the routed top with the rake counted by its outline (44.34% by its cells): missed, listed | `make own-utilization` on yser_fld-route-17 |
+| SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations | yser_fld-route-13, -17 |
+| Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists passes (seed 11) | `make own-scan-shift` |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in sign-off; top: the flow's own estimate reads 4.40%, sign-off not run | rake-signoff-2, yser_fld-route-17 |
+| DRC, LVS | clean | rake: drc and lvs pass; top not yet run | rake-signoff-2 |
+| Seal ring and fill | at the top | scripts in place (`make gds-yser_fld`); not yet run on the routed top | |
+| Mutants | 85% and 70% | top 26 of 30 and 17 of 20; rake 26 of 30 and 18 of 20 | runs/function.rst |
+| Sign-off | SIGNOFF PASS at every level | rake: whole run failed only on a stale pending row, gatesim (fixed after, rerun passes) and mutants (better tests after, rerun passes); top: not run; open items in `signoff/pending` | rake-signoff-2 |
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
@@ -61,8 +64,10 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
 
 ## Building
 
+    make all                        # both levels to GDS, the rake's views from its routed layout
+    make gds-yser_fld               # the top's seal ring and fill
+    make signoff                    # all of it, then signoff at both levels and the own checks
     make synth-rake place-rake      # the rake through global placement
-    make dplace-rake abstract-rake  # detailed placement and the views for the top
     make place-yser_fld             # the top with the rake as a block
     python3 scripts/gen_design_json.py   # writes design.json and designs/rake.json from rtl/
     python3 model/gen_case.py tests/cases/workload   # regenerates a case's vectors
@@ -74,6 +79,6 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
 
     scripts/ci.sh
 
-It runs the testbench through `signoff` (lock, design, bench), the rake through global
+It runs the testbench through `signoff` (lock, design, bench, mutants, coverage), the rake through global
 placement with its constraint gate, `signoff run --early` on both levels, and the
 floorplan check, and ends with a line of passed and failed steps.
