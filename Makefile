@@ -197,11 +197,12 @@ ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/pla
 # Every level to GDS, the sign-off command on each level, and the project's own checks, each
 # of which is also run on an input that it must fail. A failing step does not stop the
 # others, and the target fails at the end if any did.
-include scripts/own.mk scripts/sim.mk scripts/gds.mk
+include scripts/own.mk scripts/sim.mk scripts/gds.mk scripts/antenna.mk
 
 SIGNOFF_LEVELS := rake yser_fld
-OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-scan-shift own-scan-shift-rake own-xprop gds-density-yser_fld
-OWN_BAD_CHECKS := own-checks-bad own-sim-bad gds-density-bad
+OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-scan-shift-rake own-xprop \
+  own-antenna-strict-rake own-antenna-strict-yser_fld
+OWN_BAD_CHECKS := own-checks-bad own-sim-bad antenna-strict-bad
 
 .PHONY: signoff signoff-levels signoff-own
 signoff: all gds-yser_fld

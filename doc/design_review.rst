@@ -50,17 +50,17 @@ seen to pass.
      - In shift mode the reset bits and ``spi_cs_n`` still drove resets, so a 1 shifting through DP_RESET cleared the core mid-load.
      - medium
      - In test mode every internal reset follows ``rst_n`` alone.
-     - Scan shift simulation through all four chains on the final netlist (not yet run).
+     - Scan shift simulation through all four chains on the final netlists of both levels, with random data through every reset bit (``make own-scan-shift``): passes on yser_fld-route-19 (15,037 flops, seed 2030758466).
    * - R8
      - A 2.45 mm die could not hold a 1.95 mm core once bond pad, seal-ring offset, pad and core ring (337 um a side) were counted.
      - medium
      - The die is the core plus 0.68 mm.
-     - Top floorplan record: a 2581.92 um core in a 3262.56 um die, 340 um a side. DRC of the sealed, filled top is not yet run.
+     - Top floorplan record: 340 um a side; since yser_fld-route-18 a 2628.96 um core in a 3309.60 um die. DRC of the sealed, filled top: see yser_fld-signoff-1.
    * - R9
      - The core was sized for 53% at the first synthesis, but scan, the tree and repair add about 30%, so the final layout would sit near 59%.
      - medium
      - 53% is measured on the final layout, and the core is sized from the area after scan and repair.
-     - Utilization script on the final layout (not yet run).
+     - Utilization script on the final layout (``make own-utilization``): 52.44% with the rake counted by its outline on yser_fld-route-19 (passes; yser_fld-route-17 read 54.29% before the core was sized from its cell area).
    * - S1
      - The strobe reached the time base directly while samples waited in the FIFO and the write slot, so the offset between system time and stored samples changed by up to two chips from one start to the next.
      - high

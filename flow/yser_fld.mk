@@ -31,7 +31,16 @@ yser_fld_AFTER.cts = SHIFT_DESIGN=$(call results,yser_fld)/4_cts.odb RAKE_VIEWS=
   YSER_FLD_SHIFT_SDC=constraints/yser_fld_shift.sdc HOLD_SLACK_MARGIN=0.03 DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/shift_hold.tcl > $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/4_2_shift_hold.log 2>&1 \
   || { tail -20 $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/4_2_shift_hold.log; exit 1; }
-yser_fld_FILES.route = $(yser_fld_COMMON) flow/yser_fld/route_pre.tcl flow/yser_fld/route_post.tcl
+yser_fld_FILES.route = $(yser_fld_COMMON) flow/yser_fld/route_pre.tcl flow/yser_fld/route_post.tcl \
+  flow/yser_fld/antenna_eco.tcl
+
+# The nets that still break the antenna rule after the flow's route step are repaired by an
+# ECO on its database, which the final stage then reads.
+yser_fld_AFTER.route = cp $(call results,yser_fld)/5_route.odb $(call results,yser_fld)/5_route_drt.odb && \
+  ANTENNA_IN=$(call results,yser_fld)/5_route_drt.odb ANTENNA_OUT=$(call results,yser_fld)/5_route.odb \
+  ANTENNA_DRC=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_4_antenna_drc.rpt FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/antenna_eco.tcl > $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/5_4_antenna.log 2>&1 \
+  || { tail -20 $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/5_4_antenna.log; exit 1; }
 yser_fld_FILES.final = $(yser_fld_COMMON)
 
 BLOCKS += yser_fld

@@ -81,3 +81,43 @@ survivors are in ``rake_sched`` (slot offset constant, report routing of ``pil_h
 ``pil_first``), ``finger`` (return flags, commit conditions, ``next_number``) and
 ``walsh16`` (``hslot``, queue reset). They stay listed in ``signoff/pending`` until the
 bench catches them.
+
+rake-signoff-3: SIGNOFF PASS
+----------------------------
+
+The rake was built again from an empty build folder (``make abstract-rake``, 50 minutes
+at 8 threads, the same commit's RTL and flow files as rake-signoff-2) and the whole run
+made at 6 threads beside the top's flow::
+
+   signoff run signoff/rake.toml -j 6 --record
+   SIGNOFF PASS rake: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+It took 35 minutes; drc was the last check to end (2110 s). Figures from its report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow, func
+     - +0.028 ns
+   * - hold slack, fast, func
+     - +0.037 ns
+   * - clock latency and skew, slow
+     - 1.737 ns and 0.169 ns
+   * - clock slew
+     - 51.8 ps
+   * - power (workload, typical)
+     - 126.3 mW, of which clock 55.2 mW
+   * - static drop on VDD
+     - 0.19% (2.28 mV)
+   * - mutants, all and control draws
+     - 86.7% and 90.0%
+   * - line and branch coverage
+     - 99.56% and 98.23%
+   * - cells over the core
+     - 61.6%, 43,386 placed cells
+
+The gatesim fix (``spi_cs_n`` held low until after ``rst_n`` falls) and the bench's
+sharper SPI, strobe and tracking checks, both made after rake-signoff-2, hold here in a
+whole run.

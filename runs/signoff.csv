@@ -7,7 +7,7 @@ rake,excepted_endpoints,0
 rake,exceptions,3
 rake,hold_slack_ns,0.036728
 rake,period_ns,8.477
-rake,power_mw,126.949
+rake,power_mw,126.306
 rake,setup_slack_ns,0.028271
 rake,synth_cells,36832
 rake,timed_endpoints,52557

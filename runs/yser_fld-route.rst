@@ -73,3 +73,70 @@ GDS/OAS cell``); it is now.
 ``make own-scan-shift SIM_SEED=11`` on the final netlists of both levels::
 
    PASS scan_shift yser_fld: 4 chains, 15037 flops, seed 11
+
+A larger core, a halo round the rake and a last antenna step (yser_fld-route-18, -19)
+---------------------------------------------------------------------------------------
+
+The machine was replaced and the build folder was empty, so both levels were built again
+from the committed files. The top's core was first sized for 0.541 mm2 of cells, while the
+routed top of yser_fld-route-17 held 0.627 mm2 and 54.29% of its core. The cell area in
+the core formula is now 0.670 mm2, which gives a 2628.96 x 2627.10 um core in a
+3309.60 x 3307.50 um die (2_floorplan.odb); every stage ran again from synthesis.
+
+yser_fld-route-18 (no halo). Global routing and the repairs on it ended with zero
+overflow (Metal2 21.0%, Metal3 21.4%, Metal4 11.8%, Metal5 10.9% of the derated capacity),
+setup +0.005 ns and hold -0.017 ns against a 0.03 ns margin at the estimates. Detailed
+routing reached 0 violations in 15 minutes. The flow's antenna check then found 512 nets,
+and the first routing after their diodes stalled: two passes of the router's guide tiles
+took 23 and 26 minutes on one thread each, with 35 shorts left. Its report
+(``5_route_drc.rpt-5.rpt``) puts all of them within 30 um of the rake's north-west corner
+(x 562 to 595 um, y 2702 to 2715 um), on Metal2 to Metal5, between the FIFO store nets
+and the repeaters that the repair on global routes had put in the row along the rake's
+north edge: the nets from the west island to the logic east of the rake turn there, over
+the rake's first pins, and one short was against the rake's own obstruction
+(``inst:u_rake``). That run did end, after 67 minutes of that routing step, with 0
+violations and one net over the antenna rule (``u_sym_tx.u_sym_fifo.store[109]``).
+
+yser_fld-route-19 (with the halo). The route step now puts a hard placement blockage of
+four rows and 32 sites (15.12 x 15.36 um) round the rake before its edge diodes, and
+legalises the cells out of it (largest move 65.6 um)::
+
+   [INFO FLW-0943] Halo of 15.36 x 15.12 um round u_rake.
+   [INFO FLW-0960] Global-route overflow after repair: 0.
+
+At the estimates after the repairs on global routes: setup +0.012 ns, hold +0.032 ns.
+Detailed routing reached 0 violations; the antenna rounds went 512, 21, 4, 1, 1 with no
+stalled pass, and the whole route step took 31 minutes at 8 threads. The flow's repair
+stops after five rounds, and each round adds diodes up to the bare limit, so one net was
+left (``_01708_``, Metal2 ratio 211.24 against 200). A last step after the flow's route
+step (``flow/yser_fld/antenna_eco.tcl``, run by the route stage's recipe) takes the fill
+out, repairs what is left with a 20% margin, routes again and puts plain fill back::
+
+   [INFO FLW-0945] Nets that break the antenna rule after the flow's route step: 1.
+   [INFO GRT-0015] Inserted 1 diodes.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0946] Antenna round 1: 0 nets break the rule.
+
+The final stage's own drop estimate reads 1.48% on VDD and 2.51% on VSS. The layout of
+yser_fld-route-19 is the one that sign-off judged (yser_fld-signoff-1).
+
+Timing after routing
+~~~~~~~~~~~~~~~~~~~~
+
+The repair ends at global routing, and sign-off times the routed layout on extracted
+parasitics. An early whole run on yser_fld-route-18, stopped once its timing checks had
+ended, found setup -1.92 ns on ``u_smp_buf.select_e2[1]`` to ``u_smp_buf.rd_data[33]`` (the
+E2 to E3 path of review finding R1, which had 4.358 ns at placement), recovery -1.45 ns on
+the joint FIFO store reset, and 494 pins over the slew limit at slow. Two causes show in
+its paths and in a session on yser_fld-route-19 with the flow's own SPEF:
+
+- the antenna diodes come after the last repair, and some nets took dozens of them: the
+  net of ``test_mode`` into the scan-out muxes reads 7.3 ns of slew with placement
+  estimates alone;
+- on the E2 to E3 path the OR levels that cross the gap drive 0.23 to 0.29 pF routed
+  against 0.08 pF estimated from placement (``_27651_``, an ``o21ai_1``, at 4.26 ns of
+  slew), and buffer chains left by the timing-driven placement sit far from the FIFO
+  flops that the west island took away from them.
+
+The routed top with the flow's own SPEF reads -1.32 ns of setup. A repair on extracted
+parasitics after the antenna step, as an ECO on the routed database, is the next step.

@@ -14,7 +14,6 @@ GDS_SOLID := bondpad_*
 
 seal_ring = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) \
   klayout -n sg13g2 -zz -r $(KIT_KLAYOUT)/tech/scripts/sealring.py
-density_check = $(PYTHON_EXE) scripts/fill_density.py --threads $(GDS_THREADS)
 
 GDS_FLOW := $(BUILD)/yser_fld/results/ihp-sg13g2/yser_fld/base
 GDS_DIR := $(BUILD)/yser_fld/gds
@@ -38,24 +37,8 @@ $(GDS_DIR)/yser_fld.gds: $(GDS_DIR)/inputs.sum
 	@tail -12 $(@D)/seal_fill.log
 	mv $@.new $@
 
-.PHONY: gds-yser_fld gds-density-yser_fld gds-density-bad
+.PHONY: gds-yser_fld
 gds-yser_fld: $(GDS_DIR)/yser_fld.gds
 
-# DENSITY
-gds-density-yser_fld: $(GDS_DIR)/yser_fld.gds
-	$(density_check) --gds $< --top yser_fld --folder $(GDS_DIR)/density
-
-# An empty die inside the kit's seal ring must fail the density check on every layer's
-# minimum.
-gds-density-bad:
-	@mkdir -p $(BUILD)/checks/gds_density_bad
-	@$(seal_ring) -rd width=400 -rd height=400 -rd output=$(abspath $(BUILD))/checks/gds_density_bad/empty.gds \
-	  > $(BUILD)/checks/gds_density_bad/sealring.log 2>&1 || { tail -20 $(BUILD)/checks/gds_density_bad/sealring.log; exit 1; }
-	@if $(density_check) --gds $(BUILD)/checks/gds_density_bad/empty.gds --top sealring_top \
-	  --folder $(BUILD)/checks/gds_density_bad/density > $(BUILD)/checks/gds_density_bad/check.log 2>&1; then \
-	  cat $(BUILD)/checks/gds_density_bad/check.log; echo "the density check passed a die without fill"; exit 1; fi
-	@cat $(BUILD)/checks/gds_density_bad/check.log
-	@for rule in AFil.g GFil.g M1.j M2.j M3.j M4.j M5.j TM1.c TM2.c; do \
-	  grep -q "^FAIL density: .*\b$$rule\b" $(BUILD)/checks/gds_density_bad/check.log \
-	  || { echo "the density check did not name $$rule"; exit 1; }; done
-	@echo "an empty sealed die fails the density check, as it must"
+# The fill's density is judged by the sign-off command's drc, which runs the kit's density
+# rules on this layout ([decks] density in the top's sign-off configuration).

@@ -38,7 +38,7 @@ own_utilization = UTIL_DESIGN=$(OWN_TOP_DB) UTIL_PARTITIONS="rake $(OWN_RAKE_DB)
 # A run passes when its tool exits cleanly and its last line is a PASS.
 own_verdict = tail -1 $(1) | grep -q '^PASS'
 
-.PHONY: own-flat-timing own-clock-sample own-utilization own-checks-bad
+.PHONY: own-flat-timing own-clock-sample own-utilization own-top-layer own-checks-bad
 
 # FLAT TIMING
 # One session for each corner and mode.
@@ -75,10 +75,22 @@ own-utilization:
 	  || { grep -E '^(PASS|FAIL)' $$log || echo "FAIL utilization: no verdict in $$log"; exit 1; }; \
 	grep -E '^(PASS|FAIL)' $$log
 
+# TOP ROUTING LAYER
+# Stands in for sign-off's routing/top_layer item, which counts the bond pads (the ports, on
+# TopMetal2) as nets above Metal5: every wire and via of the signal and clock nets.
+own_top_layer = TOPL_DESIGN=$(OWN_TOP_DB) openroad -python -exit scripts/top_layer.py
+
+own-top-layer:
+	@mkdir -p $(BUILD)/own/top_layer
+	@log=$(BUILD)/own/top_layer/top_layer.log; \
+	TOPL_LAYER=Metal5 $(own_top_layer) > $$log 2>&1 && $(call own_verdict,$$log) \
+	  || { grep -E '^(PASS|FAIL)' $$log || echo "FAIL top_layer: no verdict in $$log"; exit 1; }; \
+	grep -E '^(PASS|FAIL)' $$log
+
 # FAILING INPUTS
 # Each check must fail, for the expected reason, on an input that breaks its target: a
 # 10% utilization limit, a 0.1 ns insertion and 0.01 ns skew limit, a missing SPEF, and
-# the func constraints with clk_core cut to 2 ns.
+# the func constraints with clk_core cut to 2 ns, and Metal4 as the top routing layer.
 own-checks-bad:
 	@mkdir -p $(BUILD)/own/bad
 	@bad=$(BUILD)/own/bad; \
@@ -100,5 +112,8 @@ own-checks-bad:
 	grep -q 'clk_core -period 2.0 ' $$bad/yser_fld_func_2ns.sdc || { echo "no clk_core period to cut in the func SDC"; exit 1; }; \
 	if $(call own_flat_timing,$$bad/yser_fld_func_2ns.sdc,$(OWN_TOP_PARASITICS)/$$corner.spef) > $$bad/flat_2ns.log 2>&1; then \
 	  echo "flat_timing passed clk_core at 2 ns"; exit 1; fi; \
-	grep '^FAIL setup slack: ' $$bad/flat_2ns.log || { tail -3 $$bad/flat_2ns.log; exit 1; }
+	grep '^FAIL setup slack: ' $$bad/flat_2ns.log || { tail -3 $$bad/flat_2ns.log; exit 1; }; \
+	if TOPL_LAYER=Metal4 $(own_top_layer) > $$bad/top_layer.log 2>&1; then \
+	  echo "top_layer passed wiring on Metal5 against a top layer of Metal4"; exit 1; fi; \
+	grep '^FAIL top_layer: .* above Metal4' $$bad/top_layer.log || { tail -3 $$bad/top_layer.log; exit 1; }
 	@echo "every own check fails on its failing input, as it must"

@@ -59,11 +59,13 @@ export SYNTH_INSBUF = 0
 
 # FLOORPLAN
 # The square core holds 53% on the final layout. Synthesis gave 0.391 mm2 of cells; scan
-# flops add 0.067 mm2 and the tree and repair 18%, so 0.541 mm2. With 1.301 mm2 of SRAM and
-# the rake's block as its abstract gives it, the core side follows. The die adds
+# flops, the tree, its delay cells and the repairs brought them to 0.627 mm2 on the routed
+# top of yser_fld-route-17, which then held 54.29% of a core sized for 0.541 mm2. The core is
+# now sized for 0.670 mm2, which leaves 7% for the longer wires of the larger core. With
+# 1.301 mm2 of SRAM and the rake's block as its abstract gives it, the core side follows. The die adds
 # 340 um a side: 70 bond pad, 70 seal-ring offset, 180 pad and 20 core ring. The core
 # origin sits on the cell grid (0.48 x 3.78 um).
-YSER_FLD_CELL_AREA = 540600
+YSER_FLD_CELL_AREA = 670000
 YSER_FLD_SRAM_AREA = 1300803
 YSER_FLD_RAKE_AREA := $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;.*/\1 * \2/p' $(RAKE_LEF) 2>/dev/null)
 YSER_FLD_CORE_SIDE ?= $(shell awk 'BEGIN { printf "%.0f", \

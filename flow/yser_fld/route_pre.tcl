@@ -11,11 +11,40 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.10
 
+# RAKE HALO
+# The rake was placed by the floorplan script, so no macro halo kept cells off its edges, and
+# the repair on global routes put repeaters in the row along its north edge, where the nets
+# between the west island and the logic east of the rake turn round its north-west corner
+# over its densest pins. After the first antenna repair, detailed routing of yser_fld-route-18
+# kept 35 to 27 shorts there, within 12 um of that corner, for over an hour, each pass on
+# one thread. A hard placement blockage of four rows and 32 sites round the rake leaves that
+# strip to the wires and the pins' escape; detailed placement below moves the cells out.
+set block [ord::get_db_block]
+set halo_x [expr {round(32 * 0.48 * [$block getDbUnitsPerMicron])}]
+set halo_y [expr {round(4 * 3.78 * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+foreach rake [$block getInsts] {
+  if {[[$rake getMaster] getName] ne "rake"} {
+    continue
+  }
+  set box [$rake getBBox]
+  set x0 [expr {max([$core xMin], [$box xMin] - $halo_x)}]
+  set x1 [expr {min([$core xMax], [$box xMax] + $halo_x)}]
+  set y0 [expr {max([$core yMin], [$box yMin] - $halo_y)}]
+  set y1 [expr {min([$core yMax], [$box yMax] + $halo_y)}]
+  foreach strip [list \
+      [list $x0 $y0 [$box xMin] $y1] [list [$box xMax] $y0 $x1 $y1] \
+      [list [$box xMin] $y0 [$box xMax] [$box yMin]] [list [$box xMin] [$box yMax] [$box xMax] $y1]] {
+    odb::dbBlockage_create $block {*}$strip
+  }
+  utl::info FLW 943 [format "Halo of %.2f x %.2f um round %s." \
+    [expr {$halo_x / 1000.0}] [expr {$halo_y / 1000.0}] [$rake getName]]
+}
+
 # RAKE EDGE DIODES
 # The rake's abstract carries no antenna figures, so a net that crosses its edge can break
 # the rule in the GDS while the router's check passes. Each net into the rake gets a diode
 # beside the rake's pin, and each gate that the rake drives gets one beside its input.
-set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 

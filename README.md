@@ -9,33 +9,47 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the top after detailed placement: pad ring, SRAM band with its channels and gap, rake block, est and deskew RAMs](runs/yser_fld-place.png)
+![the routed top (yser_fld-route-19): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east](runs/yser_fld-route.png)
 
-**Status: not signed off.** Both levels are routed. The rake has had two whole
-`signoff` runs; the top is routed with zero overflow and zero routing violations, and its
-sealed, filled GDS and its whole `signoff` run are still to come. The RTL is frozen at
-commit `db24205`, unchanged in this pass: from there on an RTL change needs a reason from a report, a review or a
-failing test. The figures below come from the runs that the table names (records in
-`runs/`).
+**Status: not signed off.** Both levels are routed, with GDS. The rake passes its whole
+sign-off (`SIGNOFF PASS`, rake-signoff-3). The top has sealed, filled GDS and a whole
+sign-off run in both modes at every corner (yser_fld-signoff-1). lvs, antenna,
+crossings, equiv, structure, bench, coverage and power pass there. Its verdict is not a
+pass: timing, electrical rules, clocks, port constraints, IR drop, gatesim and one routing
+item fail, and each is listed with its figure in `signoff/pending`. The repair of the top
+still runs on global-route estimates, before the antenna diodes. On the routed nets, the
+read path of the SRAM band (E2 to E3) carries about three times the estimated load, so
+that path misses setup by about 2 ns. A repair on extracted parasitics after routing is
+the next step.
+
+The RTL is frozen at commit `db24205` and unchanged in this pass: from there on an RTL
+change needs a reason from a report, a review or a failing test. The figures below come
+from the runs that the table names (records in `runs/`).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: +0.002 ns after repair on global routes (estimated parasitics), not yet signed off | rake-signoff-2, yser_fld-route-13 |
-| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: repaired at the tree in both modes (shift -1.74 ns to +0.03 ns) and on global routes | rake-signoff-2, yser_fld-cts-12 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | slow 2.81 to 3.01 ns, skew 0.19 ns; typ skew 0.37 ns; fast skew 0.49 ns (placement parasitics at the tree, an estimate) | yser_fld-cts-12 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | in the SDC; early sign-off of the top passes sdc, constrained, exceptions | scripts/ci.sh (top-early) |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: setup missed, -2.135 ns flat across both levels at slow (E2 to E3 path), after +0.012 ns on global-route estimates | rake-signoff-3, yser_fld-signoff-1, `make own-flat-timing` |
+| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: func -0.051 ns flat at fast, shift -0.316 ns flat at fast | rake-signoff-3, `make own-flat-timing` |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | 2.756 to 3.101 ns, skew 0.345 ns at slow; skew 0.367 ns at typical and 0.346 ns at fast; extracted parasitics | `make own-clock-sample` on yser_fld-signoff-1's parasitics |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | missed as written: the SDC counts them from the mean clock arrival, and sign-off reads them against the pad's pin edge ([4.94, 15.94] ns on the sample bus after the tree); listed | yser_fld-signoff-1 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
-| Square core at 53% | 53% of the final layout | 54.29% on the routed top with the rake counted by its outline (44.34% by its cells): missed, listed | `make own-utilization` on yser_fld-route-17 |
-| SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations | yser_fld-route-13, -17 |
-| Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists passes (seed 11) | `make own-scan-shift` |
-| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in sign-off; top: the flow's own estimate reads 4.40%, sign-off not run | rake-signoff-2, yser_fld-route-17 |
-| DRC, LVS | clean | rake: drc and lvs pass; top not yet run | rake-signoff-2 |
-| Seal ring and fill | at the top | scripts in place (`make gds-yser_fld`); not yet run on the routed top | |
-| Mutants | 85% and 70% | top 26 of 30 and 17 of 20; rake 26 of 30 and 18 of 20 | runs/function.rst |
-| Sign-off | SIGNOFF PASS at every level | rake: whole run failed only on a stale pending row, gatesim (fixed after, rerun passes) and mutants (better tests after, rerun passes); top: not run; open items in `signoff/pending` | rake-signoff-2 |
+| Square core at 53% | 53% of the final layout | 52.44% with the rake counted by its outline (42.83% by its cells), on a 2628.96 um core | `make own-utilization` on yser_fld-route-19 |
+| SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations | yser_fld-route-19 |
+| Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists of both levels passes | `make own-scan-shift` (seed 2030758466), `own-scan-shift-rake` |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in its sign-off; top 2.67% on VDD and 2.39% on VSS against 2%, worst inside the rake: missed, listed | rake-signoff-3, yser_fld-signoff-1 |
+| DRC, LVS | clean | rake: both pass; top: lvs passes, drc see yser_fld-signoff-1 | rake-signoff-3, yser_fld-signoff-1 |
+| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc | yser_fld-signoff-1 |
+| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): rake passes; top see runs/yser_fld-signoff.rst | |
+| Mutants | 85% and 70% | top 26 of 30 and 17 of 20; rake 86.7% and 90.0% | runs/function.rst, rake-signoff-3 |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: not signed off, open items in `signoff/pending` | rake-signoff-3, yser_fld-signoff-1 |
+
+`signoff/pending` also holds one row whose reason starts with `tool:`: sign-off's routing
+check counts the top's bond pads, which are its ports and lie on TopMetal2, as nets above
+Metal5. `scripts/top_layer.py` (`make own-top-layer`) stands in for that item: it reads
+every wire and via of the signal and clock nets.
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
