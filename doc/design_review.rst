@@ -20,7 +20,7 @@ seen to pass.
      - 512 capture outputs, the write bus and controls (about 600 nets) crossed the 80 um gap between the bank columns, which offers about 230 usable vertical tracks.
      - high
      - The capture registers are AND-ed with the bank's one-hot select at E2 and OR-ed per channel, per column and across the gap, so one 64-bit bus leaves the band. E3 is a plain register beside the rake.
-     - Run yser_fld-place-7: global route with zero overflow in the band and gap; the E2 to E3 path has 4.358 ns of slack at the slow corner with placement parasitics (top placement record).
+     - Run yser_fld-place-7: global route with zero overflow in the band and gap; the E2 to E3 path has 4.358 ns of slack at the slow corner with placement parasitics (top placement record). Routed (yser_fld-route-19): zero overflow before and after repair and zero detailed-routing violations; in sign-off (yser_fld-signoff-1) the E2 to E3 path misses setup by 1.534 ns at slow, since its OR levels drive about three times the load that the repair estimated (top routing record). Open.
    * - R2
      - The pilot burst needs 97 words for 96 chips, and a timing step one chip earlier needs a word ahead. With one read slot per stream and frame, one early or late product per burst is wrong or the stream slips a chip per half slot.
      - medium
@@ -75,7 +75,7 @@ seen to pass.
      - Scan capture between clock domains was timed in neither mode, because shift held ``scan_en`` at 1.
      - medium
      - Both ``clk_mux`` instances are selected by ``test_mode`` alone; the shift constraints fix only ``test_mode``.
-     - Shift-mode timing at sign-off (not yet run).
+     - Shift-mode timing at sign-off (yser_fld-signoff-1): setup passes; hold misses on 16 to 25 endpoints by up to 0.264 ns, and the shift-mode port skew of clk_core is 1.811 ns against 1.2 ns. Open, listed in the pending list.
    * - S4
      - A reassigned finger averaged its new path with the old path's pilot estimate, giving a weight of the wrong sign for a half slot.
      - medium

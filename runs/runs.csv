@@ -24,3 +24,4 @@ yser_fld-route-17,yser_fld,detailed route,0.002,0.000,,0,0,,repairs on global ro
 rake-signoff-3,rake,sign-off,0.028,0.000,0.037,0,0,1029429,whole run from an empty build folder: SIGNOFF PASS (35 min at 6 threads); IR 0.19%; mutants 86.7% and 90.0%
 yser_fld-route-18,yser_fld,detailed route,0.005,0.000,-0.017,0,0,,core sized for 0.670 mm2 of cells (2628.96 um); after the antenna diodes two router passes stalled 23 and 26 min on shorts at the rake's north-west corner; ended with one antenna net
 yser_fld-route-19,yser_fld,detailed route,0.012,0.000,0.032,0,0,,halo of 4 rows and 32 sites round the rake; route step 31 min; antenna rounds 512 21 4 1 1 and one diode by the last antenna step; estimates at global route; utilization 52.44%
+yser_fld-signoff-1,yser_fld,sign-off,-1.657,-75.160,-0.029,0,,,whole run on yser_fld-route-19: lvs antenna crossings equiv rtl mutants power pass; slack electrical clocks sdc ir gatesim drc and routing (tool) fail; IR 2.67%; own strict antenna 222.7

@@ -1,0 +1,108 @@
+Top: first whole sign-off (yser_fld-signoff-1)
+==============================================
+
+The layout of yser_fld-route-19 (halo round the rake, last antenna step), sealed and
+filled by ``make gds-yser_fld``, judged by the whole run::
+
+   signoff run signoff/yser_fld.toml -j 6 --record
+
+in both modes (``func``, ``shift``) at the slow, typical and fast corners, with the rake by
+the views of its routed layout. A first start of this run was stopped after three minutes,
+since the pending list still held a row for every check, so that checks which passed
+failed on their stale rows; the list was rewritten to the misses that an earlier run on
+yser_fld-route-18 had shown, and the run started again.
+
+Passed
+------
+
+lock, design, size, structure (44 lock-up latches listed), equiv (with ``scan_en`` and
+``test_mode`` at 0), crossings (13 items, with the entries of the top's configuration),
+placement, antenna, bench, grid, parasitics, constrained, exceptions, coverage, corners,
+power, lvs (27 items), macros, rtl and mutants.
+
+Failed, and listed in ``signoff/pending``
+-----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst figure
+     - Cause, as read from the reports
+   * - slack
+     - setup -1.657 ns (``u_smp_fifo.rd_hold`` to ``rd_empty``), E2 to E3 -1.534 ns,
+       recovery -2.079 ns (``u_rst_sync_dp`` to the FIFO store) at slow; hold -0.029 ns
+       at fast; shift hold -0.154, -0.160, -0.264 ns (16 to 25 endpoints)
+     - repair on global-route estimates, before the antenna diodes; routed loads of the
+       band's OR levels and the reset trees about three times the estimates (top routing
+       record, Timing after routing)
+   * - electrical
+     - 412 pins over the slew limit, 87 over capacitance at slow; ``clkbuf_0_clk_spi``
+       fanout 16 against 8
+     - the same nets, and the output pads, whose own Liberty limits (2.1 pF, 1.2 ns) lie
+       under the specification's 10 pF board load
+   * - clocks
+     - shift-mode port skew of ``clk_core`` 1.811 ns (slow), 1.303 ns (typical) against
+       1.2 ns
+     - the registers of the sample islands are clocked in shift through the test muxes,
+       up to 4.95 ns against a mean of 3.14 ns
+   * - sdc
+     - sample bus [4.915, 15.92] ns against [2, 13] at the pin
+     - the SDC counts port delays from the mean clock arrival; at pads sign-off reads
+       them against the pin edge
+   * - ir
+     - 2.67% on VDD, 2.39% on VSS against 2%, inside the rake at (1225, 2053) um
+     - five pads a rail, a 5 um ring and 2.2 um straps at a 75.6 um pitch over a rake
+       that draws 126.3 mW in its own run
+   * - gatesim
+     - the modes run fails from every start: ``sym_data 07`` in test mode at 14.967 us
+     - the bench holds ``sym_data[3:0]`` to 0 in test mode, as the RTL drives them; on the
+       final netlist they carry the scan outputs, as the specification says
+   * - drc
+     - AFil.g2 in three 800 um windows; 262 NW.b1 near y = 1773 um in the east of the core;
+       one M2.b; 285 M2.d and 70 M3.d (extra rules) over the rake's area
+     - read from the decks that had ended when this record was written; the density
+       window is short of Activ where the core holds little logic, and the extra rules'
+       markers lie where the top's fill meets the rake's wiring; the bond pads' Pad.fR
+       markers are the kit's own and are not counted
+   * - routing
+     - top_layer: 36 nets above Metal5
+     - the 36 signal bond pads, the top's ports, on TopMetal2; a ``tool:`` row, and
+       ``make own-top-layer`` stands in (no signal or clock wire above Metal5)
+
+The project's own checks on this layout
+---------------------------------------
+
+- ``make own-flat-timing`` (both levels' final netlists and the run's parasitics, one
+  corner a session): func setup -2.135 ns at slow, func hold -0.051 ns at fast; shift hold
+  -0.209, -0.204, -0.316 ns; func at typical passes (setup +1.872, hold +0.010 ns). The
+  rake's edge: setup -1.243 ns at slow, hold +0.156 ns at fast.
+- ``make own-clock-sample`` on the run's parasitics: 451 sinks, insertion 2.756 to
+  3.101 ns and skew 0.345 ns at slow, skew 0.367 ns at typical and 0.346 ns at fast;
+  passes against 3.5 and 0.6 ns.
+- ``make own-utilization``: 52.44% with the rake by its outline (42.83% by its cells);
+  passes.
+- ``make own-scan-shift`` (seed 2030758466) and ``own-scan-shift-rake``: pass.
+- ``make own-xprop``: passes, ten control outputs known from reset to 20 us.
+- ``make own-top-layer``: passes, no wire or via of 34,119 routed signal and clock nets
+  above Metal5.
+- ``make own-antenna-strict-yser_fld`` on the sealed GDS (99 minutes, one thread): fails.
+  Two gates inside the rake, 10 um above its south edge at (802.3, 1412.9) um, reach a
+  Metal4 ratio of 222.7 against 200 and the check's allowance of 220; eight more stand
+  within the allowance (worst 210.2). The rake alone passes the same check, so these come
+  from the top's wiring on nets that cross the rake's edge, beyond the diodes that the
+  route step places beside the rake's pins. Listed.
+- ``make own-checks-bad``, ``own-sim-bad``, ``antenna-strict-bad``: each check fails on
+  its failing input.
+
+A repair on the flow's own SPEF
+-------------------------------
+
+One trial, outside the flow, read the routed database with the final stage's own SPEF
+(setup -1.325 ns), ran ``repair_design`` and ``repair_timing`` under an incremental global
+route, and routed again. The resizer then reported +0.003 ns, but a new extraction of
+the result, written and read back, gave -1.284 ns: under the incremental global route the
+resizer times the nets on global-route estimates, not on the SPEF, and so it sees the
+same optimistic loads as the flow. The next repair must time on extracted loads, or make
+the estimates meet them (the routed length against the global route, and the layer
+capacitance of the platform's estimate), before it can close this layout.

@@ -16,10 +16,10 @@ sign-off (`SIGNOFF PASS`, rake-signoff-3). The top has sealed, filled GDS and a 
 sign-off run in both modes at every corner (yser_fld-signoff-1). lvs, antenna,
 crossings, equiv, structure, bench, coverage and power pass there. Its verdict is not a
 pass: timing, electrical rules, clocks, port constraints, IR drop, gatesim and one routing
-item fail, and each is listed with its figure in `signoff/pending`. The repair of the top
+item fail, as does drc, and each is listed with its figure in `signoff/pending`. The repair of the top
 still runs on global-route estimates, before the antenna diodes. On the routed nets, the
 read path of the SRAM band (E2 to E3) carries about three times the estimated load, so
-that path misses setup by about 2 ns. A repair on extracted parasitics after routing is
+that path misses setup by 1.53 ns. A repair on extracted parasitics after routing is
 the next step.
 
 The RTL is frozen at commit `db24205` and unchanged in this pass: from there on an RTL
@@ -30,20 +30,20 @@ from the runs that the table names (records in `runs/`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: setup missed, -2.135 ns flat across both levels at slow (E2 to E3 path), after +0.012 ns on global-route estimates | rake-signoff-3, yser_fld-signoff-1, `make own-flat-timing` |
-| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: func -0.051 ns flat at fast, shift -0.316 ns flat at fast | rake-signoff-3, `make own-flat-timing` |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: setup missed, -1.657 ns in sign-off (E2 to E3 -1.534 ns, recovery -2.079 ns) and -2.135 ns flat across both levels at slow, after +0.012 ns on global-route estimates | rake-signoff-3, yser_fld-signoff-1, `make own-flat-timing` |
+| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: func -0.029 ns in sign-off and -0.051 ns flat at fast; shift -0.264 ns in sign-off at fast | rake-signoff-3, `make own-flat-timing` |
 | Sample clock insertion and skew | 3.5 ns and 0.6 ns | 2.756 to 3.101 ns, skew 0.345 ns at slow; skew 0.367 ns at typical and 0.346 ns at fast; extracted parasitics | `make own-clock-sample` on yser_fld-signoff-1's parasitics |
 | Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | missed as written: the SDC counts them from the mean clock arrival, and sign-off reads them against the pad's pin edge ([4.94, 15.94] ns on the sample bus after the tree); listed | yser_fld-signoff-1 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
 | Square core at 53% | 53% of the final layout | 52.44% with the rake counted by its outline (42.83% by its cells), on a 2628.96 um core | `make own-utilization` on yser_fld-route-19 |
-| SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations | yser_fld-route-19 |
+| SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations; the E2 to E3 path misses setup by 1.534 ns at slow on the routed layout | yser_fld-route-19, yser_fld-signoff-1 |
 | Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists of both levels passes | `make own-scan-shift` (seed 2030758466), `own-scan-shift-rake` |
 | Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in its sign-off; top 2.67% on VDD and 2.39% on VSS against 2%, worst inside the rake: missed, listed | rake-signoff-3, yser_fld-signoff-1 |
-| DRC, LVS | clean | rake: both pass; top: lvs passes, drc see yser_fld-signoff-1 | rake-signoff-3, yser_fld-signoff-1 |
+| DRC, LVS | clean | rake: both pass; top: lvs passes; drc fails (Activ density in three windows, NW.b1, M2.d and M3.d over the rake, one M2.b): listed | rake-signoff-3, yser_fld-signoff-1 |
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc | yser_fld-signoff-1 |
-| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): rake passes; top see runs/yser_fld-signoff.rst | |
-| Mutants | 85% and 70% | top 26 of 30 and 17 of 20; rake 86.7% and 90.0% | runs/function.rst, rake-signoff-3 |
+| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top has two gates inside the rake at a Metal4 ratio of 222.7 against an allowance of 220: missed, listed | yser_fld-route-19 |
+| Mutants | 85% and 70% | top and rake pass both draws in their whole runs; rake 86.7% and 90.0% | yser_fld-signoff-1, rake-signoff-3 |
 | Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: not signed off, open items in `signoff/pending` | rake-signoff-3, yser_fld-signoff-1 |
 
 `signoff/pending` also holds one row whose reason starts with `tool:`: sign-off's routing
