@@ -1506,8 +1506,11 @@ module yser_fld_tb;
     test_mode = 1'b1;
     scan_en = 1'b0;
     drive_core_bytes(64, 1'b0);
+    // In test mode sym_data[3:0] carry the scan chains' outputs (Yser-FLD interface, section
+    // Pins): the RTL ties them low before the chains are stitched, and the final
+    // netlist shows each chain's last register there, so they are held to known values only.
     check_count++;
-    if (sym_valid !== 1'b0 || fb_strobe !== 1'b0 || sym_data[3:0] !== 4'h0)
+    if (sym_valid !== 1'b0 || fb_strobe !== 1'b0 || $isunknown(sym_data[3:0]))
       fail($sformatf("test mode outputs: sym_valid %b fb_strobe %b sym_data %02h", sym_valid, fb_strobe, sym_data));
     drive_core_bytes(16, 1'b1);
     drive_core_bytes(8, 1'b0);
