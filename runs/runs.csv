@@ -25,3 +25,4 @@ rake-signoff-3,rake,sign-off,0.028,0.000,0.037,0,0,1029429,whole run from an emp
 yser_fld-route-18,yser_fld,detailed route,0.005,0.000,-0.017,0,0,,core sized for 0.670 mm2 of cells (2628.96 um); after the antenna diodes two router passes stalled 23 and 26 min on shorts at the rake's north-west corner; ended with one antenna net
 yser_fld-route-19,yser_fld,detailed route,0.012,0.000,0.032,0,0,,halo of 4 rows and 32 sites round the rake; route step 31 min; antenna rounds 512 21 4 1 1 and one diode by the last antenna step; estimates at global route; utilization 52.44%
 yser_fld-signoff-1,yser_fld,sign-off,-1.657,-75.160,-0.029,0,,,whole run on yser_fld-route-19: lvs antenna crossings equiv rtl mutants power pass; slack electrical clocks sdc ir gatesim drc and routing (tool) fail; IR 2.67%; own strict antenna 222.7
+yser_fld-signoff-2,yser_fld,sign-off,-1.657,-75.160,-0.029,0,135,628156,whole run on yser_fld-route-19 with extra rules left out and output pads listed as board pins: SIGNOFF FAIL only on the stale gatesim row (gatesim passes); slack electrical clocks sdc ir drc routing open; 83 min

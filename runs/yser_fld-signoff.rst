@@ -106,3 +106,60 @@ resizer times the nets on global-route estimates, not on the SPEF, and so it see
 same optimistic loads as the flow. The next repair must time on extracted loads, or make
 the estimates meet them (the routed length against the global route, and the layer
 capacitance of the platform's estimate), before it can close this layout.
+
+Second whole run, to its verdict (yser_fld-signoff-2)
+=====================================================
+
+The same layout (yser_fld-route-19), with three changes to the configuration and the
+bench, all committed before the run:
+
+- ``patience = 2`` and ``[decks] extra_rules = false``: the kit's extra rules are left out,
+  as a release of over 10,000 cells leaves them out, since two of their parts had not ended
+  after 140 minutes in yser_fld-signoff-1; signoff prints a note on every run that they
+  were not run. Their markers from yser_fld-signoff-1 (285 M2.d and 70 M3.d over the
+  rake's area) stand as a project row in ``signoff/pending``.
+- ``[[timing.macro_pin]]`` for the output pads' ``pad`` pins, which drive the
+  specification's 10 pF board load, above the pad's own Liberty limit.
+- The bench's ``modes`` run holds ``sym_data[3:0]`` in test mode to known values instead of
+  0: the interface gives them as the scan chains' outputs there (Yser-FLD interface,
+  section Pins), and the final netlist drives them so.
+
+Verdict: ``SIGNOFF FAIL yser_fld (not signed off): 22 passed; failed: gatesim; open:
+routing, ir, drc, slack, clocks, electrical, sdc`` (83 minutes at 6 jobs). gatesim now
+passes all 17 of its runs; it failed only on its stale row in ``signoff/pending``, which
+was removed after the run. Every other miss is open on its row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - yser_fld-signoff-2
+   * - slack
+     - recovery -2.079 ns, setup -1.657 ns at slow; hold -0.029 ns at fast; shift hold
+       -0.154, -0.160, -0.264 ns (as in yser_fld-signoff-1)
+   * - electrical
+     - slew: 394 pins at slow (worst ``u_pad_test_mode`` p2c 3.615 ns against 1.2 and
+       ``_28438_/A`` 4.634 ns against 2.507); capacitance: 69 pins at slow (worst
+       ``u_smp_fifo.store[12]`` Q, 663.5 fF against 300); fanout: ``clkbuf_0_clk_spi`` 16.
+       The output pads now pass as listed board pins.
+   * - clocks
+     - shift port skew 1.811 ns (slow), 1.303 ns (typical) against 1.2
+   * - sdc
+     - port delays from the mean clock arrival, read at the pin: sample inputs [4.915,
+       15.92] ns against [2, 13]
+   * - ir
+     - 2.6745% on VDD, 2.3893% on VSS, worst inside the rake at (1225.48, 2052.54) um
+   * - drc
+     - main and density decks: AFil.g2 in three 800 um windows at x = 2400 um; NW.b1 132
+       markers at y = 1847 um, x = 2259 um and east, on the row 2.18 um above the deskew
+       SRAM (rows 2.24 um from the other SRAMs are clean); 752 Pad.fR markers inside the
+       kit's pads, not counted
+   * - routing
+     - top_layer, the 36 bond pads on TopMetal2 (``tool:`` row; tried again with signoff
+       1.6d, unchanged)
+
+Correction to the first record: the trial repair on the flow's own SPEF (above) ran with no
+parasitic estimate set, so the resizer gave every net that it changed a wire-load estimate
+(EST-0027: no estimated parasitics, wire load models used), which has no wire load here.
+That, and not the incremental global route, is why it read +0.003 ns against -1.284 ns
+extracted.
