@@ -78,6 +78,13 @@ result.cts := 4_cts.odb
 result.route := 5_route.odb
 result.final := 6_final.gds
 
+# A level may run its own list of stages (LEVEL_STAGES), with its own predecessors
+# (LEVEL_previous.STAGE) and results (LEVEL_result.STAGE). A stage with no ORFS targets is
+# run by its LEVEL_AFTER.STAGE recipe alone.
+stages = $(or $($(1)_STAGES),$(STAGES))
+previous_of = $(or $($(1)_previous.$(2)),$(previous.$(2)))
+result_of = $(or $($(1)_result.$(2)),$(result.$(2)))
+
 VIEW_STAGE ?= final
 view_db.final := 6_final.odb
 view_spef.final := 6_final.spef
@@ -92,7 +99,7 @@ view_spef.dplace :=
 # stamp holds the input hash of its stage.
 # A level may name the files of each stage (LEVEL_FILES.STAGE), so that a change to a later
 # stage's script leaves the earlier stages standing.
-stage_inputs = $(if $(previous.$(2)),$(or $($(1)_FILES.$(2)),$(call block_inputs,$(1))) $(call stamp,$(1),$(previous.$(2))),$(call synth_inputs,$(1)))
+stage_inputs = $(if $(call previous_of,$(1),$(2)),$(or $($(1)_FILES.$(2)),$(call block_inputs,$(1))) $(call stamp,$(1),$(call previous_of,$(1),$(2))),$(call synth_inputs,$(1)))
 
 define stage_rules
 $(BUILD)/$(1)/stamp/$(2).sum: $(call stage_inputs,$(1),$(2)) FORCE
@@ -100,8 +107,8 @@ $(BUILD)/$(1)/stamp/$(2).sum: $(call stage_inputs,$(1),$(2)) FORCE
 	@sha256sum $$(sort $$(filter-out FORCE,$$^)) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(call stamp,$(1),$(2)): $(BUILD)/$(1)/stamp/$(2).sum $(if $(wildcard $(call results,$(1))/$(result.$(2))),,FORCE)
-	$$(call orfs,$(1)) $(orfs_targets.$(2))
+$(call stamp,$(1),$(2)): $(BUILD)/$(1)/stamp/$(2).sum $(if $(wildcard $(call results,$(1))/$(call result_of,$(1),$(2))),,FORCE)
+	$(if $(orfs_targets.$(2)),$$(call orfs,$(1)) $(orfs_targets.$(2)))
 	$(value $(1)_AFTER.$(2))
 	cp $$< $$@
 
@@ -174,7 +181,7 @@ endef
 all: $(foreach block,$(BLOCKS),final-$(block)) abstract-rake
 
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
-$(foreach block,$(BLOCKS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(block),$(stage)))))
+$(foreach block,$(BLOCKS),$(foreach stage,$(call stages,$(block)),$(eval $(call stage_rules,$(block),$(stage)))))
 
 # CI
 # The floorplan check must also be seen to fail on a floorplan that breaks its targets.

@@ -35,12 +35,49 @@ yser_fld_FILES.route = $(yser_fld_COMMON) flow/yser_fld/route_pre.tcl flow/yser_
   flow/yser_fld/antenna_eco.tcl
 
 # The nets that still break the antenna rule after the flow's route step are repaired by an
-# ECO on its database, which the final stage then reads.
+# ECO on its database, which the timing ECO then reads.
 yser_fld_AFTER.route = cp $(call results,yser_fld)/5_route.odb $(call results,yser_fld)/5_route_drt.odb && \
-  ANTENNA_IN=$(call results,yser_fld)/5_route_drt.odb ANTENNA_OUT=$(call results,yser_fld)/5_route.odb \
+  ANTENNA_IN=$(call results,yser_fld)/5_route_drt.odb ANTENNA_OUT=$(call results,yser_fld)/5_route_ant.odb \
   ANTENNA_DRC=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_4_antenna_drc.rpt FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
   openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/antenna_eco.tcl > $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/5_4_antenna.log 2>&1 \
   || { tail -20 $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base/5_4_antenna.log; exit 1; }
+
+# TIMING ECO
+# A stage between routing and the final one repairs timing on the routed database with its
+# own extraction: the functional mode first (slew, capacitance, setup and hold), then shift
+# hold, each in a session of its own, and then routes it again. The final stage reads its
+# database.
+yser_fld_STAGES := synth floorplan place dplace cts route eco final
+yser_fld_previous.eco := route
+yser_fld_previous.final := eco
+yser_fld_result.eco := 5_route_eco.odb
+yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl rc.tcl)
+# The last fill takes the plain fill cells from eight sites down, since the wider ones draw
+# more Activ (28% of the outline for sg13g2_fill_8, 10% for sg13g2_fill_1), and the core's
+# sparse east missed the 25% Activ coverage of AFil.g2 with fill_1 and fill_2 alone
+# (yser_fld-signoff-2). Decap cells stay out: placed after routing they can break M1.b.
+yser_fld_ECO = RAKE_VIEWS=$(BUILD)/rake/abstract YSER_FLD_DIR=$(CURDIR)/flow/yser_fld \
+  DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+  HOLD_SLACK_MARGIN=0.03 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt
+yser_fld_ECO_LOGS = $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base
+# $(call yser_fld_eco_step,script,mode,sdc,input,output,log,more settings)
+yser_fld_eco_step = $(yser_fld_ECO) $(7) ECO_MODE=$(2) ECO_SDC=constraints/yser_fld_$(3).sdc \
+  ECO_IN=$(call results,yser_fld)/$(4) ECO_OUT=$(call results,yser_fld)/$(5) \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/$(1).tcl > $(yser_fld_ECO_LOGS)/$(6).log 2>&1 \
+  || { tail -20 $(yser_fld_ECO_LOGS)/$(6).log; exit 1; }
+yser_fld_AFTER.eco = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt && \
+  $(call yser_fld_eco_step,timing_eco,func,func,5_route_ant.odb,5_5_eco_func.odb,5_5_eco_func,SCAN_ENABLE_FREE=1) && \
+  $(call yser_fld_eco_step,timing_eco,shift,shift,5_5_eco_func.odb,5_6_eco_shift.odb,5_6_eco_shift,) && \
+  cp $(call results,yser_fld)/5_6_eco_shift.odb $(call results,yser_fld)/5_7_eco_route.odb && \
+  rm -f $(call results,yser_fld)/5_route_eco.odb && \
+  $(call yser_fld_eco_step,eco_route,func,func,5_7_eco_route.odb,5_route_eco.odb,5_7_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global) && \
+  for round in 1 2 3 4; do \
+    $(call yser_fld_eco_step,eco_route,func,func,5_7_eco_route.odb,5_route_eco.odb,5_7_eco_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4); \
+    if [ -f $(call results,yser_fld)/5_route_eco.odb ]; then break; fi; \
+  done && \
+  cp $(call results,yser_fld)/5_route_eco.odb $(call results,yser_fld)/5_route.odb
+
 yser_fld_FILES.final = $(yser_fld_COMMON)
 
 BLOCKS += yser_fld

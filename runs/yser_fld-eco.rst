@@ -1,0 +1,121 @@
+Top: timing ECO on the routed database
+======================================
+
+yser_fld-signoff-1 and -2 timed the routed top (yser_fld-route-19) 1.657 ns short of setup,
+2.079 ns short of recovery and up to 0.264 ns short of hold in shift, with 394 pins over the
+slew limit. The flow had repaired on global-route estimates; these runs look at why those
+were light, and add a stage between routing and the final one that repairs on extracted
+parasitics (``flow/yser_fld/timing_eco.tcl``, ``eco_route.tcl``, ``eco_common.tcl``).
+
+Estimates against extraction
+----------------------------
+
+The same nets, timed once on the platform's global-route estimates and once on the kit's
+extraction of the routed layout (``IHP_rcx_patterns.rules``), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Driver
+     - Estimate (pF)
+     - Extracted (pF)
+   * - ``_21590_/Y`` (``u_smp_fifo`` read side)
+     - 0.156
+     - 0.242
+   * - ``place13071/X`` (reset tree to the sample FIFO)
+     - 0.481
+     - 0.652
+   * - ``place13048/X``
+     - 0.494
+     - 0.648
+   * - ``place13037/X``
+     - 0.181
+     - 0.287
+   * - ``wire16009/X``
+     - 0.294
+     - 0.367
+
+``scripts/rc_fit.py`` fitted each routing layer's capacitance per micron to the 6,895
+routed nets of 100 um and longer (median ratio of extracted to fitted 1.02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Platform (pF/um)
+     - Fitted (pF/um)
+     - Routed length (mm)
+   * - Metal2
+     - 1.69e-4
+     - 1.22e-4
+     - 575
+   * - Metal3
+     - 1.83e-4
+     - 1.80e-4
+     - 1156
+   * - Metal4
+     - 1.66e-4
+     - 1.51e-4
+     - 906
+   * - Metal5
+     - 0.86e-4
+     - 2.13e-4
+     - 1090
+
+Metal5, which runs between the Metal5 straps over the SRAM band, carries 2.5 times the
+platform's figure; the long nets that use it read 1.3 to 1.6 times light on global routes.
+``flow/yser_fld/rc.tcl`` holds the fitted values, and the ECO estimates the nets that it
+changes with them. The flow's own repair after global routing does not use them yet: that
+changes the route step, and is for the next full run.
+
+The ECO stage
+-------------
+
+One session a mode, each on the kit's extraction of the routed database (nets that an
+earlier session changed keep their estimates on global routes):
+
+1. ``func``: ``repair_design`` and ``repair_timing`` for setup and hold; the spi_sck root
+   buffer's sixteen leaves split over two buffers (fanout limit 8); a buffer tree on
+   ``test_mode_in``, which case analysis keeps out of the resizer's reach (3.6 ns of slew
+   at its pad); a keep-out of 2.2 um along every SRAM's sides, whose cells are placed again
+   (the row 2.18 um above the deskew SRAM broke NW.b1). Unchanged cells are locked while the
+   new, resized and moved ones are legalised.
+2. ``shift``: hold.
+3. Routing again from scratch, in sessions of its own, with the antenna repair on the
+   global routes and then after each detailed route.
+
+What the trials showed, in order:
+
+- ``insert_buffer`` crashed in the placer's legaliser (signal 8 in
+  ``dpl::Opendp::pointOffMacro``) in a session without a placement: the clock split is
+  written with odb calls.
+- The list of unchanged cells, taken before ``remove_fillers``, held pointers to deleted
+  fill cells that the resizer's new buffers then reused: all cells were locked and
+  legalisation placed nothing. The list is now kept by name.
+- The resizer legalises each buffer that it adds at once and shifts neighbours by a site;
+  such a cell counts as moved.
+- Sourcing ``setup.tcl`` again in the ECO session raised the global router's Metal2 capacity
+  (7.4 million against 0.5 million in the flow's route step, the region adjustment's
+  effect that the routing record describes). The adjustments stay in the database from the
+  floorplan, and the ECO no longer sets them.
+- Detailed routing of the changed nets beside the old wires broke off in its first pass
+  with DRT-1010 (slanted wires at SRAM pins, on nets that the ECO had not changed), in the
+  session of the incremental global route and in one of its own alike. The stage routes
+  every net again instead: on yser_fld-route-19's repaired database the detailed route took
+  about ten minutes and ended with 0 violations.
+- After that route, 229 nets broke the antenna rule; the repair's reroute on the global grid
+  left overflow, and the router refused the guides in that session (DRT-0352). With the
+  repair on the global routes first, 230 violations fell to 1 before detailed routing, but
+  the router refused again in the same session. Each detailed route now runs in a session
+  of its own.
+
+A full run with the port budgets against the pin edge (yser_fld-route-20)
+--------------------------------------------------------------------------
+
+A run from synthesis with three more changes, port delays counted from each clock's pin
+edge (the sdc item), TopMetal2 straps of 10 um against 2.2 um (the ir item) and a scan_en
+budget in the flow's functional constraints that follows the shift tester (5 ns after the
+pin edge at the earliest), stopped at global routing: 167 overflow (Metal5 88, Metal3 57),
+along the rake's south edge from x = 600 to 1800 um, with a routing demand of 727,228
+against 611,776 in yser_fld-route-19 for about the same number of cells. The cause is not
+yet found; these three changes are not in the committed flow.
