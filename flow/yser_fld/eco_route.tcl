@@ -63,10 +63,12 @@ if {$::env(ECO_ROUTE_STEP) eq "global"} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+  # The database is written before the extraction, which drops the router's patches
+  # (Min_Area on Metal2 to Metal4 in a run that wrote it after).
+  write_db $::env(ECO_OUT)
   set_propagated_clock [all_clocks]
   extract_all $::env(ECO_OUT).spef
   report_state "$mode after routing (extracted)"
-  write_db $::env(ECO_OUT)
 } else {
   utl::error FLW 985 "ECO_ROUTE_STEP is $::env(ECO_ROUTE_STEP), not global or detail"
 }

@@ -29,6 +29,8 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
+# Instance and net names differ (the net takes _net), since a netlist may not give a cell
+# and a signal one name.
 # Each placed cell's master and place before the repair, by name: a cell that keeps both
 # stays put. The resizer legalises each buffer that it adds at once, and may shift a
 # neighbour by a site or two; such a cell counts as moved, and its nets are routed again.
@@ -81,7 +83,7 @@ proc drive_loads {net loads master prefix} {
     set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
     set name ${prefix}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -113,7 +115,7 @@ proc buffer_constant_net {port_pad} {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 20000), [$core yMax] - 20000)}]
   set name [$net getName]_root
   set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-  set trunk [odb::dbNet_create $block $name]
+  set trunk [odb::dbNet_create $block ${name}_net]
   $root setLocation $x $y
   $root setPlacementStatus PLACED
   [$root findITerm A] connect $net
@@ -199,6 +201,16 @@ if {$mode eq "func"} {
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  # Clock tree cells stay, so that the trees keep their balance.
+  set drives_clock 0
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} {
     continue
   }
   set box [$inst getBBox]
