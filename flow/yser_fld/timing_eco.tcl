@@ -29,8 +29,6 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
   }
 }
-# Instance and net names differ (the net takes _net), since a netlist may not give a cell
-# and a signal one name.
 # Each placed cell's master and place before the repair, by name: a cell that keeps both
 # stays put. The resizer legalises each buffer that it adds at once, and may shift a
 # neighbour by a site or two; such a cell counts as moved, and its nets are routed again.
@@ -173,8 +171,10 @@ proc split_root {root} {
 # SRAM EDGE KEEP-OUT
 # A row of cells 2.18 um above the deskew memory broke NW.b1 (132 markers, 1.8 um of p-well
 # between the two n-wells, yser_fld-signoff-2), while rows 2.24 um from the other SRAMs
-# passed. A hard blockage 2.2 um deep along each side of every SRAM takes the sites of any
-# row that comes closer; the cells on them are legalised elsewhere.
+# passed, as did the cells beside the SRAMs' left and right edges. A hard blockage 2.2 um
+# deep along the top and bottom of every SRAM takes the sites of any row that comes closer;
+# the cells on them are legalised elsewhere. A first version with strips on all four sides
+# moved 311 cells, clock buffers among them.
 set evicted [dict create]
 set keep_out 2.2
 set dbu [$block getDbUnitsPerMicron]
@@ -189,8 +189,7 @@ foreach inst [$block getInsts] {
   set y0 [$box yMin]
   set x1 [$box xMax]
   set y1 [$box yMax]
-  lappend strips [list $x0 $y1 $x1 [expr {$y1 + $d}]] [list $x0 [expr {$y0 - $d}] $x1 $y0] \
-    [list [expr {$x0 - $d}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $d}] $y1]
+  lappend strips [list $x0 $y1 $x1 [expr {$y1 + $d}]] [list $x0 [expr {$y0 - $d}] $x1 $y0]
 }
 if {$mode eq "func"} {
   foreach strip $strips {
@@ -201,16 +200,6 @@ if {$mode eq "func"} {
 }
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  # Clock tree cells stay, so that the trees keep their balance.
-  set drives_clock 0
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
-      set drives_clock 1
-    }
-  }
-  if {$drives_clock} {
     continue
   }
   set box [$inst getBBox]
