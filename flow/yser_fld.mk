@@ -45,13 +45,18 @@ yser_fld_AFTER.route = cp $(call results,yser_fld)/5_route.odb $(call results,ys
 # TIMING ECO
 # A stage between routing and the final one repairs timing on the routed database with its
 # own extraction: the functional mode first (slew, capacitance, setup and hold), then shift
-# hold, each in a session of its own, and then routes it again. The final stage reads its
-# database.
-yser_fld_STAGES := synth floorplan place dplace cts route eco final
+# hold, each in a session of its own, and then routes it again. A second pass (eco2) repairs
+# and routes once more on the extraction of that route, since routing every net afresh
+# lengthens some of them: on yser_fld-route-19 the first pass read -2.359 ns after its
+# route, and a second pass on that database -0.383 ns. The final stage reads its database.
+yser_fld_STAGES := synth floorplan place dplace cts route eco eco2 final
 yser_fld_previous.eco := route
-yser_fld_previous.final := eco
+yser_fld_previous.eco2 := eco
+yser_fld_previous.final := eco2
 yser_fld_result.eco := 5_route_eco.odb
+yser_fld_result.eco2 := 5_route_eco2.odb
 yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl rc.tcl)
+yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 # The last fill takes the plain fill cells from eight sites down, since the wider ones draw
 # more Activ (28% of the outline for sg13g2_fill_8, 10% for sg13g2_fill_1), and the core's
 # sparse east missed the 25% Activ coverage of AFil.g2 with fill_1 and fill_2 alone
@@ -77,6 +82,19 @@ yser_fld_AFTER.eco = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_
     if [ -f $(call results,yser_fld)/5_route_eco.odb ]; then break; fi; \
   done && \
   cp $(call results,yser_fld)/5_route_eco.odb $(call results,yser_fld)/5_route.odb
+
+yser_fld_ECO2_REPORT = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_8_timing_eco2.rpt
+yser_fld_AFTER.eco2 = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_8_timing_eco2.rpt && \
+  $(call yser_fld_eco_step,timing_eco,func,func,5_route_eco.odb,5_8_eco2_func.odb,5_8_eco2_func,SCAN_ENABLE_FREE=1 $(yser_fld_ECO2_REPORT)) && \
+  $(call yser_fld_eco_step,timing_eco,shift,shift,5_8_eco2_func.odb,5_9_eco2_shift.odb,5_9_eco2_shift,$(yser_fld_ECO2_REPORT)) && \
+  cp $(call results,yser_fld)/5_9_eco2_shift.odb $(call results,yser_fld)/5_10_eco2_route.odb && \
+  rm -f $(call results,yser_fld)/5_route_eco2.odb && \
+  $(call yser_fld_eco_step,eco_route,func,func,5_10_eco2_route.odb,5_route_eco2.odb,5_10_eco2_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_ECO2_REPORT)) && \
+  for round in 1 2 3 4; do \
+    $(call yser_fld_eco_step,eco_route,func,func,5_10_eco2_route.odb,5_route_eco2.odb,5_10_eco2_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4 $(yser_fld_ECO2_REPORT)); \
+    if [ -f $(call results,yser_fld)/5_route_eco2.odb ]; then break; fi; \
+  done && \
+  cp $(call results,yser_fld)/5_route_eco2.odb $(call results,yser_fld)/5_route.odb
 
 yser_fld_FILES.final = $(yser_fld_COMMON)
 

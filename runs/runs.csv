@@ -26,3 +26,6 @@ yser_fld-route-18,yser_fld,detailed route,0.005,0.000,-0.017,0,0,,core sized for
 yser_fld-route-19,yser_fld,detailed route,0.012,0.000,0.032,0,0,,halo of 4 rows and 32 sites round the rake; route step 31 min; antenna rounds 512 21 4 1 1 and one diode by the last antenna step; estimates at global route; utilization 52.44%
 yser_fld-signoff-1,yser_fld,sign-off,-1.657,-75.160,-0.029,0,,,whole run on yser_fld-route-19: lvs antenna crossings equiv rtl mutants power pass; slack electrical clocks sdc ir gatesim drc and routing (tool) fail; IR 2.67%; own strict antenna 222.7
 yser_fld-signoff-2,yser_fld,sign-off,-1.657,-75.160,-0.029,0,135,628156,whole run on yser_fld-route-19 with extra rules left out and output pads listed as board pins: SIGNOFF FAIL only on the stale gatesim row (gatesim passes); slack electrical clocks sdc ir drc routing open; 83 min
+yser_fld-route-20,yser_fld,global route,,,,167,,,from synthesis with port budgets at the pin edge and 10 um TopMetal2 straps: global routing stopped with 167 overflow along the rake's south edge (demand 727228 against 611776); not committed
+yser_fld-eco-1,yser_fld,timing ECO,-0.797,-13.667,-0.099,2,0,,ECO stage on yser_fld-route-19 (first pass): repair on extraction in func and shift then every net routed again; figures from the stage's own extraction after its route; antennas 15 1 0
+yser_fld-eco-2,yser_fld,timing ECO,-0.235,-1.358,-0.134,27,0,,second pass (eco2) on yser_fld-eco-1; figures from the stage's own extraction after its route; antennas 12 0; final and GDS by make final-yser_fld gds-yser_fld

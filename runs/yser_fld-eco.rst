@@ -104,10 +104,64 @@ What the trials showed, in order:
   every net again instead: on yser_fld-route-19's repaired database the detailed route took
   about ten minutes and ended with 0 violations.
 - After that route, 229 nets broke the antenna rule; the repair's reroute on the global grid
-  left overflow, and the router refused the guides in that session (DRT-0352). With the
-  repair on the global routes first, 230 violations fell to 1 before detailed routing, but
-  the router refused again in the same session. Each detailed route now runs in a session
-  of its own.
+  left overflow, and the router refused the guides (DRT-0352), in that session and then in
+  one of its own. ``repair_antennas -allow_congestion``, on the global routes first and after
+  each detailed route, ended it: 15, 1 and then 0 nets over the rule after three detailed
+  routes, each in a session of its own.
+- The first complete stage (yser_fld-eco-1) read -2.359 ns of setup and -0.353 ns of hold
+  after its route, on the stage's own extraction, against -1.325 and -0.042 before it.
+  The recovery path to the sample FIFO rose from -1.325 to -0.16 ns. The worst paths were
+  new: ``u_combiner.forward`` to ``ram_din``, through an o21ai_1 on a 0.215 pF net and an
+  a22oi_1 on 0.193 pF, near the deskew SRAM, where the keep-out then took strips on all
+  four sides of every SRAM and moved 311 cells (up to 190.5 um). Its netlist also gave a
+  cell and a net one name (``test_mode_in_root``), which stopped the scan simulation and
+  the sign-off's netlist reader, and the database written after the extraction lost the
+  router's patches (7,253 Min_Area markers on Metal2). All three are fixed: net names take
+  ``_net``, the database is written before the extraction, and the keep-out takes the top
+  and bottom edges only, where the NW.b1 markers stood.
+- A second pass on yser_fld-eco-1's database, outside the flow, read -0.383 ns and
+  -0.050 ns after its route: routing every net again lengthens a few, and one more repair
+  on the new extraction takes most of it back. The stage is now two passes (``eco`` and
+  ``eco2``).
+
+The stage in the flow
+---------------------
+
+``make final-yser_fld`` runs both passes on yser_fld-route-19's routed database. Figures are
+from the stage's own extraction with the kit's rules (``5_5_timing_eco.rpt`` and
+``5_8_timing_eco2.rpt``); sign-off extracts again and reads via resistances of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Setup TNS (ns)
+     - Overflow before routing
+     - Antenna rounds
+   * - before (yser_fld-route-19)
+     - -1.325
+     - -0.042
+     - -33.439
+     - 0
+     - 
+   * - yser_fld-eco-1 (eco)
+     - -0.797
+     - -0.099
+     - -13.667
+     - 2
+     - 15, 1, 0
+   * - yser_fld-eco-2 (eco2)
+     - -0.235
+     - -0.134
+     - -1.358
+     - 27
+     - 12, 0
+
+Each pass repairs to about 0 on its mixed view (extracted nets, and estimates for the nets
+it changes); routing every net afresh then costs a few tenths of a nanosecond. Detailed
+routing ended with 0 violations in every round.
 
 A full run with the port budgets against the pin edge (yser_fld-route-20)
 --------------------------------------------------------------------------

@@ -9,18 +9,25 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the routed top (yser_fld-route-19): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east](runs/yser_fld-route.png)
+![the routed top after its timing ECO (yser_fld-eco-2): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east](runs/yser_fld-eco.png)
 
 **Status: not signed off.** Both levels are routed, with GDS. The rake passes its whole
-sign-off (`SIGNOFF PASS`, rake-signoff-3). The top has sealed, filled GDS and a whole
-sign-off run in both modes at every corner (yser_fld-signoff-1). lvs, antenna,
-crossings, equiv, structure, bench, coverage and power pass there. Its verdict is not a
-pass: timing, electrical rules, clocks, port constraints, IR drop, gatesim and one routing
-item fail, as does drc, and each is listed with its figure in `signoff/pending`. The repair of the top
-still runs on global-route estimates, before the antenna diodes. On the routed nets, the
-read path of the SRAM band (E2 to E3) carries about three times the estimated load, so
-that path misses setup by 1.53 ns. A repair on extracted parasitics after routing is
-the next step.
+sign-off (`SIGNOFF PASS`, rake-signoff-3). The top has sealed, filled GDS, and its whole
+sign-off in both modes at every corner reaches a verdict (yser_fld-signoff-2, on
+yser_fld-route-19). There, lvs, antenna, crossings, equiv, structure, bench, gatesim,
+coverage, power and mutants pass. The verdict is `SIGNOFF FAIL`, and only through a stale
+pending row for gatesim, which passed and whose row has been removed. Timing, electrical
+rules, clocks, port constraints, IR drop, drc and one routing item (a `tool:` row) are open,
+each with its figure in `signoff/pending`.
+
+The flow now ends with a timing ECO stage on the routed database (`eco`, `eco2`). It
+repairs on the kit's extraction in each mode, splits the spi_sck root (fanout 16 against 8),
+buffers the constant `test_mode` net, and keeps cells out of the 2.2 um beside the SRAMs'
+top and bottom edges, which broke NW.b1. It then routes every net again. On its own
+extraction the top went from setup -1.325 ns and hold -0.042 ns to -0.235 ns and -0.134 ns
+(yser_fld-eco-2). The estimates that the flow repairs on read long nets 1.3 to 1.6 times
+light: Metal5 over the SRAM band carries 2.5 times the platform's capacitance
+(`flow/yser_fld/rc.tcl`, fitted by `scripts/rc_fit.py`). Records are in `runs/yser_fld-eco.rst`.
 
 The RTL is frozen at commit `db24205` and unchanged in this pass: from there on an RTL
 change needs a reason from a report, a review or a failing test. The figures below come
@@ -30,8 +37,8 @@ from the runs that the table names (records in `runs/`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: setup missed, -1.657 ns in sign-off (E2 to E3 -1.534 ns, recovery -2.079 ns) and -2.135 ns flat across both levels at slow, after +0.012 ns on global-route estimates | rake-signoff-3, yser_fld-signoff-1, `make own-flat-timing` |
-| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: func -0.029 ns in sign-off and -0.051 ns flat at fast; shift -0.264 ns in sign-off at fast | rake-signoff-3, `make own-flat-timing` |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: setup missed, -1.657 ns in sign-off (recovery -2.079 ns) on yser_fld-route-19; after the timing ECO -0.235 ns on the flow's own extraction (an estimate until sign-off reads it) | rake-signoff-3, yser_fld-signoff-2, yser_fld-eco-2 |
+| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: func -0.029 ns in sign-off and -0.051 ns flat at fast, shift -0.264 ns in sign-off, on yser_fld-route-19; after the timing ECO -0.134 ns on the flow's own extraction | rake-signoff-3, yser_fld-signoff-2, yser_fld-eco-2 |
 | Sample clock insertion and skew | 3.5 ns and 0.6 ns | 2.756 to 3.101 ns, skew 0.345 ns at slow; skew 0.367 ns at typical and 0.346 ns at fast; extracted parasitics | `make own-clock-sample` on yser_fld-signoff-1's parasitics |
 | Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | missed as written: the SDC counts them from the mean clock arrival, and sign-off reads them against the pad's pin edge ([4.94, 15.94] ns on the sample bus after the tree); listed | yser_fld-signoff-1 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
@@ -40,11 +47,11 @@ from the runs that the table names (records in `runs/`).
 | SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations; the E2 to E3 path misses setup by 1.534 ns at slow on the routed layout | yser_fld-route-19, yser_fld-signoff-1 |
 | Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists of both levels passes | `make own-scan-shift` (seed 2030758466), `own-scan-shift-rake` |
 | Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in its sign-off; top 2.67% on VDD and 2.39% on VSS against 2%, worst inside the rake: missed, listed | rake-signoff-3, yser_fld-signoff-1 |
-| DRC, LVS | clean | rake: both pass; top: lvs passes; drc fails (Activ density in three windows, NW.b1, M2.d and M3.d over the rake, one M2.b): listed | rake-signoff-3, yser_fld-signoff-1 |
+| DRC, LVS | clean | rake: both pass; top: lvs passes; drc (main and density decks, extra rules left out as at a release) fails on Activ coverage in three 800 um windows (AFil.g2) and 132 NW.b1 markers above the deskew SRAM, both addressed by the ECO stage and not yet re-judged: listed | rake-signoff-3, yser_fld-signoff-2 |
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc | yser_fld-signoff-1 |
 | Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top has two gates inside the rake at a Metal4 ratio of 222.7 against an allowance of 220: missed, listed | yser_fld-route-19 |
 | Mutants | 85% and 70% | top and rake pass both draws in their whole runs; rake 86.7% and 90.0% | yser_fld-signoff-1, rake-signoff-3 |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: not signed off, open items in `signoff/pending` | rake-signoff-3, yser_fld-signoff-1 |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: SIGNOFF FAIL on a stale pending row (gatesim, which passed), every other miss open in `signoff/pending` | rake-signoff-3, yser_fld-signoff-2 |
 
 `signoff/pending` also holds one row whose reason starts with `tool:`: sign-off's routing
 check counts the top's bond pads, which are its ports and lie on TopMetal2, as nets above
@@ -80,6 +87,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
 
     make all                        # both levels to GDS, the rake's views from its routed layout
     make gds-yser_fld               # the top's seal ring and fill
+    make final-yser_fld             # the top to its final database, through the timing ECO stages eco and eco2
     make signoff                    # all of it, then signoff at both levels and the own checks
     make synth-rake place-rake      # the rake through global placement
     make place-yser_fld             # the top with the rake as a block
