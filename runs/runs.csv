@@ -29,3 +29,4 @@ yser_fld-signoff-2,yser_fld,sign-off,-1.657,-75.160,-0.029,0,135,628156,whole ru
 yser_fld-route-20,yser_fld,global route,,,,167,,,from synthesis with port budgets at the pin edge and 10 um TopMetal2 straps: global routing stopped with 167 overflow along the rake's south edge (demand 727228 against 611776); not committed
 yser_fld-eco-1,yser_fld,timing ECO,-0.797,-13.667,-0.099,2,0,,ECO stage on yser_fld-route-19 (first pass): repair on extraction in func and shift then every net routed again; figures from the stage's own extraction after its route; antennas 15 1 0
 yser_fld-eco-2,yser_fld,timing ECO,-0.235,-1.358,-0.134,27,0,,second pass (eco2) on yser_fld-eco-1; figures from the stage's own extraction after its route; antennas 12 0; final and GDS by make final-yser_fld gds-yser_fld
+yser_fld-signoff-3,yser_fld,sign-off,-0.738,,-0.099,2,2,640930,whole run on yser_fld-eco-2 (extra rules left out): SIGNOFF OPEN (23 passed; routing ir drc slack clocks electrical sdc open); recovery -0.678; 20 slew and 18 capacitance pins; 2 NW.b1; AFil.g2 passes; 53 min

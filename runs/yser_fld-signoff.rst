@@ -163,3 +163,56 @@ parasitic estimate set, so the resizer gave every net that it changed a wire-loa
 (EST-0027: no estimated parasitics, wire load models used), which has no wire load here.
 That, and not the incremental global route, is why it read +0.003 ns against -1.284 ns
 extracted.
+
+Third whole run, after the timing ECO (yser_fld-signoff-3)
+==========================================================
+
+The layout of yser_fld-eco-2 (yser_fld-route-19 with the two passes of the timing ECO
+stage), sealed and filled, by the same command and configuration as yser_fld-signoff-2.
+
+Verdict: ``SIGNOFF OPEN yser_fld (not signed off): 23 passed; open: routing, ir, drc, slack,
+clocks, electrical, sdc`` (about 57 minutes at 6 jobs). Every miss stands on its row in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - yser_fld-signoff-2 (before the ECO)
+     - yser_fld-signoff-3 (after it)
+   * - slack: setup at slow
+     - -1.657 ns
+     - -0.738 ns (``u_combiner.forward`` to ``ram_din``; 18 endpoints)
+   * - slack: recovery at slow
+     - -2.079 ns
+     - -0.678 ns (``u_rst_sync_smp`` to the symbol FIFO store)
+   * - slack: output setup at slow
+     - met
+     - -0.137 ns (``sym_data[1]``)
+   * - slack: hold at fast, func and shift
+     - -0.029 ns, shift -0.264 ns
+     - -0.099 ns in both modes (``u_hbf_decim.history`` to ``outer_a``)
+   * - electrical at slow
+     - 394 slew, 69 capacitance pins, fanout 16
+     - 20 slew, 18 capacitance pins, fanout passes
+   * - clocks: shift port skew at slow
+     - 1.811 ns
+     - 2.050 ns
+   * - drc
+     - AFil.g2 in 3 windows, 132 NW.b1
+     - 2 NW.b1 at the deskew SRAM's top corners; AFil.g2 passes
+   * - ir
+     - 2.67%
+     - 2.67% (unchanged grid)
+   * - sdc, routing top_layer
+     - open
+     - open, unchanged
+
+The project's own checks on this layout: ``own-utilization`` 52.62% (passes),
+``own-top-layer`` passes, ``own-xprop`` passes, ``own-scan-shift`` passes (seed 992101793;
+4 chains, 15,037 flops). ``own-flat-timing`` fails: func setup -0.996 ns at slow, hold
+-0.131 ns at fast and -0.052 ns at typical. ``own-clock-sample`` fails where it passed
+before: skew 0.921 ns at slow and 0.671 ns at typical (0.578 ns at fast passes), since
+routing every net again lengthened the east island's first trunk net from 3098 to 3966 um
+and shortened the south-east one from 3813 to 2983 um. The next version of the stage is to
+keep the clock nets' wires, and to carry the keep-out strips past the SRAMs' corners.
