@@ -13,19 +13,19 @@ core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output port
 
 **Status: not signed off.** Both levels are routed, with GDS. The rake passes its whole
 sign-off (`SIGNOFF PASS`, rake-signoff-3). The top has sealed, filled GDS, and its whole
-sign-off in both modes at every corner reaches a verdict (yser_fld-signoff-2, on
-yser_fld-route-19). There, lvs, antenna, crossings, equiv, structure, bench, gatesim,
-coverage, power and mutants pass. The verdict is `SIGNOFF FAIL`, and only through a stale
-pending row for gatesim, which passed and whose row has been removed. Timing, electrical
-rules, clocks, port constraints, IR drop, drc and one routing item (a `tool:` row) are open,
-each with its figure in `signoff/pending`.
+sign-off in both modes at every corner ends `SIGNOFF OPEN` (yser_fld-signoff-3): lvs,
+antenna, crossings, equiv, structure, bench, gatesim, coverage, power, mutants and 13 more
+pass, and timing, electrical rules, clocks, port constraints, IR drop, drc and one routing
+item (a `tool:` row) are open, each with its figure in `signoff/pending`.
 
 The flow now ends with a timing ECO stage on the routed database (`eco`, `eco2`). It
 repairs on the kit's extraction in each mode, splits the spi_sck root (fanout 16 against 8),
 buffers the constant `test_mode` net, and keeps cells out of the 2.2 um beside the SRAMs'
 top and bottom edges, which broke NW.b1. It then routes every net again. On its own
 extraction the top went from setup -1.325 ns and hold -0.042 ns to -0.235 ns and -0.134 ns
-(yser_fld-eco-2). The estimates that the flow repairs on read long nets 1.3 to 1.6 times
+(yser_fld-eco-2); sign-off reads -0.738 ns and -0.099 ns, against -1.657 ns and -0.029 ns
+before. Routing every net again also broke the balance of the sample clock's trunks, which
+now miss their skew. The estimates that the flow repairs on read long nets 1.3 to 1.6 times
 light: Metal5 over the SRAM band carries 2.5 times the platform's capacitance
 (`flow/yser_fld/rc.tcl`, fitted by `scripts/rc_fit.py`). Records are in `runs/yser_fld-eco.rst`.
 
@@ -37,21 +37,21 @@ from the runs that the table names (records in `runs/`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: setup missed, -1.657 ns in sign-off (recovery -2.079 ns) on yser_fld-route-19; after the timing ECO -0.235 ns on the flow's own extraction (an estimate until sign-off reads it) | rake-signoff-3, yser_fld-signoff-2, yser_fld-eco-2 |
-| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: func -0.029 ns in sign-off and -0.051 ns flat at fast, shift -0.264 ns in sign-off, on yser_fld-route-19; after the timing ECO -0.134 ns on the flow's own extraction | rake-signoff-3, yser_fld-signoff-2, yser_fld-eco-2 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | 2.756 to 3.101 ns, skew 0.345 ns at slow; skew 0.367 ns at typical and 0.346 ns at fast; extracted parasitics | `make own-clock-sample` on yser_fld-signoff-1's parasitics |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake: setup +0.028 ns in sign-off; top: missed, setup -0.738 ns, recovery -0.678 ns and output setup -0.137 ns in sign-off after the timing ECO (-1.657 and -2.079 ns before it); -0.996 ns flat across both levels | rake-signoff-3, yser_fld-signoff-3, yser_fld-signoff-2, `make own-flat-timing` |
+| Hold at fast | 50 ps uncertainty | rake: +0.037 ns in sign-off; top: missed, -0.099 ns in both modes in sign-off after the timing ECO (func -0.029 ns, shift -0.264 ns before it); -0.131 ns flat | rake-signoff-3, yser_fld-signoff-3, `make own-flat-timing` |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | missed after the timing ECO: insertion 2.520 to 3.442 ns, skew 0.921 ns at slow and 0.671 ns at typical (0.578 ns at fast), since the ECO routed the hand-balanced trunks again; before it 2.756 to 3.101 ns and 0.345 ns (passed) | `make own-clock-sample` on yser_fld-signoff-3's and yser_fld-signoff-1's parasitics |
 | Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns | missed as written: the SDC counts them from the mean clock arrival, and sign-off reads them against the pad's pin edge ([4.94, 15.94] ns on the sample bus after the tree); listed | yser_fld-signoff-1 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest | rake-place-3, yser_fld floorplan |
-| Square core at 53% | 53% of the final layout | 52.44% with the rake counted by its outline (42.83% by its cells), on a 2628.96 um core | `make own-utilization` on yser_fld-route-19 |
+| Square core at 53% | 53% of the final layout | 52.62% with the rake counted by its outline (43.02% by its cells), on a 2628.96 um core | `make own-utilization` on yser_fld-eco-2 |
 | SRAM band routability (review R1) | no overflow | zero global-route overflow in the band, the gap and everywhere, before and after repair; zero detailed-routing violations; the E2 to E3 path misses setup by 1.534 ns at slow on the routed layout | yser_fld-route-19, yser_fld-signoff-1 |
-| Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists of both levels passes | `make own-scan-shift` (seed 2030758466), `own-scan-shift-rake` |
+| Scan | four chains through both levels | 3757 to 3761 bits, 44 lock-up latches; the shift simulation on the final netlists of both levels passes | `make own-scan-shift` (seed 992101793, yser_fld-eco-2), `own-scan-shift-rake` |
 | Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in its sign-off; top 2.67% on VDD and 2.39% on VSS against 2%, worst inside the rake: missed, listed | rake-signoff-3, yser_fld-signoff-1 |
-| DRC, LVS | clean | rake: both pass; top: lvs passes; drc (main and density decks, extra rules left out as at a release) fails on Activ coverage in three 800 um windows (AFil.g2) and 132 NW.b1 markers above the deskew SRAM, both addressed by the ECO stage and not yet re-judged: listed | rake-signoff-3, yser_fld-signoff-2 |
+| DRC, LVS | clean | rake: both pass; top: lvs passes; drc (main and density decks, extra rules left out as at a release) shows 2 NW.b1 markers at the deskew SRAM's top corners after the timing ECO (132 before it); AFil.g2 now passes: listed | rake-signoff-3, yser_fld-signoff-3 |
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc | yser_fld-signoff-1 |
 | Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top has two gates inside the rake at a Metal4 ratio of 222.7 against an allowance of 220: missed, listed | yser_fld-route-19 |
 | Mutants | 85% and 70% | top and rake pass both draws in their whole runs; rake 86.7% and 90.0% | yser_fld-signoff-1, rake-signoff-3 |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: SIGNOFF FAIL on a stale pending row (gatesim, which passed), every other miss open in `signoff/pending` | rake-signoff-3, yser_fld-signoff-2 |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: SIGNOFF OPEN, every miss listed in `signoff/pending` | rake-signoff-3, yser_fld-signoff-3 |
 
 `signoff/pending` also holds one row whose reason starts with `tool:`: sign-off's routing
 check counts the top's bond pads, which are its ports and lie on TopMetal2, as nets above
