@@ -216,3 +216,7 @@ before: skew 0.921 ns at slow and 0.671 ns at typical (0.578 ns at fast passes),
 routing every net again lengthened the east island's first trunk net from 3098 to 3966 um
 and shortened the south-east one from 3813 to 2983 um. The next version of the stage is to
 keep the clock nets' wires, and to carry the keep-out strips past the SRAMs' corners.
+
+``make own-antenna-strict-yser_fld`` on the sealed GDS of yser_fld-eco-2 (83 minutes)
+passes: no ratio above the allowance of 1.1 times the limit, two within it, the worst 218.2
+against 200 on Metal4 at (2152.2, 1741.4) um.

@@ -49,7 +49,7 @@ from the runs that the table names (records in `runs/`).
 | Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in its sign-off; top 2.67% on VDD and 2.39% on VSS against 2%, worst inside the rake: missed, listed | rake-signoff-3, yser_fld-signoff-1 |
 | DRC, LVS | clean | rake: both pass; top: lvs passes; drc (main and density decks, extra rules left out as at a release) shows 2 NW.b1 markers at the deskew SRAM's top corners after the timing ECO (132 before it); AFil.g2 now passes: listed | rake-signoff-3, yser_fld-signoff-3 |
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc | yser_fld-signoff-1 |
-| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top has two gates inside the rake at a Metal4 ratio of 222.7 against an allowance of 220: missed, listed | yser_fld-route-19 |
+| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top after the timing ECO passes, worst ratio 218.2 against the allowance of 220 (Metal4 at (2152.2, 1741.4) um; before the ECO two gates inside the rake stood at 222.7) | yser_fld-eco-2, yser_fld-route-19 |
 | Mutants | 85% and 70% | top and rake pass both draws in their whole runs; rake 86.7% and 90.0% | yser_fld-signoff-1, rake-signoff-3 |
 | Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: SIGNOFF OPEN, every miss listed in `signoff/pending` | rake-signoff-3, yser_fld-signoff-3 |
 
