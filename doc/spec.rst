@@ -430,9 +430,9 @@ Every crossing goes through ``sync2``, a Gray-coded FIFO or a held-data handshak
    * - Crossing
      - Scheme
    * - sample groups, ``clk_sample`` to ``clk_core``
-     - ``async_fifo``, 8 x 33 bits, Gray pointers
+     - ``async_fifo``, 8 x 33 bits, Gray pointers, words without reset
    * - symbols, ``clk_core`` to ``clk_sample``
-     - ``async_fifo``, 16 x 17 bits
+     - ``async_fifo``, 16 x 17 bits, Gray pointers, words without reset
    * - feedback word, ``clk_core`` to ``clk_sample``
      - held data, toggle through ``sync2``
    * - SPI read and write, ``spi_sck`` and ``clk_core``
@@ -441,6 +441,8 @@ Every crossing goes through ``sync2``, a Gray-coded FIFO or a held-data handshak
      - toggles through ``sync2``
    * - ``slot_strobe``, ``rst_n``, reset bits
      - ``sync2`` or ``rst_sync``
+   * - each side's reset into the other side of the feedback handshake (``drc_sel``, ``fb_tx``)
+     - ``rst_sync`` of the receiving side
 
 Resets
 ~~~~~~
@@ -457,22 +459,44 @@ or ``spi_cs_n`` is high, and ``spi_cs_n`` is timed as a recovery check against `
      - Keeps
      - Minimum length
    * - ``rst_n``
-     - everything
-     - nothing
+     - everything but the FIFO words
+     - the FIFO words
      - 200 ns (covers two synchronizer stages and the FIFO reset handshake of the slower clock)
    * - CTRL.DP_RESET (datapath)
      - time base, decimator, ring writer, rake (finger settings too), pilot estimator, combiner, MAC and DRC, the core side of every FIFO and handshake, alignment
-     - registers, status, the sample domain
+     - registers, status, the sample domain, the FIFO words
      - 16 ``clk_core`` cycles of the bit set (any SPI write sequence is far longer)
    * - CTRL.SMP_RESET (sample)
      - ``smp_rx``, ``sym_tx``, ``fb_tx``, both sides of every FIFO and handshake to the sample domain, alignment
-     - registers, status, the rest of the core
+     - registers, status, the rest of the core, the FIFO words
      - 8 ``clk_sample`` cycles of the bit set
 
 Each crossing FIFO and handshake is reset as one unit. A reset on either side is
 synchronized into the other, both pointers are held at zero until both sides have seen it,
 and ``sym_valid`` and ``fb_strobe`` stay low meanwhile. No port accepts a transfer while
 the logic behind it is in reset.
+
+A reset released in one clock domain reaches registers of the other only through an
+``rst_sync`` clocked there, so those registers see the release in their own clock. The word
+stores of the two FIFOs take no reset at all. A clear of the words while both sides are in
+reset would be released by whichever side leaves reset first, which for 536 flops is a
+release from the other clock domain across the die. That release missed recovery by
+0.678 ns on 70 endpoints in yser_fld-signoff-3.
+
+The words need no reset, for these reasons:
+
+- the reader takes a word only below the write pointer that its ``sync2`` brings over, and
+  the writer holds its pointer at zero until the reset handshake of both sides is done, so
+  every word taken was written in the writer's own clock since the last reset;
+- a reset of either side leaves the words as they are, so a word never changes under a
+  reader that has not yet seen the hold flag;
+- while a FIFO is empty its output shows an unwritten word, which may be unknown after
+  power-up. ``sym_tx`` loads it only on a pop, and ``hbf_decim`` carries it only in
+  pipeline stages that are not marked valid.
+
+In the four-state reset simulation of the synthesized netlist (``make own-xprop``) every
+control output stays known from reset on, while the symbol FIFO's words stay unknown and
+the sample FIFO's words are unknown until their first write.
 
 Modes
 ~~~~~

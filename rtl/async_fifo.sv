@@ -34,20 +34,14 @@ module async_fifo #(
   logic [PTR_W-1:0] rd_gray;
 
   // STORAGE
-  // Entries are cleared only when both sides are in reset. A one-sided reset leaves them, so
-  // the other side never reads an entry that changes under it before it sees the hold flag.
-  logic             store_rst_n;
+  // The words have no reset, so no reset released in the other clock domain reaches them.
+  // The reader takes a word only below the write pointer that it has synchronized, and that
+  // pointer restarts at zero after a reset of either side, so every word taken was written since.
   logic [WIDTH-1:0] store [DEPTH];
   logic             wr_push;
 
-  assign store_rst_n = wr_rst_n | rd_rst_n;
-
-  always_ff @(posedge wr_clk or negedge store_rst_n) begin
-    if (!store_rst_n) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        store[i] <= '0;
-      end
-    end else if (wr_push) begin
+  always_ff @(posedge wr_clk) begin
+    if (wr_push) begin
       store[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
     end
   end

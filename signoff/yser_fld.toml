@@ -84,17 +84,10 @@ modes = ["func"]
 reason = "spi_sck runs only inside frames, so no synchroniser clocked by it could release a reset in time; the SPI side's registers take rst_n directly, and the shifter and bit counter are also held in reset while spi_cs_n is high, so a frame always starts from reset"
 
 [[crossing]]
-scheme = "other"
-from = ["u_rst_sync_dp.release_q", "u_rst_sync_smp.release_q"]
-to = ["u_smp_fifo.store", "u_sym_tx.u_sym_fifo.store"]
-modes = ["func"]
-reason = "a FIFO's word store is cleared only while both of its sides are in reset, and released by either; a word is read only after the writing side's own pointer, reset in its own domain, has passed it, so a store flop that resolves late after the release is written again before it is read"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_regfile.ctrl_dp_reset", "u_regfile.ctrl_smp_reset", "u_rst_sync_dp.release_q", "u_rst_sync_smp.release_q"]
 modes = ["func"]
-reason = "rst_n and the DP_RESET and SMP_RESET bits assert asynchronously and are released through rst_sync in each clock domain; the feedback handshake's two sides each take the other side's reset through their own rst_sync"
+reason = "rst_n and the DP_RESET and SMP_RESET bits assert asynchronously and are released through rst_sync in each clock domain; the feedback handshake's two sides each take the other side's reset through their own rst_sync; the FIFO word stores take no reset"
 
 [[crossing]]
 scheme = "synchroniser"
