@@ -13,6 +13,12 @@ create_clock -name spi_sck -period 100.0 [get_ports spi_sck]
 set_clock_uncertainty -setup 0.25 [get_clocks spi_sck]
 set_clock_uncertainty -hold 0.05 [get_clocks spi_sck]
 
+# Port budgets count from the pins, so once the tree is built its delay must be in the
+# paths. A flow session that reads this file after the tree gets propagated clocks here.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
@@ -24,8 +30,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # The clock network search ignores the case analysis above and counts clk_core on every
 # register behind the muxes as a second clock. Cutting the test input of each mux leaves
-# those registers with their own clock alone.
-set_disable_timing -from A1 -to X [get_cells {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell}]
+# those registers with their own clock alone. The clock stage gives each sample island a
+# copy of the sample mux (u_cell_west and the like), which the pattern takes too.
+set_disable_timing -from A1 -to X [get_cells {u_clk_sample_mux.u_cell* u_spi_sck_mux.u_cell}]
 
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   # scan_en is low in functional mode. The flow sets SCAN_ENABLE_FREE so that shift paths
@@ -38,34 +45,34 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
 
 # SAMPLE INTERFACE
-# The ADC and the FPGA run on clk_sample, so both budgets count from its mean arrival at
-# the port registers.
-set sample_clock [at_mean_arrival clk_sample]
+# The ADC and the FPGA run on the board's clk_sample, so both budgets count from the clock
+# pin, and the tree's delay comes out of the chip's share.
 set sample_inputs [get_ports {smp_data[*] smp_frame}]
-set_input_delay {*}$sample_clock -max 13.0 $sample_inputs
-set_input_delay {*}$sample_clock -min 2.0 $sample_inputs
+set_input_delay -clock clk_sample -max 13.0 $sample_inputs
+set_input_delay -clock clk_sample -min 2.0 $sample_inputs
 
 set sample_outputs [get_ports {sym_data[*] sym_valid sym_hslot fb_drc[*] fb_rpc fb_strobe}]
-set_output_delay {*}$sample_clock -max 13.4 $sample_outputs
-set_output_delay {*}$sample_clock -min 0.0 $sample_outputs
+set_output_delay -clock clk_sample -max 13.4 $sample_outputs
+set_output_delay -clock clk_sample -min 0.0 $sample_outputs
 
 # SPI INTERFACE
-# The master launches and samples on spi_sck rising.
-set spi_clock [at_mean_arrival spi_sck]
-set_input_delay {*}$spi_clock -max 40.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$spi_clock -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$spi_clock -max 45.0 [get_ports spi_miso]
-set_output_delay {*}$spi_clock -min 0.0 [get_ports spi_miso]
+# The master launches and samples on spi_sck rising at the pin.
+set_input_delay -clock spi_sck -max 40.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock spi_sck -max 45.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # ASYNCHRONOUS PORTS
 # rst_n asserts asynchronously and is released through rst_sync; slot_strobe enters a
 # synchronizer. Both get a zero input delay only so that every port has one.
-set core_clock [at_mean_arrival clk_core]
-set_input_delay {*}$core_clock 0.0 [get_ports rst_n]
-set_input_delay {*}$sample_clock 0.0 [get_ports slot_strobe]
+set_input_delay -clock clk_core 0.0 [get_ports rst_n]
+set_input_delay -clock clk_sample 0.0 [get_ports slot_strobe]
 
 if {[info exists ::env(SCAN_ENABLE_FREE)]} {
   # Left free for the flow, scan_en has three quarters of a core period to fan out.
+  # Sign-off holds scan_en low in this mode, so this budget is the flow's own and still
+  # counts from the registers' mean clock arrival. The tester's budget is timed in shift.
+  set core_clock [at_mean_arrival clk_core]
   set_input_delay {*}$core_clock -max 2.0 [get_ports scan_en]
   set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 
@@ -88,7 +95,7 @@ set_max_delay -ignore_clock_latency 21.0 -from [get_ports {smp_data[0] smp_data[
 
 # irq is a level that the host reads at any time. It is bounded like the other outputs'
 # clock-to-out, and has no hold requirement.
-set_output_delay {*}$core_clock 0.0 [get_ports irq]
+set_output_delay -clock clk_core 0.0 [get_ports irq]
 set_max_delay -ignore_clock_latency 12.0 -to [get_ports irq]
 set_false_path -hold -to [get_ports irq]
 

@@ -9,7 +9,8 @@ Pins
 ----
 
 All signal pins go through IHP SG13G2 pad cells. Times are at the pads, at the slow corner
-with on-chip variation, and count from the mean clock arrival at the port registers.
+with on-chip variation, and count from the clock's edge at its own pad, as the board sees it.
+The on-chip clock tree's delay is inside the chip's share of each budget.
 
 .. list-table::
    :header-rows: 1

@@ -14,6 +14,19 @@ proc place_beside {inst reference} {
   $inst setPlacementStatus PLACED
 }
 
+# A scan output mux stands at the core's edge by its pad. Beside the chain's end, in the
+# west, it drew the functional symbol path out and back across the core, 0.5 to 0.8 ns over
+# the output budget at global route, while the chain's last leg has the shift budget.
+proc place_by_pad {inst pad} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  lassign [cell_center $pad] x y
+  $inst setLocation [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}] \
+    [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $inst setPlacementStatus PLACED
+}
+
 set block [ord::get_db_block]
 set chains 4
 if {[$block findInst scan_out_mux_0] ne "NULL"} {
@@ -144,7 +157,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$mux findITerm S] connect $test_mode
   [$mux findITerm X] connect $mux_out
   $pad_pin connect $mux_out
-  place_beside $mux $previous_inst
+  place_by_pad $mux [$pad_pin getInst]
 
   incr latches $chain_latches
   utl::info FLW 925 "Scan chain $chain: rake chain $chain, then [llength $cells] flops and $chain_latches lock-up latches, [[lindex $cells 0] getName] to [[lindex $cells end] getName]."
