@@ -80,3 +80,74 @@ buffers.
 
 Still open: the clk_core registers spread over 1.25 ns (3.25 to 4.50 ns), with 66 sinks
 above 3.75 ns on long leaf wires; repair covers it, but the spread costs hold buffers.
+
+Test clocks of the sample islands (yser_fld-cts-13)
+---------------------------------------------------
+
+In test mode the sample domain takes clk_core at ``u_clk_sample_mux``, beside the
+clk_sample pad on the west edge. Its clk_core input came from the core pad on the north
+edge about 2 mm away, and the sample trunks then took it 4 mm on to the east island, so
+the islands' registers were clocked about 2 ns after the core registers' mean in shift:
+the shift-mode port skew of clk_core was 2.050 ns at slow against 1.2 ns
+(yser_fld-signoff-3; ``u_sym_tx.sym_data[1]`` at 5.098 ns, mean 3.048 ns).
+
+The clock stage now gives each island trunk a copy of the mux in place of its root buffer
+(``u_clk_sample_mux.u_cell_west``, ``_east``, ``_south_east``). Its A0 takes the trunk, its
+S the same ``test_mode`` net, and its A1 a point of the core tree near the island, chosen
+by arrival after the tree is built: the latest core-tree net from which a tap buffer and
+repeaters still reach the mux in time, with delay cells added until the island's registers
+meet the core registers' mean. The SPI mux is fed the same way, and the original sample
+mux's A1 shares the nearest island's feed, since in test mode its output reaches only the
+copies' A0 pins, which test mode does not select. A mux is slower than the buffer it
+replaces; repeaters placed at each edge of a macro that a trunk crosses, and leaf buffers
+built by hand for the east (48 sinks) and south-east (27 sinks) islands, take that back.
+
+Sign-off's structure, equiv and crossings items passed on the tree stage's database with
+these copies (a scratch configuration pointed at it). Equivalence is proved with
+``test_mode`` = 0 only; a trace shows that each copy's A1 comes from the clk_core pad
+through buffers only and its S from the ``test_mode`` pad, which is the RTL's function. The
+functional constraints disable the A1 to X arc of every copy, as of the original.
+
+Figures at the tree stage, estimated parasitics (``rc.tcl``), max |arrival - mean| over
+the 4,598 flops in shift; the script read the committed layout 0.32 ns under sign-off at
+slow (1.728 against 2.050 ns, same worst register):
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - slow, before
+     - slow, after
+     - typical, after
+     - fast, after
+   * - shift port skew of clk_core (ns)
+     - 1.728
+     - 0.959
+     - 0.833
+     - 0.759
+   * - flops over 1.2 ns
+     - 451
+     - 0
+     - 0
+     - 0
+   * - islands and SPI, worst distance from the mean (ns)
+     - 1.72
+     - 0.12
+     - 0.13
+     - 0.16
+   * - func clk_sample insertion from the pad (ns)
+     - 2.799 to 2.969
+     - 2.724 to 2.882
+     - 1.734 to 2.109
+     - 1.177 to 1.639
+   * - func clk_sample skew (ns)
+     - 0.170
+     - 0.158
+     - 0.375
+     - 0.462
+
+The core tree's own registers, apart from the SRAMs and the rake pins hung after it, spread
+from 3.178 to 4.316 ns at slow (mean 3.364 ns), 2.269 to 3.254 ns at typical and 1.723 to
+2.631 ns at fast, at the same stage. That late tail, 144 flops more than 0.6 ns after the
+mean in the rake and SRAM channel at y 1340 to 1420 um and on the core side of
+``u_smp_fifo``, now sets the shift-mode port skew; it is not useful skew, and it is open.

@@ -18,7 +18,8 @@ proc is_register_clock {iterm} {
   return [expr {($pin eq "CLK" && [$master findMTerm SCD] ne "NULL") || $pin eq "GATE_N"}]
 }
 
-# Nets of a tree below root_net, through buffers and, with gates set, through clock gates.
+# Nets of a tree below root_net, through buffers, the sample islands' root muxes from their
+# trunk input and, with gates set, through clock gates.
 proc tree_nets {root_net gates} {
   set nets [list $root_net]
   set seen [dict create [$root_net getName] 1]
@@ -29,7 +30,8 @@ proc tree_nets {root_net gates} {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]
+          || ([string match sg13g2_mux2_* $master] && [[$iterm getMTerm] getName] eq "A0")} {
         set output [[$inst findITerm X] getNet]
       } elseif {$gates && [string match sg13g2_slgcp_* $master]} {
         set output [[$inst findITerm GCLK] getNet]
@@ -307,15 +309,44 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 938 [format "rake clock from %s: pin at %.3f ns against %.3f (median %.3f, rake %.3f)." \
     [$best getName] [late_arrival [get_pins u_rake/clk_core]] $rake_target $core_target $rake_latency]
 }
+
+# TEST CLOCK FEEDS
+# In test mode each sample island and the SPI domain take clk_core at a mux of their own
+# (sample_tree.tcl), fed so that their registers meet the core registers' mean, from which
+# the tester's budgets count. The RTL's sample mux then drives only the islands' trunk
+# inputs, which test mode does not select, so its A1 shares the nearest island's feed.
+set core_mean [register_mean $core_root]
+set sample_mux [$block findInst u_clk_sample_mux.u_cell]
+lassign [center $sample_mux] x y
+set nearest ""
+foreach island {west east south_east} {
+  lassign [center [$block findInst u_clk_sample_mux.u_cell_$island]] root_x root_y
+  set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
+  if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $island]
+  }
+}
+foreach island {west east south_east} {
+  set shared [expr {$island eq [lindex $nearest 1] ? [list [$sample_mux findITerm A1]] : {}}]
+  feed_test_clock u_clk_sample_mux.u_cell_$island clk_smp_$island $core_mean $core_root $island $shared
+}
+feed_test_clock u_spi_sck_mux.u_cell clk_spi $core_mean $core_root spi
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
+foreach net {clk_smp_west clk_smp_east clk_smp_south_east clk_spi} {
+  utl::info FLW 956 [format "%s: registers at %.3f ns in test mode, core registers' mean %.3f." \
+    $net [test_mode_mean [$block findNet $net]] [register_mean $core_root]]
+}
 report_clock_latency > $::env(REPORTS_DIR)/clock_latency_tree.txt
 
-# PORT BUDGETS ON THE TREE
-# The port delays count from the registers' mean clock arrival, which exists only now that
-# the tree is built, so the constraints are read again before repair.
+# CONSTRAINTS ON THE TREE
+# The constraints are read again with the tree built, so that they propagate the clocks
+# and the flow's own scan_en budget counts from the registers' mean arrival, and the repair
+# estimates wires as rc.tcl gives them.
 set ::clock_tree_built 1
+source $::env(YSER_FLD_DIR)/rc.tcl
 
 # REPAIR
 # Shift-mode hold follows in a session of its own (shift_hold.tcl), since the port delays

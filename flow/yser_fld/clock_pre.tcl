@@ -64,11 +64,12 @@ lassign [core_point [[$pad_net getFirstOutput] getBBox]] x y
 $root setLocation $x $y
 $root setPlacementStatus PLACED
 
-# The tree builder moves a clock mux towards its sinks, so the muxes and the root buffer
-# are legalized here and held.
-detailed_placement
-foreach name {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell clkbuf_core_pad} {
-  [$block findInst $name] setPlacementStatus FIRM
+# TEST CLOCK INPUTS
+# The muxes' clk_core inputs come off the root before the tree, since the tree builder
+# balanced them as sinks like the registers. They are fed after the tree, from a point of it
+# chosen by arrival.
+foreach name {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell} {
+  [[$block findInst $name] findITerm A1] disconnect
 }
 
 # TREE NETS
@@ -77,6 +78,16 @@ foreach name {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell clkbuf_core_pad} {
 source $::env(YSER_FLD_DIR)/sample_tree.tcl
 set clock_nets [build_sample_trunks 600]
 lappend clock_nets clk_core_root clk_spi
+
+# The tree builder moves a clock mux towards its sinks, so the muxes, the islands' roots and
+# the root buffer are legalized here and held.
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match u_clk_sample_mux.u_cell* [$inst getName]] || [$inst getName] in {u_spi_sck_mux.u_cell clkbuf_core_pad}} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
     lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]

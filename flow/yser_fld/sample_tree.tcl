@@ -2,6 +2,10 @@
 # clk_sample reaches its three islands by trunks of repeaters from the clock mux beside its
 # pad, and the tree builder is given each island's net alone. An H-tree over all three
 # spanned the core and left the sinks 3.4 to 4.8 ns after the pad.
+# Each island's root is a copy of the RTL's clock mux: A0 takes the trunk, S test_mode, and
+# A1 clk_core from a point of the core tree chosen by arrival after the tree. Through the
+# trunk alone, test mode clocked the islands 2 ns after the core registers' mean
+# (yser_fld-signoff-3).
 proc sample_island_of {inst} {
   set name [$inst getName]
   foreach {island patterns} {
@@ -16,6 +20,80 @@ proc sample_island_of {inst} {
     }
   }
   return ""
+}
+
+# Repeater points along an L from the source, first across, then up or down. The legalizer
+# pushes a repeater off a macro to whichever edge is nearest, which left two repeaters of a
+# trunk side by side at the rake's east edge, so the trunk gets a repeater at each edge of a
+# macro that it crosses and evenly spaced ones between them.
+proc trunk_points {source_x source_y x y spacing} {
+  set block [ord::get_db_block]
+  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set run_x [expr {abs($x - $source_x)}]
+  set length [expr {$run_x + abs($y - $source_y)}]
+
+  # Spans of the path that lie over a macro, as distances from the source.
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    if {$source_y > $y0 && $source_y < $y1} {
+      set low [expr {max(min($source_x, $x), $x0)}]
+      set high [expr {min(max($source_x, $x), $x1)}]
+      if {$low < $high} {
+        set a [expr {abs($low - $source_x)}]
+        set b [expr {abs($high - $source_x)}]
+        lappend spans [list [expr {min($a, $b)}] [expr {max($a, $b)}]]
+      }
+    }
+    if {$x > $x0 && $x < $x1} {
+      set low [expr {max(min($source_y, $y), $y0)}]
+      set high [expr {min(max($source_y, $y), $y1)}]
+      if {$low < $high} {
+        set a [expr {$run_x + abs($low - $source_y)}]
+        set b [expr {$run_x + abs($high - $source_y)}]
+        lappend spans [list [expr {min($a, $b)}] [expr {max($a, $b)}]]
+      }
+    }
+  }
+
+  # Free stretches between the spans, each evenly divided, and a repeater at each edge.
+  set distances {}
+  set free 0
+  foreach span [concat [lsort -real -index 0 $spans] [list [list $length $length]]] {
+    lassign $span a b
+    if {$a > $free} {
+      set count [expr {int(($a - $free) / $spacing)}]
+      for {set step 1} {$step <= $count} {incr step} {
+        lappend distances [expr {$free + ($a - $free) * $step / ($count + 1)}]
+      }
+      lappend distances $a
+    }
+    set free [expr {max($free, $b)}]
+    lappend distances $free
+  }
+
+  # No repeater within a sixth of the spacing of the source, the end or the previous one.
+  set points {}
+  set last 0
+  foreach distance [lsort -real $distances] {
+    if {$distance - $last < $spacing / 6 || $length - $distance < $spacing / 6} {
+      continue
+    }
+    if {$distance <= $run_x} {
+      lappend points [list [expr {int($source_x + ($x > $source_x ? $distance : -$distance))}] $source_y]
+    } else {
+      lappend points [list $x [expr {int($source_y + ($y > $source_y ? 1 : -1) * ($distance - $run_x))}]]
+    }
+    set last $distance
+  }
+  return $points
 }
 
 proc build_sample_trunks {spacing_um} {
@@ -69,8 +147,10 @@ proc build_sample_trunks {spacing_um} {
     dict lappend loads $best $iterm
   }
 
-  set root_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set root_master [[ord::get_db] findMaster sg13g2_mux2_2]
   set repeater_master [[ord::get_db] findMaster sg13g2_buf_16]
+  set mux [[$sample getFirstOutput] getInst]
+  set select [[$mux findITerm S] getNet]
   set nets {}
   dict for {island iterms} $loads {
     lassign [dict get $centroids $island] x y
@@ -80,40 +160,78 @@ proc build_sample_trunks {spacing_um} {
       $iterm disconnect
       $iterm connect $island_net
     }
-    set root [odb::dbInst_create $block $root_master "clkbuf_smp_$island"]
+    set root [odb::dbInst_create $block $root_master "[$mux getName]_$island"]
     [$root findITerm X] connect $island_net
+    [$root findITerm S] connect $select
     $root setLocation $x $y
     $root setPlacementStatus PLACED
 
     # Repeaters along an L from the mux, first across, then up or down.
     set length [expr {abs($x - $source_x) + abs($y - $source_y)}]
-    set count [expr {int($length / ($spacing_um * $dbu))}]
+    set points [trunk_points $source_x $source_y $x $y [expr {$spacing_um * $dbu}]]
     set feed $sample
-    for {set index 1} {$index <= $count} {incr index} {
-      set along [expr {$length * $index / ($count + 1)}]
-      set run_x [expr {abs($x - $source_x)}]
-      if {$along <= $run_x} {
-        set point_x [expr {$source_x + ($x > $source_x ? $along : -$along)}]
-        set point_y $source_y
-      } else {
-        set point_x $x
-        set point_y [expr {$source_y + ($y > $source_y ? 1 : -1) * ($along - $run_x)}]
-      }
+    set index 0
+    foreach point $points {
+      incr index
       set repeater [odb::dbInst_create $block $repeater_master "clkbuf_smp_${island}_trunk_$index"]
       set trunk_net [odb::dbNet_create $block "clk_smp_${island}_trunk_$index"]
       $trunk_net setSigType CLOCK
       [$repeater findITerm A] connect $feed
       [$repeater findITerm X] connect $trunk_net
-      $repeater setLocation [expr {int($point_x)}] [expr {int($point_y)}]
+      $repeater setLocation {*}$point
       $repeater setPlacementStatus PLACED
       set feed $trunk_net
     }
-    [$root findITerm A] connect $feed
-    lappend nets [$island_net getName]
-    utl::info FLW 951 [format "clk_sample %s: %d sinks, trunk of %d repeaters over %.0f um." \
-      $island [llength $iterms] $count [expr {$length / double($dbu)}]]
+    [$root findITerm A0] connect $feed
+
+    # An island of up to 64 sinks gets its leaf buffers here, each beside up to 8 sinks taken
+    # in order along the island, and the root drives them all. The tree builder put three
+    # levels of buffers above the south-east island's 27 sinks, and the root mux is slower
+    # than the buffer it replaced, which set the sample clock's insertion.
+    set leaves 0
+    if {[llength $iterms] <= 64} {
+      set xs [lmap iterm $iterms {lindex [sink_point $iterm] 0}]
+      set ys [lmap iterm $iterms {lindex [sink_point $iterm] 1}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set order [lsort -real -index 0 [lmap iterm $iterms {list [lindex [sink_point $iterm] $axis] $iterm}]]
+      set groups [expr {([llength $order] + 7) / 8}]
+      set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+      for {set group 0} {$group < $groups} {incr group} {
+        set first [expr {[llength $order] * $group / $groups}]
+        set last [expr {[llength $order] * ($group + 1) / $groups - 1}]
+        set leaf [odb::dbInst_create $block $leaf_master "clkbuf_smp_${island}_leaf_$group"]
+        set leaf_net [odb::dbNet_create $block "clk_smp_${island}_leaf_$group"]
+        $leaf_net setSigType CLOCK
+        set leaf_x 0
+        set leaf_y 0
+        foreach entry [lrange $order $first $last] {
+          set iterm [lindex $entry 1]
+          lassign [sink_point $iterm] sink_x sink_y
+          incr leaf_x $sink_x
+          incr leaf_y $sink_y
+          $iterm disconnect
+          $iterm connect $leaf_net
+        }
+        set size [expr {$last - $first + 1}]
+        [$leaf findITerm A] connect $island_net
+        [$leaf findITerm X] connect $leaf_net
+        $leaf setLocation [expr {$leaf_x / $size}] [expr {$leaf_y / $size}]
+        $leaf setPlacementStatus PLACED
+      }
+      set leaves $groups
+    } else {
+      lappend nets [$island_net getName]
+    }
+    utl::info FLW 951 [format "clk_sample %s: %d sinks, trunk of %d repeaters over %.0f um, %s." \
+      $island [llength $iterms] $index [expr {$length / double($dbu)}] \
+      [expr {$leaves > 0 ? "$leaves leaf buffers" : "tree by the tree builder"}]]
   }
   return $nets
+}
+
+proc sink_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # ISLAND BALANCE
@@ -132,7 +250,7 @@ proc balance_sample_islands {} {
   }
   set target [tcl::mathfunc::max {*}[dict values $means]]
   dict for {island latest} $means {
-    set root [$block findInst "clkbuf_smp_$island"]
+    set root [[[$block findNet "clk_smp_$island"] getFirstOutput] getInst]
     for {set count 0} {$count < 8} {incr count} {
       set arrivals [lmap leaf [leaf_arrivals [tree_nets [$block findNet "clk_smp_$island"] 0]] {lindex $leaf 1}]
       set gap [expr {$target - [tcl::mathfunc::max {*}$arrivals]}]
@@ -143,11 +261,11 @@ proc balance_sample_islands {} {
       set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkdly_smp_${island}_$count"]
       set delayed [odb::dbNet_create $block "clkdly_smp_${island}_${count}_x"]
       $delayed setSigType CLOCK
-      set feed [[$root findITerm A] getNet]
-      [$root findITerm A] disconnect
+      set feed [[$root findITerm A0] getNet]
+      [$root findITerm A0] disconnect
       [$delay findITerm A] connect $feed
       [$delay findITerm X] connect $delayed
-      [$root findITerm A] connect $delayed
+      [$root findITerm A0] connect $delayed
       lassign [center $root] x y
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
@@ -157,4 +275,129 @@ proc balance_sample_islands {} {
     utl::info FLW 952 [format "clk_sample %s: latest leaf %.3f ns before, %.3f after, against %.3f." \
       $island $latest [tcl::mathfunc::max {*}$arrivals] $target]
   }
+}
+
+# TEST CLOCK FEEDS
+# The mean late arrival of the registers below a net, through buffers and clock gates.
+proc register_mean {net} {
+  set total 0.0
+  set count 0
+  foreach leaf [leaf_arrivals [tree_nets $net 1]] {
+    lassign $leaf leaf_net arrival leaf_count
+    set total [expr {$total + $arrival * $leaf_count}]
+    incr count $leaf_count
+  }
+  return [expr {$count > 0 ? $total / $count : 0.0}]
+}
+
+# The same in test mode. The functional constraints hold test_mode at 0 and cut A1 of the
+# RTL's clock muxes, so both are undone for the measure, and the cut is set again on the
+# RTL's muxes. The constraints, read again before repair, settle it for any copy of them.
+proc test_mode_mean {net} {
+  set muxes [get_cells {u_clk_sample_mux.u_cell* u_spi_sck_mux.u_cell}]
+  set_case_analysis 1 [get_ports test_mode]
+  unset_disable_timing -from A1 -to X $muxes
+  set mean [register_mean $net]
+  set_disable_timing -from A1 -to X [get_cells {u_clk_sample_mux.u_cell u_spi_sck_mux.u_cell}]
+  set_case_analysis 0 [get_ports test_mode]
+  return $mean
+}
+
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A1 of a clock mux takes clk_core from the latest net of the core tree that can still reach
+# it in time: a tap beside that net's driver, repeaters on an L to the mux, and delay cells
+# beside the mux for the rest. The registers behind the mux then meet the target in test
+# mode, and their clock shares as much of the core tree as it can. Pins in shared join the
+# feed ahead of the delay cells.
+proc feed_test_clock {mux_name net_name target core_root label {shared {}}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mux [$block findInst $mux_name]
+  set net [$block findNet $net_name]
+  if {$mux eq "NULL" || $net eq "NULL"} {
+    utl::error FLW 954 "no clock mux $mux_name or net $net_name"
+  }
+  lassign [center $mux] x y
+
+  # What follows A1 is timed through A0, on the functional clock. The tap takes about
+  # 0.15 ns and the repeated wire 0.45 ns a millimetre at the slow corner.
+  set offset [expr {[register_mean $net] - [late_arrival [get_pins $mux_name/A0]]}]
+  set best ""
+  set earliest ""
+  foreach tree_net [tree_nets $core_root 0] {
+    set driver [$tree_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [string match clk_test_* [$tree_net getName]] || [drives_macro $tree_net]} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [center $inst] net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    set arrival [late_arrival [get_pins [$inst getName]/X]]
+    set predicted [expr {$arrival + 0.15 + 0.00045 * $distance + $offset}]
+    set candidate [list $arrival $predicted $tree_net $inst $distance]
+    if {$predicted <= $target + 0.05 && ($best eq "" || $arrival > [lindex $best 0])} {
+      set best $candidate
+    }
+    if {$earliest eq "" || $predicted < [lindex $earliest 1]} {
+      set earliest $candidate
+    }
+  }
+  if {$best eq ""} {
+    set best $earliest
+  }
+  lassign $best arrival predicted tree_net source distance
+
+  lassign [center $source] source_x source_y
+  set points [concat [list [list $source_x $source_y]] [trunk_points $source_x $source_y $x $y [expr {600 * $dbu}]]]
+  set feed $tree_net
+  set index 0
+  foreach point $points {
+    set master [expr {$index == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_test_${label}_$index"]
+    set output [odb::dbNet_create $block "clk_test_${label}_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    set feed $output
+    incr index
+  }
+  [$mux findITerm A1] connect $feed
+  foreach iterm $shared {
+    $iterm connect $feed
+  }
+  estimate_parasitics -placement
+
+  set mean [test_mode_mean $net]
+  for {set count 0} {$count < 8} {incr count} {
+    set gap [expr {$target - $mean}]
+    if {$gap < 0.08} {
+      break
+    }
+    set master [expr {$gap > 0.6 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkdly_test_${label}_$count"]
+    set delayed [odb::dbNet_create $block "clkdly_test_${label}_${count}_x"]
+    $delayed setSigType CLOCK
+    set feed [[$mux findITerm A1] getNet]
+    [$mux findITerm A1] disconnect
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $delayed
+    [$mux findITerm A1] connect $delayed
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set mean [test_mode_mean $net]
+  }
+  utl::info FLW 955 [format "%s test clock from %s at %.3f ns, %.0f um away: %d buffers, %d delay cells; registers at %.3f ns against %.3f (predicted %.3f)." \
+    $label [$tree_net getName] $arrival $distance $index $count $mean $target $predicted]
 }
