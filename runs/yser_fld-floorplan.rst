@@ -127,3 +127,26 @@ channel). The global placer then stopped with ``GPL-0301 Utilization 253.816 % e
 100%`` for a 72,298 um2 channel holding 5,713 um2 of cells, and a region for ``fb_tx`` in
 the east column stopped it with ``GPL-0305``. The capture flops are therefore placed by
 script, and ``fb_tx`` goes where its connections take it.
+
+SRAM keep-out and the empty south-east
+--------------------------------------
+
+Every SRAM now has a hard placement blockage 2.2 um deep along its top and bottom edges,
+running 2.2 um past both corners, made by the floorplan script. The timing ECO had kept
+cells out of strips of the same depth over the SRAMs' own x range only, which left two
+NW.b1 markers at the deskew memory's top corners (yser_fld-signoff-3). Rows 2.24 um and
+more from an SRAM passed, as did cells beside its left and right edges, so those sides stay
+open. The ECO's strips now run past the corners too, and find no cell on a floorplan that
+has the blockages.
+
+The routed pictures show the core's south-east quarter, about 1 mm2 east of the bank band
+and south of the deskew memory, almost empty. Nothing there connects to much: the band's
+east column, the feedback pads on the south edge and the south-east sample island
+(``u_fb_tx``, 27 registers) are its only neighbours. The top's other logic is pulled to the
+rake's pins (west and south edges of the block), the bank channels, the pilot and deskew
+memories in the north-east and the symbol pads on the east edge, and the core was sized
+for 53% of the final layout, the requirements' target, so the area is left over rather than
+taken by anything. Moving the deskew memory and the combiner into it would shorten their
+path to the symbol island, but the combiner's worst paths end at the memory's own pins, and
+after the timing ECO on sign-off's extraction those paths pass (yser_fld-eco-3), so the
+macros stay where they are for now.

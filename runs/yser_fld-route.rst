@@ -140,3 +140,32 @@ its paths and in a session on yser_fld-route-19 with the flow's own SPEF:
 
 The routed top with the flow's own SPEF reads -1.32 ns of setup. A repair on extracted
 parasitics after the antenna step, as an ECO on the routed database, is the next step.
+
+Full run with the closure changes (yser_fld-route-21)
+-----------------------------------------------------
+
+A run from synthesis with the changes of this pass: the FIFO word stores without reset
+(the specification's Resets section), port budgets counted from each clock's pin edge,
+the scan output muxes placed by their pads, the SRAM keep-out in the floorplan, TopMetal2
+straps of 10 um, the test clocks of the sample islands (clock record), and ``rc.tcl`` in
+the repair after the tree and after global routing. The first start stopped at detailed
+placement, whose congestion probe's global route ended on an underflowed edge
+(``GRT-0229 Vertical edge usage exceeds the maximum allowed. (248, 159) usage=65535
+limit=2800``, after 106 ``GRT-0114 Underflow in reduce`` warnings) with a wider grid
+(20 um ring, 10 um straps on TopMetal1 and TopMetal2). With the committed grid and every
+other change the same stage passed (overflow 1, in the band), and so did this run with
+10 um straps on TopMetal2 only; the cause on TopMetal1 is not yet found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - detailed placement
+     - 26,386 cells without buffers, 481,152 um2; global-route overflow 1 (in the band)
+   * - global route, after repair
+     - overflow 0; setup -1.004 ns on the estimates of ``rc.tcl`` (LEF via resistances,
+       capacitance scaled 1.12 at slow), worst ``u_time_base.frame_cycle`` to
+       ``u_smp_buf.write_word``; hold +0.029 ns
+   * - detailed route
+     - 16.6 minutes, 0 violations; antenna rounds 18, 1, then 0 nets

@@ -132,6 +132,23 @@ set deskew_x [expr {$rake_x + $rake_width + 80}]
 set deskew_y [expr {$rake_y + $rake_height / 4.0}]
 place_on_grid $deskew_inst $deskew_x $deskew_y R0
 
+# SRAM KEEP-OUT
+# A row of cells 2.18 um above the deskew memory broke NW.b1 (1.8 um of p-well between its
+# n-well and the SRAM's, yser_fld-signoff-2), while rows 2.24 um from the other SRAMs passed,
+# as did cells beside their left and right edges. A hard blockage 2.2 um deep along the top
+# and bottom of every SRAM, running 2.2 um past both corners, takes the sites of any row
+# that comes closer.
+set keep_out 2.2
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - [to_dbu $keep_out]}]
+    set x1 [expr {[$box xMax] + [to_dbu $keep_out]}]
+    odb::dbBlockage_create $block $x0 [$box yMax] $x1 [expr {[$box yMax] + [to_dbu $keep_out]}]
+    odb::dbBlockage_create $block $x0 [expr {[$box yMin] - [to_dbu $keep_out]}] $x1 [$box yMin]
+  }
+}
+
 # PAD RING
 # Sides are listed in placement order (north and south left to right, east
 # and west bottom to top), each with the centre of its group and the pad pitch.

@@ -13,14 +13,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Ring and straps on TopMetal1 and TopMetal2, joined to the pad ring.
+# Ring and straps on TopMetal1 and TopMetal2, joined to the pad ring. The TopMetal2 straps
+# are 10 um wide, against 2.2 um at first, which left 2.67% of static drop on VDD and 2.39%
+# on VSS (yser_fld-signoff-3). Straps as wide on TopMetal1 read lower still at placement,
+# but the global route at detailed placement then stopped on an edge whose capacity had
+# underflowed (GRT-0229, at about (1786, 1148) um in the SRAM band), as it did not with the
+# narrow TopMetal1 straps. TopMetal2 joins only TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
