@@ -55,7 +55,7 @@ yser_fld_previous.eco2 := eco
 yser_fld_previous.final := eco2
 yser_fld_result.eco := 5_route_eco.odb
 yser_fld_result.eco2 := 5_route_eco2.odb
-yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl rc.tcl)
+yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl rc.tcl)
 yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 # The last fill takes the plain fill cells from eight sites down, since the wider ones draw
 # more Activ (28% of the outline for sg13g2_fill_8, 10% for sg13g2_fill_1), and the core's
@@ -63,8 +63,9 @@ yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 # (yser_fld-signoff-2). Decap cells stay out: placed after routing they can break M1.b.
 yser_fld_ECO = RAKE_VIEWS=$(BUILD)/rake/abstract YSER_FLD_DIR=$(CURDIR)/flow/yser_fld \
   DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-  HOLD_SLACK_MARGIN=0.03 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
-  ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt
+  HOLD_SLACK_MARGIN=0.05 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt \
+  ECO_CLOCKS=$(call results,yser_fld)/5_5_eco_clocks.txt
 yser_fld_ECO_LOGS = $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base
 # $(call yser_fld_eco_step,script,mode,sdc,input,output,log,more settings)
 yser_fld_eco_step = $(yser_fld_ECO) $(7) ECO_MODE=$(2) ECO_SDC=constraints/yser_fld_$(3).sdc \
@@ -72,8 +73,10 @@ yser_fld_eco_step = $(yser_fld_ECO) $(7) ECO_MODE=$(2) ECO_SDC=constraints/yser_
   openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/$(1).tcl > $(yser_fld_ECO_LOGS)/$(6).log 2>&1 \
   || { tail -20 $(yser_fld_ECO_LOGS)/$(6).log; exit 1; }
 yser_fld_AFTER.eco = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt && \
-  $(call yser_fld_eco_step,timing_eco,func,func,5_route_ant.odb,5_5_eco_func.odb,5_5_eco_func,SCAN_ENABLE_FREE=1) && \
-  $(call yser_fld_eco_step,timing_eco,shift,shift,5_5_eco_func.odb,5_6_eco_shift.odb,5_6_eco_shift,) && \
+  $(call yser_fld_eco_step,eco_extract,func,func,5_route_ant.odb,,5_5_eco_func_rcx,SCAN_ENABLE_FREE=1 ECO_SPEF=$(call results,yser_fld)/5_5_eco_func.spef) && \
+  $(call yser_fld_eco_step,timing_eco,func,func,5_route_ant.odb,5_5_eco_func.odb,5_5_eco_func,SCAN_ENABLE_FREE=1 ECO_SPEF=$(call results,yser_fld)/5_5_eco_func.spef) && \
+  $(call yser_fld_eco_step,eco_extract,shift,shift,5_5_eco_func.odb,,5_6_eco_shift_rcx,ECO_SPEF=$(call results,yser_fld)/5_6_eco_shift.spef) && \
+  $(call yser_fld_eco_step,timing_eco,shift,shift,5_5_eco_func.odb,5_6_eco_shift.odb,5_6_eco_shift,ECO_SPEF=$(call results,yser_fld)/5_6_eco_shift.spef) && \
   cp $(call results,yser_fld)/5_6_eco_shift.odb $(call results,yser_fld)/5_7_eco_route.odb && \
   rm -f $(call results,yser_fld)/5_route_eco.odb && \
   $(call yser_fld_eco_step,eco_route,func,func,5_7_eco_route.odb,5_route_eco.odb,5_7_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global) && \
@@ -83,10 +86,13 @@ yser_fld_AFTER.eco = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_
   done && \
   cp $(call results,yser_fld)/5_route_eco.odb $(call results,yser_fld)/5_route.odb
 
-yser_fld_ECO2_REPORT = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_8_timing_eco2.rpt
+yser_fld_ECO2_REPORT = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_8_timing_eco2.rpt \
+  ECO_CLOCKS=$(call results,yser_fld)/5_8_eco2_clocks.txt
 yser_fld_AFTER.eco2 = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_8_timing_eco2.rpt && \
-  $(call yser_fld_eco_step,timing_eco,func,func,5_route_eco.odb,5_8_eco2_func.odb,5_8_eco2_func,SCAN_ENABLE_FREE=1 $(yser_fld_ECO2_REPORT)) && \
-  $(call yser_fld_eco_step,timing_eco,shift,shift,5_8_eco2_func.odb,5_9_eco2_shift.odb,5_9_eco2_shift,$(yser_fld_ECO2_REPORT)) && \
+  $(call yser_fld_eco_step,eco_extract,func,func,5_route_eco.odb,,5_8_eco2_func_rcx,SCAN_ENABLE_FREE=1 $(yser_fld_ECO2_REPORT) ECO_SPEF=$(call results,yser_fld)/5_8_eco2_func.spef) && \
+  $(call yser_fld_eco_step,timing_eco,func,func,5_route_eco.odb,5_8_eco2_func.odb,5_8_eco2_func,SCAN_ENABLE_FREE=1 $(yser_fld_ECO2_REPORT) ECO_SPEF=$(call results,yser_fld)/5_8_eco2_func.spef) && \
+  $(call yser_fld_eco_step,eco_extract,shift,shift,5_8_eco2_func.odb,,5_9_eco2_shift_rcx,$(yser_fld_ECO2_REPORT) ECO_SPEF=$(call results,yser_fld)/5_9_eco2_shift.spef) && \
+  $(call yser_fld_eco_step,timing_eco,shift,shift,5_8_eco2_func.odb,5_9_eco2_shift.odb,5_9_eco2_shift,$(yser_fld_ECO2_REPORT) ECO_SPEF=$(call results,yser_fld)/5_9_eco2_shift.spef) && \
   cp $(call results,yser_fld)/5_9_eco2_shift.odb $(call results,yser_fld)/5_10_eco2_route.odb && \
   rm -f $(call results,yser_fld)/5_route_eco2.odb && \
   $(call yser_fld_eco_step,eco_route,func,func,5_10_eco2_route.odb,5_route_eco2.odb,5_10_eco2_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_ECO2_REPORT)) && \

@@ -30,3 +30,5 @@ yser_fld-route-20,yser_fld,global route,,,,167,,,from synthesis with port budget
 yser_fld-eco-1,yser_fld,timing ECO,-0.797,-13.667,-0.099,2,0,,ECO stage on yser_fld-route-19 (first pass): repair on extraction in func and shift then every net routed again; figures from the stage's own extraction after its route; antennas 15 1 0
 yser_fld-eco-2,yser_fld,timing ECO,-0.235,-1.358,-0.134,27,0,,second pass (eco2) on yser_fld-eco-1; figures from the stage's own extraction after its route; antennas 12 0; final and GDS by make final-yser_fld gds-yser_fld
 yser_fld-signoff-3,yser_fld,sign-off,-0.738,,-0.099,2,2,640930,whole run on yser_fld-eco-2 (extra rules left out): SIGNOFF OPEN (23 passed; routing ir drc slack clocks electrical sdc open); recovery -0.678; 20 slew and 18 capacitance pins; 2 NW.b1; AFil.g2 passes; 53 min
+yser_fld-eco-3,yser_fld,timing ECO,0.079,0.000,0.052,27,0,,ECO stage on yser_fld-route-19 with sign-off's extraction (LEF via resistances and C scaled 1.12/0.88) and routing only the changed nets (1155 then 105); trunks kept; figures the stage's own
+yser_fld-signoff-4,yser_fld,sign-off,0.079,,0.052,,0,640810,whole run on yser_fld-eco-3 in a copied build: slack electrical drc pass (stale rows); shift port skew 1.891 ns open; sdc open; ir levels lvs not valid in the copy (no rake run)

@@ -173,3 +173,96 @@ pin edge at the earliest), stopped at global routing: 167 overflow (Metal5 88, M
 along the rake's south edge from x = 600 to 1800 um, with a routing demand of 727,228
 against 611,776 in yser_fld-route-19 for about the same number of cells. The cause is not
 yet found; these three changes are not in the committed flow.
+
+Flow against sign-off: the half nanosecond (yser_fld-eco-3)
+-----------------------------------------------------------
+
+On yser_fld-eco-2's database the stage's own extraction read -0.235 ns of setup where
+yser_fld-signoff-3 read -0.738 ns. Sign-off's extraction script
+(``build/signoff/yser_fld/parasitics``) differs from the stage's in two ways:
+
+- it sets each cut layer's resistance to the technology LEF's value (Cont 22 ohm, Via1 to
+  Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm) before it extracts. The flow's database
+  carries 2 ohm on Via1 to Via4, 0.4 and 0.22 ohm on the top vias, which the platform's RC
+  script writes into the technology at every stage;
+- it writes one SPEF and reads it with capacitance scaled by 1.12 at slow and 0.88 at fast
+  (the ``*C_UNIT`` line of each corner's file).
+
+``eco_common.tcl`` now does both, and ``rc.tcl`` gives the estimates of changed nets the
+LEF's via resistances and the same corner scaling. On yser_fld-eco-2's database the stage's
+extraction then reads what sign-off read, to the picosecond:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Same database (yser_fld-eco-2)
+     - Setup (ns)
+     - Hold (ns)
+   * - the stage's old extraction
+     - -0.235
+     - -0.134
+   * - the stage's extraction as sign-off does it
+     - -0.738
+     - -0.099
+   * - yser_fld-signoff-3
+     - -0.738
+     - -0.099
+
+The extraction orders every net's wire in place. A session that extracted and then wrote
+the database lost the router's Min_Area patches (noted above) and also rewrote a jog and
+its end point as one path, which the detailed router refused: ``DRT-1010 Unsupported
+non-orthogonal wire begin=(2919.235, 2842.69) end=(2919.36, 2842.14), layer Metal2 on net
+net142``, a tie cell's net at ``u_est_ram``. The same database routed incrementally without
+the extraction (46 nets taken off, 0 violations in 2.5 minutes). That was the DRT-1010
+that had stopped incremental routing. The extraction now runs in a session of its own
+(``eco_extract.tcl``) that writes no database, and the repair session reads its SPEF files.
+The route step then routes only the nets that the repair changed, and keeps every other
+wire, clock nets included.
+
+Two more changes came from the first trial on yser_fld-route-19's routed database: the setup
+repair skips buffer removal, since merging two nets stopped the incremental global route on
+a net that it had not routed (``GRT-0013``), and the repair aims at +0.10 ns of setup and
++0.05 ns of hold.
+
+yser_fld-eco-3 ran both passes on yser_fld-route-19's routed database with these changes
+(in a copy of the build, since the next full run was started in the main one). Figures are
+the stage's own, on sign-off's extraction; "mixed" means extracted nets and estimates for
+the nets that the pass changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+     - Notes
+   * - before (yser_fld-route-19, antenna ECO)
+     - -2.078
+     - -0.029
+     - the sample FIFO's recovery path; shift hold -0.339
+   * - eco: after the repair (mixed)
+     - +0.089
+     - +0.051
+     - 368 buffers for slew, capacitance and fanout; 46 cells sized up, 20 buffers and 16
+       pin swaps for setup; 18 hold buffers in func and more in shift
+   * - eco: after its route
+     - -0.034
+     - +0.052
+     - 1,155 nets routed, 0 violations; 54 antenna nets, then 0; 48 of 1,750 clock nets
+       changed length, the largest the split spi_sck root (421 to 122 um)
+   * - eco2: after the repair (mixed)
+     - +0.024
+     - +0.052
+     - shift hold -0.022 before its repair
+   * - eco2: after its route
+     - +0.079
+     - +0.052
+     - 105 nets routed, 0 violations; 5 antenna nets, then 0; 7 of 1,752 clock nets changed
+       length, the largest a west-island leaf (131 to 124 um)
+
+The sample clock's trunks kept their wires in both passes. The first pass's route session
+wrote its database and then stopped on a fault in its clock-length report (a number that
+Tcl could not read); the report was fixed and run again on that database, whose wires the
+fault did not touch, and the stage went on from there. The first pass's report file was
+lost when make started the stage again for the fixed script and was stopped; its figures
+above come from the session logs.

@@ -220,3 +220,42 @@ keep the clock nets' wires, and to carry the keep-out strips past the SRAMs' cor
 ``make own-antenna-strict-yser_fld`` on the sealed GDS of yser_fld-eco-2 (83 minutes)
 passes: no ratio above the allowance of 1.1 times the limit, two within it, the worst 218.2
 against 200 on Metal4 at (2152.2, 1741.4) um.
+
+Sign-off of the ECO on sign-off's extraction (yser_fld-signoff-4)
+------------------------------------------------------------------
+
+yser_fld-eco-3 (the timing ECO of the timing ECO record, on sign-off's extraction and routing
+only the changed nets, run on yser_fld-route-19's routed database in a copy of the build),
+sealed and filled, judged by a whole run of the configuration as it stood for that layout
+(``signoff run signoff/yser_fld.toml -j 6``, without ``--record``). Its verdict was
+``SIGNOFF FAIL``; every failure but two was a pending row that the run found stale:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - yser_fld-signoff-3
+     - yser_fld-signoff-4
+   * - slack
+     - setup -0.738 ns, recovery -0.678 ns, hold -0.099 ns
+     - passes: setup +0.079 ns, hold +0.052 ns (the stage's own figures were +0.079 and
+       +0.052 ns)
+   * - electrical
+     - 20 slew, 18 capacitance pins
+     - passes
+   * - drc
+     - 2 NW.b1
+     - passes (main and density decks; the bond pads' Pad.fR markers are the kit's own)
+   * - clocks: shift port skew at slow
+     - 2.050 ns
+     - 1.891 ns, typical 1.364 ns: open
+   * - sdc
+     - open
+     - open, unchanged constraints
+
+Two items are not valid for this layout, because of the copied build folder and not of the
+design: the copy held no sign-off run of the rake, so ``levels`` and ``lvs`` (inside/rake)
+failed on it, and ``ir`` ran without the rake's 126 mW (0.76% on VDD, with a top total of
+50.3 mW that ``record`` also flagged). The run shows that the stage's figures now match
+sign-off's on the same layout, and that routing only the changed nets keeps the trunks
+and the NW.b1 keep-out. The next full run takes these changes with the others of this pass.

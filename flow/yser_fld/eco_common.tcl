@@ -32,13 +32,71 @@ set report $::env(ECO_REPORT)
 # EXTRACTION
 # The kit's extraction rules, which sign-off's extraction also reads, give the routed nets
 # their loads. Nets that a repair changes are estimated from their global routes.
-proc extract_all {file} {
+# The platform's RC script sets 2 ohm on every via, a tenth of the technology LEF's value,
+# and the flow stores that in the database. Sign-off extracts with the LEF's cut resistances
+# and scales every capacitance by 1.12 at slow and 0.88 at fast (the C_UNIT of its SPEF
+# files); this session's ECO first read 0.5 ns less setup than sign-off on the same layout
+# (yser_fld-eco-2 against yser_fld-signoff-3). Both are done here the same way.
+proc lef_cut_resistances {} {
+  set stream [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef]
+  set layer {}
+  set cuts [dict create]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set type {}
+    } elseif {[regexp {^\s+TYPE\s+(\S+)\s*;} $line -> type]} {
+    } elseif {$layer ne {} && $type eq "CUT" && [regexp {^\s+RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer {}
+    }
+  }
+  close $stream
+  if {[dict size $cuts] < 7} {
+    utl::error FLW 986 "cut resistances found in the technology LEF: $cuts"
+  }
+  return $cuts
+}
+
+# The extraction orders every net's wire in place, which drops the router's patches and
+# writes a jog and its end point as one path that the detailed router then refuses (DRT-1010,
+# a tie cell's net at u_est_ram). A session that writes the database therefore reads the
+# parasitics that eco_extract.tcl wrote in a session of its own, and extract_all serves only
+# for reports after the database is written.
+proc extract_to {file} {
+  dict for {layer ohms} [lef_cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $file
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  foreach corner {slow typ fast} scale {1.12 1 0.88} {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    if {$scale != 1 && $scaled eq $text} {
+      utl::error FLW 987 "$file has no *C_UNIT 1 PF line to scale"
+    }
+    set stream [open $file.$corner w]
+    puts -nonewline $stream $scaled
+    close $stream
   }
+}
+
+proc read_extracted {file} {
+  foreach corner {slow typ fast} {
+    if {![file exists $file.$corner]} {
+      utl::error FLW 990 "no extracted parasitics in $file.$corner"
+    }
+    read_spef -corner $corner $file.$corner
+  }
+}
+
+proc extract_all {file} {
+  extract_to $file
+  read_extracted $file
 }
 
 proc report_state {label} {
@@ -88,3 +146,69 @@ proc skewed_nets {} {
   return $found
 }
 
+
+# CLOCK WIRES
+# Routed length of every clock net, written before the ECO's route and compared after it.
+# The length is summed over the wire's segments, since getLength gives Tcl no number.
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [expr {$op == $::odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+      if {$last ne {}} {
+        incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      }
+      set last $point
+    } elseif {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+      set last {}
+    }
+  }
+  return $length
+}
+
+proc write_clock_lengths {file} {
+  set stream [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      puts $stream [list [$net getName] [wire_length [$net getWire]]]
+    }
+  }
+  close $stream
+}
+
+proc compare_clock_lengths {file} {
+  if {![file exists $file]} {
+    utl::error FLW 988 "no clock lengths from before the route in $file"
+  }
+  set stream [open $file]
+  set before [dict create]
+  foreach line [split [string trim [read $stream]] \n] {
+    lassign $line name length
+    dict set before $name $length
+  }
+  close $stream
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set changed 0
+  set worst {}
+  set worst_change 0
+  dict for {name length} $before {
+    set net [$block findNet $name]
+    set now [expr {$net eq "NULL" || [$net getWire] eq "NULL" ? 0 : [wire_length [$net getWire]]}]
+    if {$now != $length} {
+      incr changed
+      if {abs($now - $length) > $worst_change} {
+        set worst_change [expr {abs($now - $length)}]
+        set worst "$name [expr {$length / double($dbu)}] um to [expr {$now / double($dbu)}] um"
+      }
+    }
+  }
+  utl::info FLW 989 "Clock nets whose routed length changed: $changed of [dict size $before]; largest change: $worst."
+}

@@ -10,13 +10,16 @@
 # Cells that were placed stay where they are; only new and resized cells move. Nets that the
 # first session changed have no wires in the second: they keep their estimates on global
 # routes, and the routed nets take the extracted loads.
-foreach name {ECO_MODE ECO_IN ECO_OUT ECO_SDC RAKE_VIEWS DONT_USE_CELLS HOLD_SLACK_MARGIN FILL_CELLS ECO_REPORT} {
+foreach name {ECO_MODE ECO_IN ECO_OUT ECO_SDC RAKE_VIEWS DONT_USE_CELLS HOLD_SLACK_MARGIN FILL_CELLS ECO_REPORT ECO_CLOCKS ECO_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 970 "$name is not set"
   }
 }
 
 source $::env(YSER_FLD_DIR)/eco_common.tcl
+if {$mode eq "func"} {
+  write_clock_lengths $::env(ECO_CLOCKS)
+}
 
 # STATE BEFORE THE ECO
 # Each signal net's pins before the repair, by name: a net whose pins change loses its wires.
@@ -174,7 +177,9 @@ proc split_root {root} {
 # passed, as did the cells beside the SRAMs' left and right edges. A hard blockage 2.2 um
 # deep along the top and bottom of every SRAM takes the sites of any row that comes closer;
 # the cells on them are legalised elsewhere. A first version with strips on all four sides
-# moved 311 cells, clock buffers among them.
+# moved 311 cells, clock buffers among them. Strips that ended at the SRAM's own x range left
+# two markers at the deskew memory's top corners (yser_fld-signoff-3), so they run 2.2 um
+# past both corners, as the floorplan's do. On a floorplan that has them, no cell is moved.
 set evicted [dict create]
 set keep_out 2.2
 set dbu [$block getDbUnitsPerMicron]
@@ -189,7 +194,8 @@ foreach inst [$block getInsts] {
   set y0 [$box yMin]
   set x1 [$box xMax]
   set y1 [$box yMax]
-  lappend strips [list $x0 $y1 $x1 [expr {$y1 + $d}]] [list $x0 [expr {$y0 - $d}] $x1 $y0]
+  lappend strips [list [expr {$x0 - $d}] $y1 [expr {$x1 + $d}] [expr {$y1 + $d}]] \
+    [list [expr {$x0 - $d}] [expr {$y0 - $d}] [expr {$x1 + $d}] $y0]
 }
 if {$mode eq "func"} {
   foreach strip $strips {
@@ -213,10 +219,73 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 977 "Cells within $keep_out um of an SRAM, to be placed again: [dict size $evicted]."
 
+# READ CAPTURE SKEW
+# A bank's read path runs from its clock pin through the SRAM's 6.8 ns access at slow to its
+# capture flops, whose gated branch the tree can clock earlier than the SRAM (2.27 against
+# 3.96 ns for bank 6 in one run, -0.45 ns of setup), while the capture flops' own paths to
+# the read register keep 2.7 ns and more, and the read's hold 2.5 ns. Delay cells ahead of a
+# bank's capture gate move that slack to the read, one at a time while the read misses its
+# target and the capture flops' paths and the read's hold keep a nanosecond.
+proc worst_slack_of {delay args} {
+  set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack {*}$args]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc skew_capture_gates {target most} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_smp_buf\.g_capture\\?\[([0-7])\\?\]\.u_capture_gate\.u_cell$} [$inst getName] -> bank]} {
+      dict set gates $bank $inst
+    }
+  }
+  if {[dict size $gates] != 8} {
+    utl::error FLW 978 "found [dict size $gates] capture gates, not 8"
+  }
+  dict for {bank gate} $gates {
+    set sram [get_cells u_smp_buf.u_bank$bank.u_macro]
+    set captures [get_cells "u_smp_buf.g_capture?$bank?.capture*"]
+    set before [worst_slack_of max -from $sram]
+    set added 0
+    while {$added < $most} {
+      set read [worst_slack_of max -from $sram]
+      if {$read >= $target} {
+        break
+      }
+      set clock [$gate findITerm CLK]
+      set net [$clock getNet]
+      set name capture_skew_${bank}_$added
+      set delay [odb::dbInst_create $block $master $name]
+      set delayed [odb::dbNet_create $block ${name}_net]
+      $delayed setSigType CLOCK
+      [$delay findITerm A] connect $net
+      $clock disconnect
+      $clock connect $delayed
+      [$delay findITerm X] connect $delayed
+      $delay setLocation {*}[$gate getLocation]
+      $delay setPlacementStatus PLACED
+      if {[worst_slack_of max -from $captures] < 1.0 || [worst_slack_of min -from $sram] < 1.0} {
+        $clock disconnect
+        $clock connect $net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delayed
+        break
+      }
+      incr added
+    }
+    utl::info FLW 979 [format "Bank %d: %d delay cells ahead of its capture gate, read slack %.3f to %.3f ns." \
+      $bank $added $before [worst_slack_of max -from $sram]]
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
-extract_all $::env(ECO_OUT).in.spef
+read_extracted $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 report_state "$mode before (extracted)"
 
@@ -224,12 +293,18 @@ report_state "$mode before (extracted)"
 if {$mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
   report_state "$mode after repair_design (mixed)"
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+  # Removing a buffer merges two nets, and the incremental global route then stopped on a net
+  # that it had not routed (GRT-0013), so this repair only sizes, swaps, buffers and clones.
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_state "$mode after repair (mixed)"
-# The split goes in after the timing repair, which cannot follow the new nets until they
-# are routed; the shift session and the final reports time the changed tree.
+# The skew and the split go in after the timing repair, which cannot follow new nets that
+# are not its own until they are routed (EST-0104 when the skew came first); the shift
+# session, the next pass and the final reports time the changed tree.
+if {$mode eq "func"} {
+  skew_capture_gates 0.15 4
+}
 split_root clkbuf_0_clk_spi
 buffer_constant_net u_pad_test_mode.u_cell
 
