@@ -32,3 +32,6 @@ yser_fld-eco-2,yser_fld,timing ECO,-0.235,-1.358,-0.134,27,0,,second pass (eco2)
 yser_fld-signoff-3,yser_fld,sign-off,-0.738,,-0.099,2,2,640930,whole run on yser_fld-eco-2 (extra rules left out): SIGNOFF OPEN (23 passed; routing ir drc slack clocks electrical sdc open); recovery -0.678; 20 slew and 18 capacitance pins; 2 NW.b1; AFil.g2 passes; 53 min
 yser_fld-eco-3,yser_fld,timing ECO,0.079,0.000,0.052,27,0,,ECO stage on yser_fld-route-19 with sign-off's extraction (LEF via resistances and C scaled 1.12/0.88) and routing only the changed nets (1155 then 105); trunks kept; figures the stage's own
 yser_fld-signoff-4,yser_fld,sign-off,0.079,,0.052,,0,640810,whole run on yser_fld-eco-3 in a copied build: slack electrical drc pass (stale rows); shift port skew 1.891 ns open; sdc open; ir levels lvs not valid in the copy (no rake run)
+yser_fld-cts-13,yser_fld,clock tree,,,,,,,test clocks of the sample islands by a mux per island trunk; shift port skew 1.728 to 0.959 ns at slow (estimate at the tree stage)
+yser_fld-route-21,yser_fld,detailed route,-1.004,-63.921,0.029,0,0,,from synthesis with the closure changes; setup and hold at global route on rc.tcl's estimates; route 16.6 min; antenna 18 1 0
+yser_fld-eco-4,yser_fld,timing ECO,0.060,0.000,0.052,1,0,,two passes on sign-off's extraction; 20 delay cells ahead of the capture gates; only changed nets routed (444 then fewer); figures the stage's own

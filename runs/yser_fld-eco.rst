@@ -266,3 +266,48 @@ Tcl could not read); the report was fixed and run again on that database, whose 
 fault did not touch, and the stage went on from there. The first pass's report file was
 lost when make started the stage again for the fixed script and was stopped; its figures
 above come from the session logs.
+
+The ECO on the full run (yser_fld-eco-4)
+----------------------------------------
+
+On yser_fld-route-21 the stage first read -0.518 ns of setup and -0.152 ns of hold. After
+both passes the read paths of banks 4 to 7 still missed by up to 0.45 ns: in that tree the
+capture gates' branch reached its flops at 2.27 ns and bank 6's clock pin at 3.96 ns, its
+own buffer 1 ns behind a leaf net of 0.71 pF, while the capture flops' paths to the read
+register kept 2.7 to 4.0 ns and the reads' hold 2.5 ns (per bank, on the stage's
+extraction). No repair of data paths reaches that, so the functional session now puts
+delay cells ahead of a bank's capture gate, one at a time, while the bank's read misses
++0.15 ns and its other margins keep a nanosecond. Inserted before the repair, the new nets
+stopped the resizer (``EST-0104 inconsistent parasitics state``), and a global route of
+its own ahead of the incremental one left a net half routed (``RSZ-0074``); the skew
+therefore goes in after the repair, with the spi_sck split, and the second pass times it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+     - Notes
+   * - before (yser_fld-route-21)
+     - -0.518
+     - -0.152
+     - reads of banks 4 to 7 at -0.12 to -0.45 ns
+   * - eco: after the repair (mixed)
+     - -0.434
+     - +0.053
+     - then 1 to 4 delay cells ahead of each capture gate (20 in all); shift hold -0.103
+       before its repair
+   * - eco: after its route
+     - -0.769
+     - +0.052
+     - worst on ``scan_en`` to the sample FIFO's synchronizer SCE pins, which only the
+       flow's own free-``scan_en`` constraints time; 444 nets routed
+   * - eco2: after the repair (mixed)
+     - -0.150
+     - +0.052
+     - reads +0.28 to +0.53 ns; no more delay cells
+   * - eco2: after its route
+     - +0.060
+     - +0.052
+     - 

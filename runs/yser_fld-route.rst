@@ -154,7 +154,25 @@ placement, whose congestion probe's global route ended on an underflowed edge
 limit=2800``, after 106 ``GRT-0114 Underflow in reduce`` warnings) with a wider grid
 (20 um ring, 10 um straps on TopMetal1 and TopMetal2). With the committed grid and every
 other change the same stage passed (overflow 1, in the band), and so did this run with
-10 um straps on TopMetal2 only; the cause on TopMetal1 is not yet found.
+10 um straps on TopMetal2 only. In a session of its own the failing route was rebuilt and
+shapes were taken out in memory: the cause is the via stack under each 10 um TopMetal1 strap,
+24 cuts and 9.7 um wide on every layer, which covers a whole 7.2 um gcell column on Metal2
+and Metal4, the vertical routing layers. Where a rail crosses a gcell boundary under such a
+strap the vertical edge has no capacity left, and rip-up and reroute drives its usage below
+zero (removing only those stacks let the route finish; the SRAMs' Metal5 to TopMetal1 arrays
+and the fill were not the cause). ``add_pdn_connect -layers {Metal1 TopMetal1}
+-max_columns 5`` keeps five cuts a layer, as under the 2.2 um straps, and detailed placement
+then passed with overflow 1, as here. The placed estimate of that grid is 1.43% on VDD and
+1.21% on VSS against 1.63% and 1.39% for this run's grid; sign-off reads this run's grid at
+1.70% and 1.44%, under the 2% limit, so the wider TopMetal1 is left for a later run.
+
+The same session showed a second fault, present on every grid so far: the Metal2 region
+adjustment over the gap in ``setup.tcl`` starts inside gcell column 161 (1159.2 to
+1166.4 um), which is 82% under banks 4 to 7 and has no Metal2 capacity; taking 15% off zero
+wraps to 65534 (106 ``GRT-0114 Underflow in reduce`` warnings), so those edges look almost
+unlimited to the global router. A region snapped to whole gcells (x 1166.4 to 1260.0 um)
+gave no warning in that session. It is not in this run; the detailed route was clean, and
+the fix goes in with the next floorplan change.
 
 .. list-table::
    :header-rows: 1
