@@ -121,3 +121,11 @@ It took 35 minutes; drc was the last check to end (2110 s). Figures from its rep
 The gatesim fix (``spi_cs_n`` held low until after ``rst_n`` falls) and the bench's
 sharper SPI, strobe and tracking checks, both made after rake-signoff-2, hold here in a
 whole run.
+
+Signed off again after the FIFO change (rake-signoff-4)
+-------------------------------------------------------
+
+The top's ``levels`` check refused rake-signoff-3 once ``rtl/async_fifo.sv`` changed (the
+FIFO word stores lost their reset), since the rake's bench reads the whole RTL. The rake's
+layout is unchanged. ``signoff run signoff/rake.toml -j 6`` ended ``SIGNOFF PASS`` (28 passed,
+30 minutes), with the same figures: setup +0.028 ns, hold +0.037 ns, 126.31 mW.

@@ -35,3 +35,5 @@ yser_fld-signoff-4,yser_fld,sign-off,0.079,,0.052,,0,640810,whole run on yser_fl
 yser_fld-cts-13,yser_fld,clock tree,,,,,,,test clocks of the sample islands by a mux per island trunk; shift port skew 1.728 to 0.959 ns at slow (estimate at the tree stage)
 yser_fld-route-21,yser_fld,detailed route,-1.004,-63.921,0.029,0,0,,from synthesis with the closure changes; setup and hold at global route on rc.tcl's estimates; route 16.6 min; antenna 18 1 0
 yser_fld-eco-4,yser_fld,timing ECO,0.060,0.000,0.052,1,0,,two passes on sign-off's extraction; 20 delay cells ahead of the capture gates; only changed nets routed (444 then fewer); figures the stage's own
+yser_fld-signoff-5,yser_fld,sign-off,0.183,,0.052,,1,644160,whole run on yser_fld-eco-4: slack electrical sdc ir(1.70%) pass (stale rows); shift port skew 1.549 ns open; drc 1 TM2.bR; levels failed on the rake run predating async_fifo.sv (rake-signoff-4 follows); 22 passed
+rake-signoff-4,rake,sign-off,0.028,0.000,0.037,0,0,1029430,whole run again after rtl/async_fifo.sv changed (the top levels check asked for it): SIGNOFF PASS; layout unchanged

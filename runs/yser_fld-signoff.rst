@@ -259,3 +259,69 @@ failed on it, and ``ir`` ran without the rake's 126 mW (0.76% on VDD, with a top
 50.3 mW that ``record`` also flagged). The run shows that the stage's figures now match
 sign-off's on the same layout, and that routing only the changed nets keeps the trunks
 and the NW.b1 keep-out. The next full run takes these changes with the others of this pass.
+
+Whole sign-off of the closure pass (yser_fld-signoff-5)
+-------------------------------------------------------
+
+yser_fld-route-21 with its timing ECO (yser_fld-eco-4), sealed and filled by
+``make gds-yser_fld``, judged by ``signoff run signoff/yser_fld.toml -j 8 --record`` in both
+modes at every corner. The run found the pending rows of slack, electrical, sdc and ir
+stale: each of those checks passed, and a stale row fails its check. It also failed
+``levels``: the rake's own run (rake-signoff-3) predates the change to
+``rtl/async_fifo.sv``, which the rake's bench reads with the rest of the RTL, so the rake
+was signed off again (rake-signoff-4). The verdict read ``SIGNOFF FAIL``; the stale rows are
+removed. Setup slack in the run's figures is +0.183 ns and hold +0.052 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - yser_fld-signoff-3
+     - yser_fld-signoff-5
+   * - slack
+     - setup -0.738 ns, recovery -0.678 ns, output -0.137 ns, hold -0.099 ns
+     - passes in both modes at every corner
+   * - electrical
+     - 20 slew, 18 capacitance pins
+     - passes (antenna diodes count as capacitance, not fanout)
+   * - sdc
+     - port delays from the mean arrival
+     - passes, budgets from the pin edge
+   * - ir
+     - 2.67% VDD, 2.39% VSS
+     - 1.70% VDD, 1.44% VSS, with the rake's 126 mW (176 mW in all)
+   * - clocks: shift port skew at slow
+     - 2.050 ns, 428 registers over
+     - 1.549 ns, 3 registers over (``u_smp_buf.underflow`` at 4.618 ns, mean 3.069 ns);
+       typical 1.209 ns: open
+   * - drc
+     - 2 NW.b1
+     - NW.b1 passes; 1 TM2.bR marker: the topmost 10 um TopMetal2 strap, top edge at
+       y 2967.0 um, runs 4.8 um from the 5 um core ring (y 2971.8 um) from x 390.6 to
+       2963.2 um, against 5.0 um where a line is wider than 2.5 um. With 2.2 um straps the
+       gap was 8.7 um. Open, for the next floorplan
+   * - routing top_layer
+     - ``tool:`` row
+     - ``tool:`` row, unchanged
+
+Passed as before: lock, design, size, structure, equiv, crossings (with the store reset's
+entry removed), placement, parasitics, corners, antenna, constrained, exceptions, bench,
+grid, coverage, gatesim, power, macros, rtl, mutants and lvs.
+
+Own checks on this layout: ``own-utilization`` 52.67% (passes), ``own-top-layer`` passes
+(35,174 nets), ``own-scan-shift`` passes (seed 2041951911, 15,037 flops), ``own-xprop``
+passes, ``own-clock-sample`` passes (skew 0.591 ns at slow, 0.582 ns at typical, 0.516 ns
+at fast; insertion 2.830 to 3.421 ns at slow). ``own-flat-timing`` fails in func at slow
+only: -0.120 ns (TNS -0.479 ns) inside the rake, ``frame_cycle`` to a finger's
+``start_phase``, and -0.061 ns at the rake's edge; hold passes at every corner in both modes
+(+0.021 ns at fast in shift).
+
+``make own-antenna-strict-yser_fld`` on this GDS (70 minutes) fails: 4 gates above the
+allowance of 1.1 times the limit, Ant.b_Metal4 at ratio 247.8 against 200 at (819.6, 1411
+to 1413) um and 223.4 at (2148.6, 1758 to 1760) um, and 6 within it. The ECO's antenna
+rounds use the kit's checker in OpenROAD, which passes them; the strict copy counts a
+driver that only a higher metal joins as no protection. Listed, for the ECO's antenna step.
+
+The rake was signed off again on its unchanged layout, since its bench reads the changed
+FIFO with the rest of the RTL: rake-signoff-4, ``SIGNOFF PASS`` (28 passed, 30 minutes at
+``-j 6``).
