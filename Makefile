@@ -87,9 +87,9 @@ result_of = $(or $($(1)_result.$(2)),$(result.$(2)))
 
 VIEW_STAGE ?= final
 view_db.final := 6_final.odb
-view_spef.final := 6_final.spef
+view_routed.final := 1
 view_db.dplace := 3_place.odb
-view_spef.dplace :=
+view_routed.dplace := 0
 
 # A stage runs again when the hash of its inputs changes. Synthesis reads the block's
 # settings, constraints and RTL, the tools, and the stamps of the blocks it needs. A later
@@ -127,16 +127,16 @@ $(BUILD)/$(1)/stamp/tools.sum: FORCE
 # corner in a session of its own, since with several corners loaded the fast view gets the
 # slow corner's clock-to-output. CI, which goes no further than placement, sets
 # VIEW_STAGE=dplace for views from the placed database with estimated parasitics.
-$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),$(VIEW_STAGE)) flow/lib/abstract.tcl FORCE
+$(BUILD)/$(1)/stamp/abstract.sum: $(call stamp,$(1),$(VIEW_STAGE)) flow/lib/abstract.tcl flow/lib/extract.tcl FORCE
 	@sha256sum $$(filter-out FORCE,$$^) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(call stamp,$(1),abstract): $(BUILD)/$(1)/stamp/abstract.sum $(if $(wildcard $(BUILD)/$(1)/abstract/$(1)_typ.lib),,FORCE)
 	@mkdir -p $(BUILD)/$(1)/abstract
 	for corner in slow:1p08V_125C fast:1p32V_m40C typ:1p20V_25C; do \
-	  ABSTRACT_DESIGN=$(call results,$(1))/$(view_db.$(VIEW_STAGE)) ABSTRACT_SPEF=$(view_spef.$(VIEW_STAGE):%=$(call results,$(1))/%) ABSTRACT_SDC=constraints/$(1)_func.sdc \
+	  ABSTRACT_DESIGN=$(call results,$(1))/$(view_db.$(VIEW_STAGE)) ABSTRACT_ROUTED=$(view_routed.$(VIEW_STAGE)) ABSTRACT_SDC=constraints/$(1)_func.sdc \
 	  ABSTRACT_CORNER=$$$${corner%%:*} ABSTRACT_LIBS=$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$$$${corner%%:*}_$$$${corner#*:}.lib \
-	  ABSTRACT_DIR=$(BUILD)/$(1)/abstract SCAN_ENABLE_FREE=1 \
+	  ABSTRACT_DIR=$(BUILD)/$(1)/abstract FLOW_LIB_DIR=$(CURDIR)/flow/lib SCAN_ENABLE_FREE=1 \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/lib/abstract.tcl > $(BUILD)/$(1)/abstract/$$$${corner%%:*}.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/abstract/$$$${corner%%:*}.log; exit 1; }; \
 	done
@@ -204,7 +204,8 @@ ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/pla
 # Every level to GDS, the sign-off command on each level, and the project's own checks, each
 # of which is also run on an input that it must fail. A failing step does not stop the
 # others, and the target fails at the end if any did.
-include scripts/own.mk scripts/sim.mk scripts/gds.mk scripts/antenna.mk
+include scripts/own.mk scripts/sim.mk scripts/gds.mk scripts/antenna.mk scripts/handoff.mk
+include eco/eco.mk eco/sim.mk eco/layout.mk
 
 SIGNOFF_LEVELS := rake yser_fld
 OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-scan-shift-rake own-xprop \

@@ -24,7 +24,10 @@ if {![info exists ::env(BLOCK_VIEW)]} {
     # so the views are written without it.
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_core]
 }
-set_load 0.015 [all_outputs]
+# The top's nets from the rake's outputs run to the combiner and the pilot estimator beside
+# it (80 fF on ds_sector[2] in yser_fld-signoff-5), so the rake's output buffers are sized
+# for that load.
+set_load 0.06 [all_outputs]
 
 # PORT BUDGETS
 # Each port delay is the top level's share of the period, counted from the mean clock
@@ -53,6 +56,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports tb_*]
 # PILOT SUMS AND DESPREAD DATA
 set_output_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {pil_* ds_*}]
 set_output_delay {*}$outside -min 0.0 [get_ports {pil_* ds_*}]
+
+# The combiner matches ds_sector, ds_mac and ds_code against the serving sector before it
+# enables its input registers, which took 6.6 ns from the rake's pin in flat timing of
+# yser_fld-signoff-5 (-0.061 ns), so the top takes 70% of the period for them.
+set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {ds_sector* ds_mac ds_code*}]
 
 # RESET AND SCAN
 # rst_n and scan_en reach every register of the rake, so the rake keeps 70% of the period

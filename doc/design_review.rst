@@ -86,3 +86,68 @@ The plan leaves two choices to the design, which the specification now fixes: ``
 keeps the PN state at the start of the half slot and after the pilot burst, so the runs
 after the pilot reload a saved state; and the feedback word carries the DRC cover and an
 RPC and DRCLock bit per sector, cover first.
+
+Three-burst pilot filter
+------------------------
+
+The pilot-filter change (specification, Pilot estimator, Three-burst pilot filter (ECO)) was
+reviewed in the same way against the requirements, the specification, the frozen RTL and
+the run records of the closed chip. Cases were worked for the history count at a new
+assignment, a reset and a loss of alignment, the ``u_est_ram`` schedule at 12 fingers, the
+word layout, the widths of A, F and E, the adder's timing beside the RAM and the room
+beside it. Three findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2560, Pprev = -2048, Pprev2 = -4096. The frozen filter gives E0 = floor(512 / 256) = 2 and the change gives floor(-1024 / 512) = -2. A MAC code value d0 = 4064 then adds +127 to the RPC sum in the frozen chip and -127 after the change, so where it is the only term RPC of sector 0 turns from 0 to 1. The MAC decoder forms v with the combiner's E, so the statement that the RPC and DRCLock bits stay as they are does not hold.
+     - medium
+     - The specification states that the RPC and DRCLock bits (``fb_rpc`` and RPC_LAST) follow the new E as the symbol bytes do, in slots where a stream of the sector reports with c = 2. Keeping the frozen E for the MAC decoder would need a second weight store of 384 scan flops (about 24,400 um2), which takes the core from 52.67% to above 53%.
+     - ECO bench run against the three-burst reference model, every symbol byte and feedback word compared, with this case among its reports: to be run.
+   * - E2
+     - The Pilot estimator section still defines F as the two-burst filter and E = sat8(floor(F / 128)), while the change takes E from A. For c = 2 with P = Pprev = 0 and Pprev2 = 25,600 (real parts) the first rule gives E = 0 and the second E = 50, so a reference model written from the first section fails the changed chip.
+     - low
+     - The change's subsection states that in the changed chip E comes from A, in place of the frozen rule, which stays the frozen chip's.
+     - ECO bench run with its reference model written from the corrected text: to be run.
+   * - E3
+     - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applies it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream is combined with E = 32 while its S is 0, so the DRC is chosen on an estimate that the combiner does not use.
+     - low
+     - None in the design. The take-back of a stored report would need its three-burst S, 23 bits per stream. Word {s, 1} has 3 free bits and the 10 spare words hold 20 streams at two a word, against 24. As 552 scan flops (about 35,000 um2) it would take the core to about 53.2%. The specification states at the change that S and N keep the two-burst filter, as a limit against the requirements' wording.
+     - ECO bench run: DRC and S equal to the frozen model's while the weights follow the three-burst filter (to be run).
+
+These cases held:
+
+- History. A ``first`` report writes count 1 with a burst of the old path in bits 63..32 of
+  word {s, 0}, which w2 = 0 keeps out of A. The next report writes count 2 with two bursts
+  of the new path. After a reset or a loss of alignment the sweep leaves count 0 and zero
+  bursts in every word, and the take-back rebuilds G by the stored count. No burst older
+  than the count allows enters A.
+- Schedule at 12 fingers. A finger's two reports are 41 cycles apart. The next finger's
+  first report follows 80 cycles after the previous one (76 busy cycles, then frame cycle 7
+  modulo 8), so the tightest gap is 39 cycles against the 24 that a report can hold the port
+  behind a sector fetch. Any 96 cycles hold at most three reports, and the change adds no
+  access.
+- Capacity. 24 streams use words 0 to 47 and the six sector sums words 48 to 53.
+- Widths. Each part of P is at most 96 x 254 = 24,384 in magnitude, so A stays within
+  97,536 in magnitude, inside the 18-bit range that even full 16-bit parts fit (-131,072
+  at most). F fits 16 bits, and floor(A / 512) reaches 190, which sat8 clips as in the
+  frozen chip.
+- Timing, an estimate from the slow Liberty. From the read register, the weight select,
+  one carry-save level and an 18-bit prefix adder take about 3.8 ns with derate, against
+  8.23 ns after uncertainty. Taken from ``A_DOUT`` instead, the RAM's 5.15 to 5.46 ns
+  clock-to-output leaves too little, so A must stay on the read register as the step table
+  has it.
+- Room. The change adds about 6,500 um2 (36 scan flops for A and two three-input adders),
+  0.09% of the 2628.96 um core, so the 52.67% of yser_fld-eco-4 becomes about 52.8%. The
+  run records give no figure for the area beside ``u_est_ram`` itself, so this rests on the
+  estimate.
+- Wording. The third burst is read from ``u_est_ram`` with every report, in the frozen read
+  of word {s, 0} that already holds it, and fixed real weights make the complex
+  multiply-accumulate two shift-and-add trees, which meets the requirements' description.

@@ -328,6 +328,112 @@ The 64x64 RAM holds four 32-bit entries for each of up to 32 streams. Word {s, 0
 Pprev (bits 31..0: I in 15..0, Q in 31..16) and the burst before it (bits 63..32, for the
 pilot-filter change), word {s, 1} holds Dpprev in bits 31..0 and the count in bits 33..32.
 
+Three-burst pilot filter (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late change filters the channel weight of each stream over the current burst and the
+two bursts before it. In the changed chip E is given by A below, in place of the rule above,
+which stays the frozen chip's. Let P, Pprev and Pprev2 be the bursts of the report, of the report
+before and of the one before that, and c the count of valid history bursts, taken as 0 for
+a report marked ``first``. Per part (I and Q separately) the filter forms
+
+   A = w0 P + w1 Pprev + w2 Pprev2,   F = floor(A / 4),   E = sat8(floor(A / 512))
+
+with fixed weights, and the weight is conj(E) as before:
+
+=======  ==========  ==================================
+Count c  w0, w1, w2  F
+=======  ==========  ==================================
+0        4, 0, 0     P
+1        2, 2, 0     floor((P + Pprev) / 2)
+2        2, 1, 1     floor((2P + Pprev + Pprev2) / 4)
+=======  ==========  ==================================
+
+The weights are 3-bit unsigned constants that sum to 4, so every product is a shift of a
+16-bit part and the complex multiply-accumulate is two shift-and-add trees. A is an 18-bit
+signed accumulator, which holds any three 16-bit parts without overflow. The magnitude of F
+never exceeds that of the largest operand part, so F fits 16 bits and is not saturated.
+Both divisions are arithmetic shifts (floor), and E keeps the 8-bit saturation of the
+frozen chip. Counts 0 and 1 give the frozen filter exactly.
+
+The requirements name no fading rate, so we keep half the weight on the current burst.
+Against a single burst, the noise power in F drops to 3/8 (1/2 in the frozen filter, 1/3 for
+equal thirds) while the filter's delay grows to 0.75 burst spacings, 0.625 ms (0.5 frozen,
+1.0 for equal thirds). Equal thirds would need a true multiplier for little more averaging
+at a third more delay. The weights are fixed because no requirement asks the host to set
+them, and a weight register would change the register map and the host's software.
+
+S and N do not change. S is taken from the two-burst filter G = P for c = 0, else
+floor((P + Pprev) / 2), as S = floor(Re G / 16)^2 + floor(Im G / 16)^2, and N keeps its
+current two-report average. A report that is taken back from the sector sums (its stream
+reported again before the decision) needs its S again. G of the stored report is rebuilt
+from Pprev and Pprev2, but its three-burst F would need a third stored burst, and word
+{s, 1} has only 3 free bits, too few for that burst or for a stored S. Keeping S and N on
+the same two bursts also keeps the noise bias that the DRC_THR settings assume. Where the
+requirements are read as one filter for the weights and the SINR, this is a departure: the
+SINR, and with it the DRC, stays on two bursts (design review, case E3).
+
+The layout of ``u_est_ram`` is the frozen one. Streams 0 to 23 use words 0 to 47, words 48
+to 53 hold the sector sums, and words 54 to 63 are unused, so the RAM serves up to 12
+fingers.
+
+========  ==============================  ==================================================
+Word      Bits                            Content
+========  ==============================  ==================================================
+{s, 0}    31..0                           Pprev (I in 15..0, Q in 31..16)
+{s, 0}    63..32                          Pprev2, in the same order
+{s, 1}    31..0, 33..32, 57..34, 60..58   Dpprev, count, N and sector of the stored report
+48 + j    28..0, 57..29, 62..58           S, N and member count of sector j
+========  ==============================  ==================================================
+
+Each report writes word {s, 0} as {Pprev, P}, so the burst that it read as Pprev moves to
+bits 63..32. Both history bursts therefore arrive with the frozen step-1 read of word
+{s, 0}, and the extra history read of the change is bits 63..32 of that read, which stay in
+the read register from step 4 to step 12. A second access would return the same word, so
+none is made. Step n of a report is cycle n + 2 after ``pil_valid`` when the estimator is
+idle, and at most 4 cycles later when a sector fetch is under way.
+
+======  ==========================================  ===================================
+Step    ``u_est_ram``                               Filter
+======  ==========================================  ===================================
+0       read {s, 1}
+1       read {s, 0} (Pprev and Pprev2)
+3                                                   c from {s, 1}, or 0 for ``first``
+4                                                   A from P and word {s, 0}
+5                                                   E stored (as frozen)
+8       write {s, 1}: Dp, min(c + 1, 2), N, sector
+9       write {s, 0}: {Pprev, P}
+10, 13  read, write sector word (odd half slot)
+14, 17  read, write the stored report's sector
+        word (taken back only)
+18      last step, one idle cycle follows
+======  ==========================================  ===================================
+
+The change adds no access and moves none, so a report still holds the port for 20 cycles
+with 8 accesses, and its last step comes at most 24 cycles after its ``pil_valid``. A
+finger's two reports are 41 cycles apart and the first reports of two fingers at least 76,
+so a finger's antenna-1 report and the next finger's antenna-0 report are at least 35
+cycles apart and every report finds the port free. At most three reports start in a
+96-cycle frame (24 accesses), and at 12 fingers the 24 reports of a half slot take 12 turns
+of the report scheduler, as in the frozen chip.
+
+The count is cleared by reset and by loss of alignment, when the sweep writes zero to every
+word, and a report marked ``first`` uses c = 0 whatever is stored. A ``first`` report
+leaves the older burst in place, so bits 63..32 of word {s, 0} hold a burst of the old path
+while the count is 1, and w2 = 0 keeps it out of F (the stored report's G also uses Pprev
+alone at count 1). The second report after the clear writes count 2 together with
+{Pprev, P}, both bursts of the new path, so Pprev2 enters F only once it is valid.
+
+At the ports the values of the symbol bytes on ``sym_data`` change in half slots where a
+serving stream reports with c = 2, and so can the RPC and DRCLock bits on ``fb_rpc`` and in
+RPC_LAST, since the MAC decoder weights its chips with the same E. Pins, registers and their
+reset values, the timing and number of symbols, the DRC and STATUS stay as they are.
+
+The frozen chip's RTL stays as it is, so make still rebuilds its database. The change is
+carried as a patch in eco/ that make applies to a copy of the RTL, with the adders placed in
+the free area beside ``u_est_ram``, and the changed chip is signed off by its own
+configuration with the frozen limits.
+
 Combiner
 --------
 

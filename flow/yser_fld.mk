@@ -55,13 +55,13 @@ yser_fld_previous.eco2 := eco
 yser_fld_previous.final := eco2
 yser_fld_result.eco := 5_route_eco.odb
 yser_fld_result.eco2 := 5_route_eco2.odb
-yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl rc.tcl)
+yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl)
 yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 # The last fill takes the plain fill cells from eight sites down, since the wider ones draw
 # more Activ (28% of the outline for sg13g2_fill_8, 10% for sg13g2_fill_1), and the core's
 # sparse east missed the 25% Activ coverage of AFil.g2 with fill_1 and fill_2 alone
 # (yser_fld-signoff-2). Decap cells stay out: placed after routing they can break M1.b.
-yser_fld_ECO = RAKE_VIEWS=$(BUILD)/rake/abstract YSER_FLD_DIR=$(CURDIR)/flow/yser_fld \
+yser_fld_ECO = RAKE_VIEWS=$(BUILD)/rake/abstract YSER_FLD_DIR=$(CURDIR)/flow/yser_fld FLOW_LIB_DIR=$(CURDIR)/flow/lib \
   DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
   HOLD_SLACK_MARGIN=0.05 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt \

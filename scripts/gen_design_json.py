@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes design.json and designs/rake.json from the RTL files in rtl/."""
+"""Writes design.json, designs/rake.json and designs/yser_fld_eco.json from the RTL files in rtl/."""
 import json
 import pathlib
 import re
@@ -98,9 +98,19 @@ def main():
         "goal": {"figure": "bench_chip_cycles", "claimed": 96.0},
         "lineage": {"kind": "own", "documents": []},
     }
+    # The pilot-filter ECO reads the patched copies that make builds under build/eco.
+    eco_runs_file = ROOT / "eco" / "runs.txt"
+    eco_runs = [line.strip() for line in eco_runs_file.read_text().splitlines()
+                if line.strip() and not line.startswith("#")]
+    eco_bench = ["build/eco/tb/yser_fld_tb.sv" if (ROOT / "eco" / "tb.patch").exists() else "tb/yser_fld_tb.sv"]
+    eco = dict(chip)
+    eco["files"] = [f.replace("rtl/", "build/eco/rtl/", 1) for f in chip_files]
+    eco["bench"] = dict(chip["bench"], files=eco_bench, plusargs=eco_runs)
+    eco["model"] = "build/eco/model/fld_model.py"
     (ROOT / "design.json").write_text(json.dumps(chip, indent=2) + "\n")
     (ROOT / "designs").mkdir(exist_ok=True)
     (ROOT / "designs" / "rake.json").write_text(json.dumps(rake, indent=2) + "\n")
+    (ROOT / "designs" / "yser_fld_eco.json").write_text(json.dumps(eco, indent=2) + "\n")
 
 
 if __name__ == "__main__":

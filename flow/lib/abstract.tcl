@@ -7,8 +7,11 @@ read_db $::env(ABSTRACT_DESIGN)
 set ::env(BLOCK_VIEW) 1
 
 # ROUTED VIEW
-# From the routed block the arcs carry its clock tree, read with its extracted parasitics.
-set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+# From the routed block the arcs carry its clock tree, read with parasitics extracted as
+# sign-off extracts them (extract.tcl). The flow's own SPEF, with 2 ohm vias and unscaled
+# capacitance, gave the rake's outputs a clock-to-output 0.11 ns shorter than flat timing
+# read on the same layout (yser_fld-signoff-5, u_rake/ds_sector[2]).
+set routed [expr {[info exists ::env(ABSTRACT_ROUTED)] && $::env(ABSTRACT_ROUTED)}]
 if {$routed} {
     set ::clock_tree_built 1
 }
@@ -19,7 +22,11 @@ unset_timing_derate
 
 if {$routed} {
     set_propagated_clock [all_clocks]
-    read_spef $::env(ABSTRACT_SPEF)
+    source $::env(FLOW_LIB_DIR)/extract.tcl
+    file mkdir $::env(ABSTRACT_DIR)
+    set spef $::env(ABSTRACT_DIR)/[[ord::get_db_block] getName].spef
+    extract_to $spef
+    read_spef $spef.$::env(ABSTRACT_CORNER)
 } else {
     source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
     estimate_parasitics -placement

@@ -7,6 +7,11 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 
 # REPAIR
+# The repair estimates wires with the LEF's via resistances and sign-off's corner scaling
+# (rc.tcl), and keeps a setup margin, since the top's flat timing read the rake's own paths
+# 0.15 ns worse than the rake's sign-off did (yser_fld-signoff-5).
+source $::env(FLOW_LIB_DIR)/rc.tcl
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 global_connect

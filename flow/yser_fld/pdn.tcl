@@ -18,14 +18,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on VSS (yser_fld-signoff-3). Straps as wide on TopMetal1 read lower still at placement,
 # but the global route at detailed placement then stopped on an edge whose capacity had
 # underflowed (GRT-0229, at about (1786, 1148) um in the SRAM band), as it did not with the
-# narrow TopMetal1 straps. TopMetal2 joins only TopMetal1.
+# narrow TopMetal1 straps. TopMetal2 joins only TopMetal1. At a TopMetal2
+# offset of 13.6 um the topmost strap (VDD, centred on the offset plus half a
+# pitch) ended 4.8 um from the ring's inner VSS rail, where TM2.bR asks 5.0 um beside lines
+# wider than 2.5 um (yser_fld-signoff-5); at 13.0 um it ends 5.4 um from it.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 5.0 -spacings 2.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 75.6 -offset 13.0 \
   -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -6,7 +6,7 @@
 set reports $::env(REPORTS_DIR)
 # The repair estimates with the layer capacitances fitted to the routed top, the LEF's via
 # resistances and sign-off's corner scaling, so that it sees the wires as sign-off will.
-source $::env(YSER_FLD_DIR)/rc.tcl
+source $::env(FLOW_LIB_DIR)/rc.tcl
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental

@@ -23,6 +23,16 @@ if {[llength $banks] == 8} {
   set middle [expr {([tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]] + [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]) / 2}]
   set gap_left [tcl::mathfunc::max {*}[lmap box $banks {expr {[$box xMax] <= $middle ? [$box xMax] : 0}}]]
   set gap_right [tcl::mathfunc::min {*}[lmap box $banks {expr {[$box xMin] >= $middle ? [$box xMin] : 1e12}}]]
-  set gap [lmap value [list $gap_left $band_bottom $gap_right $band_top] {expr {double($value) / $dbu}}]
+  # The region covers whole gcells (15 Metal2 pitches from the die's corner). One that began
+  # inside the gcell column under the banks' edge took 15% off a capacity of zero, which
+  # wrapped to 65534 (106 GRT-0114 warnings at yser_fld-route-21's placement).
+  set gcell [expr {15 * [[[ord::get_db_tech] findLayer Metal2] getPitch]}]
+  set die [$block getDieArea]
+  set inward [list \
+    [expr {[$die xMin] + int(ceil(double($gap_left - [$die xMin]) / $gcell)) * $gcell}] \
+    [expr {[$die yMin] + int(ceil(double($band_bottom - [$die yMin]) / $gcell)) * $gcell}] \
+    [expr {[$die xMin] + int(floor(double($gap_right - [$die xMin]) / $gcell)) * $gcell}] \
+    [expr {[$die yMin] + int(floor(double($band_top - [$die yMin]) / $gcell)) * $gcell}]]
+  set gap [lmap value $inward {expr {double($value) / $dbu}}]
   set_global_routing_region_adjustment $gap -layer Metal2 -adjustment 0.15
 }

@@ -5,7 +5,7 @@
 # fitted 1.02). Metal5, which runs between the Metal5 straps over the SRAM band, carries 2.5
 # times the platform's figure, so estimates on global routes read long nets 1.3 to 1.6 times
 # light (yser_fld-route-19), and the flow's repair left them slow. The fitted capacitance
-# replaces the platform's, and its wire resistance stays.
+# replaces the platform's, and its wire resistance stays. The rake's flow takes the same figures.
 #   layer    platform (pF/um)  fitted (pF/um)
 #   Metal2   1.69121e-04       1.2226e-04
 #   Metal3   1.82832e-04       1.8024e-04

@@ -1,0 +1,303 @@
+# Functional ECO on the closed database: the cones of ECO_PLAN (eco/cones.py) replace the
+# fan-in of their registers, the old cones' cells that nothing else reads are removed, and
+# the new cells are placed beside the pins they connect and legalized with every other cell
+# fixed. Routing and timing repair follow in the ECO stages that read ECO_OUT.
+foreach name {ECO_IN ECO_OUT ECO_PLAN ECO_REPORT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 970 "$name is not set"
+  }
+}
+read_db $::env(ECO_IN)
+source $::env(ECO_PLAN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# The database keeps a netlist name's brackets escaped (u_x.y\[3\]).
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 971 "no instance $name in the database"
+  }
+  return $inst
+}
+
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isPad] || [$master getType] in {PAD PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER RING}} {
+    return 1
+  }
+  set name [$master getName]
+  if {[string match sg13g2_tie* $name]} {
+    return 1
+  }
+  # Registers, latches and clock gates.
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] in {CLK GATE GATE_N}} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# OLD CONES
+# Every cell behind a changed register pin up to registers, macros, pads and ties, including
+# the repair's buffers and hold delay cells.
+set old_cells [dict create]
+set sink_terms {}
+foreach sink $eco_sinks {
+  lassign $sink register pin reference
+  set iterm [[find_instance $register] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 972 "no pin $register/$pin"
+  }
+  lappend sink_terms $iterm
+  set stack [list [$iterm getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $old_cells [$inst getName]] || [is_boundary $inst]} {
+        continue
+      }
+      dict set old_cells [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend stack [$input getNet]
+        }
+      }
+    }
+  }
+}
+
+# NEW CONES
+set changed_nets [dict create]
+foreach iterm $sink_terms {
+  if {[$iterm getNet] ne "NULL"} {
+    dict set changed_nets [[$iterm getNet] getName] 1
+  }
+  $iterm disconnect
+}
+
+proc reference_net {reference} {
+  global block db eco_nets eco_ties changed_nets
+  lassign $reference kind name pin
+  switch $kind {
+    net {
+      if {![dict exists $eco_nets $name]} {
+        dict set eco_nets $name [odb::dbNet_create $block $name]
+      }
+      set net [dict get $eco_nets $name]
+    }
+    const {
+      if {![dict exists $eco_ties $name]} {
+        set master [$db findMaster [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+        set tie [odb::dbInst_create $block $master "eco_tie_$name"]
+        set net [odb::dbNet_create $block "eco_tie_net_$name"]
+        [$tie findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
+        dict set eco_ties $name $net
+      }
+      set net [dict get $eco_ties $name]
+    }
+    old {
+      set net [$block findNet [escaped $name]]
+      if {$net eq "NULL"} {
+        utl::error FLW 979 "no net $name in the database"
+      }
+    }
+    port {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 973 "no port $name"
+      }
+      set net [$bterm getNet]
+    }
+    pin {
+      set iterm [[find_instance $name] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 974 "no pin $name/$pin"
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "eco_[[$iterm getInst] getName]_$pin"]
+        $iterm connect $net
+      }
+    }
+    default {
+      utl::error FLW 975 "unknown reference $reference"
+    }
+  }
+  dict set changed_nets [$net getName] 1
+  return $net
+}
+
+set eco_nets [dict create]
+set eco_ties [dict create]
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master_name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 976 "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin reference} $connections {
+    [$inst findITerm $pin] connect [reference_net $reference]
+  }
+  lappend added $inst
+}
+foreach sink $eco_sinks {
+  lassign $sink register pin reference
+  [[find_instance $register] findITerm $pin] connect [reference_net $reference]
+}
+foreach tie [dict values $eco_ties] {
+  lappend added [[lindex [$tie getITerms] 0] getInst]
+}
+if {[llength $eco_new_registers] || [llength $eco_removed_registers]} {
+  utl::error FLW 977 "the plan adds or removes registers, which this script does not place or clock"
+}
+global_connect
+
+# SWEEP
+# A cell of an old cone goes once nothing reads it, the new cones included.
+set removed 0
+while {1} {
+  set swept 0
+  dict for {name inst} $old_cells {
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    set read 0
+    if {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        set read 1
+      }
+      foreach load [$net getITerms] {
+        if {$load ne $output && [$load isInputSignal]} {
+          set read 1
+        }
+      }
+    }
+    if {$read} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+        dict set changed_nets [$other getName] 1
+      }
+    }
+    odb::dbInst_destroy $inst
+    dict unset old_cells $name
+    incr removed
+    incr swept
+  }
+  if {$swept == 0} {
+    break
+  }
+}
+# A net left without a driver keeps only the antenna diodes of the old route, which go too.
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength [lmap iterm $loads { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]]} {
+    continue
+  }
+  set diodes [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp" ? [$iterm getInst] : [continue]} }]
+  if {[llength $diodes] < [llength $loads]} {
+    continue
+  }
+  foreach diode $diodes {
+    odb::dbInst_destroy $diode
+    incr removed
+  }
+  odb::dbNet_destroy $net
+  dict unset changed_nets $name
+}
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed cells it connects to, in passes, so that
+# cells deep in a cone follow the ones at its edges; then only the new cells move.
+set pending $added
+for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
+  set later {}
+  foreach inst $pending {
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer ne $inst && [$peer getPlacementStatus] ni {NONE UNPLACED}} {
+          lassign [$peer getLocation] peer_x peer_y
+          incr x $peer_x
+          incr y $peer_y
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      lappend later $inst
+      continue
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  set pending $later
+}
+if {[llength $pending]} {
+  utl::error FLW 978 "[llength $pending] new cells connect to nothing placed"
+}
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# WIRES
+# The changed nets lose their wires, so that the ECO's routing steps route them alone.
+set unwired 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+
+# REPORT
+set stream [open $::env(ECO_REPORT) w]
+puts $stream "registers with a new cone: [llength [lsort -unique [lmap sink $eco_sinks { lindex $sink 0 }]]]"
+puts $stream "register pins with a new cone: [llength $eco_sinks]"
+puts $stream "cells removed: $removed"
+puts $stream "cells added: [llength $added]"
+puts $stream "nets changed: [dict size $changed_nets], of which $unwired had wires"
+close $stream
+set stream [open $::env(ECO_OUT).nets w]
+puts $stream [join [dict keys $changed_nets] \n]
+close $stream
+write_db $::env(ECO_OUT)

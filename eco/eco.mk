@@ -1,0 +1,53 @@
+# PATCHED RTL
+# The frozen RTL stays in rtl/, and the changed chip reads its copy in $(BUILD)/eco/rtl with
+# the patch applied. Any offset or fuzz counts as a failure, because the patch must match
+# the frozen files exactly.
+ECO_PATCH ?= eco/rtl.patch
+eco_root = $(BUILD)/eco
+eco_rtl = $(eco_root)/rtl
+eco_sram_lib = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+eco_sram_verilog = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+eco_macros = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+.PHONY: eco-rtl eco-lint
+
+$(eco_root)/stamp/rtl.sum: $(sort $(wildcard rtl/*)) $(ECO_PATCH) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eco_root)/stamp/rtl.done: $(eco_root)/stamp/rtl.sum $(if $(wildcard $(eco_rtl)/pilot_est.sv),,FORCE)
+	rm -rf $(eco_rtl)
+	cp -r rtl $(eco_rtl)
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(eco_root) < $(ECO_PATCH) > $(eco_root)/patch.log 2>&1 \
+	  || { cat $(eco_root)/patch.log; rm -rf $(eco_rtl); exit 1; }
+	@cat $(eco_root)/patch.log
+	@if grep -Eq 'offset|fuzz' $(eco_root)/patch.log; then \
+	  echo "$(ECO_PATCH) does not match the frozen RTL exactly"; rm -rf $(eco_rtl); exit 1; fi
+	cp $< $@
+
+eco-rtl: $(eco_root)/stamp/rtl.done
+
+# LINT
+# Yosys elaborates the whole patched chip with the cells and macros as Liberty black boxes.
+# Verilator then checks the changed estimator with every warning on, as the frozen file
+# passes them. The kit's SRAM models are exempt from its warnings.
+eco-lint: $(eco_root)/stamp/rtl.done
+	@mkdir -p $(eco_root)/lint
+	yosys -q -l $(eco_root)/lint/yosys.log -p " \
+	  read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib; \
+	  read_liberty -lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib; \
+	  $(foreach macro,$(eco_macros),read_liberty -lib $(eco_sram_lib)/$(macro)_slow_1p08V_125C.lib;) \
+	  read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top yser_fld \
+	    $(eco_rtl)/fld_pkg.sv $$(ls $(eco_rtl)/*.sv | grep -v '/fld_pkg.sv$$' | tr '\n' ' '); \
+	  hierarchy -top yser_fld -check; \
+	  proc; \
+	  check -assert" > /dev/null || { grep -E 'ERROR|rror:' $(eco_root)/lint/yosys.log; exit 1; }
+	printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -rule SPECIFYIGN -file "%s/*"\n' \
+	  $(eco_sram_verilog) $(eco_sram_verilog) > $(eco_root)/lint/kit.vlt
+	verilator --lint-only -Wall --top-module pilot_est $(eco_root)/lint/kit.vlt \
+	  $(eco_rtl)/fld_pkg.sv $(eco_rtl)/pilot_est.sv $(eco_rtl)/sram_64x64.sv \
+	  -v $(eco_sram_verilog)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	  -v $(eco_sram_verilog)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  > $(eco_root)/lint/verilator.log 2>&1 || { cat $(eco_root)/lint/verilator.log; exit 1; }
+	@echo "eco-lint: patched RTL elaborates and lints clean"

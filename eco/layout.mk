@@ -1,0 +1,97 @@
+# PILOT-FILTER ECO ON THE CLOSED TOP
+# The patched RTL (eco-rtl) is synthesized as a variant of the top, its changed cones go
+# into the closed database, and the result is routed, repaired, finished and sealed like the
+# frozen chip. Each step runs again when the content of its inputs changes.
+ECO_RESULTS = $(BUILD)/yser_fld/results/ihp-sg13g2/yser_fld/eco
+ECO_LOGS = $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/eco
+ECO_REPORTS = $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/eco
+ECO_STAMPS = $(BUILD)/yser_fld/stamp/eco
+ECO_UNITS = u_pilot_est.
+ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(YSER_FLD_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
+  $(BUILD)/rake/abstract/rake_slow.lib
+ECO_RTL = $(patsubst $(RTL_DIR)/%,$(BUILD)/eco/rtl/%,$(yser_fld_RTL))
+
+# $(call eco_sum,step,inputs): the step's input hash, rewritten only when it changes
+define eco_sum
+$(ECO_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D) $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	@sha256sum $$(sort $$(filter-out FORCE,$$^)) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call eco_step,script,mode,input,output,log,more settings)
+eco_step = $(yser_fld_ECO) $(6) ECO_MODE=$(2) ECO_SDC=constraints/yser_fld_$(2).sdc \
+  ECO_REPORT=$(ECO_REPORTS)/timing_eco.rpt ECO_CLOCKS=$(ECO_RESULTS)/eco_clocks.txt \
+  ECO_IN=$(ECO_RESULTS)/$(3) ECO_OUT=$(ECO_RESULTS)/$(4) \
+  openroad -exit -no_init -threads $(NUM_CORES) $(1) > $(ECO_LOGS)/$(5).log 2>&1 \
+  || { tail -20 $(ECO_LOGS)/$(5).log; exit 1; }
+
+# SYNTHESIS
+$(eval $(call eco_sum,synth,$(BUILD)/eco/stamp/rtl.done flow/yser_fld/config.mk $(wildcard constraints/yser_fld_*.sdc) \
+  $(BUILD)/yser_fld/stamp/tools.sum $(yser_fld_NEEDS)))
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/yser_fld/config.mk \
+	  WORK_HOME=$(CURDIR)/$(BUILD)/yser_fld FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+	  VERILOG_FILES="$(abspath $(ECO_RTL))" do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+# CONES
+$(eval $(call eco_sum,plan,$(ECO_STAMPS)/synth.done $(call stamp,yser_fld,final) eco/cones.py))
+$(ECO_STAMPS)/plan.done: $(ECO_STAMPS)/plan.sum
+	python3 eco/cones.py --frozen $(call results,yser_fld)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
+	  --final $(call results,yser_fld)/6_final.v $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --unit ,$(ECO_UNITS)) \
+	  --out $(ECO_RESULTS)/eco_plan.tcl | tee $(ECO_REPORTS)/cones.txt
+	cp $< $@
+
+# NEW CONES IN THE CLOSED DATABASE
+$(eval $(call eco_sum,apply,$(ECO_STAMPS)/plan.done eco/apply.tcl))
+$(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/apply.sum
+	ECO_IN=$(call results,yser_fld)/6_final.odb ECO_OUT=$(ECO_RESULTS)/5_1_eco_apply.odb \
+	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_REPORT=$(ECO_REPORTS)/apply.txt \
+	  openroad -exit -no_init -threads $(NUM_CORES) eco/apply.tcl > $(ECO_LOGS)/5_1_eco_apply.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/5_1_eco_apply.log; exit 1; }
+	cat $(ECO_REPORTS)/apply.txt
+	cp $< $@
+
+# ROUTING AND TIMING
+# The changed nets are routed, the routed database is repaired on extracted parasitics in
+# both modes, and the nets that the repair changed are routed again.
+eco_route_rounds = for round in 1 2 3 4; do \
+    $(call eco_step,flow/yser_fld/eco_route.tcl,func,$(1),$(2),$(3)_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4); \
+    if [ -f $(ECO_RESULTS)/$(2) ]; then break; fi; \
+  done && test -f $(ECO_RESULTS)/$(2)
+
+$(eval $(call eco_sum,route,$(ECO_STAMPS)/apply.done $(yser_fld_FILES.eco)))
+$(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
+	cp $(ECO_RESULTS)/5_1_eco_apply.odb $(ECO_RESULTS)/5_2_eco_route.odb
+	rm -f $(ECO_RESULTS)/5_3_eco_routed.odb $(ECO_RESULTS)/5_route.odb
+	$(call eco_step,flow/yser_fld/eco_route.tcl,func,5_2_eco_route.odb,5_3_eco_routed.odb,5_2_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global)
+	$(call eco_route_rounds,5_2_eco_route.odb,5_3_eco_routed.odb,5_2_eco)
+	$(call eco_step,flow/yser_fld/eco_extract.tcl,func,5_3_eco_routed.odb,,5_4_eco_func_rcx,SCAN_ENABLE_FREE=1 ECO_SPEF=$(ECO_RESULTS)/5_4_eco_func.spef)
+	$(call eco_step,flow/yser_fld/timing_eco.tcl,func,5_3_eco_routed.odb,5_4_eco_func.odb,5_4_eco_func,SCAN_ENABLE_FREE=1 ECO_SPEF=$(ECO_RESULTS)/5_4_eco_func.spef)
+	$(call eco_step,flow/yser_fld/eco_extract.tcl,shift,5_4_eco_func.odb,,5_5_eco_shift_rcx,ECO_SPEF=$(ECO_RESULTS)/5_5_eco_shift.spef)
+	$(call eco_step,flow/yser_fld/timing_eco.tcl,shift,5_4_eco_func.odb,5_5_eco_shift.odb,5_5_eco_shift,ECO_SPEF=$(ECO_RESULTS)/5_5_eco_shift.spef)
+	cp $(ECO_RESULTS)/5_5_eco_shift.odb $(ECO_RESULTS)/5_6_eco_route.odb
+	$(call eco_step,flow/yser_fld/eco_route.tcl,func,5_6_eco_route.odb,5_route.odb,5_6_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global)
+	$(call eco_route_rounds,5_6_eco_route.odb,5_route.odb,5_6_eco)
+	cp $(call results,yser_fld)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $< $@
+
+# FINISH AND SEAL
+$(eval $(call eco_sum,final,$(ECO_STAMPS)/route.done $(yser_fld_FILES.final)))
+$(ECO_STAMPS)/final.done: $(ECO_STAMPS)/final.sum
+	$(call orfs,yser_fld) FLOW_VARIANT=eco do-finish do-gds
+	cp $< $@
+
+ECO_GDS_DIR = $(BUILD)/yser_fld/gds_eco
+$(eval $(call seal_fill_rules,$(ECO_STAMPS)/final.done,$(ECO_RESULTS),$(ECO_GDS_DIR)))
+
+.PHONY: eco-synth eco-plan eco-apply eco-route eco-final eco-gds
+eco-synth: $(ECO_STAMPS)/synth.done
+eco-plan: $(ECO_STAMPS)/plan.done
+eco-apply: $(ECO_STAMPS)/apply.done
+eco-route: $(ECO_STAMPS)/route.done
+eco-final: $(ECO_STAMPS)/final.done
+eco-gds: $(ECO_GDS_DIR)/yser_fld.gds
