@@ -217,6 +217,7 @@ signoff: all gds-yser_fld
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-levels || failed=1; \
 	$(MAKE) --no-print-directory -k signoff-own || failed=1; \
+	$(MAKE) --no-print-directory signoff-eco || failed=1; \
 	exit $$failed
 
 signoff-levels:

@@ -51,3 +51,32 @@ eco-lint: $(eco_root)/stamp/rtl.done
 	  -v $(eco_sram_verilog)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  > $(eco_root)/lint/verilator.log 2>&1 || { cat $(eco_root)/lint/verilator.log; exit 1; }
 	@echo "eco-lint: patched RTL elaborates and lints clean"
+
+# CHANGED REGISTERS
+# Yosys proves the frozen and the patched pilot_est equal net by net. Only clip_i and clip_q
+# may stay unproven: they are read by weight_store_i and weight_store_q alone, whose D pins
+# the ECO gives new cones (ECO_CHANGED in eco/layout.mk). Any other unproven net fails.
+eco_sram64 = $(eco_sram_lib)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_UNPROVEN ?= clip_i clip_q
+
+eco-changed: $(eco_root)/stamp/rtl.done
+	@mkdir -p $(eco_root)/changed
+	yosys -q -l $(eco_root)/changed/equiv.log -p " \
+	  read_liberty -lib $(eco_sram64); \
+	  read_slang -D SYNTHESIS --top pilot_est rtl/fld_pkg.sv rtl/pilot_est.sv rtl/sram_64x64.sv; \
+	  rename pilot_est gold; design -stash gold; \
+	  read_liberty -lib $(eco_sram64); \
+	  read_slang -D SYNTHESIS --top pilot_est $(eco_rtl)/fld_pkg.sv $(eco_rtl)/pilot_est.sv $(eco_rtl)/sram_64x64.sv; \
+	  rename pilot_est gate; design -stash gate; \
+	  read_liberty -lib $(eco_sram64); \
+	  design -copy-from gold -as gold gold; design -copy-from gate -as gate gate; \
+	  proc; async2sync; opt_clean; \
+	  equiv_make gold gate equiv; hierarchy -top equiv; equiv_simple -seq 2; equiv_status" > /dev/null
+	@grep -q 'Executing EQUIV_STATUS' $(eco_root)/changed/equiv.log || { echo "eco-changed: no equivalence status"; exit 1; }
+	@sed -n 's/.*Unproven \$$equiv .*: \\\([a-z_]*\)_gold .*/\1/p' $(eco_root)/changed/equiv.log | sort -u > $(eco_root)/changed/unproven.txt
+	@grep -E 'proven and [0-9]+ are unproven|Found [0-9]+ \$$equiv cells' $(eco_root)/changed/equiv.log
+	@if [ "$$(tr '\n' ' ' < $(eco_root)/changed/unproven.txt)" != "$(ECO_UNPROVEN) " ]; then \
+	  echo "eco-changed: unproven nets '$$(tr '\n' ' ' < $(eco_root)/changed/unproven.txt)', expected '$(ECO_UNPROVEN)'"; exit 1; fi
+	@echo "eco-changed: only $(ECO_UNPROVEN) differ"
+
+.PHONY: eco-changed

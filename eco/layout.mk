@@ -7,6 +7,8 @@ ECO_LOGS = $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/eco
 ECO_REPORTS = $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/eco
 ECO_STAMPS = $(BUILD)/yser_fld/stamp/eco
 ECO_UNITS = u_pilot_est.
+# The register pins whose function the patch changes (eco-changed proves the rest equal).
+ECO_CHANGED = u_pilot_est.weight_store_*/D
 ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(YSER_FLD_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \
@@ -39,9 +41,10 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 
 # CONES
 $(eval $(call eco_sum,plan,$(ECO_STAMPS)/synth.done $(call stamp,yser_fld,final) eco/cones.py))
-$(ECO_STAMPS)/plan.done: $(ECO_STAMPS)/plan.sum
+$(ECO_STAMPS)/plan.done: $(ECO_STAMPS)/plan.sum eco-changed
 	python3 eco/cones.py --frozen $(call results,yser_fld)/1_2_yosys.v --patched $(ECO_RESULTS)/1_2_yosys.v \
 	  --final $(call results,yser_fld)/6_final.v $(addprefix --lib ,$(ECO_LIBS)) $(addprefix --unit ,$(ECO_UNITS)) \
+	  $(addprefix --changed ,$(ECO_CHANGED)) \
 	  --out $(ECO_RESULTS)/eco_plan.tcl | tee $(ECO_REPORTS)/cones.txt
 	cp $< $@
 
@@ -95,3 +98,50 @@ eco-apply: $(ECO_STAMPS)/apply.done
 eco-route: $(ECO_STAMPS)/route.done
 eco-final: $(ECO_STAMPS)/final.done
 eco-gds: $(ECO_GDS_DIR)/yser_fld.gds
+
+# MACRO PLACEMENT
+# The changed chip keeps every macro and pad of the closed one in place. The check must also
+# fail on a database with u_est_ram moved by one pitch.
+eco-macro-frozen: $(ECO_STAMPS)/final.done
+	@mkdir -p $(BUILD)/own_eco/macro_frozen
+	@FROZEN_START=$(call results,yser_fld)/6_final.odb FROZEN_FINAL=$(ECO_RESULTS)/6_final.odb \
+	  openroad -no_init -exit scripts/macro_frozen.tcl > $(BUILD)/own_eco/macro_frozen/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' $(BUILD)/own_eco/macro_frozen/check.log; \
+	  test $$status -eq 0 && tail -1 $(BUILD)/own_eco/macro_frozen/check.log | grep -q '^PASS'
+
+eco-macro-frozen-bad: $(call stamp,yser_fld,final)
+	@mkdir -p $(BUILD)/own_eco/macro_frozen_bad
+	@MOVED_IN=$(call results,yser_fld)/6_final.odb MOVED_OUT=$(BUILD)/own_eco/macro_frozen_bad/moved.odb \
+	  openroad -no_init -exit tests/cases/macro_moved.tcl > $(BUILD)/own_eco/macro_frozen_bad/moved.log 2>&1
+	@if FROZEN_START=$(call results,yser_fld)/6_final.odb FROZEN_FINAL=$(BUILD)/own_eco/macro_frozen_bad/moved.odb \
+	  openroad -no_init -exit scripts/macro_frozen.tcl > $(BUILD)/own_eco/macro_frozen_bad/check.log 2>&1; then \
+	  echo "the macro placement check passed a moved u_est_ram"; exit 1; fi
+	@grep -q '^FAIL u_pilot_est.u_est_ram.u_macro moved' $(BUILD)/own_eco/macro_frozen_bad/check.log
+	@echo "a moved u_est_ram fails the macro placement check, as it must"
+
+# SIGN-OFF OF THE CHANGED CHIP
+# The sign-off command on the ECO's configuration, then the project's own checks on the
+# changed layout, in folders of their own. The rake is unchanged, so its own checks stand.
+ECO_OWN = OWN_DIR=$(BUILD)/own_eco OWN_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco \
+  OWN_TOP_DB=$(ECO_RESULTS)/6_final.odb SIM_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+  SIM_XPROP_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ANTENNA_DIR=$(BUILD)/antenna_eco \
+  ANTENNA_TOP_GDS=$(ECO_GDS_DIR)/yser_fld.gds
+ECO_OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-xprop \
+  own-antenna-strict-yser_fld
+
+.PHONY: signoff-eco eco-macro-frozen eco-macro-frozen-bad
+signoff-eco: eco-gds
+	@failed=0; \
+	signoff run signoff/yser_fld_eco.toml -j $(NUM_CORES) --out $(BUILD)/signoff/yser_fld_eco || failed=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OWN) $(ECO_OWN_CHECKS) || failed=1; \
+	$(MAKE) --no-print-directory -k eco-macro-frozen eco-macro-frozen-bad eco-sim-bad || failed=1; \
+	exit $$failed
+
+# HAND-OFF OF THE CHANGED CHIP
+# The views of the changed chip, from its results and its sign-off run, with the rake's.
+ECO_HANDOFF = HANDOFF_DIR=$(BUILD)/handoff_eco HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
+  HANDOFF_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco HANDOFF_GDS=$(ECO_GDS_DIR)/yser_fld.gds
+
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory $(ECO_HANDOFF) handoff

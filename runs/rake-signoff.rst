@@ -129,3 +129,70 @@ The top's ``levels`` check refused rake-signoff-3 once ``rtl/async_fifo.sv`` cha
 FIFO word stores lost their reset), since the rake's bench reads the whole RTL. The rake's
 layout is unchanged. ``signoff run signoff/rake.toml -j 6`` ended ``SIGNOFF PASS`` (28 passed,
 30 minutes), with the same figures: setup +0.028 ns, hold +0.037 ns, 126.31 mW.
+
+Hardened again for flat timing and the top's antennas (rake-final-5, rake-signoff-5)
+-------------------------------------------------------------------------------------
+
+Flat timing of yser_fld-signoff-5 read -0.120 ns inside the rake (``frame_cycle[1]`` to
+``g_finger[2].u_finger/start_phase[1]``), where the rake's own sign-off had +0.028 ns, and
+-0.061 ns from ``ds_sector[2]`` through the combiner's serving-sector match to
+``u_combiner.in_i1[5]``. A per-port report in the same flat session (worst setup slack through
+each group of rake pins) put every other group above +0.5 ns; ``ds_sector``, ``ds_mac`` and
+``ds_code`` were the tight ones, and the top's part of their paths took 6.6 ns of the 8.477 ns
+period against the 4.24 ns that the rake's budget left it. The strict antenna deck on the
+same top found a Metal4 ratio of 247.8 at a gate 10 um inside the rake's south edge, on a net
+that the top drives.
+
+Changes, all in the rake's flow and constraints:
+
+- the repair after the tree and on global routes estimates wires with ``flow/lib/rc.tcl``
+  (the LEF's via resistances and sign-off's 1.12 capacitance scaling at slow) and keeps a
+  setup margin of 0.20 ns;
+- ``ds_sector``, ``ds_mac`` and ``ds_code`` leave 70% of the period to the top (50% before),
+  and every output is sized for 60 fF (15 fF before; ``ds_sector[2]`` drives 80 fF at the top);
+- a diode beside each of the 116 data inputs, inside the block (``FLW-0950``);
+- the timing views read parasitics extracted as sign-off extracts them, one corner a session
+  (``flow/lib/extract.tcl`` in ``flow/lib/abstract.tcl``); the flow's own SPEF had given
+  ``ds_sector[2]`` a clock-to-output 0.11 ns shorter than flat timing read.
+
+::
+
+   signoff run signoff/rake.toml -j 4 --record
+   SIGNOFF PASS rake: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rake-signoff-4
+     - rake-signoff-5
+   * - setup slack, slow, func
+     - +0.028 ns
+     - +0.410 ns
+   * - hold slack, fast, func
+     - +0.037 ns
+     - +0.030 ns
+   * - flow's setup after the tree (rc.tcl estimates)
+     - not recorded
+     - +0.270 ns
+   * - cell area
+     - 1,029,430 um2
+     - 1,027,959 um2
+   * - utilization of the core
+     - 61.6%
+     - 61.5%
+   * - clock latency and skew, slow
+     - 1.737 and 0.169 ns
+     - 1.745 and 0.182 ns
+   * - power (workload, typical)
+     - 126.3 mW
+     - 127.4 mW
+   * - static drop on VDD
+     - 0.19%
+     - 0.16% (1.97 mV)
+   * - mutants, all and control draws
+     - 86.7% and 90.0%
+     - 86.7% and 90.0%
+
+Detailed routing ended with no violation and no antenna violation.
+

@@ -37,3 +37,5 @@ yser_fld-route-21,yser_fld,detailed route,-1.004,-63.921,0.029,0,0,,from synthes
 yser_fld-eco-4,yser_fld,timing ECO,0.060,0.000,0.052,1,0,,two passes on sign-off's extraction; 20 delay cells ahead of the capture gates; only changed nets routed (444 then fewer); figures the stage's own
 yser_fld-signoff-5,yser_fld,sign-off,0.183,,0.052,,1,644160,whole run on yser_fld-eco-4: slack electrical sdc ir(1.70%) pass (stale rows); shift port skew 1.549 ns open; drc 1 TM2.bR; levels failed on the rake run predating async_fifo.sv (rake-signoff-4 follows); 22 passed
 rake-signoff-4,rake,sign-off,0.028,0.000,0.037,0,0,1029430,whole run again after rtl/async_fifo.sv changed (the top levels check asked for it): SIGNOFF PASS; layout unchanged
+rake-final-5,rake,final,0.270,0.000,0.030,0,0,1027959,"again from the floorplan: rc.tcl estimates and a 0.20 ns setup margin, diodes beside 116 inputs, outputs for 60 fF, ds_sector/ds_mac/ds_code at 70% outside; views from sign-off-like extraction; WNS is the flow's after the tree"
+rake-signoff-5,rake,sign-off,0.410,0.000,0.030,0,0,1027959,whole run on rake-final-5: SIGNOFF PASS (27 passed); 127.4 mW; IR 0.16%

@@ -10,7 +10,7 @@
 # Each target reads the layout as it stands and builds nothing of the flow.
 PYTHON_EXE ?= python3
 ANTENNA_THREADS ?= 4
-ANTENNA_DIR := $(BUILD)/antenna
+ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_RAKE_GDS ?= $(BUILD)/rake/results/ihp-sg13g2/rake/base/6_final.gds
 ANTENNA_TOP_GDS ?= $(BUILD)/yser_fld/gds/yser_fld.gds
 

@@ -1,6 +1,7 @@
 # OWN CHECKS
 # Flat timing reads each level's netlist and SPEF from its sign-off run, which exports the
 # netlist of the very layout that it extracts, antenna diodes included.
+OWN_DIR ?= $(BUILD)/own
 OWN_THREADS ?= $(shell echo $$(( $(NUM_CORES) < 4 ? $(NUM_CORES) : 4 )))
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 OWN_TOP_SIGNOFF ?= $(BUILD)/signoff/yser_fld
@@ -43,11 +44,11 @@ own_verdict = tail -1 $(1) | grep -q '^PASS'
 # FLAT TIMING
 # One session for each corner and mode.
 own-flat-timing:
-	@mkdir -p $(BUILD)/own/flat_timing
+	@mkdir -p $(OWN_DIR)/flat_timing
 	@failed=0; \
 	for corner in $(OWN_CORNERS); do \
 	  for mode in $(yser_fld_MODES); do \
-	    log=$(BUILD)/own/flat_timing/$${mode}_$$corner.log; \
+	    log=$(OWN_DIR)/flat_timing/$${mode}_$$corner.log; \
 	    $(call own_flat_timing,constraints/yser_fld_$$mode.sdc,$(OWN_TOP_PARASITICS)/$$corner.spef) > $$log 2>&1 \
 	      && $(call own_verdict,$$log) || failed=1; \
 	    grep -E '^(PASS|FAIL)' $$log || echo "FAIL flat $$mode $$corner: no verdict in $$log"; \
@@ -57,10 +58,10 @@ own-flat-timing:
 
 # SAMPLE CLOCK TREE
 own-clock-sample:
-	@mkdir -p $(BUILD)/own/clock_sample
+	@mkdir -p $(OWN_DIR)/clock_sample
 	@failed=0; \
 	for corner in $(OWN_CORNERS); do \
-	  log=$(BUILD)/own/clock_sample/$$corner.log; \
+	  log=$(OWN_DIR)/clock_sample/$$corner.log; \
 	  CLOCK_INSERTION_LIMIT=$(OWN_INSERTION_LIMIT) CLOCK_SKEW_LIMIT=$(OWN_SKEW_LIMIT) \
 	    $(own_clock_sample) > $$log 2>&1 && $(call own_verdict,$$log) || failed=1; \
 	  grep -E '^(PASS|FAIL)' $$log || echo "FAIL clk_sample $$corner: no verdict in $$log"; \
@@ -69,8 +70,8 @@ own-clock-sample:
 
 # UTILIZATION
 own-utilization:
-	@mkdir -p $(BUILD)/own/utilization
-	@log=$(BUILD)/own/utilization/utilization.log; \
+	@mkdir -p $(OWN_DIR)/utilization
+	@log=$(OWN_DIR)/utilization/utilization.log; \
 	UTIL_LIMIT=$(OWN_UTILIZATION_LIMIT) $(own_utilization) > $$log 2>&1 && $(call own_verdict,$$log) \
 	  || { grep -E '^(PASS|FAIL)' $$log || echo "FAIL utilization: no verdict in $$log"; exit 1; }; \
 	grep -E '^(PASS|FAIL)' $$log
@@ -81,8 +82,8 @@ own-utilization:
 own_top_layer = TOPL_DESIGN=$(OWN_TOP_DB) openroad -python -exit scripts/top_layer.py
 
 own-top-layer:
-	@mkdir -p $(BUILD)/own/top_layer
-	@log=$(BUILD)/own/top_layer/top_layer.log; \
+	@mkdir -p $(OWN_DIR)/top_layer
+	@log=$(OWN_DIR)/top_layer/top_layer.log; \
 	TOPL_LAYER=Metal5 $(own_top_layer) > $$log 2>&1 && $(call own_verdict,$$log) \
 	  || { grep -E '^(PASS|FAIL)' $$log || echo "FAIL top_layer: no verdict in $$log"; exit 1; }; \
 	grep -E '^(PASS|FAIL)' $$log
@@ -92,8 +93,8 @@ own-top-layer:
 # 10% utilization limit, a 0.1 ns insertion and 0.01 ns skew limit, a missing SPEF, and
 # the func constraints with clk_core cut to 2 ns, and Metal4 as the top routing layer.
 own-checks-bad:
-	@mkdir -p $(BUILD)/own/bad
-	@bad=$(BUILD)/own/bad; \
+	@mkdir -p $(OWN_DIR)/bad
+	@bad=$(OWN_DIR)/bad; \
 	if UTIL_LIMIT=0.10 $(own_utilization) > $$bad/utilization.log 2>&1; then \
 	  echo "utilization passed a 10% limit"; exit 1; fi; \
 	grep -q '^FAIL utilization ' $$bad/utilization.log || { tail -3 $$bad/utilization.log; exit 1; }; \

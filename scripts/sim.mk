@@ -20,26 +20,26 @@ sim_xprop = python3 scripts/xprop.py --netlist $(SIM_XPROP_NETLIST) --rake-netli
 
 # SCAN SHIFT
 own-scan-shift:
-	@mkdir -p $(BUILD)/own/scan_shift
+	@mkdir -p $(OWN_DIR)/scan_shift
 	$(sim_scan) --level yser_fld --netlist $(SIM_TOP_NETLIST) --rake-netlist $(SIM_RAKE_NETLIST) \
-	  --out $(BUILD)/own/scan_shift 2>&1 | tee $(BUILD)/own/scan_shift/scan_shift.log
+	  --out $(OWN_DIR)/scan_shift 2>&1 | tee $(OWN_DIR)/scan_shift/scan_shift.log
 
 own-scan-shift-rake:
-	@mkdir -p $(BUILD)/own/scan_shift_rake
+	@mkdir -p $(OWN_DIR)/scan_shift_rake
 	$(sim_scan) --level rake --netlist $(SIM_RAKE_NETLIST) \
-	  --out $(BUILD)/own/scan_shift_rake 2>&1 | tee $(BUILD)/own/scan_shift_rake/scan_shift.log
+	  --out $(OWN_DIR)/scan_shift_rake 2>&1 | tee $(OWN_DIR)/scan_shift_rake/scan_shift.log
 
 # FOUR-STATE RESET
 own-xprop:
-	@mkdir -p $(BUILD)/own/xprop
-	$(sim_xprop) --run-ns $(SIM_XPROP_NS) --out $(BUILD)/own/xprop 2>&1 | tee $(BUILD)/own/xprop/xprop.log
+	@mkdir -p $(OWN_DIR)/xprop
+	$(sim_xprop) --run-ns $(SIM_XPROP_NS) --out $(OWN_DIR)/xprop 2>&1 | tee $(OWN_DIR)/xprop/xprop.log
 
 # FAILING INPUTS
 # The rake's netlist with the scan inputs of two flops in chains 0 and 1 swapped must fail
 # both the trace and the shift, and the reset run must fail on an X forced onto irq.
 own-sim-bad:
-	@mkdir -p $(BUILD)/own/sim_bad
-	@bad=$(BUILD)/own/sim_bad; \
+	@mkdir -p $(OWN_DIR)/sim_bad
+	@bad=$(OWN_DIR)/sim_bad; \
 	python3 tests/cases/scan_swap/swap_links.py --level rake $(SIM_RAKE_NETLIST) $$bad/rake_swapped.v; \
 	if $(sim_scan) --level rake --netlist $$bad/rake_swapped.v --out $$bad/scan > $$bad/scan.log 2>&1; then \
 	  echo "scan_shift passed a netlist with two chain links swapped"; exit 1; fi; \

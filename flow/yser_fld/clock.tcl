@@ -274,94 +274,12 @@ proc rehang_late_leaves {root_net target band reach label} {
   utl::info FLW 958 "$label: $moved registers of late leaves moved to leaves near the target."
 }
 
-# A late leaf whose registers find no host nearby takes its clock from an earlier net of the
-# tree instead: the inner net within reach whose arrival, with the wire to the leaf's buffer
-# (0.6 ps a micron, a buf_16 driving a long clock wire at slow), comes nearest to the arrival
-# that would bring the leaf to the target. A change that does not bring the leaf earlier, or
-# brings it earlier than the target less the band, is undone after the timing is updated,
-# and the next pass tries another net.
-proc refeed_late_leaves {root_net target band reach label} {
-  set refed 0
-  set tried [dict create]
-  for {set pass 0} {$pass < 4} {incr pass} {
-    set nets [tree_nets $root_net 0]
-    set feeds {}
-    foreach net $nets {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [pure_leaf $net]} {
-        continue
-      }
-      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-      lappend feeds [list $net [center [$driver getInst]] [late_arrival $pin]]
-    }
-    set trials {}
-    foreach leaf [leaf_arrivals $nets] {
-      lassign $leaf net arrival count
-      set excess [expr {$arrival - $target}]
-      set driver [$net getFirstOutput]
-      if {$excess <= $band || ![pure_leaf $net] || $driver eq "NULL"
-          || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        continue
-      }
-      set buffer [$driver getInst]
-      set input [$buffer findITerm A]
-      set wanted [expr {[late_arrival [get_pins [$buffer getName]/A]] - $excess}]
-      lassign [center $buffer] x y
-      set best ""
-      set best_error 1e9
-      foreach feed $feeds {
-        lassign $feed feed_net feed_center feed_arrival
-        set distance [expr {abs([lindex $feed_center 0] - $x) + abs([lindex $feed_center 1] - $y)}]
-        set predicted [expr {$feed_arrival + 0.0006 * $distance / 1000.0}]
-        if {$feed_net eq [$input getNet] || $distance > $reach || [llength [$feed_net getITerms]] >= 9
-            || [dict exists $tried "[$net getName] [$feed_net getName]"]} {
-          continue
-        }
-        if {abs($predicted - $wanted) < $best_error} {
-          set best $feed_net
-          set best_error [expr {abs($predicted - $wanted)}]
-        }
-      }
-      if {$best eq ""} {
-        continue
-      }
-      dict set tried "[$net getName] [$best getName]" 1
-      lappend trials [list $input [$input getNet] $net $arrival]
-      $input disconnect
-      $input connect $best
-    }
-    if {![llength $trials]} {
-      break
-    }
-    estimate_parasitics -placement
-    set undone 0
-    foreach trial $trials {
-      lassign $trial input old_feed leaf_net old_arrival
-      set new_arrival [lindex [lindex [leaf_arrivals [list $leaf_net]] 0] 1]
-      if {$new_arrival >= $old_arrival - 0.05 || $new_arrival < $target - $band} {
-        $input disconnect
-        $input connect $old_feed
-        incr undone
-      } else {
-        incr refed
-      }
-    }
-    if {$undone} {
-      estimate_parasitics -placement
-    }
-  }
-  set arrivals [lmap leaf [leaf_arrivals [tree_nets $root_net 0]] {lindex $leaf 1}]
-  utl::info FLW 959 [format "%s: %d late leaves fed from earlier nets; latest leaf %.3f ns, target %.3f." \
-    $label $refed [tcl::mathfunc::max {*}$arrivals] $target]
-}
-
 # The core tree and the capture branches meet the registers' median; the sample tree
 # meets its own latest leaf.
 split_mixed_nets $core_root 1 core
 set core_target [median [lmap leaf [leaf_arrivals [tree_nets $core_root 1]] {lindex $leaf 1}]]
 balance_leaves $core_root 1 $core_target 0.10 core
 rehang_late_leaves $core_root $core_target 0.50 [expr {round(200 * [$block getDbUnitsPerMicron])}] core
-refeed_late_leaves $core_root $core_target 0.50 [expr {round(600 * [$block getDbUnitsPerMicron])}] core
 
 set sample_root [$block findNet clk_smp]
 if {$sample_root eq "NULL"} {

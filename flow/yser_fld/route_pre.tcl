@@ -4,12 +4,19 @@
 # gap's 0.15, and Metal3 and Metal5 over -1200% with a strip of their own. The router
 # therefore gets layer adjustments alone. With those, one cell at the mouth of the gap, where
 # the bank addresses turn along the band's top edge, overflowed by one Metal5 track at a
-# reserve of 0.15 (yser_fld-route-12, Metal5 at 11.5% overall), so Metal5 keeps 0.10.
+# reserve of 0.15 (yser_fld-route-12, Metal5 at 11.5% overall), so Metal5 kept 0.10. The run
+# after yser_fld-route-21 overflowed 32 Metal5 and 11 Metal3 cells in the channel between the
+# band and the rake's south edge at 0.10 (Metal5 at 10.1% overall), so Metal5 keeps 0.05.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.05
+
+# The first route may leave a few cells over capacity in that channel, as the same run did
+# (47 cells). The repair in route_post.tcl routes again and reports the overflow that
+# detailed routing then meets (FLW 960).
+set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
 
 # RAKE HALO
 # The rake was placed by the floorplan script, so no macro halo kept cells off its edges, and
@@ -79,6 +86,23 @@ foreach rake [$block getInsts] {
   }
 }
 utl::info FLW 940 "Placed $diodes diodes on the nets across the rake's edge."
+
+# SRAM CLOCK DIODES
+# Each SRAM's clock comes from a buffer of its own beside the pin (clock.tcl). With the kit's
+# rule counting a driver only from the layer at which it joins the net, the deskew SRAM's
+# clock gate read a Metal4 ratio of 223.4 (yser_fld-eco-4), so each clock pin gets a diode.
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [$inst findITerm A_CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    add_diode $block $diode [$clock getNet] $clock "sram_clock_diode_$sram_diodes"
+    incr sram_diodes
+  }
+}
+utl::info FLW 942 "Placed $sram_diodes diodes beside the SRAMs' clock pins."
 global_connect
 detailed_placement
 check_placement
