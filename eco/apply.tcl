@@ -2,13 +2,17 @@
 # fan-in of their registers, the old cones' cells that nothing else reads are removed, and
 # the new cells are placed beside the pins they connect and legalized with every other cell
 # fixed. Routing and timing repair follow in the ECO stages that read ECO_OUT.
-foreach name {ECO_IN ECO_OUT ECO_PLAN ECO_REPORT} {
+foreach name {ECO_IN ECO_OUT ECO_PLAN ECO_REPORT ECO_CLOCKS YSER_FLD_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 970 "$name is not set"
   }
 }
 read_db $::env(ECO_IN)
 source $::env(ECO_PLAN)
+
+# The clock nets' routed lengths, which the ECO's routing compares after its route.
+source $::env(YSER_FLD_DIR)/clock_lengths.tcl
+write_clock_lengths $::env(ECO_CLOCKS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 

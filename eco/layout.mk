@@ -49,10 +49,11 @@ $(ECO_STAMPS)/plan.done: $(ECO_STAMPS)/plan.sum eco-changed
 	cp $< $@
 
 # NEW CONES IN THE CLOSED DATABASE
-$(eval $(call eco_sum,apply,$(ECO_STAMPS)/plan.done eco/apply.tcl))
+$(eval $(call eco_sum,apply,$(ECO_STAMPS)/plan.done eco/apply.tcl flow/yser_fld/clock_lengths.tcl))
 $(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/apply.sum
 	ECO_IN=$(call results,yser_fld)/6_final.odb ECO_OUT=$(ECO_RESULTS)/5_1_eco_apply.odb \
 	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl ECO_REPORT=$(ECO_REPORTS)/apply.txt \
+	  ECO_CLOCKS=$(ECO_RESULTS)/eco_clocks.txt YSER_FLD_DIR=$(CURDIR)/flow/yser_fld \
 	  openroad -exit -no_init -threads $(NUM_CORES) eco/apply.tcl > $(ECO_LOGS)/5_1_eco_apply.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_1_eco_apply.log; exit 1; }
 	cat $(ECO_REPORTS)/apply.txt

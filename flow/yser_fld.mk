@@ -55,7 +55,7 @@ yser_fld_previous.eco2 := eco
 yser_fld_previous.final := eco2
 yser_fld_result.eco := 5_route_eco.odb
 yser_fld_result.eco2 := 5_route_eco2.odb
-yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl)
+yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl clock_lengths.tcl)
 yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 # The last fill takes the plain fill cells from eight sites down, since the wider ones draw
 # more Activ (28% of the outline for sg13g2_fill_8, 10% for sg13g2_fill_1), and the core's

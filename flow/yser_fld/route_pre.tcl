@@ -14,9 +14,20 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.05
 
 # The first route may leave a few cells over capacity in that channel, as the same run did
-# (47 cells). The repair in route_post.tcl routes again and reports the overflow that
-# detailed routing then meets (FLW 960).
+# (47 cells, then 25 at a Metal5 reserve of 0.05). The repair in route_post.tcl routes again
+# and reports the overflow that detailed routing then meets (FLW 960). The flow's own
+# incremental route after its power recovery, between the two, stops on any overflow, so
+# every incremental route of this step may end over capacity.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion"
+if {[info commands ::grt_global_route] eq ""} {
+  rename ::global_route ::grt_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::grt_global_route {*}$args
+  }
+}
 
 # RAKE HALO
 # The rake was placed by the floorplan script, so no macro halo kept cells off its edges, and
