@@ -110,17 +110,17 @@ beside it. Three findings follow.
      - Finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2560, Pprev = -2048, Pprev2 = -4096. The frozen filter gives E0 = floor(512 / 256) = 2 and the change gives floor(-1024 / 512) = -2. A MAC code value d0 = 4064 then adds +127 to the RPC sum in the frozen chip and -127 after the change, so where it is the only term RPC of sector 0 turns from 0 to 1. The MAC decoder forms v with the combiner's E, so the statement that the RPC and DRCLock bits stay as they are does not hold.
      - medium
      - The specification states that the RPC and DRCLock bits (``fb_rpc`` and RPC_LAST) follow the new E as the symbol bytes do, in slots where a stream of the sector reports with c = 2. Keeping the frozen E for the MAC decoder would need a second weight store of 384 scan flops (about 24,400 um2), which takes the core from 52.67% to above 53%.
-     - ECO bench run against the three-burst reference model, every symbol byte and feedback word compared, with this case among its reports: to be run.
+     - The ECO bench (``make eco-sim``, and sign-off's bench on ``signoff/yser_fld_eco.toml``) compares every symbol byte and feedback word with the three-burst model in 10 runs, all passing. None of its eight cases turns an RPC or DRCLock bit, so this case itself is not run: open.
    * - E2
      - The Pilot estimator section still defines F as the two-burst filter and E = sat8(floor(F / 128)), while the change takes E from A. For c = 2 with P = Pprev = 0 and Pprev2 = 25,600 (real parts) the first rule gives E = 0 and the second E = 50, so a reference model written from the first section fails the changed chip.
      - low
      - The change's subsection states that in the changed chip E comes from A, in place of the frozen rule, which stays the frozen chip's.
-     - ECO bench run with its reference model written from the corrected text: to be run.
+     - The ECO bench with the model written from the corrected text: 10 of 10 runs pass on the patched RTL, and four fail on the frozen RTL on symbol bytes alone (``make eco-sim-bad``).
    * - E3
      - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applies it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream is combined with E = 32 while its S is 0, so the DRC is chosen on an estimate that the combiner does not use.
      - low
      - None in the design. The take-back of a stored report would need its three-burst S, 23 bits per stream. Word {s, 1} has 3 free bits and the 10 spare words hold 20 streams at two a word, against 24. As 552 scan flops (about 35,000 um2) it would take the core to about 53.2%. The specification states at the change that S and N keep the two-burst filter, as a limit against the requirements' wording.
-     - ECO bench run: DRC and S equal to the frozen model's while the weights follow the three-burst filter (to be run).
+     - The patched model keeps S, N and the DRC on two bursts; on the workload, reassign and finger-mix cases only the symbol bytes differ from the frozen model's vectors, and the feedback and STATUS vectors are equal. The ECO bench passes on them.
 
 These cases held:
 

@@ -24,7 +24,7 @@ $(ECO_STAMPS)/$(1).sum: $(2) FORCE
 endef
 
 # $(call eco_step,script,mode,input,output,log,more settings)
-eco_step = $(yser_fld_ECO) $(6) ECO_MODE=$(2) ECO_SDC=constraints/yser_fld_$(2).sdc \
+eco_step = $(yser_fld_ECO) $(6) ECO_MODE=$(2) ECO_SDC=$(or $(wildcard eco/yser_fld_$(2).sdc),constraints/yser_fld_$(2).sdc) \
   ECO_REPORT=$(ECO_REPORTS)/timing_eco.rpt ECO_CLOCKS=$(ECO_RESULTS)/eco_clocks.txt \
   ECO_IN=$(ECO_RESULTS)/$(3) ECO_OUT=$(ECO_RESULTS)/$(4) \
   openroad -exit -no_init -threads $(NUM_CORES) $(1) > $(ECO_LOGS)/$(5).log 2>&1 \
@@ -61,13 +61,15 @@ $(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/apply.sum
 
 # ROUTING AND TIMING
 # The changed nets are routed, the routed database is repaired on extracted parasitics in
-# both modes, and the nets that the repair changed are routed again.
+# both modes, and the nets that the repair changed are routed again, in two passes as the
+# frozen chip's timing ECO: on the patched cones' first route the repair left -0.580 ns
+# from the 8 ns adder tree into the weight stores (-6.524 ns before it).
 eco_route_rounds = for round in 1 2 3 4; do \
     $(call eco_step,flow/yser_fld/eco_route.tcl,func,$(1),$(2),$(3)_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4); \
     if [ -f $(ECO_RESULTS)/$(2) ]; then break; fi; \
   done && test -f $(ECO_RESULTS)/$(2)
 
-$(eval $(call eco_sum,route,$(ECO_STAMPS)/apply.done $(yser_fld_FILES.eco)))
+$(eval $(call eco_sum,route,$(ECO_STAMPS)/apply.done $(yser_fld_FILES.eco) $(wildcard eco/yser_fld_*.sdc)))
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
 	cp $(ECO_RESULTS)/5_1_eco_apply.odb $(ECO_RESULTS)/5_2_eco_route.odb
 	rm -f $(ECO_RESULTS)/5_3_eco_routed.odb $(ECO_RESULTS)/5_route.odb
@@ -78,8 +80,16 @@ $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
 	$(call eco_step,flow/yser_fld/eco_extract.tcl,shift,5_4_eco_func.odb,,5_5_eco_shift_rcx,ECO_SPEF=$(ECO_RESULTS)/5_5_eco_shift.spef)
 	$(call eco_step,flow/yser_fld/timing_eco.tcl,shift,5_4_eco_func.odb,5_5_eco_shift.odb,5_5_eco_shift,ECO_SPEF=$(ECO_RESULTS)/5_5_eco_shift.spef)
 	cp $(ECO_RESULTS)/5_5_eco_shift.odb $(ECO_RESULTS)/5_6_eco_route.odb
-	$(call eco_step,flow/yser_fld/eco_route.tcl,func,5_6_eco_route.odb,5_route.odb,5_6_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global)
-	$(call eco_route_rounds,5_6_eco_route.odb,5_route.odb,5_6_eco)
+	rm -f $(ECO_RESULTS)/5_6_eco_routed.odb
+	$(call eco_step,flow/yser_fld/eco_route.tcl,func,5_6_eco_route.odb,5_6_eco_routed.odb,5_6_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global)
+	$(call eco_route_rounds,5_6_eco_route.odb,5_6_eco_routed.odb,5_6_eco)
+	$(call eco_step,flow/yser_fld/eco_extract.tcl,func,5_6_eco_routed.odb,,5_7_eco_func_rcx,SCAN_ENABLE_FREE=1 ECO_SPEF=$(ECO_RESULTS)/5_7_eco_func.spef)
+	$(call eco_step,flow/yser_fld/timing_eco.tcl,func,5_6_eco_routed.odb,5_7_eco_func.odb,5_7_eco_func,SCAN_ENABLE_FREE=1 ECO_SPEF=$(ECO_RESULTS)/5_7_eco_func.spef)
+	$(call eco_step,flow/yser_fld/eco_extract.tcl,shift,5_7_eco_func.odb,,5_8_eco_shift_rcx,ECO_SPEF=$(ECO_RESULTS)/5_8_eco_shift.spef)
+	$(call eco_step,flow/yser_fld/timing_eco.tcl,shift,5_7_eco_func.odb,5_8_eco_shift.odb,5_8_eco_shift,ECO_SPEF=$(ECO_RESULTS)/5_8_eco_shift.spef)
+	cp $(ECO_RESULTS)/5_8_eco_shift.odb $(ECO_RESULTS)/5_9_eco_route.odb
+	$(call eco_step,flow/yser_fld/eco_route.tcl,func,5_9_eco_route.odb,5_route.odb,5_9_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global)
+	$(call eco_route_rounds,5_9_eco_route.odb,5_route.odb,5_9_eco)
 	cp $(call results,yser_fld)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $< $@
 
@@ -123,7 +133,7 @@ eco-macro-frozen-bad: $(call stamp,yser_fld,final)
 # SIGN-OFF OF THE CHANGED CHIP
 # The sign-off command on the ECO's configuration, then the project's own checks on the
 # changed layout, in folders of their own. The rake is unchanged, so its own checks stand.
-ECO_OWN = OWN_DIR=$(BUILD)/own_eco OWN_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco \
+ECO_OWN = OWN_DIR=$(BUILD)/own_eco OWN_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco OWN_SDC_DIR=eco \
   OWN_TOP_DB=$(ECO_RESULTS)/6_final.odb SIM_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
   SIM_XPROP_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ANTENNA_DIR=$(BUILD)/antenna_eco \
   ANTENNA_TOP_GDS=$(ECO_GDS_DIR)/yser_fld.gds

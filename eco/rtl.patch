@@ -11,7 +11,7 @@
    logic [11:0] filter_i;
    logic [11:0] filter_q;
    logic [11:0] filter_before_i;
-@@ -278,20 +278,59 @@
+@@ -278,22 +278,86 @@
    end
  
    // WEIGHTS
@@ -76,6 +76,33 @@
 +    clip_q = accum_q[16:9];
 +    if (accum_q[17] != accum_q[16]) begin
 +      clip_q = accum_q[17] ? 8'h80 : 8'h7F;
++    end
++  end
++
++`ifndef SYNTHESIS
++  // TWO-CYCLE WEIGHT PATH
++  // The changed chip's constraints time the adder tree into the weight stores over two
++  // cycles, since its operands hold from step 4 to the store at step 5. Simulation stops if
++  // they ever change between the two.
++  logic [63:0] ram_q_held;
++  logic [1:0]  count_held;
++  logic [15:0] sum_i_held;
++  logic [15:0] sum_q_held;
++  logic        report_first_held;
++
++  always_ff @(posedge clk_core) begin
++    ram_q_held <= ram_q;
++    count_held <= count;
++    sum_i_held <= sum_i;
++    sum_q_held <= sum_q;
++    report_first_held <= report_first;
++    if ((job == JOB_REPORT) && (step == 6'd5)
++        && ((ram_q != ram_q_held) || (count != count_held) || (sum_i != sum_i_held)
++            || (sum_q != sum_q_held) || (report_first != report_first_held))) begin
++      $fatal(1, "pilot_est: a weight operand changed between steps 4 and 5");
      end
    end
++`endif
  
+   always_ff @(posedge clk_core or negedge rst_n) begin
+     if (!rst_n) begin

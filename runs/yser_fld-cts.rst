@@ -151,3 +151,46 @@ from 3.178 to 4.316 ns at slow (mean 3.364 ns), 2.269 to 3.254 ns at typical and
 2.631 ns at fast, at the same stage. That late tail, 144 flops more than 0.6 ns after the
 mean in the rake and SRAM channel at y 1340 to 1420 um and on the core side of
 ``u_smp_fifo``, now sets the shift-mode port skew; it is not useful skew, and it is open.
+
+Late leaves of the core tree (this pass)
+----------------------------------------
+
+Shift-mode port skew is the late tail of the core tree: in yser_fld-signoff-5 three
+registers north of the rake (``u_smp_buf.underflow``, ``u_smp_buf.missed``,
+``u_time_base.wr_chip[14]``) hung on a leaf 1.1 mm from its parent, behind a long-wire buffer
+of 0.80 ns and a leaf buffer of 0.92 ns, 1.55 ns after the mean. Two steps were tried after
+the leaf balance, on trials from a copied build (yser_fld-cts-14 to -16, 3 threads) and in
+the full run:
+
+- Registers of a leaf more than 0.5 ns after the target move to the nearest leaf within
+  200 um whose arrival is within 0.25 ns of the target and that has room under the fanout
+  limit (``rehang_late_leaves``, kept): 107 registers on the trial, 39 in the full run.
+- Late leaves fed from an earlier tree net within 600 um (``refeed_late_leaves``): on the
+  trial the latest leaf went from 4.594 to 4.341 ns, but some leaves overshot to 2.45 ns,
+  and with a lower bound in the full run the latest leaf went from 4.426 to 4.494 ns while
+  the extra clock wire across the channel under the rake added 9,500 units of routing
+  demand (yser_fld-route-22). It was removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, slow, estimates
+     - trial, moves only (cts-14)
+     - trial, both steps (cts-16)
+     - full run, moves only
+   * - latest leaf after the leaf balance (ns)
+     - 4.594
+     - 4.594
+     - 4.426
+   * - latest leaf after the steps (ns)
+     - not printed
+     - 4.380
+     - not printed
+   * - target, the registers' median (ns)
+     - 3.502
+     - 3.502
+     - 3.507
+   * - latest register in shift mode, against the mean (ns)
+     - 4.666 against 3.608
+     - 4.460 against 3.602
+     - read at sign-off (yser_fld-signoff-6)

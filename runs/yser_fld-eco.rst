@@ -311,3 +311,40 @@ therefore goes in after the repair, with the spi_sck split, and the second pass 
      - +0.060
      - +0.052
      - 
+
+Timing ECO of yser_fld-route-24 (yser_fld-eco-5)
+------------------------------------------------
+
+The same two passes on yser_fld-route-24, with the rake of rake-final-5 (views from
+sign-off-like extraction). The first extraction read -0.275 ns, against -2.784 ns on the
+global-route estimates: the bank reads into the capture registers, which 2 or 3 delay cells
+ahead of each bank's capture gate then moved (22 in all), and shift hold -0.407 ns before
+its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+     - Note
+   * - eco: before (extracted)
+     - -0.275
+     - -0.030
+     - bank 0 capture registers; read slack -0.275 to +0.182 ns over the banks
+   * - eco: after the repair (mixed)
+     - -0.275
+     - +0.050
+     - 102 buffers for 59 slew, 16 fanout and 28 capacitance pins; 22 capture delay cells
+   * - eco: after its route
+     - -0.057
+     - +0.055
+     - global-route overflow 39 before detailed routing, antenna rounds 18, 0, 0 nets
+   * - eco2: after the repair (mixed)
+     - +0.146
+     - +0.055
+     - bank reads +0.30 to +0.61 ns
+   * - eco2: after its route
+     - +0.096
+     - +0.055
+     - 9 of 1,885 clock nets changed length, at most 2.1 um

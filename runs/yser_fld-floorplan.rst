@@ -150,3 +150,15 @@ taken by anything. Moving the deskew memory and the combiner into it would short
 path to the symbol island, but the combiner's worst paths end at the memory's own pins, and
 after the timing ECO on sign-off's extraction those paths pass (yser_fld-eco-3), so the
 macros stay where they are for now.
+
+Grid offset and the gap's region (this pass)
+--------------------------------------------
+
+- The TopMetal2 straps keep their 10 um width and start at an offset of 13.0 um instead of
+  13.6 um. The topmost one (VDD, centred on the offset plus half the 75.6 um pitch) then ends
+  at y 2966.4 um, 5.4 um from the ring's inner VSS rail at 2971.8 um; TM2.bR asks 5.0 um
+  beside lines wider than 2.5 um, and the 13.6 um offset left 4.8 um (yser_fld-signoff-5).
+- The gap's Metal2 region in ``setup.tcl`` is snapped inward to whole gcells (15 Metal2
+  pitches, 7.2 um, from the die's corner). A trial placement with the run-21 rake (a copied
+  build, 4 threads) showed no ``GRT-0114`` warning and a placement-probe overflow of 0;
+  the full run's probe read 4 (3 in the band) with the new rake.

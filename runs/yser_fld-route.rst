@@ -187,3 +187,66 @@ the fix goes in with the next floorplan change.
        ``u_smp_buf.write_word``; hold +0.029 ns
    * - detailed route
      - 16.6 minutes, 0 violations; antenna rounds 18, 1, then 0 nets
+
+Routing after the closure changes (yser_fld-route-22 to -24)
+------------------------------------------------------------
+
+The full run of this pass (the rake of rake-final-5, the TopMetal2 offset and the snapped gap
+region of the floorplan record, the late-leaf steps of the clock record, the SRAM clock
+diodes of the strict antenna item) stopped twice at the first global route, which the flow
+ends on any overflow (``GRT-0116``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Demand
+     - Overflow after 30 extra iterations
+   * - yser_fld-route-22
+     - late leaves fed from earlier tree nets up to 600 um away
+     - 631,759
+     - 122: the channel between the band and the rake's south edge (x 800 to 1150 um,
+       y 1300 to 1400 um, horizontal) and the west island (x 300 to 600 um, y 2500 to
+       2700 um, vertical)
+   * - yser_fld-route-23
+     - without those feeds
+     - 622,250
+     - 47, 38 of them in the channel (Metal5 32, Metal3 11)
+   * - yser_fld-route-24
+     - Metal5 reserve 0.05 (0.10 before); the first route and the flow's incremental routes
+       may end over capacity
+     - 618,698
+     - 25 after the first route, 0 after the repair (``FLW-0960``)
+
+The feeds added 9,500 units of demand, most of it clock wire across the channel, and left
+the latest leaf later (4.494 ns against 4.426 ns before them), so they went. The channel
+carries the sample path: the FIFO stores in the west island, the decimator, whose 476
+cells global placement spreads round the rake (x 377 to 2032 um, y 1236 to 2495 um), and the
+write side of the sample buffer. The same spread gave this run -2.784 ns of setup at global
+route (``u_smp_fifo.store[1][32]`` to ``u_smp_buf.write_bank[0]``, depth 21) on rc.tcl's
+estimates; extracted, the routed database read -0.275 ns. A placement region for the
+decimator between the island and the band is the cause-level fix; it is not in this run.
+
+The Metal5 reserve of the channel's first overflow record (route-12) was 0.15; Metal5 runs at
+10% of its capacity overall. The route step's own wrapper lets the flow's incremental routes
+finish over capacity, and the repair's routes in ``route_post.tcl`` decide (0 here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - yser_fld-route-21
+     - yser_fld-route-24
+   * - detailed placement probe
+     - overflow 1
+     - overflow 4 (3 in the band)
+   * - global route after repair
+     - overflow 0, setup -1.004 ns
+     - overflow 0, setup -2.784 ns (estimates)
+   * - detailed route
+     - 16.6 min, 0 violations
+     - 15.6 min, 0 violations
+   * - antenna after routing
+     - 18, 1, 0 nets
+     - 0 nets (flow's check)

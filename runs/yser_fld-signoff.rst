@@ -325,3 +325,92 @@ driver that only a higher metal joins as no protection. Listed, for the ECO's an
 The rake was signed off again on its unchanged layout, since its bench reads the changed
 FIFO with the rest of the RTL: rake-signoff-4, ``SIGNOFF PASS`` (28 passed, 30 minutes at
 ``-j 6``).
+
+Whole run on the closure pass's layout (yser_fld-signoff-6)
+-----------------------------------------------------------
+
+``signoff run signoff/yser_fld.toml -j 6 --record`` on yser_fld-route-24 with its timing ECO
+yser_fld-eco-5 (the rake of rake-final-5), 49 minutes, beside the pilot-filter ECO's flow:
+
+::
+
+   SIGNOFF FAIL yser_fld (not signed off): 24 passed; failed: gatesim, drc, slack, clocks,
+   electrical; open: routing
+
+drc and clocks failed only on their pending rows, which no longer had anything to hold
+(the rows are gone): the back-end deck's only markers are the kit's Pad.fR where a bond pad
+meets its cell (not counted), so TM2.bR passes, and the shift-mode port skew passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - yser_fld-signoff-5
+     - yser_fld-signoff-6
+   * - setup, func, slow
+     - +0.183 ns
+     - +0.096 ns (``u_smp_fifo.rd_empty`` to ``u_smp_buf.write_word[4]``)
+   * - hold, fast, both modes
+     - +0.052 ns
+     - func +0.055 ns; shift -0.027 ns, 4 endpoints on the FIFO's read pointer into its
+       write-side synchronizer: open
+   * - shift port skew of clk_core, slow / typical / fast
+     - 1.549 / 1.209 / 0.975 ns
+     - 1.037 / 0.836 / 0.682 ns (latest ``u_smp_rx.fifo_data[10]`` at 4.139 ns, mean
+       3.101 ns): passes
+   * - electrical
+     - passes
+     - fanout 9 against 8 on one leaf feed of the core tree (two SRAM clock buffers and a
+       split buffer): open; ``clock.tcl`` passes over full feeds from the next tree
+   * - drc (main and density decks)
+     - 1 TM2.bR
+     - passes
+   * - static drop
+     - 1.70% VDD, 1.44% VSS
+     - 1.71% VDD, 1.45% VSS
+   * - power (workload)
+     - 176.7 mW
+     - 177.9 mW
+   * - gatesim
+     - passes
+     - ``test=modes`` fails at every seed: the bench reads STATUS.FRAME_ERR after 16
+       cycles of scan shift, and this layout's chains shift a 0 into it; the RTL bench
+       passes; the test stays, as a listed miss
+   * - routing top_layer
+     - ``tool:`` row
+     - ``tool:`` row, tried again: the bond pads are still counted
+
+The shift hold miss was read by the timing ECO too: its last shift-mode repair left
++0.055 ns, and its last route, after which it times the functional mode alone, moved those
+nets. The pilot-filter ECO on this database repairs the same four endpoints in its first
+pass (-0.027 to +0.053 ns).
+
+Own checks on this layout:
+
+- ``make own-flat-timing``: func setup -0.063 ns at slow (TNS -0.239 ns) on the same
+  sample path as sign-off's worst, which sign-off reads at +0.096 ns; shift hold -0.059 ns
+  at fast on the FIFO pointer crossing; the rake's edge +0.067 ns setup (-0.061 ns before),
+  and no path inside the rake among the worst (-0.120 ns before); other corners and modes
+  pass. Fails, listed.
+- ``make own-clock-sample``: skew 0.373, 0.379 and 0.331 ns, insertion at most 3.177 ns:
+  passes (0.591 ns of skew before).
+- ``make own-utilization``: 52.65%: passes. ``make own-top-layer``: passes (35,231 nets).
+
+The kit's extra rules in a run of their own (yser_fld-extra-1)
+--------------------------------------------------------------
+
+``signoff run signoff/yser_fld_extra.toml --only drc -j 2`` on yser_fld-eco-4's sealed GDS,
+with every time-out eight times the default, ended in 110 minutes (6,596 s)::
+
+   FAIL  drc          3 of 4 items passed, 6596 s
+           fail rule/TM2.bR: 1 of '5.25. TM2.bR : Min. space of TopMetal2 lines ...' at (1676.92, 2969.40)
+           note: black boxes, not checked inside: rake (passed in build/signoff/rake/report.json)
+
+The extra deck marked 285 M2.d and 70 M3.d, the minimum areas of Metal2 and Metal3
+(0.144 um2). Every marker lies inside the rake's outline, spread over its interior from
+x 578 to 1845 um and y 1442 to 2640 um, on shapes of about 0.2 by 0.57 um; the check takes
+the rake as a black box, so none is counted, and the rake's own run passes the same rules
+(rake-signoff-5, six parts of the extra deck, no marker). They are not the top's fill,
+whose pieces are at least 1 um wide. Their cause is not found. The one failing item was the
+main deck's TM2.bR, which this pass's floorplan moved and yser_fld-signoff-6 passes. The
+extra rules were not run on this pass's GDS.

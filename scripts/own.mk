@@ -2,6 +2,8 @@
 # Flat timing reads each level's netlist and SPEF from its sign-off run, which exports the
 # netlist of the very layout that it extracts, antenna diodes included.
 OWN_DIR ?= $(BUILD)/own
+# Constraints of the mode, where a folder of changed ones holds the mode's file.
+OWN_SDC_DIR ?= constraints
 OWN_THREADS ?= $(shell echo $$(( $(NUM_CORES) < 4 ? $(NUM_CORES) : 4 )))
 OWN_CORNERS ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 OWN_TOP_SIGNOFF ?= $(BUILD)/signoff/yser_fld
@@ -49,7 +51,8 @@ own-flat-timing:
 	for corner in $(OWN_CORNERS); do \
 	  for mode in $(yser_fld_MODES); do \
 	    log=$(OWN_DIR)/flat_timing/$${mode}_$$corner.log; \
-	    $(call own_flat_timing,constraints/yser_fld_$$mode.sdc,$(OWN_TOP_PARASITICS)/$$corner.spef) > $$log 2>&1 \
+	    sdc=$(OWN_SDC_DIR)/yser_fld_$$mode.sdc; [ -f $$sdc ] || sdc=constraints/yser_fld_$$mode.sdc; \
+	    $(call own_flat_timing,$$sdc,$(OWN_TOP_PARASITICS)/$$corner.spef) > $$log 2>&1 \
 	      && $(call own_verdict,$$log) || failed=1; \
 	    grep -E '^(PASS|FAIL)' $$log || echo "FAIL flat $$mode $$corner: no verdict in $$log"; \
 	  done; \

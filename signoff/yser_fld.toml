@@ -5,6 +5,14 @@ design = "design.json"
 # The top's decks run on a 3.3 mm die with fill; every tool's time-out is doubled.
 patience = 2
 
+[[mode]]
+name = "func"
+sdc = ["constraints/yser_fld_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yser_fld_shift.sdc"]
+
 [files]
 synth = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/1_2_yosys.v"
 odb = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/6_final.odb"

@@ -1,13 +1,5 @@
 include = "signoff/yser_fld.limits.toml"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/yser_fld_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/yser_fld_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -4,6 +4,16 @@ include = "signoff/yser_fld_base.toml"
 design = "designs/yser_fld_eco.json"
 patience = 2
 
+# The functional mode adds the two-cycle path into the weight stores to the frozen
+# constraints (eco/yser_fld_func.sdc).
+[[mode]]
+name = "func"
+sdc = ["eco/yser_fld_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yser_fld_shift.sdc"]
+
 [files]
 synth = "build/yser_fld/results/ihp-sg13g2/yser_fld/eco/1_2_yosys.v"
 odb = "build/yser_fld/results/ihp-sg13g2/yser_fld/eco/6_final.odb"

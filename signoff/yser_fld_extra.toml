@@ -5,6 +5,14 @@ include = "signoff/yser_fld_base.toml"
 design = "design.json"
 patience = 8
 
+[[mode]]
+name = "func"
+sdc = ["constraints/yser_fld_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/yser_fld_shift.sdc"]
+
 [files]
 synth = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/1_2_yosys.v"
 odb = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/6_final.odb"

@@ -89,7 +89,9 @@ proc median {values} {
 
 # SRAM CLOCKS
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the net that feeds
-# the nearest leaf buffer of the register tree, so that it sits at the registers' level.
+# the nearest leaf buffer of the register tree, so that it sits at the registers' level. A
+# feed that already drives eight pins is passed over: two banks on one feed gave it nine
+# (clknet_7_13__leaf, yser_fld-signoff-6).
 set core_root [$block findNet clk_core_root]
 if {$core_root eq "NULL"} {
   utl::error FLW 932 "no net clk_core_root"
@@ -108,9 +110,11 @@ foreach entry $::macro_clock_pins {
   set best_distance 1e18
   foreach leaf $core_leaves {
     set driver [[lindex $leaf 0] getFirstOutput]
+    set feed [[[$driver getInst] findITerm A] getNet]
+    set loads [llength [lmap load [$feed getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
     lassign [center [$driver getInst]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
+    if {$distance < $best_distance && $loads < 8} {
       set best [$driver getInst]
       set best_distance $distance
     }

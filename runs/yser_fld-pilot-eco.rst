@@ -1,0 +1,83 @@
+Pilot-filter ECO on the closed top
+==================================
+
+The change of the specification's Three-burst pilot filter, applied to the closed database
+of yser_fld-eco-5 by ``make eco-gds`` (``eco/layout.mk``), after a first run on a copy of
+yser_fld-eco-4's database (yser_fld-pilot-1) that tested the steps.
+
+Cones
+-----
+
+``make eco-changed`` proves the frozen and the patched ``pilot_est`` equal net by net with
+Yosys (1,298 of 1,314 equivalence cells); only ``clip_i`` and ``clip_q`` stay unproven, and
+they feed ``weight_store_i`` and ``weight_store_q`` alone. The patched chip is synthesized as
+a variant of the top, and ``eco/cones.py`` compares its cones with the frozen synthesis:
+
+::
+
+   580 registers in the changed units, 0 new, 0 removed; 293 register pins whose cone
+   differs in structure alone; 192 register pins with a changed cone; 1036 cells in the
+   patched cones, 15 nets read from the closed database
+
+The 293 pins whose cones ABC mapped afresh keep their frozen cells, after agreeing on 1,024
+random patterns; the D pins of the 192 weight-store registers get the patched cones.
+Without the list of changed pins the script fails on 13 of those (random patterns miss the
+rare store enable), which is why the list comes from the proof and not from the patterns.
+``eco/apply.tcl`` then put the cones in and swept the old ones:
+
+::
+
+   registers with a new cone: 192
+   cells removed: 510
+   cells added: 1036
+   nets changed: 1369, of which 333 had wires
+
+The new cells start at the mean of the placed cells they connect to and are legalized with
+every other cell locked (largest move 65 um on the trial). The macro check
+(``scripts/macro_frozen.tcl``) holds all 269 macros, pads and pad-ring cells in place, and
+fails on a copy with ``u_est_ram`` moved by one pitch.
+
+Timing
+------
+
+The trial routed the patched cones and read -6.524 ns: the adder tree from ``count``
+through the three-burst sum and the clip into the weight stores is about 40 cells deep in
+the area-mapped netlist, 7.8 ns at slow on its own, against one cycle. The operands hold
+from step 4 to the store at step 5 (``ram_q`` from the step-1 read to the step-10 read,
+``count`` from step 3, the report's sums and flag for the whole report), so the changed
+chip's functional constraints (``eco/yser_fld_func.sdc``) time that path over two cycles.
+The patched ``pilot_est`` stops simulation if an operand changes between the two steps;
+with ``count`` loaded at step 4 instead of 3, ``test=assign`` ended on that check. The ECO
+bench passes with it (``make eco-sim``, 10 of 10 runs).
+
+With the two-cycle path, two repair passes on yser_fld-eco-5's database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - after the cones' route (extracted)
+     - -0.047
+     - +0.052
+   * - pass 1, after the repair (mixed estimate)
+     - +0.127
+     - +0.053 (shift -0.027 before)
+   * - pass 1, after its route (extracted)
+     - -3.209
+     - +0.049
+   * - pass 2, after the repair (mixed estimate)
+     - +0.115
+     - +0.055
+   * - pass 2, after its route (extracted)
+     - -1.610
+     - +0.055
+
+The repair does not converge: after each route the weight-store paths read seconds of
+delay worse than the estimate that the repair worked on. The worst path after pass 1 runs
+through fanout buffers (``sg13g2_buf_1``) that the repair's ``repair_design`` added on the
+patched cones' select lines, and a 0.148 pF net on an ``o21ai_1`` (1.7 ns); on the estimate
+those nets were light. The frozen chip's ECO changed far fewer nets and did not show this.
+Open: the next step is to size and buffer the patched cones before they are routed, and to
+judge each repair on the routed extraction of the nets it changes.
