@@ -49,3 +49,6 @@ yser_fld-route-24,yser_fld,detailed route,-2.784,-213.879,0.030,0,0,,Metal5 rese
 yser_fld-eco-5,yser_fld,timing ECO,0.096,0.000,0.055,39,0,,two passes on sign-off's extraction: -0.275 ns extracted before; 22 delay cells ahead of the capture gates; figures the stage's own
 yser_fld-signoff-6,yser_fld,sign-off,0.096,,-0.027,,0,642880,"whole run on yser_fld-eco-5: SIGNOFF FAIL (24 passed); gatesim test=modes (scan shift scrambles FRAME_ERR); shift hold -0.027 (4 endpoints); fanout 9 on one clock leaf feed; drc and shift port skew (1.037 ns) pass, their rows removed; IR 1.71%; 49 min"
 yser_fld-extra-1,yser_fld,sign-off,,,,,1,,"the kit's extra rules in a run of their own on yser_fld-eco-4's GDS (patience 8, 110 min): drc fails on TM2.bR alone; 285 M2.d and 70 M3.d markers inside the rake, not counted"
+yser_fld-pilot-1,yser_fld,functional ECO,-0.580,,0.052,1,0,,"trial on a copy of yser_fld-eco-4: 1036 cells in, 512 out; routed cones read -6.524 ns single-cycle; one repair pass: -0.580 estimated, -4.144 ns routed"
+yser_fld-pilot-2,yser_fld,functional ECO,-1.610,,0.055,11,0,,"on yser_fld-eco-5 with the weight stores' two-cycle path: 1036 cells in, 510 out; -0.047 after the cones' route, -3.209 after pass 1, -1.610 after pass 2 (estimates read +0.127 and +0.115)"
+yser_fld_eco-signoff-1,yser_fld,sign-off,-1.610,,0.055,,0,649430,"whole run of signoff/yser_fld_eco.toml: SIGNOFF FAIL (27 passed); frozen and goals pass (1111 added, 0 moved, 2381 rerouted); slack, electrical, gatesim, routing tool row, record; 48 min"

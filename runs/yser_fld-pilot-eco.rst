@@ -81,3 +81,41 @@ patched cones' select lines, and a 0.148 pF net on an ``o21ai_1`` (1.7 ns); on t
 those nets were light. The frozen chip's ECO changed far fewer nets and did not show this.
 Open: the next step is to size and buffer the patched cones before they are routed, and to
 judge each repair on the routed extraction of the nets it changes.
+
+Sign-off of the changed chip
+----------------------------
+
+``signoff run signoff/yser_fld_eco.toml -j 8`` on the ECO's layout (yser_fld-pilot-2), 48
+minutes::
+
+   SIGNOFF FAIL yser_fld_eco (not signed off): 27 passed; failed: gatesim, routing, slack,
+   electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - frozen (ports, pins, pin order, outline)
+     - pass, 0 changes
+   * - goals
+     - pass: 1,111 cells added (at most 1,600), 0 moved (at most 2,000), 2,381 nets
+       rerouted (at most 3,000); 510 cells removed
+   * - equiv (against the patched synthesis), rtl, bench, mutants, lvs, drc, ir (1.71%)
+     - pass
+   * - exceptions, sdc
+     - pass, with the two-cycle path (3 multicycle exceptions in all)
+   * - slack
+     - setup -1.610 ns at slow on 64 endpoints into the weight stores; hold +0.055 ns, the
+       shift-mode crossing repaired: open
+   * - electrical, gatesim, routing
+     - as the frozen chip: the clock fanout of 9 that the ECO keeps, the ``test=modes``
+       miss and the ``tool:`` row
+   * - record
+     - the configuration's first run was not recorded
+
+Own checks on the changed layout: utilization 52.75%, top layer, scan shift (seed
+1263699048), four-state reset, clk_sample skew 0.373 ns and the macro placement pass. Flat
+timing fails: its session matched no weight store with the two-cycle path's pattern, which
+sign-off's sdc check matched, so it reads the single-cycle path (-10.371 ns at slow). The
+strict antenna check was not run on this GDS.

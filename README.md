@@ -63,8 +63,9 @@ runs that the table names (records in `runs/`).
 | Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.16% on VDD in its sign-off; top 1.71% on VDD and 1.45% on VSS, with the rake's 127 mW | rake-signoff-5, yser_fld-signoff-6 |
 | DRC, LVS | clean | rake: both pass, the kit's extra rules included (rake-signoff-5); top: both pass, main and density decks (the extra rules are left out as at a release; their own run on yser_fld-eco-4's GDS counted no extra-rule marker, listed) | rake-signoff-5, yser_fld-signoff-6, yser_fld-extra-1 |
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc, which passes | yser_fld-signoff-6 |
-| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top of this pass fails, 4 gates above the allowance (worst Ant.b_Metal4 247.8 against 200 at (819.6, 1412.9) um; yser_fld-eco-2's GDS passed at 218.2): listed | yser_fld-eco-4 |
+| Antennas across the rake's edge | no violation in the GDS | the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top fails on one gate in the SRAM band, Ant.b_Metal4 222.9 against 200 and the check's allowance of 220 (4 gates up to 247.8 before, at the rake's south edge and the deskew SRAM's clock pin, which now have diodes): listed | rake-final-5, yser_fld-eco-5 |
 | Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-6, rake-signoff-5 |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | not signed off: frozen items, goals, bench, equiv, drc and lvs pass; setup -1.610 ns into the weight stores: open | yser_fld_eco-signoff-1, `runs/yser_fld-pilot-eco.rst` |
 | Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS (rake-signoff-5); top: not signed off, shift hold, one clock fanout, gatesim's modes test and the `tool:` row open | rake-signoff-5, yser_fld-signoff-6 |
 
 `signoff/pending` also holds one row whose reason starts with `tool:`: sign-off's routing
@@ -134,6 +135,19 @@ registers, reuses nets of the closed database whose cones are equal, and `eco/ap
 puts the cones in with every other cell fixed. The changed chip has its own sign-off
 configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]` table;
 `scripts/macro_frozen.tcl` holds the macros and pads in place.
+
+On the closed database of yser_fld-eco-5 the ECO replaced the cones of the 192 weight-store
+registers (1,036 cells added, 510 removed) and kept all 269 macros and pads in place. Its
+functional constraints time the adder tree into the weight stores over two cycles
+(`eco/yser_fld_func.sdc`), since the operands hold from step 4 to step 5, which the patched
+RTL checks in every simulation. The ECO is not closed: after two repair passes its flow
+reads -1.610 ns on those paths, because each repair judged the nets it changed on an
+estimate far lighter than their route (`runs/yser_fld-pilot-eco.rst`). Its sign-off,
+yser_fld_eco-signoff-1, ended `SIGNOFF FAIL` with 27 checks passed: frozen ports, pins and
+outline, its goals (1,111 cells added, none moved, 2,381 nets rerouted), equivalence with
+the patched synthesis, the bench (10 of 10 runs, 96 core cycles a chip), drc and lvs pass;
+setup (-1.610 ns) and the frozen chip's clock fanout, `test=modes` and `tool:` rows are
+open. Hand-off views and release 1.0 wait for a signed-off chip.
 
 ## Test command
 
