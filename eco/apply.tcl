@@ -268,6 +268,94 @@ for {set pass 0} {$pass < 50 && [llength $pending]} {incr pass} {
 if {[llength $pending]} {
   utl::error FLW 978 "[llength $pending] new cells connect to nothing placed"
 }
+
+# FANOUT
+# Synthesis gave the patched cones' gates up to ten loads, and the patched cones gave some
+# frozen registers nine, against the Liberty fanout limit of 8 (yser_fld-pilot-2). The
+# repair's own fanout buffers there were sg13g2_buf_1 chains that its estimates took as
+# light and that read seconds of delay once routed. Here the loads of a changed net with
+# more than eight are split into groups of at most eight that lie together (by halves of
+# the wider side); the group nearest the driver stays on it, and each other group gets an
+# sg13g2_buf_4 amid its loads, before the cones are routed, so that the routed extraction
+# times them.
+proc load_groups {loads count} {
+  if {$count <= 1 || [llength $loads] <= 1} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $wide $loads]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $loads] * $first / $count}]
+  concat [load_groups [lrange $loads 0 [expr {$cut - 1}]] $first] \
+    [load_groups [lrange $loads $cut end] [expr {$count - $first}]]
+}
+set fanout_master [$db findMaster sg13g2_buf_4]
+set fanout_buffers 0
+foreach name [dict keys $changed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set count [expr {([llength $loads] + 7) / 8}]
+  if {$count > 8} {
+    utl::error FLW 969 "$name has [llength $loads] loads, more than one level of buffers serves"
+  }
+  # The group nearest the driver stays on it where the driver's fanout allows, so that only
+  # the other groups take a buffer's delay.
+  set groups [load_groups $loads $count]
+  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set nearest -1
+    set best 0
+    set index 0
+    foreach group $groups {
+      set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]] / [llength $group]}]
+      set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group]}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$nearest < 0 || $distance < $best} {
+        set nearest $index
+        set best $distance
+      }
+      incr index
+    }
+    if {[llength [lindex $groups $nearest]] + [llength $groups] - 1 <= 8} {
+      set groups [lreplace $groups $nearest $nearest]
+    }
+  }
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_buffers]
+    set branch [odb::dbNet_create $block eco_fanout_${fanout_buffers}_net]
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]] / [llength $group])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    dict set changed_nets [$branch getName] 1
+    lappend added $buffer
+    incr fanout_buffers
+  }
+}
+global_connect
+utl::info FLW 968 "Fanout buffers on the changed nets: $fanout_buffers."
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -298,7 +386,7 @@ set stream [open $::env(ECO_REPORT) w]
 puts $stream "registers with a new cone: [llength [lsort -unique [lmap sink $eco_sinks { lindex $sink 0 }]]]"
 puts $stream "register pins with a new cone: [llength $eco_sinks]"
 puts $stream "cells removed: $removed"
-puts $stream "cells added: [llength $added]"
+puts $stream "cells added: [llength $added], of which $fanout_buffers fanout buffers"
 puts $stream "nets changed: [dict size $changed_nets], of which $unwired had wires"
 close $stream
 set stream [open $::env(ECO_OUT).nets w]

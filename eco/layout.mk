@@ -24,7 +24,7 @@ $(ECO_STAMPS)/$(1).sum: $(2) FORCE
 endef
 
 # $(call eco_step,script,mode,input,output,log,more settings)
-eco_step = $(yser_fld_ECO) $(6) ECO_MODE=$(2) ECO_SDC=$(or $(wildcard eco/yser_fld_$(2).sdc),constraints/yser_fld_$(2).sdc) \
+eco_step = $(yser_fld_ECO) ECO_REPAIR=size $(6) ECO_MODE=$(2) ECO_SDC=$(or $(wildcard eco/yser_fld_$(2).sdc),constraints/yser_fld_$(2).sdc) \
   ECO_REPORT=$(ECO_REPORTS)/timing_eco.rpt ECO_CLOCKS=$(ECO_RESULTS)/eco_clocks.txt \
   ECO_IN=$(ECO_RESULTS)/$(3) ECO_OUT=$(ECO_RESULTS)/$(4) \
   openroad -exit -no_init -threads $(NUM_CORES) $(1) > $(ECO_LOGS)/$(5).log 2>&1 \
@@ -62,8 +62,11 @@ $(ECO_STAMPS)/apply.done: $(ECO_STAMPS)/apply.sum
 # ROUTING AND TIMING
 # The changed nets are routed, the routed database is repaired on extracted parasitics in
 # both modes, and the nets that the repair changed are routed again, in two passes as the
-# frozen chip's timing ECO: on the patched cones' first route the repair left -0.580 ns
-# from the 8 ns adder tree into the weight stores (-6.524 ns before it).
+# frozen chip's timing ECO. The repair only resizes cells (ECO_REPAIR=size), so that every
+# net keeps its extracted load through it: a repair that also buffered judged its new nets
+# on estimates far lighter than their routes (+0.127 ns estimated, -3.209 ns routed,
+# yser_fld-pilot-2), while sizing alone on that database read +0.156 ns estimated and
+# +0.178 ns routed (yser_fld-pilot-3). The fanout buffers go in with the cones (apply.tcl).
 eco_route_rounds = for round in 1 2 3 4; do \
     $(call eco_step,flow/yser_fld/eco_route.tcl,func,$(1),$(2),$(3)_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4); \
     if [ -f $(ECO_RESULTS)/$(2) ]; then break; fi; \

@@ -1,8 +1,8 @@
 source constraints/yser_fld_func.sdc
 
 # WEIGHT STORES
-set weight_operands [get_cells -regexp {u_pilot_est\.(ram_q|count|sum_i|sum_q)\[[0-9]+\].*|u_pilot_est\.report_first.*}]
-set weight_stores [get_cells -regexp {u_pilot_est\.weight_store_[iq]\[[0-9]+\].*}]
+set weight_operands [get_cells -regexp {u_pilot_est\.(ram_q|count|sum_i|sum_q)\\?\[[0-9]+\\?\].*|u_pilot_est\.report_first.*}]
+set weight_stores [get_cells -regexp {u_pilot_est\.weight_store_[iq]\\?\[[0-9]+\\?\].*}]
 # The stores take clip at step 5 of a report from operands that hold from step 4 (ram_q
 # from the step-1 read until the step-10 read, count from step 3, the report's sums and its
 # first flag for the whole report); the patched pilot_est stops simulation if they change

@@ -63,7 +63,7 @@ yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 # (yser_fld-signoff-2). Decap cells stay out: placed after routing they can break M1.b.
 yser_fld_ECO = RAKE_VIEWS=$(BUILD)/rake/abstract YSER_FLD_DIR=$(CURDIR)/flow/yser_fld FLOW_LIB_DIR=$(CURDIR)/flow/lib \
   DONT_USE_CELLS="sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
-  HOLD_SLACK_MARGIN=0.05 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
+  HOLD_SLACK_MARGIN=0.05 SHIFT_HOLD_SLACK_MARGIN=0.10 FILL_CELLS="sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1" \
   ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt \
   ECO_CLOCKS=$(call results,yser_fld)/5_5_eco_clocks.txt
 yser_fld_ECO_LOGS = $(BUILD)/yser_fld/logs/ihp-sg13g2/yser_fld/base

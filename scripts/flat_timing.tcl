@@ -25,13 +25,27 @@ if {![dict exists $io_corners $corner]} {
 }
 
 # LIBRARIES
+# The Liberty that the flow and sign-off read: the flow platform's standard cells (revision
+# 0.1.3; the kit's own copy, 0.1.4, read the path u_smp_fifo.rd_empty to u_smp_buf.write_word[4]
+# 0.159 ns slower than sign-off on the same layout, yser_fld-signoff-6), the kit's pads, and
+# each SRAM's view from the platform where it has one, else from the kit.
+if {![info exists ::env(FLOW_HOME)] || $::env(FLOW_HOME) eq ""} {
+    puts "FAIL setup: FLOW_HOME is not set"
+    exit 1
+}
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib \
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set libs [list $platform/sg13g2_stdcell_$corner.lib \
     $kit/sg13g2_io/lib/sg13g2_io_[dict get $io_corners $corner].lib]
 foreach netlist [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_RAKE_NETLIST)] {
     set stream [open $netlist]
-    foreach sram [regexp -all -inline {\mRM_IHPSG13_\w+} [read $stream]] {
-        lappend libs $kit/sg13g2_sram/lib/${sram}_[dict get $sram_corners $corner].lib
+    foreach sram [lsort -unique [regexp -all -inline {\mRM_IHPSG13_\w+} [read $stream]]] {
+        set view ${sram}_[dict get $sram_corners $corner].lib
+        if {[file exists $platform/$view]} {
+            lappend libs $platform/$view
+        } else {
+            lappend libs $kit/sg13g2_sram/lib/$view
+        }
     }
     close $stream
 }

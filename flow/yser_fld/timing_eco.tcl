@@ -290,14 +290,32 @@ set_propagated_clock [all_clocks]
 report_state "$mode before (extracted)"
 
 # REPAIR
-if {$mode eq "func"} {
+# ECO_REPAIR=size keeps every net as routed and only resizes cells, so that the extracted
+# loads stay true through the repair: the pilot-filter ECO's buffering repair judged its new
+# nets on estimates far lighter than their routes (+0.127 ns estimated, -3.209 ns routed,
+# yser_fld-pilot-2).
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "full"}]
+if {$repair ni {full size}} {
+  utl::error FLW 968 "ECO_REPAIR is $repair, not full or size"
+}
+if {$mode eq "func" && $repair eq "full"} {
   repair_design -slew_margin 10 -cap_margin 10
   report_state "$mode after repair_design (mixed)"
   # Removing a buffer merges two nets, and the incremental global route then stopped on a net
   # that it had not routed (GRT-0013), so this repair only sizes, swaps, buffers and clones.
   repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -verbose
+} elseif {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0.10 -repair_tns 100 -skip_buffer_removal -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Shift takes a wider hold margin: the route after the last repair moved the FIFO pointer
+# crossing's nets, and shift hold read -0.027 ns at sign-off where the repair had left
+# +0.05 ns (yser_fld-signoff-6).
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$mode eq "shift" && [info exists ::env(SHIFT_HOLD_SLACK_MARGIN)]} {
+  set hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 report_state "$mode after repair (mixed)"
 # The skew and the split go in after the timing repair, which cannot follow new nets that
 # are not its own until they are routed (EST-0104 when the skew came first); the shift
