@@ -53,3 +53,4 @@ yser_fld-pilot-1,yser_fld,functional ECO,-0.580,,0.052,1,0,,"trial on a copy of 
 yser_fld-pilot-2,yser_fld,functional ECO,-1.610,,0.055,11,0,,"on yser_fld-eco-5 with the weight stores' two-cycle path: 1036 cells in, 510 out; -0.047 after the cones' route, -3.209 after pass 1, -1.610 after pass 2 (estimates read +0.127 and +0.115)"
 yser_fld_eco-signoff-1,yser_fld,sign-off,-1.610,,0.055,,0,649430,"whole run of signoff/yser_fld_eco.toml: SIGNOFF FAIL (27 passed); frozen and goals pass (1111 added, 0 moved, 2381 rerouted); slack, electrical, gatesim, routing tool row, record; 48 min"
 yser_fld-pilot-3,yser_fld,functional ECO,0.178,0.000,0.101,,0,,"trial on a copy of yser_fld-pilot-2's routed cones: one repair pass that only resizes cells, on extraction (+0.156 ns estimated, +0.178 ns after its route, extracted; -0.047 before); shift hold -0.027 to +0.100 estimated; fanout buffers not yet in"
+yser_fld-route-25,yser_fld,detailed route,-1.744,-471.765,0.030,0,0,,"from the tree with no leaf feed over 8 pins; 38 over capacity after the first route, 0 after repair; estimates at global route (scan_en paths); route 23 min; two antenna nets left by the repair got a diode on the nearest free sites (FLW-0951), 0 after"

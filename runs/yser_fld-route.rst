@@ -250,3 +250,36 @@ finish over capacity, and the repair's routes in ``route_post.tcl`` decide (0 he
    * - antenna after routing
      - 18, 1, 0 nets
      - 0 nets (flow's check)
+
+yser_fld-route-25
+-----------------
+
+From the tree (`clock.tcl` passes over leaf feeds with eight pins) on the placement of
+yser_fld-route-24. The first global route ended with 38 cells over capacity (31 on Metal5),
+the repair's routes with 0 (``FLW-0960``); setup at global route -1.744 ns on rc.tcl's
+estimates, all of it on ``scan_en`` paths that the flow's SDC leaves free, and -0.626 ns on
+``fb_strobe``'s output budget. Detailed routing took 23 minutes and ended with 0 violations.
+
+The last antenna step then stopped (``FLW-0947``): two nets broke the rule after three rounds
+of the repair, each round adding two diodes::
+
+   _02133_    u_smp_fifo.store[3][20]/D   Metal2 cumulative ratio 210.95 against 200
+   net16205   hold18451/A (scan_en tree)  Metal2 cumulative ratio 763.85 against 200
+
+The store rows of the sample FIFO are full: the repair's diodes were legalized 34 to 50 um
+from the D pin, and the router joined them on Metal3, above the gate's Metal2 run from its
+driver 220 um away, so they counted nowhere below Metal3. The delay cell on the ``scan_en``
+tree abuts a hard blockage's edge with no free site within three rows. The step now puts a
+diode on the free sites nearest each gate that the check still names (within three rows and
+25 um, then eight rows and 60 um), takes the net's wires off and routes it again:
+
+::
+
+   [INFO FLW-0951] Diode beside u_smp_fifo.store\[3\]\[20\]$_DFFE_PP_/D at 405.6 1871.1 um.
+   [INFO FLW-0951] Diode beside hold18451/A at 1923.84 2056.32 um.
+   [INFO FLW-0948] Diodes beside failing gates, round 1: 2 placed; 0 nets break the rule.
+
+A first version stopped on two overlaps at the fill (``DPL-0005``): the detailed placer keeps
+its map of the rows from its last call, the repair's legalization, so the fill went over the
+two new diodes. A legalization with every cell locked renews the map and moves nothing; a
+scratch session showed the overlap without it and none with it.

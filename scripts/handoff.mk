@@ -10,6 +10,8 @@ HANDOFF_RAKE_SIGNOFF ?= $(BUILD)/signoff/rake
 HANDOFF_RAKE_VIEWS ?= $(BUILD)/rake/abstract
 HANDOFF_GDS ?= $(BUILD)/yser_fld/gds/yser_fld.gds
 HANDOFF_SRAMS ?= $(YSER_FLD_SRAMS)
+# The top's functional constraints as one file that sources nothing.
+HANDOFF_FUNC_SDC ?= constraints/yser_fld_func.sdc
 HANDOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) < 4 ? $(NUM_CORES) : 4 )))
 HANDOFF_CORNERS := slow typ fast
 
@@ -47,7 +49,7 @@ HANDOFF_FILES :=
 $(eval $(call handoff_copy,$(handoff_top)/gds/yser_fld.gds,$(HANDOFF_GDS)))
 $(eval $(call handoff_copy,$(handoff_top)/netlist/yser_fld.v,$(HANDOFF_TOP_SIGNOFF)/layout/final.v))
 $(eval $(call handoff_copy,$(handoff_top)/netlist/yser_fld.pg.v,$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v))
-$(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_func.sdc,constraints/yser_fld_func.sdc))
+$(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_func.sdc,$(HANDOFF_FUNC_SDC)))
 $(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_shift.sdc,constraints/yser_fld_shift.sdc))
 $(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_flow.sdc,$(HANDOFF_TOP_RESULTS)/6_final.sdc))
 $(eval $(call handoff_copy,$(handoff_top)/pad_list.rst,doc/pad_list.rst))
@@ -69,10 +71,10 @@ $(foreach corner,$(HANDOFF_CORNERS), \
 # as sign-off does, and its SPEF copies are removed after the session.
 define handoff_top_view
 $(handoff_work)/yser_fld_$(1)/yser_fld_$(1).lib: $(HANDOFF_TOP_RESULTS)/6_final.odb $(call handoff_libs,$(1)) \
-  constraints/yser_fld_func.sdc flow/lib/abstract.tcl flow/lib/extract.tcl
+  $(HANDOFF_FUNC_SDC) flow/lib/abstract.tcl flow/lib/extract.tcl
 	@mkdir -p $$(@D)
 	env -u SCAN_ENABLE_FREE ABSTRACT_DESIGN=$(HANDOFF_TOP_RESULTS)/6_final.odb ABSTRACT_ROUTED=1 \
-	  ABSTRACT_SDC=constraints/yser_fld_func.sdc ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call handoff_libs,$(1))" \
+	  ABSTRACT_SDC=$(HANDOFF_FUNC_SDC) ABSTRACT_CORNER=$(1) ABSTRACT_LIBS="$(call handoff_libs,$(1))" \
 	  ABSTRACT_DIR=$$(@D) FLOW_LIB_DIR=$(CURDIR)/flow/lib \
 	  /usr/bin/time -f 'top views $(1): %e s, %M KB' \
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/lib/abstract.tcl > $$(@D)/views.log 2>&1 \
@@ -102,12 +104,12 @@ PAD_LIST_RUN ?=
 PAD_LIST_INPUTS = $(HANDOFF_TOP_RESULTS)/6_final.odb \
   $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.slow).spef $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.fast).spef \
   $(HANDOFF_RAKE_VIEWS)/rake_slow.lib $(HANDOFF_RAKE_VIEWS)/rake_fast.lib \
-  constraints/yser_fld_func.sdc constraints/yser_fld_shift.sdc doc/interface.rst scripts/pad_list.py
+  $(HANDOFF_FUNC_SDC) constraints/yser_fld_shift.sdc doc/interface.rst scripts/pad_list.py
 
 doc/pad_list.rst: $(PAD_LIST_INPUTS)
 	$(if $(strip $(PAD_LIST_RUN)),,$(error PAD_LIST_RUN must name the sign-off run, e.g. PAD_LIST_RUN=yser_fld-signoff-5))
 	python3 scripts/pad_list.py --odb $(HANDOFF_TOP_RESULTS)/6_final.odb --parasitics $(HANDOFF_TOP_SIGNOFF)/parasitics \
-	  --rake-views $(HANDOFF_RAKE_VIEWS) --sdc func=constraints/yser_fld_func.sdc --sdc shift=constraints/yser_fld_shift.sdc \
+	  --rake-views $(HANDOFF_RAKE_VIEWS) --sdc func=$(HANDOFF_FUNC_SDC) --sdc shift=constraints/yser_fld_shift.sdc \
 	  --interface doc/interface.rst --run $(PAD_LIST_RUN) --output $@.new --work $(BUILD)/pad_list --threads $(HANDOFF_THREADS)
 	mv $@.new $@
 
