@@ -143,11 +143,19 @@ These cases held:
   one carry-save level and an 18-bit prefix adder take about 3.8 ns with derate, against
   8.23 ns after uncertainty. Taken from ``A_DOUT`` instead, the RAM's 5.15 to 5.46 ns
   clock-to-output leaves too little, so A must stay on the read register as the step table
-  has it.
+  has it. The estimate did not hold in the layout: the area-mapped tree from ``count``
+  through the three-burst sum and the clip into the weight stores is about 40 cells deep,
+  7.8 ns at slow on its own (yser_fld-pilot-1). Its operands hold from step 4 to the store
+  at step 5, so the changed chip's constraints time it over two cycles, which the patched
+  RTL checks in every simulation; with the fanout buffers put in with the cones and a
+  repair that only resizes, it closed at +0.159 ns (yser_fld-pilot-4; pilot-filter ECO
+  record).
 - Room. The change adds about 6,500 um2 (36 scan flops for A and two three-input adders),
   0.09% of the 2628.96 um core, so the 52.67% of yser_fld-eco-4 becomes about 52.8%. The
   run records give no figure for the area beside ``u_est_ram`` itself, so this rests on the
-  estimate.
+  estimate. Measured on the changed layout: 52.80% against 52.71% for the frozen one
+  (``make own-utilization``, yser_fld-pilot-4 and yser_fld-signoff-7), with 1,094 cells in
+  and 510 out.
 - Wording. The third burst is read from ``u_est_ram`` with every report, in the frozen read
   of word {s, 0} that already holds it, and fixed real weights make the complex
   multiply-accumulate two shift-and-add trees, which meets the requirements' description.

@@ -233,7 +233,12 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``, with a
-SHA256SUMS file over them:
+SHA256SUMS file over them. The chip that ships is the changed one, with the three-burst
+pilot filter (specification, Three-burst pilot filter (ECO)): ``make handoff-eco`` collects
+its views under ``build/handoff_eco/`` in the same way, from the ECO's layout and its own
+sign-off run, with its functional constraints (the frozen chip's and the two-cycle path
+into the weight stores) written out as one file that sources nothing. The rake is the same
+in both.
 
 .. list-table::
    :header-rows: 1
@@ -263,13 +268,19 @@ SHA256SUMS file over them:
      - Yser-FLD pad list
      -
 
-``make pad-list PAD_LIST_RUN=<run>`` writes the pad list again from the final database, the
-named sign-off run's parasitics and the constraints of both modes.
+``make pad-list-eco PAD_LIST_RUN=<run>`` writes the pad list again from the changed chip's
+final database, the named sign-off run's parasitics and the constraints of both modes
+(``make pad-list`` does so for the frozen chip). The committed list comes from
+yser_fld_eco-signoff-2.
 
 Open items
 ----------
 
-The top is not signed off yet. The README's status paragraph and ``signoff/pending`` list
-what is open, each with its figure and the run that measured it, among them the
-shift-mode port skew of ``clk_core`` and flat timing across both levels. The pad list
-states the run whose layout and parasitics its slacks come from.
+Neither the frozen nor the changed chip is signed off: each sign-off run ends with two
+items open, the routing check's top layer, a ``tool:`` row for the bond pads that are the
+ports (the project's own check of the top layer stands in and passes), and gatesim's
+``test=modes`` on the final netlist, a listed miss of the testbench, which expects a status
+bit to survive a scan shift. Setup, hold, port budgets, clocks, IR drop, DRC, LVS and the
+project's own checks pass. The README's status paragraph and ``signoff/pending`` give each
+figure and the run that measured it. The pad list states the run whose layout and
+parasitics its slacks come from.

@@ -74,6 +74,7 @@ eco_route_rounds = for round in 1 2 3 4; do \
 
 $(eval $(call eco_sum,route,$(ECO_STAMPS)/apply.done $(yser_fld_FILES.eco) $(wildcard eco/yser_fld_*.sdc)))
 $(ECO_STAMPS)/route.done: $(ECO_STAMPS)/route.sum
+	rm -f $(ECO_REPORTS)/timing_eco.rpt
 	cp $(ECO_RESULTS)/5_1_eco_apply.odb $(ECO_RESULTS)/5_2_eco_route.odb
 	rm -f $(ECO_RESULTS)/5_3_eco_routed.odb $(ECO_RESULTS)/5_route.odb
 	$(call eco_step,flow/yser_fld/eco_route.tcl,func,5_2_eco_route.odb,5_3_eco_routed.odb,5_2_eco_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global)

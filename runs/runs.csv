@@ -54,3 +54,5 @@ yser_fld-pilot-2,yser_fld,functional ECO,-1.610,,0.055,11,0,,"on yser_fld-eco-5 
 yser_fld_eco-signoff-1,yser_fld,sign-off,-1.610,,0.055,,0,649430,"whole run of signoff/yser_fld_eco.toml: SIGNOFF FAIL (27 passed); frozen and goals pass (1111 added, 0 moved, 2381 rerouted); slack, electrical, gatesim, routing tool row, record; 48 min"
 yser_fld-pilot-3,yser_fld,functional ECO,0.178,0.000,0.101,,0,,"trial on a copy of yser_fld-pilot-2's routed cones: one repair pass that only resizes cells, on extraction (+0.156 ns estimated, +0.178 ns after its route, extracted; -0.047 before); shift hold -0.027 to +0.100 estimated; fanout buffers not yet in"
 yser_fld-route-25,yser_fld,detailed route,-1.744,-471.765,0.030,0,0,,"from the tree with no leaf feed over 8 pins; 38 over capacity after the first route, 0 after repair; estimates at global route (scan_en paths); route 23 min; two antenna nets left by the repair got a diode on the nearest free sites (FLW-0951), 0 after"
+yser_fld-eco-6,yser_fld,timing ECO,0.111,0.000,0.100,0,0,,"two passes on sign-off's extraction: -1.244 ns and func hold -0.051, shift hold -0.095 before; -0.066 after pass 1; shift hold repaired to a 0.10 ns margin; figures the stage's own"
+yser_fld-signoff-7,yser_fld,sign-off,0.111,,0.100,,0,646609,"whole run on yser_fld-eco-6 with --record: SIGNOFF FAIL (26 passed) on the two pending rows of misses that it no longer has (slack, electrical; rows removed); open: gatesim test=modes and the routing tool row; drc passes; shift port skew 0.996 ns; IR 1.71%; own checks all pass"

@@ -13,16 +13,16 @@ rake,synth_cells,36832
 rake,timed_endpoints,52557
 rake,wire_length_um,2.17945e+06
 yser_fld,bench_chip_cycles,96
-yser_fld,cell_area_um2,642884
+yser_fld,cell_area_um2,646609
 yser_fld,core_area_um2,6.90654e+06
 yser_fld,die_area_um2,1.09465e+07
-yser_fld,excepted_endpoints,1610
+yser_fld,excepted_endpoints,1612
 yser_fld,exceptions,18
-yser_fld,hold_slack_ns,-0.026893
+yser_fld,hold_slack_ns,0.100387
 yser_fld,max_delays_ns,41
 yser_fld,period_ns,8.477
-yser_fld,power_mw,177.908
-yser_fld,setup_slack_ns,0.09627
+yser_fld,power_mw,177.849
+yser_fld,setup_slack_ns,0.11114
 yser_fld,synth_cells,25860
-yser_fld,timed_endpoints,28854
-yser_fld,wire_length_um,4.42911e+06
+yser_fld,timed_endpoints,28855
+yser_fld,wire_length_um,4.4404e+06

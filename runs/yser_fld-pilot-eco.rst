@@ -119,3 +119,67 @@ Own checks on the changed layout: utilization 52.75%, top layer, scan shift (see
 timing fails: its session matched no weight store with the two-cycle path's pattern, which
 sign-off's sdc check matched, so it reads the single-cycle path (-10.371 ns at slow). The
 strict antenna check was not run on this GDS.
+
+Repair by resizing (yser_fld-pilot-3, trial)
+--------------------------------------------
+
+The buffering repair's new nets had no extracted load while it worked, and its estimates for
+them were far lighter than their routes. A trial on a copy of yser_fld-pilot-2's routed
+cones (-0.047 ns extracted) repaired by resizing alone (``repair_timing -skip_buffering
+-skip_gate_cloning -skip_pin_swap -skip_buffer_removal``), which leaves every net as routed
+and so keeps its extracted load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - after the cones' route (extracted)
+     - -0.047
+     - +0.052
+   * - after the resizing (mixed)
+     - +0.156
+     - +0.052 (shift -0.027 to +0.100)
+   * - after its route (extracted)
+     - +0.178
+     - +0.101
+
+The estimate and the routed figure now lie 22 ps apart. The fanouts over 8 that synthesis
+leaves in the patched cones (58 nets of 9 and 10 loads), which the buffering repair had
+mended with ``sg13g2_buf_1`` chains, are now split when the cones go in (``eco/apply.tcl``):
+the group of loads nearest the driver stays on it, and each other group of at most eight
+gets an ``sg13g2_buf_4`` amid its loads, before the first route.
+
+yser_fld-pilot-4
+----------------
+
+The ECO on the closed database of this pass (yser_fld-route-25 with its timing ECO
+yser_fld-eco-6), by ``make eco-gds``:
+
+::
+
+   registers with a new cone: 192
+   register pins with a new cone: 192
+   cells removed: 510
+   cells added: 1094, of which 58 fanout buffers
+   nets changed: 1427, of which 333 had wires
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - after the cones' route (extracted)
+     - +0.059
+     - +0.100
+   * - pass 1, after the resizing (mixed)
+     - +0.160
+     - +0.100
+   * - pass 1, after its route (extracted)
+     - +0.159
+     - +0.100
+   * - pass 2 (nothing under the 0.10 ns margin), after its route (extracted)
+     - +0.159
+     - +0.100

@@ -414,3 +414,76 @@ the rake as a black box, so none is counted, and the rake's own run passes the s
 whose pieces are at least 1 um wide. Their cause is not found. The one failing item was the
 main deck's TM2.bR, which this pass's floorplan moved and yser_fld-signoff-6 passes. The
 extra rules were not run on this pass's GDS.
+
+yser_fld-signoff-7
+------------------
+
+``signoff run signoff/yser_fld.toml -j 6 --record`` on yser_fld-route-25 with its timing ECO
+yser_fld-eco-6 (the tree rebuilt with no leaf feed over eight pins, the timing ECO's shift
+hold repaired to a 0.10 ns margin, two antenna nets given diodes beside their gates). The
+run read the pending list of the last pass::
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row yser_fld:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row yser_fld:slack: remove the row
+   OPEN  routing      5 of 6 items passed
+   OPEN  gatesim      15 of 16 items passed
+   PASS  drc          3 of 3 items passed, 2891 s
+   SIGNOFF FAIL yser_fld (not signed off): 26 passed; failed: slack, electrical; open: gatesim, routing
+
+Both failures are the rows of misses that this layout no longer has, which came out of
+``signoff/pending``. What remains open is the ``tool:`` row of the routing check's top layer
+and gatesim's ``test=modes`` on the final netlist, a listed miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - yser_fld-signoff-6
+     - yser_fld-signoff-7
+   * - setup at slow, func
+     - +0.096 ns
+     - +0.111 ns (``u_rake/ds_sector[2]`` to ``u_combiner.in_hslot[1]``)
+   * - hold at fast, func and shift
+     - +0.055 and -0.027 ns
+     - +0.100 and +0.100 ns
+   * - output setup at slow
+     - +1.281 ns
+     - +1.070 ns (``sym_data[1]``)
+   * - recovery at slow
+     - passes
+     - +0.499 ns
+   * - shift port skew of clk_core at slow
+     - 1.037 ns
+     - 0.996 ns (limit 1.2 ns)
+   * - clock slew, worst clock pin at typical
+     - passes
+     - 66.2 ps (limit 150 ps)
+   * - fanout on clock nets
+     - 9 on one leaf feed
+     - none over 8
+   * - static IR drop, VDD and VSS
+     - 1.71%, 1.45%
+     - 1.71%, 1.45%
+   * - power, typical, workload
+     - 177.9 mW
+     - 177.8 mW
+   * - drc (main and density decks)
+     - passes
+     - passes (752 markers inside pads, where a bond pad meets its I/O cell, not counted)
+
+Own checks on this layout (``make own-flat-timing own-clock-sample own-utilization
+own-top-layer own-scan-shift own-xprop``), all passing:
+
+- flat timing, both levels' netlists and sign-off's parasitics, now with the Liberty that
+  sign-off reads: func setup +0.053 ns at slow (the rake's edge), hold +0.092 ns at fast;
+  shift hold +0.092 ns. The last pass's -0.063 ns on ``u_smp_fifo.rd_empty`` to
+  ``u_smp_buf.write_word[4]`` came from the kit's own copy of the standard-cell Liberty
+  (revision 0.1.4), 0.159 ns slower on that path than the flow platform's (0.1.3), which
+  the flow and sign-off read; with the platform's the check read +0.096 ns on
+  yser_fld-signoff-6, sign-off's figure.
+- clk_sample: skew 0.516, 0.545 and 0.498 ns at slow, typical and fast, insertion at most
+  3.309 ns.
+- utilization 52.71%; top layer (35,410 nets); scan shift through four chains, 15,037 flops
+  (seed 1286370619); four-state reset, 10 control outputs known.
