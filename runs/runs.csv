@@ -56,3 +56,5 @@ yser_fld-pilot-3,yser_fld,functional ECO,0.178,0.000,0.101,,0,,"trial on a copy 
 yser_fld-route-25,yser_fld,detailed route,-1.744,-471.765,0.030,0,0,,"from the tree with no leaf feed over 8 pins; 38 over capacity after the first route, 0 after repair; estimates at global route (scan_en paths); route 23 min; two antenna nets left by the repair got a diode on the nearest free sites (FLW-0951), 0 after"
 yser_fld-eco-6,yser_fld,timing ECO,0.111,0.000,0.100,0,0,,"two passes on sign-off's extraction: -1.244 ns and func hold -0.051, shift hold -0.095 before; -0.066 after pass 1; shift hold repaired to a 0.10 ns margin; figures the stage's own"
 yser_fld-signoff-7,yser_fld,sign-off,0.111,,0.100,,0,646609,"whole run on yser_fld-eco-6 with --record: SIGNOFF FAIL (26 passed) on the two pending rows of misses that it no longer has (slack, electrical; rows removed); open: gatesim test=modes and the routing tool row; drc passes; shift port skew 0.996 ns; IR 1.71%; own checks all pass"
+yser_fld-pilot-4,yser_fld,functional ECO,0.159,0.000,0.100,0,0,,"on yser_fld-eco-6: 1094 cells in (58 fanout buffers), 510 out; +0.059 ns after the cones' route, +0.159 after one resizing pass (estimate +0.160); figures the stage's own"
+yser_fld_eco-signoff-2,yser_fld,sign-off,0.206,,0.100,,0,653150,"whole run of signoff/yser_fld_eco.toml with --record: SIGNOFF FAIL (27 passed) on three pending rows of misses it no longer has (rows removed; --only slack,electrical,record passes); frozen and goals pass (1094 added, 6 moved, 2318 rerouted); open: gatesim test=modes and the routing tool row; 47 min"

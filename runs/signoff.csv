@@ -26,3 +26,18 @@ yser_fld,setup_slack_ns,0.11114
 yser_fld,synth_cells,25860
 yser_fld,timed_endpoints,28855
 yser_fld,wire_length_um,4.4404e+06
+yser_fld_eco,bench_chip_cycles,96
+yser_fld_eco,cell_area_um2,653148
+yser_fld_eco,core_area_um2,6.90654e+06
+yser_fld_eco,die_area_um2,1.09465e+07
+yser_fld_eco,excepted_endpoints,1998
+yser_fld_eco,exceptions,20
+yser_fld_eco,hold_slack_ns,0.100403
+yser_fld_eco,max_delays_ns,41
+yser_fld_eco,multicycles,3
+yser_fld_eco,period_ns,8.477
+yser_fld_eco,power_mw,177.897
+yser_fld_eco,setup_slack_ns,0.205703
+yser_fld_eco,synth_cells,26255
+yser_fld_eco,timed_endpoints,28855
+yser_fld_eco,wire_length_um,4.58157e+06

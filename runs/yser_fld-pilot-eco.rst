@@ -183,3 +183,61 @@ yser_fld-eco-6), by ``make eco-gds``:
    * - pass 2 (nothing under the 0.10 ns margin), after its route (extracted)
      - +0.159
      - +0.100
+
+Sign-off of the changed chip (yser_fld_eco-signoff-2)
+-----------------------------------------------------
+
+``signoff run signoff/yser_fld_eco.toml -j 6 --record`` on yser_fld-pilot-4's layout, 47
+minutes. The run read the last pass's pending rows for setup, the clock fanout and the
+record, which this layout no longer misses::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  goals        5 of 5 items passed
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row yser_fld_eco:electrical: remove the row
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row yser_fld_eco:slack: remove the row
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row yser_fld_eco:record: remove the row
+   OPEN  routing      5 of 6 items passed
+   OPEN  gatesim      19 of 20 items passed
+   PASS  drc          3 of 3 items passed, 2794 s
+   SIGNOFF FAIL yser_fld_eco (not signed off): 27 passed; failed: slack, electrical, record; open: gatesim, routing
+
+The three rows came out of ``signoff/pending``, and ``signoff run signoff/yser_fld_eco.toml
+--only slack,electrical,record`` then passes all three. Open: the routing check's ``tool:``
+row and gatesim's ``test=modes``, as in the frozen chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - yser_fld_eco-signoff-1
+     - yser_fld_eco-signoff-2
+   * - setup at slow, func (weight stores over two cycles)
+     - -1.610 ns
+     - +0.206 ns (worst now ``u_smp_fifo.u_wr_hold_sync.q`` to ``u_smp_fifo.rd_empty``)
+   * - hold at fast, func and shift
+     - +0.055 ns
+     - +0.100 and +0.100 ns
+   * - output setup at slow
+     - passes
+     - +1.070 ns
+   * - goals: cells added, moved outside the changed units, nets rerouted
+     - 1,111, 0, 2,381
+     - 1,094, 6, 2,318 (at most 1,600, 2,000, 3,000)
+   * - frozen ports, pins, pin order, outline
+     - 0 changes
+     - 0 changes
+   * - static IR drop
+     - 1.71%
+     - 1.71% on VDD, 1.45% on VSS
+   * - drc, lvs, equivalence with the patched synthesis, bench, mutants
+     - pass
+     - pass
+
+Own checks on the changed layout (``make signoff-eco``'s own part), all passing: flat timing
+(func setup +0.206 ns at slow, the weight stores' two-cycle path now matched by the pattern
+for escaped names; hold +0.092 ns at fast), clk_sample skew 0.516 ns, utilization 52.80%,
+top layer (35,994 nets), scan shift through four chains (seed 1887100560), four-state reset,
+macro placement (269 macros and pads in place; a moved ``u_est_ram`` fails, as it must).

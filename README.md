@@ -23,7 +23,7 @@ wiring above Metal5; `make own-top-layer` stands in and passes), and gatesim's
 bit to survive a scan shift. That run read the last pass's rows for shift hold and a clock
 fanout, which this layout no longer has, so its verdict was `SIGNOFF FAIL` on those two
 rows; they came out, and `signoff run --only slack,electrical` then passes. The changed
-chip's sign-off is ECO_VERDICT. Every own check passes on both layouts, the strict antenna
+chip's sign-off, yser_fld_eco-signoff-2, passes its frozen ports, pins, pin order and outline, its goals, setup (+0.206 ns), hold (+0.100 ns) and every other item the frozen chip passes, with the same two items open; its run, too, read stale rows of the last pass (setup, the clock fanout, the record), which came out, and `--only slack,electrical,record` then passes. Every own check passes on both layouts, the strict antenna
 deck aside (below).
 
 This pass, at the causes of the last pass's misses:
@@ -48,8 +48,8 @@ runs that the table names (records in `runs/`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.410 ns; top +0.111 ns (`u_rake/ds_sector[2]` to `u_combiner.in_hslot[1]`; the timing ECO read +0.111 ns); flat across both levels +0.053 ns; changed chip ECO_SETUP: passes | rake-signoff-5, yser_fld-signoff-7, `make own-flat-timing`, yser_fld_eco-signoff-2 |
-| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.100 ns in func and shift; flat +0.092 ns; changed chip ECO_HOLD: passes | rake-signoff-5, yser_fld-signoff-7, yser_fld_eco-signoff-2 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.410 ns; top +0.111 ns (`u_rake/ds_sector[2]` to `u_combiner.in_hslot[1]`; the timing ECO read +0.111 ns); flat across both levels +0.053 ns; changed chip +0.206 ns, the weight stores timed over two cycles | rake-signoff-5, yser_fld-signoff-7, `make own-flat-timing`, yser_fld_eco-signoff-2 |
+| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.100 ns in func and shift; flat +0.092 ns; changed chip +0.100 ns | rake-signoff-5, yser_fld-signoff-7, yser_fld_eco-signoff-2 |
 | Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.794 to 3.309 ns, skew 0.516 ns at slow, 0.545 ns at typical, 0.498 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-7's parasitics |
 | Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 66.2 ps against 150 ps in sign-off's clock check: passes | yser_fld-signoff-7 |
 | Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +1.070 ns at slow); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-2) | yser_fld-signoff-7, yser_fld_eco-signoff-2 |
@@ -66,7 +66,7 @@ runs that the table names (records in `runs/`).
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-7 |
 | Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; ANTENNA_RESULT | rake-final-5, yser_fld-eco-6, yser_fld-pilot-4 |
 | Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-7, rake-signoff-5 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | ECO_ROW | yser_fld_eco-signoff-2, `runs/yser_fld-pilot-eco.rst` |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | not signed off, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,094 cells added, 6 moved, 2,318 nets rerouted), setup +0.206 ns, hold +0.100 ns, bench 10 of 10 at 96 core cycles a chip, equivalence, drc and lvs pass; own checks pass | yser_fld_eco-signoff-2, `runs/yser_fld-pilot-eco.rst` |
 | Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS (rake-signoff-5); top and changed chip: not signed off, gatesim's modes test and the `tool:` row open | rake-signoff-5, yser_fld-signoff-7, yser_fld_eco-signoff-2 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
@@ -116,7 +116,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     make eco-gds                    # the ECO on the closed database: cones, routing, timing repair, seal and fill
     make signoff-eco                # signoff on signoff/yser_fld_eco.toml and the own checks on the changed chip
     make handoff handoff-eco        # the hand-off views of the frozen and the changed chip under build/
-    make pad-list PAD_LIST_RUN=...  # doc/pad_list.rst from a database and its sign-off parasitics
+    make pad-list-eco PAD_LIST_RUN=...  # doc/pad_list.rst from the changed chip and its sign-off parasitics
     signoff run signoff/yser_fld_extra.toml --only drc   # the kit's extra rules on the top, with patience 8
     python3 scripts/gen_design_json.py   # writes design.json, designs/rake.json and designs/yser_fld_eco.json
     python3 model/gen_case.py tests/cases/workload   # regenerates a case's vectors
@@ -137,18 +137,24 @@ puts the cones in with every other cell fixed. The changed chip has its own sign
 configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]` table;
 `scripts/macro_frozen.tcl` holds the macros and pads in place.
 
-On the closed database of yser_fld-eco-5 the ECO replaced the cones of the 192 weight-store
-registers (1,036 cells added, 510 removed) and kept all 269 macros and pads in place. Its
-functional constraints time the adder tree into the weight stores over two cycles
-(`eco/yser_fld_func.sdc`), since the operands hold from step 4 to step 5, which the patched
-RTL checks in every simulation. The ECO is not closed: after two repair passes its flow
-reads -1.610 ns on those paths, because each repair judged the nets it changed on an
-estimate far lighter than their route (`runs/yser_fld-pilot-eco.rst`). Its sign-off,
-yser_fld_eco-signoff-1, ended `SIGNOFF FAIL` with 27 checks passed: frozen ports, pins and
-outline, its goals (1,111 cells added, none moved, 2,381 nets rerouted), equivalence with
-the patched synthesis, the bench (10 of 10 runs, 96 core cycles a chip), drc and lvs pass;
-setup (-1.610 ns) and the frozen chip's clock fanout, `test=modes` and `tool:` rows are
-open. Hand-off views and release 1.0 wait for a signed-off chip.
+On the closed database of this pass (yser_fld-eco-6) the ECO replaced the cones of the 192
+weight-store registers (1,094 cells added, 58 of them fanout buffers, 510 removed) and kept
+all 269 macros and pads in place (yser_fld-pilot-4). Its functional constraints time the
+adder tree into the weight stores over two cycles (`eco/yser_fld_func.sdc`), since the
+operands hold from step 4 to step 5, which the patched RTL checks in every simulation. Its
+repair only resizes cells on the routed extraction, so that the nets keep their extracted
+loads: +0.059 ns after the cones' route, +0.159 ns after one pass (the last pass's
+buffering repair had ended at -1.610 ns). Its sign-off, yser_fld_eco-signoff-2, passes
+frozen ports, pins, pin order and outline, its goals (1,094 cells added, 6 moved, 2,318
+nets rerouted), setup (+0.206 ns), hold, equivalence with the patched synthesis, the bench
+(10 of 10 runs, 96 core cycles a chip), drc and lvs; open are the frozen chip's
+`test=modes` miss and the routing `tool:` row (`runs/yser_fld-pilot-eco.rst`).
+
+`make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
+filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
+SDC by mode (the functional one written out with the frozen constraints in place), the pad
+list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-2. Release
+1.0 waits for a signed-off chip.
 
 ## Test command
 
