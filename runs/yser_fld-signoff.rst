@@ -487,3 +487,15 @@ own-top-layer own-scan-shift own-xprop``), all passing:
   3.309 ns.
 - utilization 52.71%; top layer (35,410 nets); scan shift through four chains, 15,037 flops
   (seed 1286370619); four-state reset, 10 control outputs known.
+
+Strict antenna deck on this pass's GDS
+--------------------------------------
+
+``make own-antenna-strict-yser_fld`` on the sealed top of yser_fld-eco-6 (73 minutes) and on
+the changed chip's (71 minutes), each::
+
+   PASS antenna_strict yser_fld: 0 violations above the allowance of 1.1 x limit (0 report items),
+   4 within it (18 report items), worst ratio 203.0 against 200 (Ant.b_Metal4), 31 categories read
+
+The last pass's one gate above the allowance (222.9 at 1663.1, 690 um in the SRAM band) is
+gone with the new route; the worst now stands at (1663.1, 487.9) um, 203.0.
