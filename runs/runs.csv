@@ -58,3 +58,4 @@ yser_fld-eco-6,yser_fld,timing ECO,0.111,0.000,0.100,0,0,,"two passes on sign-of
 yser_fld-signoff-7,yser_fld,sign-off,0.111,,0.100,,0,646609,"whole run on yser_fld-eco-6 with --record: SIGNOFF FAIL (26 passed) on the two pending rows of misses that it no longer has (slack, electrical; rows removed); open: gatesim test=modes and the routing tool row; drc passes; shift port skew 0.996 ns; IR 1.71%; own checks all pass"
 yser_fld-pilot-4,yser_fld,functional ECO,0.159,0.000,0.100,0,0,,"on yser_fld-eco-6: 1094 cells in (58 fanout buffers), 510 out; +0.059 ns after the cones' route, +0.159 after one resizing pass (estimate +0.160); figures the stage's own"
 yser_fld_eco-signoff-2,yser_fld,sign-off,0.206,,0.100,,0,653150,"whole run of signoff/yser_fld_eco.toml with --record: SIGNOFF FAIL (27 passed) on three pending rows of misses it no longer has (rows removed; --only slack,electrical,record passes); frozen and goals pass (1094 added, 6 moved, 2318 rerouted); open: gatesim test=modes and the routing tool row; 47 min"
+yser_fld-extra-2,yser_fld,sign-off,,,,,0,,"the kit's extra rules in a run of their own on yser_fld-eco-6's GDS (patience 8, 93 min): drc passes, 3 of 3 items; 362 minimum-area markers inside the rake's outline, not counted"

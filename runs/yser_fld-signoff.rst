@@ -499,3 +499,18 @@ the changed chip's (71 minutes), each::
 
 The last pass's one gate above the allowance (222.9 at 1663.1, 690 um in the SRAM band) is
 gone with the new route; the worst now stands at (1663.1, 487.9) um, 203.0.
+
+The kit's extra rules on this pass's GDS (yser_fld-extra-2)
+-----------------------------------------------------------
+
+``signoff run signoff/yser_fld_extra.toml --only drc -j 2`` on yser_fld-eco-6's sealed GDS,
+patience 8, 93 minutes (5,591 s)::
+
+   PASS  drc          3 of 3 items passed, 5591 s
+           note: black boxes, not checked inside: rake (passed in build/signoff/rake/report.json)
+           note: not counted: 752 markers inside black boxes, where a bond pad meets its I/O cell
+
+The extra deck's report (``drc/extra.lyrdb``) still holds 295 M2.d, 66 M3.d and 1 M4.d
+markers, minimum areas; all 362 lie inside the rake's outline (564.48 to 1866.24 um by
+1402.38 to 2702.70 um), which the check takes as a black box, so none is counted, and the
+rake's own run passes the same rules. Their cause is still not found; listed.
