@@ -201,30 +201,100 @@ check-floorplan-bad:
 ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/placed.odb
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each level, and the project's own checks, each
-# of which is also run on an input that it must fail. A failing step does not stop the
-# others, and the target fails at the end if any did.
+# Every level to GDS, the sign-off command on each level and on the changed chip, and the
+# project's own checks, each of which is also run on an input that it must fail. Each step
+# waits only for the results that it reads, so that 'make -j3 signoff' runs independent
+# steps side by side (the flows keep NUM_CORES threads; sign-off runs take SIGNOFF_JOBS). A
+# failing step does not stop the others: each writes its log and exit status under
+# build/signoff_steps, and the target fails at the end if any step failed or did not run.
 include scripts/own.mk scripts/sim.mk scripts/gds.mk scripts/antenna.mk scripts/handoff.mk
 include eco/eco.mk eco/sim.mk eco/layout.mk
 
-SIGNOFF_LEVELS := rake yser_fld
+SIGNOFF_JOBS ?= $(NUM_CORES)
+STEPS_DIR = $(BUILD)/signoff_steps
+sub_make = $(MAKE) --no-print-directory
+
+# $(call step_rule,step): runs step_cmd.STEP after step_deps.STEP, keeping its status.
+define step_rule
+.PHONY: step-$(1)
+step-$(1): $(step_deps.$(1))
+	@mkdir -p $(STEPS_DIR)
+	@rm -f $(STEPS_DIR)/$(1).status
+	@echo "step $(1): started at $$$$(date -u +%H:%M:%S)"
+	@start=$$$$(date +%s); status=0; \
+	{ $$(step_cmd.$(1)); } > $(STEPS_DIR)/$(1).log 2>&1 || status=$$$$?; \
+	echo $$$$status > $(STEPS_DIR)/$(1).status; \
+	echo "step $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s, log $(STEPS_DIR)/$(1).log"; \
+	grep -E '^(PASS|FAIL|SIGNOFF )' $(STEPS_DIR)/$(1).log | tail -12 | sed 's/^/  /' || true
+endef
+
+# $(call steps_verdict,steps): one line a step, and a failure if any step failed or is missing.
+steps_verdict = failed=0; \
+  for step in $(1); do \
+    status=$$(cat $(STEPS_DIR)/$$step.status 2>/dev/null || echo missing); \
+    printf '%-36s %s\n' $$step "$$([ "$$status" = 0 ] && echo pass || echo "FAIL ($$status)")"; \
+    [ "$$status" = 0 ] || failed=1; \
+  done; \
+  exit $$failed
+
+# Sign-off of each level.
+step_deps.signoff-rake = final-rake
+step_cmd.signoff-rake = signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rake
+step_deps.signoff-yser_fld = all gds-yser_fld
+step_cmd.signoff-yser_fld = signoff run signoff/yser_fld.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/yser_fld
+
+# Own checks of the frozen chip. Flat timing, the sample clock and the failing inputs of
+# the timing checks read the netlists and parasitics that the sign-off runs export.
 OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-scan-shift-rake own-xprop \
   own-antenna-strict-rake own-antenna-strict-yser_fld
 OWN_BAD_CHECKS := own-checks-bad own-sim-bad antenna-strict-bad
+step_deps.own-flat-timing = step-signoff-yser_fld step-signoff-rake
+step_deps.own-clock-sample = step-signoff-yser_fld abstract-rake
+step_deps.own-utilization = final-yser_fld final-rake
+step_deps.own-top-layer = final-yser_fld
+step_deps.own-scan-shift = final-yser_fld final-rake
+step_deps.own-scan-shift-rake = final-rake
+step_deps.own-xprop = synth-yser_fld final-rake
+step_deps.own-antenna-strict-rake = final-rake
+step_deps.own-antenna-strict-yser_fld = gds-yser_fld
+step_deps.own-checks-bad = step-signoff-yser_fld step-signoff-rake
+step_deps.own-sim-bad = synth-yser_fld final-rake
+step_deps.antenna-strict-bad =
+$(foreach check,$(OWN_CHECKS) $(OWN_BAD_CHECKS),$(eval step_cmd.$(check) = $$(sub_make) $(check)))
 
-.PHONY: signoff signoff-levels signoff-own
-signoff: all gds-yser_fld
-	@failed=0; \
-	$(MAKE) --no-print-directory signoff-levels || failed=1; \
-	$(MAKE) --no-print-directory -k signoff-own || failed=1; \
-	$(MAKE) --no-print-directory signoff-eco || failed=1; \
-	exit $$failed
+# Sign-off of the changed chip and its own checks (eco/layout.mk). The rake is unchanged,
+# so its own checks stand.
+step_deps.signoff-yser_fld_eco = eco-gds $(eco_dir)/stamp/tb.done eco-cases-check
+step_cmd.signoff-yser_fld_eco = signoff run signoff/yser_fld_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/yser_fld_eco
+step_deps.eco-own-flat-timing = step-signoff-yser_fld_eco step-signoff-rake
+step_deps.eco-own-clock-sample = step-signoff-yser_fld_eco abstract-rake
+step_deps.eco-own-utilization = eco-final final-rake
+step_deps.eco-own-top-layer = eco-final
+step_deps.eco-own-scan-shift = eco-final final-rake
+step_deps.eco-own-xprop = eco-synth final-rake
+step_deps.eco-own-antenna-strict-yser_fld = eco-gds
+$(foreach check,$(ECO_OWN_CHECKS),$(eval step_cmd.eco-$(check) = $$(sub_make) $$(ECO_OWN) $(check)))
+step_deps.eco-macro-frozen = eco-final
+step_deps.eco-macro-frozen-bad = final-yser_fld
+step_deps.eco-sim-bad = $(eco_dir)/stamp/tb.done eco-cases-check
+$(foreach check,eco-macro-frozen eco-macro-frozen-bad eco-sim-bad,$(eval step_cmd.$(check) = $$(sub_make) $(check)))
 
-signoff-levels:
-	@failed=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$$level || failed=1; \
-	done; \
-	exit $$failed
+LEVEL_STEPS := signoff-rake signoff-yser_fld
+OWN_STEPS := $(OWN_CHECKS) $(OWN_BAD_CHECKS)
+ECO_STEPS := signoff-yser_fld_eco $(addprefix eco-,$(ECO_OWN_CHECKS)) eco-macro-frozen eco-macro-frozen-bad eco-sim-bad
+SIGNOFF_STEPS := $(LEVEL_STEPS) $(OWN_STEPS) $(ECO_STEPS)
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_rule,$(step))))
 
-signoff-own: $(OWN_CHECKS) $(OWN_BAD_CHECKS)
+.PHONY: signoff signoff-levels signoff-own signoff-eco
+signoff: $(addprefix step-,$(SIGNOFF_STEPS))
+	@$(call steps_verdict,$(SIGNOFF_STEPS))
+
+signoff-levels: $(addprefix step-,$(LEVEL_STEPS))
+	@$(call steps_verdict,$(LEVEL_STEPS))
+
+signoff-own: $(addprefix step-,$(OWN_STEPS))
+	@$(call steps_verdict,$(OWN_STEPS))
+
+# The changed chip alone.
+signoff-eco: $(addprefix step-,$(ECO_STEPS))
+	@$(call steps_verdict,$(ECO_STEPS))

@@ -135,8 +135,8 @@ eco-macro-frozen-bad: $(call stamp,yser_fld,final)
 	@echo "a moved u_est_ram fails the macro placement check, as it must"
 
 # SIGN-OFF OF THE CHANGED CHIP
-# The sign-off command on the ECO's configuration, then the project's own checks on the
-# changed layout, in folders of their own. The rake is unchanged, so its own checks stand.
+# The settings with which the sign-off steps of the changed chip (Makefile, SIGN-OFF) run
+# the project's own checks on the changed layout, in folders of their own.
 ECO_OWN = OWN_DIR=$(BUILD)/own_eco OWN_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco OWN_SDC_DIR=eco \
   OWN_TOP_DB=$(ECO_RESULTS)/6_final.odb SIM_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
   SIM_XPROP_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ANTENNA_DIR=$(BUILD)/antenna_eco \
@@ -144,13 +144,7 @@ ECO_OWN = OWN_DIR=$(BUILD)/own_eco OWN_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco
 ECO_OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-xprop \
   own-antenna-strict-yser_fld
 
-.PHONY: signoff-eco eco-macro-frozen eco-macro-frozen-bad
-signoff-eco: eco-gds
-	@failed=0; \
-	signoff run signoff/yser_fld_eco.toml -j $(NUM_CORES) --out $(BUILD)/signoff/yser_fld_eco || failed=1; \
-	$(MAKE) --no-print-directory -k $(ECO_OWN) $(ECO_OWN_CHECKS) || failed=1; \
-	$(MAKE) --no-print-directory -k eco-macro-frozen eco-macro-frozen-bad eco-sim-bad || failed=1; \
-	exit $$failed
+.PHONY: eco-macro-frozen eco-macro-frozen-bad
 
 # HAND-OFF OF THE CHANGED CHIP
 # The views of the changed chip, from its results and its sign-off run, with the rake's.

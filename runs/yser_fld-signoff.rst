@@ -513,4 +513,15 @@ patience 8, 93 minutes (5,591 s)::
 The extra deck's report (``drc/extra.lyrdb``) still holds 295 M2.d, 66 M3.d and 1 M4.d
 markers, minimum areas; all 362 lie inside the rake's outline (564.48 to 1866.24 um by
 1402.38 to 2702.70 um), which the check takes as a black box, so none is counted, and the
-rake's own run passes the same rules. Their cause is still not found; listed.
+rake's own run passes the same rules.
+
+Cause, found afterwards from the run's own files: the layout that the check reads
+(``drc/checked.gds``) keeps the rake's own wires but none of its cells, via cells included,
+since the rake is a black box there. Every marked shape is a short Metal2, Metal3 or Metal4
+stub of the rake's routing whose landing pad is drawn in a via cell (``VIA_Via1_XY``,
+``VIA_Via2_YX`` and the like); without that cell the stub alone is 0.058 to 0.114 um2. The
+probe ``scripts/marker_areas.py`` merges each marked layer with every cell of the sealed GDS
+(``build/yser_fld/gds/yser_fld.gds``): all 362 shapes are then at or above the minimum of
+0.144 um2, the smallest 0.1459 um2 (M2.d at 1780.22, 2435.01 um); on ``drc/checked.gds`` it
+finds all 362 below it. The markers are an artefact of the black-box view and no error of
+the layout, which the check already says by not counting them; the pending row is removed.

@@ -65,7 +65,7 @@ runs that the table names (records in `runs/`).
 | Scan | four chains through both levels | 15,037 flops, 44 lock-up latches; the shift simulation on the final netlists passes on both layouts | `make own-scan-shift` (seeds 1286370619 and 1887100560), `own-scan-shift-rake` (seed 561012365) |
 | Four-state reset | outputs known from reset | passes: 10 control outputs known from reset to 20 us, frozen and changed chip | `make own-xprop` |
 | Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.16% on VDD in its sign-off; top 1.71% on VDD and 1.45% on VSS, with the rake's 127 mW | rake-signoff-5, yser_fld-signoff-7 |
-| DRC, LVS | clean | rake: both pass, the kit's extra rules included (rake-signoff-5); top and changed chip: both pass, main and density decks (the extra rules are left out as at a release; their own run on this pass's GDS passes, 3 of 3 items; 362 minimum-area markers lie inside the rake's outline, not counted, cause not found, listed) | rake-signoff-5, yser_fld-signoff-7, yser_fld_eco-signoff-2, yser_fld-extra-2 |
+| DRC, LVS | clean | rake: both pass, the kit's extra rules included (rake-signoff-5); top and changed chip: both pass, main and density decks (the extra rules are left out as at a release; their own run on this pass's GDS passes, 3 of 3 items; the deck's 362 minimum-area markers inside the rake's outline come from its black-box view, which drops the rake's via cells: in the whole GDS every marked shape is at or above the minimum, scripts/marker_areas.py) | rake-signoff-5, yser_fld-signoff-7, yser_fld_eco-signoff-2, yser_fld-extra-2 |
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-7 |
 | Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top and the changed chip pass, 4 gates within the allowance of 220 on each, worst Ant.b_Metal4 203.0 against 200 (222.9 above it on the last pass's layout); the repair's last two nets got diodes beside their gates | rake-final-5, yser_fld-eco-6, yser_fld-pilot-4 |
 | Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-7, rake-signoff-5 |
@@ -112,12 +112,14 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     make all                        # both levels to GDS, the rake's views from its routed layout
     make gds-yser_fld               # the top's seal ring and fill
     make final-yser_fld             # the top to its final database, through the timing ECO stages eco and eco2
-    make signoff                    # all of it, then signoff at both levels and the own checks
+    make -j3 signoff SIGNOFF_JOBS=6 # all of it: both levels, the ECO, signoff on each and every own
+                                    # check, independent steps side by side; logs in build/signoff_steps
     make synth-rake place-rake      # the rake through global placement
     make place-yser_fld             # the top with the rake as a block
     make eco-sim                    # the pilot-filter ECO's bench on the patched RTL, model and testbench
     make eco-gds                    # the ECO on the closed database: cones, routing, timing repair, seal and fill
     make signoff-eco                # signoff on signoff/yser_fld_eco.toml and the own checks on the changed chip
+    make signoff-levels signoff-own # signoff on both levels; the own checks of the frozen chip
     make handoff handoff-eco        # the hand-off views of the frozen and the changed chip under build/
     make pad-list-eco PAD_LIST_RUN=...  # doc/pad_list.rst from the changed chip and its sign-off parasitics
     signoff run signoff/yser_fld_extra.toml --only drc   # the kit's extra rules on the top, with patience 8
