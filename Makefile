@@ -48,7 +48,9 @@ stamp = $(BUILD)/$(1)/stamp/$(2).done
 
 tool_versions = { openroad -version; yosys -V; cat $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/*.{mk,tcl}; }
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One job in the flow's make: its do-* targets have no prerequisites among them, so under
+# 'make -j' the goals of one stage would otherwise run side by side.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
   NUM_CORES=$(NUM_CORES) \

@@ -34,7 +34,7 @@ eco_step = $(yser_fld_ECO) ECO_REPAIR=size $(6) ECO_MODE=$(2) ECO_SDC=$(or $(wil
 $(eval $(call eco_sum,synth,$(BUILD)/eco/stamp/rtl.done flow/yser_fld/config.mk $(wildcard constraints/yser_fld_*.sdc) \
   $(BUILD)/yser_fld/stamp/tools.sum $(yser_fld_NEEDS)))
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/yser_fld/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/yser_fld/config.mk \
 	  WORK_HOME=$(CURDIR)/$(BUILD)/yser_fld FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
 	  VERILOG_FILES="$(abspath $(ECO_RTL))" do-yosys-canonicalize do-yosys do-1_synth
 	cp $< $@
