@@ -283,9 +283,16 @@ The data chips of a half slot form 50 periods of 16 chips (period p = 0..24 for 
    d(w) = sum over t of (-1)^popcount(w and t) * y(t)
 
 in 13 bits (-4064..4064). The codes are sent in order 0 to 15, both antennas in one
-transfer, periods and groups in chip order. A finger's 16 codes go out in 16 consecutive
-cycles, and the fingers share the ``ds_`` port round-robin by block. Pilot reports go out
-one finger at a time, round-robin, antenna 0 then antenna 1.
+transfer, periods and groups in chip order. A finger's 16 codes go out one every third
+cycle in a window of 48 cycles, and the fingers share the ``ds_`` port round-robin by
+block. Pilot reports go out one finger at a time, round-robin, antenna 0 then antenna 1.
+
+While a finished block waits for its window, the finger's next chips wait in a queue of
+``(FINGERS + 3) / 2`` entries (4 at six fingers). When every finger finishes a block in the
+same frame, as fingers on co-located sectors at one delay do, the last one is sent up to
+48 x ``FINGERS`` + 16 cycles later, while a chip arrives every 96 cycles; that takes
+``FINGERS`` / 2 entries, rounded up, and one more is kept as margin. A queue of two lost
+chips of the last finger in that case (bench run ``colocated``).
 
 Pilot sums and tracking
 ~~~~~~~~~~~~~~~~~~~~~~~

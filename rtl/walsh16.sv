@@ -33,19 +33,21 @@ module walsh16
   localparam int VALUE_W = 4 * CODE_VALUE_W;
 
   // CHIP QUEUE
-  // Chips wait here while the ring holds a finished block for the bus. Two entries cover
-  // twelve fingers that all finish a block in one frame: the last one gets the bus about
-  // 16 x 12 cycles later, while the next two chips arrive.
-  localparam int DEPTH = 2;
+  // Chips wait here while the ring holds a finished block for the bus. Each finger owns
+  // the bus for 48 cycles, so when every finger finishes a block in one frame the last one
+  // is sent up to 48 x FINGERS + 16 cycles later, while a chip arrives every 96 cycles.
+  // That takes FINGERS / 2 entries, rounded up, and one more is kept as margin.
+  localparam int DEPTH = (FINGERS + 3) / 2;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [ENTRY_W-1:0] queue [DEPTH];
-  logic [1:0]         count;
+  logic [COUNT_W-1:0] count;
   logic               pop;
   logic [ENTRY_W-1:0] entry_in;
-  logic               write_index;
+  logic [COUNT_W-1:0] write_index;
 
   assign entry_in = {push_first, negate_q, negate_i, y1_q, y1_i, y0_q, y0_i};
-  assign write_index = (count == 2'd2) | ((count == 2'd1) & ~pop);
+  assign write_index = count - COUNT_W'(pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -57,17 +59,17 @@ module walsh16
       count <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (push && (write_index == 1'(i))) begin
+        if (push && (write_index == COUNT_W'(i))) begin
           queue[i] <= entry_in;
         end else if (pop && (i < DEPTH - 1)) begin
           queue[i] <= queue[(i + 1) % DEPTH];
         end
       end
-      count <= count + {1'b0, push} - {1'b0, pop};
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) !(push && !pop && (count == 2'(DEPTH))));
+  queue_overflow: assert property (@(posedge clk) !(push && !pop && (count == COUNT_W'(DEPTH))));
 
   // PASS CONTROL
   // A pass takes 16 cycles and updates every code once as it passes the ring head.

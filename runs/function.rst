@@ -1,7 +1,7 @@
 Testbench and mutants
 =====================
 
-The self-checking testbench runs eight times under ``signoff run signoff/yser_fld.toml
+The self-checking testbench runs nine times under ``signoff run signoff/yser_fld.toml
 --only lock,design,bench,mutants`` (runs listed in ``tb/runs.txt``). This record covers
 the RTL of ``FINGERS`` = 6 at the commit that adds the modes and drc runs.
 
@@ -137,3 +137,36 @@ Survivors left, with the reason no port shows them:
 The rake's bench list is fixed to ``+test=workload`` by ``scripts/gen_design_json.py``, so
 every rake test has to live in that run. A rake run list there would let ``reassign`` and
 ``drc`` count at that level and keep the workload run short.
+
+Co-located fingers
+------------------
+
+A probe of the survivors above put all six fingers of the workload setup on one delay
+(FDELAY 41), as fingers on co-located sectors are. On the RTL of that time the assertion of
+the last finger's Walsh chip queue fired at 687 us, and with assertions off symbols were
+lost. The queue held two chips, sized for 16-cycle bus turns, while each finger owns the
+``ds_`` port for 48 cycles: with every finger finishing a block in the same frame, the last
+one waits up to 48 x 6 + 16 cycles while three chips arrive. Five fingers on one delay, two
+groups of three, or delays one chip apart did not overflow.
+
+The bench gained the run ``colocated`` (case ``tests/cases/colocated``: three co-located
+sectors, two fingers each, fingers 4 and 5 serving, four half slots). Finger 5 sits on the
+serving sector, since the round-robin serves it last and its lost chips then show in the
+symbols. On the old RTL::
+
+   signoff run signoff/yser_fld.toml --only bench -j 2
+   walsh16.sv:70: Assertion failed in yser_fld_tb.dut.u_rake.g_finger[5].u_finger.u_walsh16.queue_overflow
+   (690.507 us; with +verilator+noassert, 5594 of 6400 symbol bytes differ, the first at byte 32)
+
+The queue now holds ``(FINGERS + 3) / 2`` chips (4 at six fingers), with its count and
+write index widened to match. With the change the bench passes all nine runs::
+
+   PASS  bench        14 of 14 items passed, 70 s
+   figures: bench_chip_cycles=96
+
+The six top survivors above were measured again on the RTL of that time, each mutation made
+by hand in a copy of the RTL: every one passes the eight runs of that bench with a port
+trace (every change of ``sym_*``, ``fb_*``, ``spi_miso`` and ``irq``) equal to the clean
+RTL's to the picosecond, and monitors show that no run reaches the state in which the
+mutant would differ. The reasons given above stand; for top 19 the MAC terms of any delay
+fall at ``wr_chip`` mod 1024 between about 49 and 423, and the decision at 538 to 738.

@@ -1574,6 +1574,10 @@ module yser_fld_tb;
 
     // each run meets the clocks at its own phase, and its watchdog allows about twice its length
     case (test_name)
+      "colocated": begin
+        phase_fraction = 0.06;
+        watchdog_us = 8000.0;
+      end
       "resets": begin
         phase_fraction = 0.71;
         watchdog_us = 10000.0;
@@ -1616,6 +1620,7 @@ module yser_fld_tb;
                    test_name, period_ns, sample_ns(), sample_phase_ns, FINGERS, seed));
     case (test_name)
       "workload": test_workload();
+      "colocated": test_workload("colocated");
       "resets": test_resets();
       "spi": test_spi();
       "frame": test_frame();
