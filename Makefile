@@ -213,6 +213,10 @@ include scripts/own.mk scripts/sim.mk scripts/gds.mk scripts/antenna.mk scripts/
 include eco/eco.mk eco/sim.mk eco/layout.mk
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from each sign-off run, after a change that
+# moves the main figures.
+SIGNOFF_RECORD ?=
+signoff_run = signoff run $(1) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(2)
 STEPS_DIR = $(BUILD)/signoff_steps
 sub_make = $(MAKE) --no-print-directory
 
@@ -241,9 +245,9 @@ steps_verdict = failed=0; \
 
 # Sign-off of each level.
 step_deps.signoff-rake = final-rake
-step_cmd.signoff-rake = signoff run signoff/rake.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/rake
+step_cmd.signoff-rake = $(call signoff_run,signoff/rake.toml,$(BUILD)/signoff/rake)
 step_deps.signoff-yser_fld = all gds-yser_fld
-step_cmd.signoff-yser_fld = signoff run signoff/yser_fld.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/yser_fld
+step_cmd.signoff-yser_fld = $(call signoff_run,signoff/yser_fld.toml,$(BUILD)/signoff/yser_fld)
 
 # Own checks of the frozen chip. Flat timing, the sample clock and the failing inputs of
 # the timing checks read the netlists and parasitics that the sign-off runs export.
@@ -267,7 +271,7 @@ $(foreach check,$(OWN_CHECKS) $(OWN_BAD_CHECKS),$(eval step_cmd.$(check) = $$(su
 # Sign-off of the changed chip and its own checks (eco/layout.mk). The rake is unchanged,
 # so its own checks stand.
 step_deps.signoff-yser_fld_eco = eco-gds $(eco_dir)/stamp/tb.done eco-cases-check
-step_cmd.signoff-yser_fld_eco = signoff run signoff/yser_fld_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/yser_fld_eco
+step_cmd.signoff-yser_fld_eco = $(call signoff_run,signoff/yser_fld_eco.toml,$(BUILD)/signoff/yser_fld_eco)
 step_deps.eco-own-flat-timing = step-signoff-yser_fld_eco step-signoff-rake
 step_deps.eco-own-clock-sample = step-signoff-yser_fld_eco abstract-rake
 step_deps.eco-own-utilization = eco-final final-rake

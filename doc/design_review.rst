@@ -87,6 +87,23 @@ keeps the PN state at the start of the half slot and after the pilot burst, so t
 after the pilot reload a saved state; and the feedback word carries the DRC cover and an
 RPC and DRCLock bit per sector, cover first.
 
+One failing case was found after the reviews, by a probe of the bench's surviving mutants:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Six fingers on one delay, as on co-located sectors, finish their blocks in the same frame. The last of them waits up to 48 x 6 + 16 cycles for the ``ds_`` port, while three chips arrive, and its two-entry Walsh chip queue lost chips (the queue had been sized for 16-cycle bus turns).
+     - high
+     - The queue holds ``(FINGERS + 3) / 2`` chips (4 at six fingers), one more than the wait needs.
+     - Bench run ``colocated`` (three co-located sectors, two fingers each, compared with the model): fails on the old queue at 690.5 us (``queue_overflow``; 5594 of 6400 symbol bytes differ with assertions off), passes with the fix (testbench record).
+
 Three-burst pilot filter
 ------------------------
 
