@@ -292,7 +292,9 @@ SIGNOFF_STEPS := $(LEVEL_STEPS) $(OWN_STEPS) $(ECO_STEPS)
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_rule,$(step))))
 
 .PHONY: signoff signoff-levels signoff-own signoff-eco
-signoff: $(addprefix step-,$(SIGNOFF_STEPS))
+# The layouts come first among the prerequisites, so that under make -j the short steps of
+# their stage chain take each free job before a long sign-off step does.
+signoff: all gds-yser_fld eco-gds $(addprefix step-,$(SIGNOFF_STEPS))
 	@$(call steps_verdict,$(SIGNOFF_STEPS))
 
 signoff-levels: $(addprefix step-,$(LEVEL_STEPS))
