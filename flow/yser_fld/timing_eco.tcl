@@ -258,7 +258,12 @@ proc skew_capture_gates {target most} {
       }
       set clock [$gate findITerm CLK]
       set net [$clock getNet]
-      set name capture_skew_${bank}_$added
+      # The second pass finds the first pass's delay cells in place, so it numbers on.
+      set index $added
+      while {[$block findInst capture_skew_${bank}_$index] ne "NULL"} {
+        incr index
+      }
+      set name capture_skew_${bank}_$index
       set delay [odb::dbInst_create $block $master $name]
       set delayed [odb::dbNet_create $block ${name}_net]
       $delayed setSigType CLOCK

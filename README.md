@@ -112,8 +112,9 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     make all                        # both levels to GDS, the rake's views from its routed layout
     make gds-yser_fld               # the top's seal ring and fill
     make final-yser_fld             # the top to its final database, through the timing ECO stages eco and eco2
-    make -j3 signoff SIGNOFF_JOBS=6 # all of it: both levels, the ECO, signoff on each and every own
-                                    # check, independent steps side by side; logs in build/signoff_steps
+    make -j4 signoff SIGNOFF_JOBS=6 # all of it: both levels, the ECO, signoff on each and every own
+                                    # check, independent steps side by side; logs in build/signoff_steps;
+                                    # SIGNOFF_RECORD=1 renews runs/signoff.csv after a change
     make synth-rake place-rake      # the rake through global placement
     make place-yser_fld             # the top with the rake as a block
     make eco-sim                    # the pilot-filter ECO's bench on the patched RTL, model and testbench
