@@ -59,3 +59,6 @@ yser_fld-signoff-7,yser_fld,sign-off,0.111,,0.100,,0,646609,"whole run on yser_f
 yser_fld-pilot-4,yser_fld,functional ECO,0.159,0.000,0.100,0,0,,"on yser_fld-eco-6: 1094 cells in (58 fanout buffers), 510 out; +0.059 ns after the cones' route, +0.159 after one resizing pass (estimate +0.160); figures the stage's own"
 yser_fld_eco-signoff-2,yser_fld,sign-off,0.206,,0.100,,0,653150,"whole run of signoff/yser_fld_eco.toml with --record: SIGNOFF FAIL (27 passed) on three pending rows of misses it no longer has (rows removed; --only slack,electrical,record passes); frozen and goals pass (1094 added, 6 moved, 2318 rerouted); open: gatesim test=modes and the routing tool row; 47 min"
 yser_fld-extra-2,yser_fld,sign-off,,,,,0,,"the kit's extra rules in a run of their own on yser_fld-eco-6's GDS (patience 8, 93 min): drc passes, 3 of 3 items; 362 minimum-area markers inside the rake's outline, not counted"
+rake-signoff-6,rake,sign-off,0.438,,0.030,,0,1089103,"whole build from a clean checkout with the Walsh queue of four chips (make -j4 signoff SIGNOFF_RECORD=1): SIGNOFF PASS (27 passed, record renewed); 10913 registers (+474), 65.2% of the core; IR 0.19%; mutants 86.7% and 90.0%; 29 min"
+yser_fld-route-26,yser_fld,detailed route,,,,0,0,,"whole build on the rake with the new queue: 356 diodes at the rake's edge, overflow 0 after repair, detailed route 0 violations (46 min), no antenna net left"
+yser_fld-eco-7,yser_fld,timing ECO,0.128,0.000,0.050,0,0,,"two passes on the flow's extraction: -1.635 ns before, -0.150 after pass 1's route, +0.128 after pass 2's; shift hold +0.101 before the last route; eco2 stopped once on taken delay-cell names (fixed); one sample trunk net 2.85 ns slew against 2.51 at its repeater"
