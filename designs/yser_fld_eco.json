@@ -73,6 +73,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=colocated",
       "+test=resets",
       "+test=spi",
       "+test=frame",

@@ -127,12 +127,12 @@ beside it. Three findings follow.
      - Finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2560, Pprev = -2048, Pprev2 = -4096. The frozen filter gives E0 = floor(512 / 256) = 2 and the change gives floor(-1024 / 512) = -2. A MAC code value d0 = 4064 then adds +127 to the RPC sum in the frozen chip and -127 after the change, so where it is the only term RPC of sector 0 turns from 0 to 1. The MAC decoder forms v with the combiner's E, so the statement that the RPC and DRCLock bits stay as they are does not hold.
      - medium
      - The specification states that the RPC and DRCLock bits (``fb_rpc`` and RPC_LAST) follow the new E as the symbol bytes do, in slots where a stream of the sector reports with c = 2. Keeping the frozen E for the MAC decoder would need a second weight store of 384 scan flops (about 24,400 um2), which takes the core from 52.67% to above 53%.
-     - The ECO bench (``make eco-sim``, and sign-off's bench on ``signoff/yser_fld_eco.toml``) compares every symbol byte and feedback word with the three-burst model in 10 runs, all passing. None of its eight cases turns an RPC or DRCLock bit, so this case itself is not run: open.
+     - The ECO bench (``make eco-sim``, and sign-off's bench on ``signoff/yser_fld_eco.toml``) compares every symbol byte and feedback word with the three-burst model in 11 runs, all passing. None of its nine cases turns an RPC or DRCLock bit, so this case itself is not run: open.
    * - E2
      - The Pilot estimator section still defines F as the two-burst filter and E = sat8(floor(F / 128)), while the change takes E from A. For c = 2 with P = Pprev = 0 and Pprev2 = 25,600 (real parts) the first rule gives E = 0 and the second E = 50, so a reference model written from the first section fails the changed chip.
      - low
      - The change's subsection states that in the changed chip E comes from A, in place of the frozen rule, which stays the frozen chip's.
-     - The ECO bench with the model written from the corrected text: 10 of 10 runs pass on the patched RTL, and four fail on the frozen RTL on symbol bytes alone (``make eco-sim-bad``).
+     - The ECO bench with the model written from the corrected text: 11 of 11 runs pass on the patched RTL (``colocated`` added after finding P1), and five fail on the frozen RTL on symbol bytes alone (``make eco-sim-bad``).
    * - E3
      - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applies it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream is combined with E = 32 while its S is 0, so the DRC is chosen on an estimate that the combiner does not use.
      - low

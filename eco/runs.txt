@@ -1,5 +1,6 @@
 # Bench runs of the changed chip, one plusargs entry a line
 +test=workload
++test=colocated
 +test=resets
 +test=spi
 +test=frame

@@ -109,7 +109,7 @@ eco-sim: eco-rtl $(eco_dir)/stamp/tb.done eco-cases-check
 # FAILING INPUT
 # The frozen RTL keeps the two-burst filter. The runs whose streams reach a count of 2 must
 # fail on symbol bytes and on nothing else, and the others must pass.
-ECO_SIM_BAD_RUNS ?= test=workload test=reassign test=assign test=history
+ECO_SIM_BAD_RUNS ?= test=workload test=colocated test=reassign test=assign test=history
 
 eco-sim-bad: $(eco_dir)/stamp/tb.done eco-cases-check
 	@$(call eco_bench_build,$(eco_dir)/sim_frozen,rtl)

@@ -170,3 +170,11 @@ trace (every change of ``sym_*``, ``fb_*``, ``spi_miso`` and ``irq``) equal to t
 RTL's to the picosecond, and monitors show that no run reaches the state in which the
 mutant would differ. The reasons given above stand; for top 19 the MAC terms of any delay
 fall at ``wr_chip`` mod 1024 between about 49 and 423, and the decision at 538 to 738.
+
+The changed chip's bench runs the same case through the patched model
+(``tests/cases/eco_colocated``, the same ``case.json``, vectors from ``make eco-cases``; the
+patched model counts 12, 12 and 24 pilot reports at history counts 0, 1 and 2). On the patched
+RTL with the four-chip queue ``make eco-sim`` passes all 11 runs, ``colocated`` among them.
+On the frozen RTL ``make eco-sim-bad`` sees it fail on symbol bytes alone, 2040 of 6400, as
+the three-burst filter changes them, and it is listed there with the other runs whose
+streams reach a count of 2.
