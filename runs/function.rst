@@ -177,4 +177,9 @@ patched model counts 12, 12 and 24 pilot reports at history counts 0, 1 and 2). 
 RTL with the four-chip queue ``make eco-sim`` passes all 11 runs, ``colocated`` among them.
 On the frozen RTL ``make eco-sim-bad`` sees it fail on symbol bytes alone, 2040 of 6400, as
 the three-burst filter changes them, and it is listed there with the other runs whose
-streams reach a count of 2.
+streams reach a count of 2. Sign-off's bench on the changed chip's configuration, at the commit
+that added the case::
+
+   signoff run signoff/yser_fld_eco.toml --only bench -j 2
+   PASS  bench        16 of 16 items passed, 96 s
+   figures: bench_chip_cycles=96
