@@ -22,61 +22,109 @@ proc sample_island_of {inst} {
   return ""
 }
 
-# Repeater points along an L from the source, first across, then up or down. The legalizer
-# pushes a repeater off a macro to whichever edge is nearest, which left two repeaters of a
-# trunk side by side at the rake's east edge, so the trunk gets a repeater at each edge of a
-# macro that it crosses and evenly spaced ones between them.
-proc trunk_points {source_x source_y x y spacing} {
-  set block [ord::get_db_block]
-  set margin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set run_x [expr {abs($x - $source_x)}]
-  set length [expr {$run_x + abs($y - $source_y)}]
-
-  # Spans of the path that lie over a macro, as distances from the source.
-  set spans {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    if {$source_y > $y0 && $source_y < $y1} {
-      set low [expr {max(min($source_x, $x), $x0)}]
-      set high [expr {min(max($source_x, $x), $x1)}]
-      if {$low < $high} {
-        set a [expr {abs($low - $source_x)}]
-        set b [expr {abs($high - $source_x)}]
-        lappend spans [list [expr {min($a, $b)}] [expr {max($a, $b)}]]
-      }
-    }
-    if {$x > $x0 && $x < $x1} {
-      set low [expr {max(min($source_y, $y), $y0)}]
-      set high [expr {min(max($source_y, $y), $y1)}]
-      if {$low < $high} {
-        set a [expr {$run_x + abs($low - $source_y)}]
-        set b [expr {$run_x + abs($high - $source_y)}]
-        lappend spans [list [expr {min($a, $b)}] [expr {max($a, $b)}]]
-      }
+# Repeater points along a path from the source: an L, first across, then up or down, that
+# goes round every macro in its way. The router cannot cross the rake, whose abstract takes
+# Metal1 to Metal5 over its whole outline: an L straight across it, with a repeater at each of
+# its edges, left the router a 1.34 mm span that it took round the rake in 4.4 and 5.2 mm, and
+# sign-off read a slew of 2.848 ns at the far repeater and the east islands 1 ns after the west
+# one (yser_fld-signoff-8). The path now leaves the L 25 um before the macro, runs along the
+# macro's nearer long side 25 um outside it (the rake's halo is 15 um), and comes back 25 um
+# after it, with a repeater at each of these four corners. The other repeaters are spaced
+# evenly between them, at most the spacing apart.
+proc macro_boxes {margin} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] [$inst getName]]
     }
   }
+  return $boxes
+}
 
-  # Free stretches between the spans, each evenly divided, and a repeater at each edge.
+# One pass over the path: the first segment that crosses a box, with both of its ends outside
+# the box along the segment, is replaced by the way round the box. Returns the path unchanged
+# when no segment crosses a box.
+proc detour_once {path boxes} {
+  for {set i 0} {$i < [llength $path] - 1} {incr i} {
+    lassign [lindex $path $i] ax ay
+    lassign [lindex $path [expr {$i + 1}]] bx by
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1 name
+      if {$ay == $by && $ay > $y0 && $ay < $y1 && min($ax, $bx) < $x0 && max($ax, $bx) > $x1} {
+        set side [expr {$y1 - $ay <= $ay - $y0 ? $y1 : $y0}]
+        set in [expr {$bx > $ax ? $x0 : $x1}]
+        set out [expr {$bx > $ax ? $x1 : $x0}]
+        set way [list [list $in $ay] [list $in $side] [list $out $side] [list $out $ay]]
+      } elseif {$ax == $bx && $ax > $x0 && $ax < $x1 && min($ay, $by) < $y0 && max($ay, $by) > $y1} {
+        set side [expr {$x1 - $ax <= $ax - $x0 ? $x1 : $x0}]
+        set in [expr {$by > $ay ? $y0 : $y1}]
+        set out [expr {$by > $ay ? $y1 : $y0}]
+        set way [list [list $ax $in] [list $side $in] [list $side $out] [list $ax $out]]
+      } else {
+        continue
+      }
+      utl::info FLW 956 "Sample trunk goes round $name."
+      return [concat [lrange $path 0 $i] $way [lrange $path [expr {$i + 1}] end]]
+    }
+  }
+  return $path
+}
+
+proc trunk_points {source_x source_y x y spacing} {
+  set block [ord::get_db_block]
+  set margin [expr {25 * [$block getDbUnitsPerMicron]}]
+  set boxes [macro_boxes $margin]
+  # The L turns where it leaves no end of a segment on a macro: across first, unless that
+  # corner lies on one.
+  set path [list [list $source_x $source_y] [list $x $source_y] [list $x $y]]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $source_y > $y0 && $source_y < $y1} {
+      set path [list [list $source_x $source_y] [list $source_x $y] [list $x $y]]
+      break
+    }
+  }
+  set original $path
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set longer [detour_once $path $boxes]
+    if {[llength $longer] == [llength $path]} {
+      break
+    }
+    set path $longer
+  }
+  if {$pass == 8} {
+    utl::error FLW 957 "a sample trunk still crosses a macro after eight detours"
+  }
+
+  # Distances along the path: those of the detours' corners are kept, and each free stretch
+  # between them is divided evenly.
+  set starts {}
+  set length 0
+  set kept {}
+  for {set i 0} {$i < [llength $path]} {incr i} {
+    lappend starts $length
+    if {$i > 0 && $i < [llength $path] - 1 && [lindex $path $i] ni $original} {
+      lappend kept $length
+    }
+    if {$i < [llength $path] - 1} {
+      lassign [lindex $path $i] ax ay
+      lassign [lindex $path [expr {$i + 1}]] bx by
+      set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    }
+  }
   set distances {}
   set free 0
-  foreach span [concat [lsort -real -index 0 $spans] [list [list $length $length]]] {
-    lassign $span a b
-    if {$a > $free} {
-      set count [expr {int(($a - $free) / $spacing)}]
-      for {set step 1} {$step <= $count} {incr step} {
-        lappend distances [expr {$free + ($a - $free) * $step / ($count + 1)}]
-      }
-      lappend distances $a
+  foreach stop [concat $kept [list $length]] {
+    set count [expr {int(($stop - $free) / $spacing)}]
+    for {set step 1} {$step <= $count} {incr step} {
+      lappend distances [expr {$free + ($stop - $free) * $step / ($count + 1)}]
     }
-    set free [expr {max($free, $b)}]
-    lappend distances $free
+    if {$stop < $length} {
+      lappend distances $stop
+    }
+    set free $stop
   }
 
   # No repeater within a sixth of the spacing of the source, the end or the previous one.
@@ -86,11 +134,13 @@ proc trunk_points {source_x source_y x y spacing} {
     if {$distance - $last < $spacing / 6 || $length - $distance < $spacing / 6} {
       continue
     }
-    if {$distance <= $run_x} {
-      lappend points [list [expr {int($source_x + ($x > $source_x ? $distance : -$distance))}] $source_y]
-    } else {
-      lappend points [list $x [expr {int($source_y + ($y > $source_y ? 1 : -1) * ($distance - $run_x))}]]
-    }
+    for {set i 0} {$i < [llength $path] - 2 && [lindex $starts [expr {$i + 1}]] < $distance} {incr i} {}
+    lassign [lindex $path $i] ax ay
+    lassign [lindex $path [expr {$i + 1}]] bx by
+    set along [expr {$distance - [lindex $starts $i]}]
+    set px [expr {int($ax + ($bx > $ax ? $along : ($bx < $ax ? -$along : 0)))}]
+    set py [expr {int($ay + ($by > $ay ? $along : ($by < $ay ? -$along : 0)))}]
+    lappend points [list $px $py]
     set last $distance
   }
   return $points
@@ -222,7 +272,7 @@ proc build_sample_trunks {spacing_um} {
     } else {
       lappend nets [$island_net getName]
     }
-    utl::info FLW 951 [format "clk_sample %s: %d sinks, trunk of %d repeaters over %.0f um, %s." \
+    utl::info FLW 951 [format "clk_sample %s: %d sinks, trunk of %d repeaters for an L of %.0f um, %s." \
       $island [llength $iterms] $index [expr {$length / double($dbu)}] \
       [expr {$leaves > 0 ? "$leaves leaf buffers" : "tree by the tree builder"}]]
   }
