@@ -22,15 +22,16 @@ proc sample_island_of {inst} {
   return ""
 }
 
-# Repeater points along a path from the source: an L, first across, then up or down, that
-# goes round every macro in its way. The router cannot cross the rake, whose abstract takes
-# Metal1 to Metal5 over its whole outline: an L straight across it, with a repeater at each of
-# its edges, left the router a 1.34 mm span that it took round the rake in 4.4 and 5.2 mm, and
-# sign-off read a slew of 2.848 ns at the far repeater and the east islands 1 ns after the west
-# one (yser_fld-signoff-8). The path now leaves the L 25 um before the macro, runs along the
-# macro's nearer long side 25 um outside it (the rake's halo is 15 um), and comes back 25 um
-# after it, with a repeater at each of these four corners. The other repeaters are spaced
-# evenly between them, at most the spacing apart.
+# Repeater points along a path from the source. The router cannot cross the rake, whose
+# abstract takes Metal1 to Metal5 over its whole outline: an L straight across it, with a
+# repeater at each of its edges, left the router a 1.34 mm span that it took round the rake
+# in 4.4 and 5.2 mm, and sign-off read a slew of 2.848 ns at the far repeater and the east
+# islands 1 ns after the west one (yser_fld-signoff-8). The path is now the shortest of these
+# that crosses no macro: the L across first, the L up or down first, and the paths that turn
+# onto a level or a column 25 um outside a macro's side (the rake's halo is 15 um), as the
+# south-east trunk does in the channel between the rake and the SRAM band. Where none of them
+# is free, the L goes round each macro in its way. A repeater stands at each turn but the
+# L's own, and the others are spaced evenly between them, at most the spacing apart.
 proc macro_boxes {margin} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -41,6 +42,31 @@ proc macro_boxes {margin} {
     }
   }
   return $boxes
+}
+
+# The first box that a segment of the path crosses, or "".
+proc crossed_box {path boxes} {
+  for {set i 0} {$i < [llength $path] - 1} {incr i} {
+    lassign [lindex $path $i] ax ay
+    lassign [lindex $path [expr {$i + 1}]] bx by
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {max($ax, $bx) > $x0 && min($ax, $bx) < $x1 && max($ay, $by) > $y0 && min($ay, $by) < $y1} {
+        return $box
+      }
+    }
+  }
+  return ""
+}
+
+proc path_length {path} {
+  set length 0
+  for {set i 0} {$i < [llength $path] - 1} {incr i} {
+    lassign [lindex $path $i] ax ay
+    lassign [lindex $path [expr {$i + 1}]] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  return $length
 }
 
 # One pass over the path: the first segment that crosses a box, with both of its ends outside
@@ -65,37 +91,54 @@ proc detour_once {path boxes} {
       } else {
         continue
       }
-      utl::info FLW 956 "Sample trunk goes round $name."
       return [concat [lrange $path 0 $i] $way [lrange $path [expr {$i + 1}] end]]
     }
   }
   return $path
 }
 
-proc trunk_points {source_x source_y x y spacing} {
-  set block [ord::get_db_block]
-  set margin [expr {25 * [$block getDbUnitsPerMicron]}]
-  set boxes [macro_boxes $margin]
-  # The L turns where it leaves no end of a segment on a macro: across first, unless that
-  # corner lies on one.
-  set path [list [list $source_x $source_y] [list $x $source_y] [list $x $y]]
+proc trunk_path {source_x source_y x y boxes} {
+  set candidates [list \
+    [list [list $source_x $source_y] [list $x $source_y] [list $x $y]] \
+    [list [list $source_x $source_y] [list $source_x $y] [list $x $y]]]
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $source_y > $y0 && $source_y < $y1} {
-      set path [list [list $source_x $source_y] [list $source_x $y] [list $x $y]]
-      break
+    foreach level [list $y0 $y1] {
+      lappend candidates [list [list $source_x $source_y] [list $source_x $level] [list $x $level] [list $x $y]]
+    }
+    foreach column [list $x0 $x1] {
+      lappend candidates [list [list $source_x $source_y] [list $column $source_y] [list $column $y] [list $x $y]]
     }
   }
-  set original $path
+  set best ""
+  foreach path $candidates {
+    if {[crossed_box $path $boxes] eq "" && ($best eq "" || [path_length $path] < [path_length $best])} {
+      set best $path
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
+  set path [lindex $candidates 0]
   for {set pass 0} {$pass < 8} {incr pass} {
     set longer [detour_once $path $boxes]
     if {[llength $longer] == [llength $path]} {
-      break
+      return $path
     }
     set path $longer
   }
-  if {$pass == 8} {
-    utl::error FLW 957 "a sample trunk still crosses a macro after eight detours"
+  utl::error FLW 957 "a sample trunk still crosses a macro after eight detours"
+}
+
+proc trunk_points {source_x source_y x y spacing} {
+  set block [ord::get_db_block]
+  set margin [expr {25 * [$block getDbUnitsPerMicron]}]
+  set path [trunk_path $source_x $source_y $x $y [macro_boxes $margin]]
+  set original [list [list $source_x $source_y] [list $x $source_y] [list $x $y]]
+  if {$path ne $original} {
+    utl::info FLW 956 [format "Sample trunk from (%.0f, %.0f) um turns at %s um." \
+      [expr {$source_x / 1000.0}] [expr {$source_y / 1000.0}] \
+      [join [lmap point [lrange $path 1 end-1] {format "(%.0f, %.0f)" {*}[lmap v $point {expr {$v / 1000.0}}]}] ", "]]
   }
 
   # Distances along the path: those of the detours' corners are kept, and each free stretch
