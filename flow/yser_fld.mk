@@ -49,14 +49,22 @@ yser_fld_AFTER.route = cp $(call results,yser_fld)/5_route.odb $(call results,ys
 # and routes once more on the extraction of that route, since routing every net afresh
 # lengthens some of them: on yser_fld-route-19 the first pass read -2.359 ns after its
 # route, and a second pass on that database -0.383 ns. The final stage reads its database.
-yser_fld_STAGES := synth floorplan place dplace cts route eco eco2 final
+#
+# A third pass (eco3) repairs what the second pass's route left. Its antenna repair put a
+# diode beside the far gate of a 740 um net of the SRAM band's OR tree after the timing
+# repair, and the net's slew at slow rose to 2.664 ns against 2.507 (yser_fld-signoff-9);
+# no later repair saw it.
+yser_fld_STAGES := synth floorplan place dplace cts route eco eco2 eco3 final
 yser_fld_previous.eco := route
 yser_fld_previous.eco2 := eco
-yser_fld_previous.final := eco2
+yser_fld_previous.eco3 := eco2
+yser_fld_previous.final := eco3
 yser_fld_result.eco := 5_route_eco.odb
 yser_fld_result.eco2 := 5_route_eco2.odb
+yser_fld_result.eco3 := 5_route_eco3.odb
 yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl clock_lengths.tcl)
 yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
+yser_fld_FILES.eco3 = $(yser_fld_FILES.eco)
 # The last fill takes the plain fill cells from eight sites down, since the wider ones draw
 # more Activ (28% of the outline for sg13g2_fill_8, 10% for sg13g2_fill_1), and the core's
 # sparse east missed the 25% Activ coverage of AFil.g2 with fill_1 and fill_2 alone
@@ -101,6 +109,22 @@ yser_fld_AFTER.eco2 = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5
     if [ -f $(call results,yser_fld)/5_route_eco2.odb ]; then break; fi; \
   done && \
   cp $(call results,yser_fld)/5_route_eco2.odb $(call results,yser_fld)/5_route.odb
+
+yser_fld_ECO3_REPORT = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_11_timing_eco3.rpt \
+  ECO_CLOCKS=$(call results,yser_fld)/5_11_eco3_clocks.txt
+yser_fld_AFTER.eco3 = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_11_timing_eco3.rpt && \
+  $(call yser_fld_eco_step,eco_extract,func,func,5_route_eco2.odb,,5_11_eco3_func_rcx,SCAN_ENABLE_FREE=1 $(yser_fld_ECO3_REPORT) ECO_SPEF=$(call results,yser_fld)/5_11_eco3_func.spef) && \
+  $(call yser_fld_eco_step,timing_eco,func,func,5_route_eco2.odb,5_11_eco3_func.odb,5_11_eco3_func,SCAN_ENABLE_FREE=1 $(yser_fld_ECO3_REPORT) ECO_SPEF=$(call results,yser_fld)/5_11_eco3_func.spef) && \
+  $(call yser_fld_eco_step,eco_extract,shift,shift,5_11_eco3_func.odb,,5_12_eco3_shift_rcx,$(yser_fld_ECO3_REPORT) ECO_SPEF=$(call results,yser_fld)/5_12_eco3_shift.spef) && \
+  $(call yser_fld_eco_step,timing_eco,shift,shift,5_11_eco3_func.odb,5_12_eco3_shift.odb,5_12_eco3_shift,$(yser_fld_ECO3_REPORT) ECO_SPEF=$(call results,yser_fld)/5_12_eco3_shift.spef) && \
+  cp $(call results,yser_fld)/5_12_eco3_shift.odb $(call results,yser_fld)/5_13_eco3_route.odb && \
+  rm -f $(call results,yser_fld)/5_route_eco3.odb && \
+  $(call yser_fld_eco_step,eco_route,func,func,5_13_eco3_route.odb,5_route_eco3.odb,5_13_eco3_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_ECO3_REPORT)) && \
+  for round in 1 2 3 4; do \
+    $(call yser_fld_eco_step,eco_route,func,func,5_13_eco3_route.odb,5_route_eco3.odb,5_13_eco3_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4 $(yser_fld_ECO3_REPORT)); \
+    if [ -f $(call results,yser_fld)/5_route_eco3.odb ]; then break; fi; \
+  done && \
+  cp $(call results,yser_fld)/5_route_eco3.odb $(call results,yser_fld)/5_route.odb
 
 yser_fld_FILES.final = $(yser_fld_COMMON)
 
