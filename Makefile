@@ -246,7 +246,9 @@ steps_verdict = failed=0; \
 # Sign-off of each level.
 step_deps.signoff-rake = final-rake
 step_cmd.signoff-rake = $(call signoff_run,signoff/rake.toml,$(BUILD)/signoff/rake)
-step_deps.signoff-yser_fld = all gds-yser_fld
+# The top's lvs and levels items read the rake's own finished run: a top run that started
+# while the rake's ran again found none and reported lvs in error (yser_fld-signoff-10).
+step_deps.signoff-yser_fld = all gds-yser_fld step-signoff-rake
 step_cmd.signoff-yser_fld = $(call signoff_run,signoff/yser_fld.toml,$(BUILD)/signoff/yser_fld)
 
 # Own checks of the frozen chip. Flat timing, the sample clock and the failing inputs of
@@ -270,7 +272,7 @@ $(foreach check,$(OWN_CHECKS) $(OWN_BAD_CHECKS),$(eval step_cmd.$(check) = $$(su
 
 # Sign-off of the changed chip and its own checks (eco/layout.mk). The rake is unchanged,
 # so its own checks stand.
-step_deps.signoff-yser_fld_eco = eco-gds $(eco_dir)/stamp/tb.done eco-cases-check
+step_deps.signoff-yser_fld_eco = eco-gds $(eco_dir)/stamp/tb.done eco-cases-check step-signoff-rake
 step_cmd.signoff-yser_fld_eco = $(call signoff_run,signoff/yser_fld_eco.toml,$(BUILD)/signoff/yser_fld_eco)
 step_deps.eco-own-flat-timing = step-signoff-yser_fld_eco step-signoff-rake
 step_deps.eco-own-clock-sample = step-signoff-yser_fld_eco abstract-rake

@@ -62,3 +62,10 @@ yser_fld-extra-2,yser_fld,sign-off,,,,,0,,"the kit's extra rules in a run of the
 rake-signoff-6,rake,sign-off,0.438,,0.030,,0,1089103,"whole build from a clean checkout with the Walsh queue of four chips (make -j4 signoff SIGNOFF_RECORD=1): SIGNOFF PASS (27 passed, record renewed); 10913 registers (+474), 65.2% of the core; IR 0.19%; mutants 86.7% and 90.0%; 29 min"
 yser_fld-route-26,yser_fld,detailed route,,,,0,0,,"whole build on the rake with the new queue: 356 diodes at the rake's edge, overflow 0 after repair, detailed route 0 violations (46 min), no antenna net left"
 yser_fld-eco-7,yser_fld,timing ECO,0.128,0.000,0.050,0,0,,"two passes on the flow's extraction: -1.635 ns before, -0.150 after pass 1's route, +0.128 after pass 2's; shift hold +0.101 before the last route; eco2 stopped once on taken delay-cell names (fixed); one sample trunk net 2.85 ns slew against 2.51 at its repeater"
+yser_fld-signoff-8,yser_fld,sign-off,0.128,,0.050,,0,645248,"whole build at e909b88, on yser_fld-eco-7: SIGNOFF FAIL (24 passed); electrical: trunk repeater clkbuf_smp_south_east_trunk_2/A 2.848 ns against 2.507 (the trunk's 1.34 mm span across the rake routed round it in 5,247 um); clocks: clk_sample port skew 1.064 ns against 0.763 (far islands 4.03 to 4.25 ns, west 2.96 to 3.09); lvs error and levels fail only because the rake's own run had been stopped; drc passes; 62 min"
+yser_fld-cts-17,yser_fld,clock tree,,,,,,,"sample trunks on the shortest path that crosses no macro: east over the rake's north side (6 repeaters), south-east in the channel between the rake and the SRAM band (7); islands estimated at 3.512 to 3.592 ns after the balance; a first version round the rake in the L's way estimated 3.777 ns and was stopped"
+yser_fld-route-27,yser_fld,detailed route,,,,0,0,,"on yser_fld-cts-17: global route 40 over capacity, 0 after repair; 356 diodes at the rake's edge; detailed route 0 violations (49 min); no antenna net left"
+yser_fld-eco-8,yser_fld,timing ECO,0.111,0.000,0.053,0,0,,"two passes on yser_fld-route-27: -0.424 ns before (SRAM reads, mended by the capture-gate delay cells), +0.036 after pass 1's route, +0.111 after pass 2's; a 740 um OR-tree net left at 2.664 ns slew by pass 2's antenna diode"
+rake-signoff-7,rake,sign-off,0.438,,0.030,,0,1089103,"whole build at 33a52b6, rake unchanged: SIGNOFF PASS (27 passed), the same figures as rake-signoff-6; 31 min"
+yser_fld-signoff-9,yser_fld,sign-off,0.111,,0.053,,,,"partial, on yser_fld-eco-8: clocks pass (13 of 13), slack passes; electrical fails on one OR-tree net (_27314_/A 2.664 ns against 2.507); stopped after 17 min for the third ECO pass"
+yser_fld-eco-9,yser_fld,timing ECO,0.113,0.000,0.053,0,0,,"third pass (eco3) on yser_fld-eco-8: 2 buffers in 4 nets; the OR-tree net's slew mended; +0.113 ns and +0.053 ns after its route"

@@ -28,6 +28,21 @@ last. Make kept every stage whose inputs' content was unchanged.
   ahead of its capture gate in the second pass than in the first, and the new cell took a
   name that the first pass's cell already had, so ``dbInst_create`` returned nothing. The
   second pass now numbers on after the first pass's cells. The timing-ECO stages ran again.
+- 02:26 (next day), ``e909b88``: the build was stopped by the end of a working session
+  while the top's sign-off and the ECO's route ran, and resumed. The top's sign-off
+  (yser_fld-signoff-8) failed on the sample clock: slew at a trunk repeater and the port
+  skew of clk_sample (record of the tree stage, Sample trunks round the rake).
+- 02:47, ``59ae406``: the trunks go round the rake. The tree stage ran again, and was
+  stopped after it, since its estimates put the south-east island at 3.777 ns.
+- 02:56, ``33a52b6``: the trunks take the shortest path that crosses no macro. The tree
+  stage and every stage after it ran again (yser_fld-cts-17, yser_fld-route-27,
+  yser_fld-eco-8). Its top sign-off (yser_fld-signoff-9) passed clocks and failed
+  electrical on one net of the SRAM band's OR tree, and was stopped after 17 minutes.
+- 04:58, ``c5066a0``: a third timing-ECO pass (``eco3``) on the second pass's database.
+
+Each restart stopped the sign-off steps that were running, the rake's among them; the top's
+sign-off of 02:29 found no finished run of the rake and reported ``lvs`` in error and
+``levels`` failed for that reason alone.
 
 Results
 -------

@@ -194,3 +194,43 @@ the full run:
      - 4.666 against 3.608
      - 4.460 against 3.602
      - read at sign-off (yser_fld-signoff-6)
+
+Sample trunks round the rake (yser_fld-cts-17)
+----------------------------------------------
+
+The whole build's first top sign-off (yser_fld-signoff-8, on yser_fld-eco-7) failed on the
+sample clock::
+
+   FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst clkbuf_smp_south_east_trunk_2/A 2.848 ns (at most 2.507)
+   FAIL  clocks       10 of 13 items passed
+        fail port_skew/func/slow_1p08V_125C/clk_sample: 1.0636 ns (at most 0.76293),
+             u_fb_tx.fb_drc[2]$_DFFE_PN0P_/CLK at 4.233, mean 3.169; 16 of 25 port registers over
+
+Sign-off's register arrivals at slow put the west island at 2.96 to 3.09 ns, the east island
+at 4.03 to 4.05 ns and the south-east island at 4.21 to 4.25 ns, so the far islands were
+also over the 3.5 ns insertion limit. Cause: both far trunks ran straight across the rake,
+with a repeater at each of its edges, and the rake's abstract takes Metal1 to Metal5 over its
+whole outline. The router took each 1.34 mm span round the rake instead: 4,366 um for the
+east trunk and 5,247 um for the south-east one (0.742 and 0.875 pF), where the layout of
+the RTL before the queue change had 3,260 and 3,399 um. The tree stage's estimates had seen
+a straight 1.34 mm wire and put the far islands at 3.36 ns.
+
+``trunk_points`` (``flow/yser_fld/sample_tree.tcl``) now takes the shortest path that
+crosses no macro: the L either way round, or a path that turns onto a level or a column
+25 um outside a macro's side, with a repeater at each of its turns. A first version went
+round each macro in the L's way, which took the south-east trunk over the rake's north side
+(10 repeaters) and put its estimated insertion at 3.777 ns; it was stopped at the tree
+stage. The tree stage of the kept version::
+
+   [INFO FLW-0956] Sample trunk from (351, 2201) um turns at (351, 2728), (2854, 2728) um.
+   [INFO FLW-0951] clk_sample east: 48 sinks, trunk of 6 repeaters for an L of 2554 um, 6 leaf buffers.
+   [INFO FLW-0956] Sample trunk from (351, 2201) um turns at (351, 1377), (2652, 1377) um.
+   [INFO FLW-0951] clk_sample south_east: 27 sinks, trunk of 7 repeaters for an L of 4039 um, 4 leaf buffers.
+   [INFO FLW-0952] clk_sample west: latest leaf 2.180 ns before, 3.592 after, against 3.548.
+   [INFO FLW-0952] clk_sample east: latest leaf 3.305 ns before, 3.512 after, against 3.548.
+   [INFO FLW-0952] clk_sample south_east: latest leaf 3.548 ns before, 3.544 after, against 3.548.
+
+The south-east trunk runs in the channel between the rake and the SRAM band, at the L's
+own length; the east one goes over the rake's north side, since its island lies level with
+the rake.
