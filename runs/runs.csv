@@ -69,3 +69,7 @@ yser_fld-eco-8,yser_fld,timing ECO,0.111,0.000,0.053,0,0,,"two passes on yser_fl
 rake-signoff-7,rake,sign-off,0.438,,0.030,,0,1089103,"whole build at 33a52b6, rake unchanged: SIGNOFF PASS (27 passed), the same figures as rake-signoff-6; 31 min"
 yser_fld-signoff-9,yser_fld,sign-off,0.111,,0.053,,,,"partial, on yser_fld-eco-8: clocks pass (13 of 13), slack passes; electrical fails on one OR-tree net (_27314_/A 2.664 ns against 2.507); stopped after 17 min for the third ECO pass"
 yser_fld-eco-9,yser_fld,timing ECO,0.113,0.000,0.053,0,0,,"third pass (eco3) on yser_fld-eco-8: 2 buffers in 4 nets; the OR-tree net's slew mended; +0.113 ns and +0.053 ns after its route"
+yser_fld-signoff-10,yser_fld,sign-off,0.134,,0.053,,,,"partial, on yser_fld-eco-9 at c5066a0: started while the rake's sign-off ran again, so lvs reported inside/rake in error (no finished rake run); electrical and clocks pass; stopped before drc"
+rake-signoff-8,rake,sign-off,0.438,,0.030,,0,1089103,"whole build at c5066a0, rake unchanged: SIGNOFF PASS (27 passed, record renewed with the same figures); 33 min"
+yser_fld-signoff-11,yser_fld,sign-off,0.134,,0.053,,0,643916,"whole build at c5066a0, on yser_fld-eco-9, run again after the rake's run had ended (--record): SIGNOFF OPEN (28 passed); open: gatesim test=modes (listed miss) and the routing tool row; clk_sample port skew 0.270 ns, shift port skew 0.848 ns; IR 1.78% VDD, 1.51% VSS; drc and lvs pass; 46 min"
+yser_fld-own-11,yser_fld,own checks,-0.035,-0.084,0.053,,,,"on yser_fld-signoff-11's parasitics and yser_fld-eco-9's GDS: flat timing fails at slow func (-0.035 ns, u_rake/ds_sector[0] to u_combiner.in_i0[0]); strict antennas fail (2 gates at ratio 402 on Metal4, pil_sum_q[1] whose diode joins at Metal5); clk_sample insertion 2.975 to 3.441 ns and skew 0.466 ns, utilization 52.67%, top layer, scan shift and four-state reset pass"

@@ -13,19 +13,19 @@ rake,synth_cells,39748
 rake,timed_endpoints,54927
 rake,wire_length_um,2.30375e+06
 yser_fld,bench_chip_cycles,96
-yser_fld,cell_area_um2,646609
+yser_fld,cell_area_um2,643916
 yser_fld,core_area_um2,6.90654e+06
 yser_fld,die_area_um2,1.09465e+07
-yser_fld,excepted_endpoints,1612
+yser_fld,excepted_endpoints,1624
 yser_fld,exceptions,18
-yser_fld,hold_slack_ns,0.100387
+yser_fld,hold_slack_ns,0.053487
 yser_fld,max_delays_ns,41
 yser_fld,period_ns,8.477
-yser_fld,power_mw,177.849
-yser_fld,setup_slack_ns,0.11114
+yser_fld,power_mw,183.961
+yser_fld,setup_slack_ns,0.134296
 yser_fld,synth_cells,25860
-yser_fld,timed_endpoints,28855
-yser_fld,wire_length_um,4.4404e+06
+yser_fld,timed_endpoints,28861
+yser_fld,wire_length_um,4.45947e+06
 yser_fld_eco,bench_chip_cycles,96
 yser_fld_eco,cell_area_um2,653148
 yser_fld_eco,core_area_um2,6.90654e+06

@@ -39,6 +39,10 @@ last. Make kept every stage whose inputs' content was unchanged.
   yser_fld-eco-8). Its top sign-off (yser_fld-signoff-9) passed clocks and failed
   electrical on one net of the SRAM band's OR tree, and was stopped after 17 minutes.
 - 04:58, ``c5066a0``: a third timing-ECO pass (``eco3``) on the second pass's database.
+  Its top sign-off (yser_fld-signoff-10) started while the rake's sign-off ran again, found
+  no finished rake run and reported ``lvs`` in error; it was stopped and run again with the
+  same command once the rake's had ended (yser_fld-signoff-11, at 05:57). ``make signoff``
+  now makes both chips' sign-off steps wait for the rake's (commit ``1caa6b4``).
 
 Each restart stopped the sign-off steps that were running, the rake's among them; the top's
 sign-off of 02:29 found no finished run of the rake and reported ``lvs`` in error and
@@ -47,15 +51,18 @@ sign-off of 02:29 found no finished run of the rake and reported ``lvs`` in erro
 Results
 -------
 
-Rake (rake-signoff-6, 29 minutes)::
+The figures below come from the build's last start, at commit ``c5066a0``, with every
+stage kept by content and every sign-off step run at that commit.
+
+Rake (rake-signoff-8, 33 minutes; the same layout and figures as rake-signoff-6)::
 
    SIGNOFF PASS rake: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
-   figures: synth_cells=39748 cell_area_um2=1.0891e+06 wire_length_um=2.3037e+06 power_mw=132.96
-            setup_slack_ns=0.43806 hold_slack_ns=0.029589 timed_endpoints=54927
+   figures: synth_cells=39748 cell_area_um2=1.0891e+06 setup_slack_ns=0.43806 hold_slack_ns=0.029589
 
-Top flow (yser_fld-route-26, yser_fld-eco-7). Global route placed 356 diodes on the nets
-across the rake's edge and ended with no overflow after its repair, and detailed routing
-with no violation (46 minutes). The timing ECO's two passes, on the flow's own extraction:
+Top flow. The tree stage with the new trunks (yser_fld-cts-17; record of the tree stage),
+global route with 40 over capacity and none after the repair, detailed route with no
+violation in 49 minutes and no antenna net left (yser_fld-route-27), then three timing-ECO
+passes on the flow's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -63,26 +70,75 @@ with no violation (46 minutes). The timing ECO's two passes, on the flow's own e
    * - Point
      - Setup (ns)
      - Hold (ns)
-   * - before the first pass
-     - -1.635
-     - -0.109
+   * - before the first pass (yser_fld-eco-8)
+     - -0.424
+     - -0.071
    * - after the first pass's route
-     - -0.150
-     - +0.035
+     - +0.036
+     - +0.054
    * - after the second pass's route
-     - +0.128
-     - +0.050
+     - +0.111
+     - +0.053
+   * - after the third pass's route (yser_fld-eco-9)
+     - +0.113
+     - +0.053
 
-The last previous layout read -1.244 ns before the first pass and +0.111 ns at sign-off.
-The flow's report still lists the repeater ``clkbuf_smp_south_east_trunk_2`` at 2.85 ns
-of input slew against its 2.51 ns limit: the sample trunk's span across the rake now
-carries 0.875 pF, where the previous route of the same net carried 0.635 pF. Sign-off's
-electrical check will judge it.
+The -0.424 ns before the first pass were the SRAM reads, which the delay cells ahead of the
+capture gates mend (four at most, bank 3). The second pass's route left one net over its
+slew limit, which the third pass mended with two buffers.
 
-Own checks that had ended at this record's writing, all passing: the rake's scan shift and
-strict antennas, four-state reset on both chips, the failing inputs of the simulation and
-antenna checks, utilization, the top layer, and the moved-macro input of the ECO's macro
-check.
+Top sign-off (yser_fld-signoff-11, 46 minutes)::
 
-Not yet run at this record's writing: the top's sign-off, the ECO on the new database, the
-changed chip's sign-off, and the own checks that read their results.
+   SIGNOFF OPEN yser_fld (not signed off): 28 passed; open: gatesim, routing; not applicable: frozen, rebuilt, faults, record
+   slack setup/func/slow_1p08V_125C 0.1343 ns, u_time_base.frame_cycle[0]$_DFF_PN0_/Q to u_smp_buf.write_word[40]$_DFFE_PN0P_/D
+   slack hold/func/fast: +0.0535 ns; hold/shift/fast: +0.1001 ns; output_setup/func/slow: +0.736 ns
+   clocks port_skew/func/slow_1p08V_125C/clk_sample 0.27036 ns (at most 0.76293)
+   clocks port_skew/shift/slow_1p08V_125C/clk_core 0.848 ns (at most 1.2)
+   electrical: 0 pins over slew, capacitance or fanout in either mode
+   ir drop/VDD 1.7757 % (at most 2); ir drop/VSS 1.5067 % (at most 2)
+   drc 3 of 3 items passed; lvs 27 of 27 items passed
+
+The two open items are the ones that ``signoff/pending`` lists: gatesim's ``test=modes``, a
+listed miss of the testbench, and the routing check's top layer, a ``tool:`` row.
+
+Own checks on that layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - utilization (``make own-utilization``)
+     - pass, 52.67% of the core (43.93% with the rake by its cells)
+   * - top layer (``make own-top-layer``)
+     - pass, no wiring above Metal5 on 35,185 nets
+   * - scan shift, top and rake
+     - pass, 15,511 flops in four chains (seed 1195594927); rake 10,913 (seed 635150794)
+   * - four-state reset
+     - pass, 10 control outputs known from reset to 20 us
+   * - sample clock (``make own-clock-sample``)
+     - pass: insertion 2.975 to 3.441 ns and skew 0.466 ns at slow, 0.247 ns at typical,
+       0.151 ns at fast
+   * - flat timing (``make own-flat-timing``)
+     - **fails** at slow in func, -0.035 ns (TNS -0.084 ns), from ``u_rake/ds_sector[0]``
+       through the top's decode to ``u_combiner.in_i0[0]``; hold +0.292 ns there, every other
+       corner and mode passes. The top's own timing, on the rake's view, reads that path
+       within its +0.134 ns: the view gives the rake's clock-to-output a little shorter than
+       the flat netlist does.
+   * - strict antennas, rake
+     - pass, no ratio at a limit
+   * - strict antennas, top (``make own-antenna-strict-yser_fld``, 74 minutes)
+     - **fails**: two gates above the allowance, ratio 402 on Metal4 against 200, both at
+       (1892.5, 2413) um, and 18 within it (worst 202.3). The gate is ``_34374_``
+       (``sg13g2_nor2_1``) on the rake's output ``pil_sum_q[1]``; its diode
+       ``rake_edge_diode_223`` stands 22 um away and the router joined it to the net on
+       Metal5 only, so while Metal4 is made the gate sees the net's Metal2 to Metal4 wiring
+       without it.
+   * - failing inputs of the simulation, antenna, utilization, clock, timing and top-layer
+       checks
+     - each fails as it must
+
+The changed chip's layout was still being built at this record's writing: the ECO's first
+route ran 70 minutes, its detailed router at four Metal2 violations from the 18th to the
+60th iteration before it ended at none, and the repair's second route followed. Its
+sign-off and the own checks on it have not run on this build.

@@ -234,3 +234,29 @@ stage. The tree stage of the kept version::
 The south-east trunk runs in the channel between the rake and the SRAM band, at the L's
 own length; the east one goes over the rake's north side, since its island lies level with
 the rake.
+
+On the routed layout (yser_fld-eco-9) the trunks kept their paths: global route's guides
+of each trunk net stay within a box the size of its span, and the south-east ones within
+the channel (y 1339 to 1397 um). Sign-off and the own check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At slow
+     - straight across (yser_fld-signoff-8)
+     - shortest free path (yser_fld-signoff-11)
+   * - worst trunk repeater input slew (ns)
+     - 2.848 (limit 2.507)
+     - under the limit; no pin over
+   * - clk_sample port skew (ns, limit 0.763)
+     - 1.064
+     - 0.270
+   * - insertion, all sinks (ns, limit 3.5)
+     - 2.96 to 4.25 (sign-off's register arrivals; the own check did not run)
+     - 2.975 to 3.441 (``make own-clock-sample``)
+   * - skew, all sinks (ns, limit 0.6)
+     - 1.29 (the same arrivals)
+     - 0.466 (``make own-clock-sample``)
+
+The latest sinks are now the west island's, which the balance delays to meet the far
+islands' estimate; the far islands land 0.3 to 0.5 ns under their tree-stage estimates.

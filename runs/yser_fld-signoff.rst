@@ -525,3 +525,28 @@ probe ``scripts/marker_areas.py`` merges each marked layer with every cell of th
 0.144 um2, the smallest 0.1459 um2 (M2.d at 1780.22, 2435.01 um); on ``drc/checked.gds`` it
 finds all 362 below it. The markers are an artefact of the black-box view and no error of
 the layout, which the check already says by not counting them; the pending row is removed.
+
+yser_fld-signoff-8 to -11 (the whole build)
+-------------------------------------------
+
+The whole build from a clean checkout (``runs/whole-build.rst``) signed the top off four
+times; the reasons and the fixes between them are in that record:
+
+- yser_fld-signoff-8 (on yser_fld-eco-7): ``SIGNOFF FAIL``, electrical (a sample trunk
+  repeater at 2.848 ns of slew) and clocks (clk_sample port skew 1.064 ns); ``lvs`` in
+  error and ``levels`` failed only because the rake's run had been stopped beside it.
+- yser_fld-signoff-9 (on yser_fld-eco-8, the trunks round the rake): clocks pass;
+  electrical fails on one OR-tree net at 2.664 ns; stopped after 17 minutes.
+- yser_fld-signoff-10 (on yser_fld-eco-9): ``lvs`` in error again, since it started while
+  the rake's sign-off ran; stopped before drc.
+- yser_fld-signoff-11 (on yser_fld-eco-9, the same command after the rake's run had
+  ended)::
+
+     SIGNOFF OPEN yser_fld (not signed off): 28 passed; open: gatesim, routing; not applicable: frozen, rebuilt, faults, record
+     OPEN  routing      5 of 6 items passed   (the tool: row, 36 bond pads on TopMetal2)
+     OPEN  gatesim      17 of 18 items passed (test=modes, the listed miss)
+     PASS  electrical   19 of 19 items passed
+     PASS  clocks       13 of 13 items passed
+     PASS  lvs          27 of 27 items passed
+     PASS  drc          3 of 3 items passed, 2745 s
+     figures: setup_slack_ns=0.1343 hold_slack_ns=0.0535 ir_drop_pct=1.7757 utilisation_pct=52.666

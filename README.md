@@ -9,33 +9,39 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the routed top of this pass (yser_fld-eco-6): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
+![the routed top of the whole build (yser_fld-eco-9): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
 
-**Status: not signed off.** This pass found a functional fault in the rake: six fingers on
-one delay, as on co-located sectors, overflowed a finger's two-entry Walsh chip queue and
-lost chips. The queue now holds four chips, and the new bench run `colocated` fails on the
-old queue and passes on the new one (`runs/function.rst`, Co-located fingers; review
-finding P1). The change reaches every layout, so everything is being built again from a
-clean checkout with an empty `build/` (`make -j4 signoff SIGNOFF_RECORD=1`,
-`runs/whole-build.rst`). At this landing that build has:
+**Status: not signed off.** The last pass found a functional fault in the rake (six fingers
+on one delay overflowed a finger's Walsh chip queue; `runs/function.rst`, Co-located
+fingers), and the fix reaches every layout. Everything was therefore built again from a
+clean checkout with an empty `build/` (`make -j4 signoff NUM_CORES=8 SIGNOFF_JOBS=6
+SIGNOFF_RECORD=1`, `runs/whole-build.rst`). That build found two faults in the top's layout,
+each fixed at its cause, and the build went on from the stage that the fix touched:
 
-- the rake signed off, `SIGNOFF PASS` with its recorded figures renewed (rake-signoff-6):
-  setup +0.438 ns, hold +0.030 ns, IR 0.19%, 474 more registers, 65.2% of its core;
-- the top routed with no overflow and no routing violation (yser_fld-route-26), and its
-  timing ECO at +0.128 ns setup and +0.050 ns hold on the flow's extraction
-  (yser_fld-eco-7); the top's utilization (52.69%) and top layer pass;
-- the top's sign-off, the pilot-filter ECO on the new database, the changed chip's
-  sign-off and the own checks that read them still running.
+- The sample clock's trunks to the east and south-east islands ran straight across the
+  rake, which the router cannot cross. It took them round in 4.4 and 5.2 mm, and sign-off
+  read 2.848 ns of slew at a trunk repeater and a clk_sample port skew of 1.064 ns
+  (yser_fld-signoff-8). The trunks now take the shortest path that crosses no macro
+  (yser_fld-cts-17; `runs/yser_fld-cts.rst`, Sample trunks round the rake).
+- The second timing-ECO pass's antenna repair left one net of the SRAM band's OR tree at
+  2.664 ns of slew; a third pass mends it (yser_fld-eco-9).
 
-The top's and the changed chip's figures in the table below therefore come from the last
-layout of the RTL before the queue change, yser_fld-signoff-7 (on yser_fld-route-25 and its
-timing ECO yser_fld-eco-6) and yser_fld_eco-signoff-2, and are superseded once the build
-ends. On that layout both passed setup, hold, port budgets, clocks, electrical limits, IR
-drop, DRC, LVS, mutants and the rest, with two items open in `signoff/pending`: the routing
-check's top layer, a `tool:` row (the check counts the 36 signal bond pads, the top's
-ports, as wiring above Metal5; `make own-top-layer` stands in and passes), and gatesim's
-`test=modes` on the final netlist, a listed miss of the testbench, which expects a status
-bit to survive a scan shift.
+Every figure below for the rake and the top comes from the build's last start, at commit
+`c5066a0` (the top's sign-off was run a second time at that commit, after the rake's own run
+had ended; `make signoff` now orders the two):
+
+- rake: `SIGNOFF PASS` (rake-signoff-8);
+- top: `SIGNOFF OPEN` (yser_fld-signoff-11), 28 checks passed; open are only the two items
+  of `signoff/pending`: gatesim's `test=modes`, a listed miss of the testbench, which
+  expects a status bit to survive a scan shift, and the routing check's top layer, a
+  `tool:` row;
+- the own checks on the top pass except two: flat timing misses by 0.035 ns at slow from
+  the rake's `ds_sector[0]` to the combiner, and the strict antenna deck finds one gate at
+  ratio 402 on a rake output whose diode the router joined on Metal5 only.
+
+The changed chip (pilot-filter ECO) was still being built and signed off by that build at
+this landing; its figures below are from the last layout of the RTL before the queue change
+(yser_fld_eco-signoff-2) and are marked so.
 
 The RTL was frozen at commit `db24205`. It has changed twice since, each time for a
 reason from a run: the FIFO stores' reset (the recovery report of yser_fld-signoff-3) and
@@ -45,32 +51,32 @@ the Walsh chip queue (the failing bench run `colocated`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns (rake-signoff-6, new queue); top +0.111 ns (`u_rake/ds_sector[2]` to `u_combiner.in_hslot[1]`; the timing ECO read +0.111 ns); flat across both levels +0.053 ns; changed chip +0.206 ns, the weight stores timed over two cycles | rake-signoff-6, yser_fld-signoff-7, `make own-flat-timing`, yser_fld_eco-signoff-2 |
-| Hold at fast | 50 ps uncertainty | rake +0.030 ns (rake-signoff-6); top +0.100 ns in func and shift; flat +0.092 ns; changed chip +0.100 ns | rake-signoff-6, yser_fld-signoff-7, yser_fld_eco-signoff-2 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.794 to 3.309 ns, skew 0.516 ns at slow, 0.545 ns at typical, 0.498 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-7's parasitics |
-| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 66.2 ps against 150 ps in sign-off's clock check: passes | yser_fld-signoff-7 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +1.070 ns at slow); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-2) | yser_fld-signoff-7, yser_fld_eco-signoff-2 |
-| Shift-mode port skew | 1.2 ns | 0.996 ns at slow, 0.796 ns at typical, 0.661 ns at fast: passes | yser_fld-signoff-7 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.134 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels **-0.035 ns** (`u_rake/ds_sector[0]` to `u_combiner.in_i0[0]`, func only); changed chip, last layout: +0.206 ns | rake-signoff-8, yser_fld-signoff-11, `make own-flat-timing` on yser_fld-signoff-11, yser_fld_eco-signoff-2 |
+| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.054 ns in func, +0.100 ns in shift; flat +0.053 ns; changed chip, last layout: +0.100 ns | rake-signoff-8, yser_fld-signoff-11, yser_fld_eco-signoff-2 |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.975 to 3.441 ns, skew 0.466 ns at slow, 0.247 ns at typical, 0.151 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-11's parasitics |
+| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.1 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-11 |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.736 ns at slow, clk_sample port skew 0.270 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-2, last layout) | yser_fld-signoff-11 |
+| Shift-mode port skew | 1.2 ns | 0.848 ns at slow, 0.673 ns at typical, 0.547 ns at fast: passes | yser_fld-signoff-11 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench workload |
-| Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 37,069 with the four-chip queue | rake-place-3, yser_fld floorplan |
-| Square core at 53% | 53% of the final layout | 52.71% with the rake counted by its outline (43.08% by its cells), on a 2628.96 um core; changed chip 52.80% | `make own-utilization` on yser_fld-eco-6 and yser_fld-pilot-4 |
-| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um | yser_fld-signoff-7 |
-| SRAM band routability (review R1) | no overflow | first route 38 cells over, 0 after the repair; zero detailed-routing violations; E2 to E3 passes in sign-off | yser_fld-route-25, yser_fld-signoff-7 |
-| Scan | four chains through both levels | 15,037 flops, 44 lock-up latches; the shift simulation on the final netlists passes on both layouts | `make own-scan-shift` (seeds 1286370619 and 1887100560), `own-scan-shift-rake` (seed 561012365) |
+| Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 36,893 logic cells with the four-chip queue | rake-place-3, yser_fld floorplan, rake-signoff-8 |
+| Square core at 53% | 53% of the final layout | 52.67% with the rake counted by its outline (43.93% by its cells), on a 2628.96 um core; changed chip, last layout: 52.80% | `make own-utilization` on yser_fld-eco-9, yser_fld-pilot-4 |
+| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um | yser_fld-signoff-11 |
+| SRAM band routability (review R1) | no overflow | first route 40 cells over, 0 after the repair; zero detailed-routing violations; E2 to E3 passes in sign-off | yser_fld-route-27, yser_fld-signoff-11 |
+| Scan | four chains through both levels | 15,511 flops, 44 lock-up latches; the shift simulation on the final netlists passes | `make own-scan-shift` (seed 1195594927), `own-scan-shift-rake` (seed 635150794) |
 | Four-state reset | outputs known from reset | passes: 10 control outputs known from reset to 20 us, frozen and changed chip | `make own-xprop` |
-| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD in its sign-off (rake-signoff-6); top 1.71% on VDD and 1.45% on VSS, with the rake's 127 mW | rake-signoff-5, yser_fld-signoff-7 |
-| DRC, LVS | clean | rake: both pass, the kit's extra rules included (rake-signoff-6); top and changed chip: both pass, main and density decks (the extra rules are left out as at a release; their own run on this pass's GDS passes, 3 of 3 items; the deck's 362 minimum-area markers inside the rake's outline come from its black-box view, which drops the rake's via cells: in the whole GDS every marked shape is at or above the minimum, scripts/marker_areas.py) | rake-signoff-5, yser_fld-signoff-7, yser_fld_eco-signoff-2, yser_fld-extra-2 |
-| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-7 |
-| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck (`make own-antenna-strict-rake`, `-yser_fld`): the rake alone passes; the sealed top and the changed chip pass, 4 gates within the allowance of 220 on each, worst Ant.b_Metal4 203.0 against 200 (222.9 above it on the last pass's layout); the repair's last two nets got diodes beside their gates | rake-final-5, yser_fld-eco-6, yser_fld-pilot-4 |
-| Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-7, rake-signoff-6 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | not signed off, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,094 cells added, 6 moved, 2,318 nets rerouted), setup +0.206 ns, hold +0.100 ns, bench 10 of 10 at 96 core cycles a chip, equivalence, drc and lvs pass; own checks pass | yser_fld_eco-signoff-2, `runs/yser_fld-pilot-eco.rst` |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS (rake-signoff-6, the whole build); top and changed chip: not signed off, gatesim's modes test and the `tool:` row open on the last layout, the whole build's runs still running | rake-signoff-6, yser_fld-signoff-7, yser_fld_eco-signoff-2 |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD; top 1.78% on VDD and 1.51% on VSS, with the rake's 133 mW | rake-signoff-8, yser_fld-signoff-11 |
+| DRC, LVS | clean | rake: both pass, the kit's extra rules included; top: both pass, main and density decks (the extra rules are left out as at a release; their own run on the last pass's GDS passed, 3 of 3 items; its 362 minimum-area markers inside the rake's outline come from the deck's black-box view, `scripts/marker_areas.py`) | rake-signoff-8, yser_fld-signoff-11, yser_fld-extra-2 |
+| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-11 |
+| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck: the rake alone passes; the sealed top **fails**, two gates above the allowance of 220 at ratio 402 on Metal4 (one nor2 on the rake's `pil_sum_q[1]`, whose diode 22 um away joins the net on Metal5 only), 18 within it | rake-signoff-8, `make own-antenna-strict-rake`, `-yser_fld` on yser_fld-eco-9 |
+| Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-11, rake-signoff-8 |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | last layout (before the queue change): not signed off, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,094 cells added, 6 moved, 2,318 nets rerouted), setup +0.206 ns, hold +0.100 ns, bench 10 of 10 at 96 core cycles a chip (11 of 11 with the co-located case on the patched RTL), equivalence, drc and lvs pass; this build's ECO was still running at this landing | yser_fld_eco-signoff-2, `runs/yser_fld-pilot-eco.rst` |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open | rake-signoff-8, yser_fld-signoff-11 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
 TopMetal2, as nets above Metal5. `scripts/top_layer.py` (`make own-top-layer`) stands in for
-that item: it reads every wire and via of the signal and clock nets, and passes on both
-layouts (35,410 and 35,994 nets).
+that item: it reads every wire and via of the signal and clock nets, and passes (35,185 nets
+on yser_fld-eco-9).
 
 Release 1.0 is not made: `signoff run --release` allows nothing open, and gatesim's
 `test=modes` miss stays open on both chips.
@@ -137,7 +143,7 @@ puts the cones in with every other cell fixed. The changed chip has its own sign
 configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]` table;
 `scripts/macro_frozen.tcl` holds the macros and pads in place.
 
-On the closed database of this pass (yser_fld-eco-6) the ECO replaced the cones of the 192
+On the closed database of the last layout before the queue change (yser_fld-eco-6), the ECO replaced the cones of the 192
 weight-store registers (1,094 cells added, 58 of them fanout buffers, 510 removed) and kept
 all 269 macros and pads in place (yser_fld-pilot-4). Its functional constraints time the
 adder tree into the weight stores over two cycles (`eco/yser_fld_func.sdc`), since the
