@@ -122,9 +122,13 @@ Own checks on that layout:
    * - flat timing (``make own-flat-timing``)
      - **fails** at slow in func, -0.035 ns (TNS -0.084 ns), from ``u_rake/ds_sector[0]``
        through the top's decode to ``u_combiner.in_i0[0]``; hold +0.292 ns there, every other
-       corner and mode passes. The top's own timing, on the rake's view, reads that path
-       within its +0.134 ns: the view gives the rake's clock-to-output a little shorter than
-       the flat netlist does.
+       corner and mode passes. Sign-off of the top, on the rake's view, reads the same
+       path through ``ds_sector[0]`` at +0.222 ns (its worst path to that register comes
+       from ``ds_sector[2]``). The two differ at the first gate after the rake's pin: the
+       pin drives 0.522 pF of top wiring, and the view gives it 0.637 ns of slew and
+       ``_28402_`` (``sg13g2_inv_2``) 0.368 + 0.782 ns, where the flat netlist has the
+       rake's ``sg13g2_buf_4`` drive that load and reads 1.508 ns from its output to the
+       inverter's. The view's output slew is the optimistic part.
    * - strict antennas, rake
      - pass, no ratio at a limit
    * - strict antennas, top (``make own-antenna-strict-yser_fld``, 74 minutes)
@@ -133,7 +137,11 @@ Own checks on that layout:
        (``sg13g2_nor2_1``) on the rake's output ``pil_sum_q[1]``; its diode
        ``rake_edge_diode_223`` stands 22 um away and the router joined it to the net on
        Metal5 only, so while Metal4 is made the gate sees the net's Metal2 to Metal4 wiring
-       without it.
+       without it. Of the 366 diodes that the route stage puts beside the rake's pins, the
+       gates that the rake drives and the SRAMs' clock pins, legalisation left 197 more than
+       10 um and 149 more than 20 um from the pin they guard (up to 89 um), in the crowded
+       strip along the rake's edge; on the other nets the router still joined the diode
+       below the gate's top layer.
    * - failing inputs of the simulation, antenna, utilization, clock, timing and top-layer
        checks
      - each fails as it must
