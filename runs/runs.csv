@@ -73,3 +73,6 @@ yser_fld-signoff-10,yser_fld,sign-off,0.134,,0.053,,,,"partial, on yser_fld-eco-
 rake-signoff-8,rake,sign-off,0.438,,0.030,,0,1089103,"whole build at c5066a0, rake unchanged: SIGNOFF PASS (27 passed, record renewed with the same figures); 33 min"
 yser_fld-signoff-11,yser_fld,sign-off,0.134,,0.053,,0,643916,"whole build at c5066a0, on yser_fld-eco-9, run again after the rake's run had ended (--record): SIGNOFF OPEN (28 passed); open: gatesim test=modes (listed miss) and the routing tool row; clk_sample port skew 0.270 ns, shift port skew 0.848 ns; IR 1.78% VDD, 1.51% VSS; drc and lvs pass; 46 min"
 yser_fld-own-11,yser_fld,own checks,-0.035,-0.084,0.053,,,,"on yser_fld-signoff-11's parasitics and yser_fld-eco-9's GDS: flat timing fails at slow func (-0.035 ns, u_rake/ds_sector[0] to u_combiner.in_i0[0]); strict antennas fail (2 gates at ratio 402 on Metal4, pil_sum_q[1] whose diode joins at Metal5); clk_sample insertion 2.975 to 3.441 ns and skew 0.466 ns, utilization 52.67%, top layer, scan shift and four-state reset pass"
+yser_fld-pilot-5,yser_fld,functional ECO,0.130,0.000,0.053,0,0,,"whole build, on yser_fld-eco-9: 1096 cells in (60 fanout buffers), 510 out; first route 67 minutes (the detailed router at 4 to 8 Metal2 violations from its 13th to 42nd iteration, none at the 43rd); -0.006 ns after the cones' route, +0.128 after pass 1, +0.130 after pass 2"
+yser_fld_eco-signoff-3,yser_fld,sign-off,0.131,,0.053,,0,650481,"whole build at c5066a0, on yser_fld-pilot-5 (--record): SIGNOFF OPEN (29 passed); open: gatesim test=modes and the routing tool row; frozen and goals pass (1096 added, 1 moved, 2327 rerouted); bench 11 of 11; IR 1.78%; 45 min"
+yser_fld_eco-own-3,yser_fld,own checks,-0.043,-0.115,0.053,,,,"on yser_fld_eco-signoff-3: flat timing fails at slow func (-0.043 ns at the rake's edge, as the frozen chip); clk_sample, utilization 52.76%, top layer, scan shift, four-state reset and macro placement pass"

@@ -146,7 +146,19 @@ Own checks on that layout:
        checks
      - each fails as it must
 
-The changed chip's layout was still being built at this record's writing: the ECO's first
-route ran 70 minutes, its detailed router at four Metal2 violations from the 18th to the
-60th iteration before it ended at none, and the repair's second route followed. Its
-sign-off and the own checks on it have not run on this build.
+Changed chip (yser_fld-pilot-5, yser_fld_eco-signoff-3). The ECO's first route took 67
+minutes: its detailed router held 4 to 8 Metal2 violations from the 13th to the 42nd
+iteration and ended at none on the 43rd. Its timing repair, on the routed extraction, went
+from -0.006 ns to +0.128 ns and +0.130 ns. Sign-off (45 minutes)::
+
+   SIGNOFF OPEN yser_fld_eco (not signed off): 29 passed; open: gatesim, routing; not applicable: rebuilt, faults, record
+   frozen ports, pins, pin_order, outline: 0 changes
+   goals cells_added 1096 (at most 1600), cells_moved 1 (at most 2000), nets_rerouted 2327 (at most 3000)
+   bench: 11 of 11 runs pass, test=colocated among them; 96 core cycles a chip
+   setup +0.1308 ns at slow; hold +0.0535 ns in func and +0.1014 ns in shift at fast; IR 1.78% VDD
+
+Its own checks: flat timing fails as the frozen chip's does (-0.043 ns at the rake's edge,
+TNS -0.115 ns); the sample clock (insertion 2.975 to 3.441 ns, skew 0.466 ns), utilization
+(52.76%), the top layer, scan shift (seed 469687408), four-state reset and the macro check
+(269 macros and pads in place) pass. Its strict antenna run had not ended at this record's
+writing.

@@ -241,3 +241,37 @@ Own checks on the changed layout (``make signoff-eco``'s own part), all passing:
 for escaped names; hold +0.092 ns at fast), clk_sample skew 0.516 ns, utilization 52.80%,
 top layer (35,994 nets), scan shift through four chains (seed 1887100560), four-state reset,
 macro placement (269 macros and pads in place; a moved ``u_est_ram`` fails, as it must).
+
+yser_fld-pilot-5 (the whole build)
+----------------------------------
+
+The whole build from a clean checkout (``runs/whole-build.rst``) applied the ECO to the
+top's final database of that build, yser_fld-eco-9 (the new Walsh queue in the rake, the
+sample trunks on their macro-free paths, three timing-ECO passes). The cone copy found the
+same 192 register pins with a changed cone and 1,036 cells in the patched cones; 1,096 cells
+went in (60 fanout buffers) and 510 out. The first route took 67 minutes, its detailed
+router holding 4 to 8 Metal2 violations from the 13th to the 42nd iteration before it ended
+at none; the repair's route followed. On the routed extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Setup (ns)
+     - Hold (ns)
+   * - after the cones' route
+     - -0.006
+     - +0.053
+   * - after the first resizing pass's route
+     - +0.128
+     - +0.053
+   * - after the second
+     - +0.130
+     - +0.053
+
+Sign-off, yser_fld_eco-signoff-3: ``SIGNOFF OPEN`` with 29 checks passed and only the frozen
+chip's two open items (gatesim's ``test=modes`` and the routing ``tool:`` row); frozen items
+0 changes; goals 1,096 cells added, 1 moved, 2,327 nets rerouted; setup +0.131 ns; hold
++0.053 ns in func and +0.101 ns in shift; the bench's 11 runs pass, ``colocated`` among
+them. The own checks pass but flat timing, which misses by 0.043 ns at the rake's edge as
+on the frozen chip (whole-build record).

@@ -39,9 +39,10 @@ had ended; `make signoff` now orders the two):
   the rake's `ds_sector[0]` to the combiner, and the strict antenna deck finds one gate at
   ratio 402 on a rake output whose diode the router joined on Metal5 only.
 
-The changed chip (pilot-filter ECO) was still being built and signed off by that build at
-this landing; its figures below are from the last layout of the RTL before the queue change
-(yser_fld_eco-signoff-2) and are marked so.
+The changed chip (the pilot-filter ECO on the top's final database, yser_fld-pilot-5) comes
+from the same build: `SIGNOFF OPEN` (yser_fld_eco-signoff-3), 29 checks passed, with the same
+two open items as the frozen chip, its frozen items and goals passed; its own checks show the
+frozen chip's flat-timing miss (-0.043 ns).
 
 The RTL was frozen at commit `db24205`. It has changed twice since, each time for a
 reason from a run: the FIFO stores' reset (the recovery report of yser_fld-signoff-3) and
@@ -51,15 +52,15 @@ the Walsh chip queue (the failing bench run `colocated`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.134 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels **-0.035 ns** (`u_rake/ds_sector[0]` to `u_combiner.in_i0[0]`, func only); changed chip, last layout: +0.206 ns | rake-signoff-8, yser_fld-signoff-11, `make own-flat-timing` on yser_fld-signoff-11, yser_fld_eco-signoff-2 |
-| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.054 ns in func, +0.100 ns in shift; flat +0.053 ns; changed chip, last layout: +0.100 ns | rake-signoff-8, yser_fld-signoff-11, yser_fld_eco-signoff-2 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.134 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels **-0.035 ns** (`u_rake/ds_sector[0]` to `u_combiner.in_i0[0]`, func only); changed chip +0.131 ns (flat -0.043 ns), the weight stores timed over two cycles | rake-signoff-8, yser_fld-signoff-11, `make own-flat-timing` on yser_fld-signoff-11, yser_fld_eco-signoff-3 |
+| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.054 ns in func, +0.100 ns in shift; flat +0.053 ns; changed chip +0.053 ns in func, +0.101 ns in shift | rake-signoff-8, yser_fld-signoff-11, yser_fld_eco-signoff-3 |
 | Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.975 to 3.441 ns, skew 0.466 ns at slow, 0.247 ns at typical, 0.151 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-11's parasitics |
 | Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.1 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-11 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.736 ns at slow, clk_sample port skew 0.270 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-2, last layout) | yser_fld-signoff-11 |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.736 ns at slow, clk_sample port skew 0.270 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-3) | yser_fld-signoff-11, yser_fld_eco-signoff-3 |
 | Shift-mode port skew | 1.2 ns | 0.848 ns at slow, 0.673 ns at typical, 0.547 ns at fast: passes | yser_fld-signoff-11 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 36,893 logic cells with the four-chip queue | rake-place-3, yser_fld floorplan, rake-signoff-8 |
-| Square core at 53% | 53% of the final layout | 52.67% with the rake counted by its outline (43.93% by its cells), on a 2628.96 um core; changed chip, last layout: 52.80% | `make own-utilization` on yser_fld-eco-9, yser_fld-pilot-4 |
+| Square core at 53% | 53% of the final layout | 52.67% with the rake counted by its outline (43.93% by its cells), on a 2628.96 um core; changed chip 52.76% | `make own-utilization` on yser_fld-eco-9 and yser_fld-pilot-5 |
 | Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um | yser_fld-signoff-11 |
 | SRAM band routability (review R1) | no overflow | first route 40 cells over, 0 after the repair; zero detailed-routing violations; E2 to E3 passes in sign-off | yser_fld-route-27, yser_fld-signoff-11 |
 | Scan | four chains through both levels | 15,511 flops, 44 lock-up latches; the shift simulation on the final netlists passes | `make own-scan-shift` (seed 1195594927), `own-scan-shift-rake` (seed 635150794) |
@@ -69,8 +70,8 @@ the Walsh chip queue (the failing bench run `colocated`).
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-11 |
 | Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck: the rake alone passes; the sealed top **fails**, two gates above the allowance of 220 at ratio 402 on Metal4 (one nor2 on the rake's `pil_sum_q[1]`, whose diode 22 um away joins the net on Metal5 only), 18 within it | rake-signoff-8, `make own-antenna-strict-rake`, `-yser_fld` on yser_fld-eco-9 |
 | Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-11, rake-signoff-8 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | last layout (before the queue change): not signed off, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,094 cells added, 6 moved, 2,318 nets rerouted), setup +0.206 ns, hold +0.100 ns, bench 10 of 10 at 96 core cycles a chip (11 of 11 with the co-located case on the patched RTL), equivalence, drc and lvs pass; this build's ECO was still running at this landing | yser_fld_eco-signoff-2, `runs/yser_fld-pilot-eco.rst` |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open | rake-signoff-8, yser_fld-signoff-11 |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,096 cells added, 1 moved, 2,327 nets rerouted), setup +0.131 ns, hold +0.053 ns, bench 11 of 11 (the co-located case among them) at 96 core cycles a chip, equivalence, drc and lvs pass; 269 macros and pads in place; own checks as the frozen chip's (flat timing -0.043 ns) | yser_fld_eco-signoff-3, `runs/yser_fld-pilot-eco.rst` |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top and changed chip: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open | rake-signoff-8, yser_fld-signoff-11, yser_fld_eco-signoff-3 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
@@ -143,23 +144,23 @@ puts the cones in with every other cell fixed. The changed chip has its own sign
 configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]` table;
 `scripts/macro_frozen.tcl` holds the macros and pads in place.
 
-On the closed database of the last layout before the queue change (yser_fld-eco-6), the ECO replaced the cones of the 192
-weight-store registers (1,094 cells added, 58 of them fanout buffers, 510 removed) and kept
-all 269 macros and pads in place (yser_fld-pilot-4). Its functional constraints time the
+On the whole build's closed database (yser_fld-eco-9) the ECO replaced the cones of the 192
+weight-store registers (1,096 cells added, 60 of them fanout buffers, 510 removed) and kept
+all 269 macros and pads in place (yser_fld-pilot-5). Its functional constraints time the
 adder tree into the weight stores over two cycles (`eco/yser_fld_func.sdc`), since the
 operands hold from step 4 to step 5, which the patched RTL checks in every simulation. Its
 repair only resizes cells on the routed extraction, so that the nets keep their extracted
-loads: +0.059 ns after the cones' route, +0.159 ns after one pass (the last pass's
-buffering repair had ended at -1.610 ns). Its sign-off, yser_fld_eco-signoff-2, passes
-frozen ports, pins, pin order and outline, its goals (1,094 cells added, 6 moved, 2,318
-nets rerouted), setup (+0.206 ns), hold, equivalence with the patched synthesis, the bench
-(10 of 10 runs, 96 core cycles a chip), drc and lvs; open are the frozen chip's
+loads: -0.006 ns after the cones' route, +0.128 ns after the first pass and +0.130 ns after
+the second (an earlier buffering repair had ended at -1.610 ns). Its sign-off,
+yser_fld_eco-signoff-3, passes frozen ports, pins, pin order and outline, its goals (1,096
+cells added, 1 moved, 2,327 nets rerouted), setup (+0.131 ns), hold, equivalence with the
+patched synthesis, the bench (11 of 11 runs, 96 core cycles a chip), drc and lvs; open are the frozen chip's
 `test=modes` miss and the routing `tool:` row (`runs/yser_fld-pilot-eco.rst`).
 
 `make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
 filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
 SDC by mode (the functional one written out with the frozen constraints in place), the pad
-list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-2. Release
+list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-3. Release
 1.0 waits for a signed-off chip.
 
 ## Test command
