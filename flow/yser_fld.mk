@@ -62,7 +62,7 @@ yser_fld_previous.final := eco3
 yser_fld_result.eco := 5_route_eco.odb
 yser_fld_result.eco2 := 5_route_eco2.odb
 yser_fld_result.eco3 := 5_route_eco3.odb
-yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl clock_lengths.tcl)
+yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl clock_lengths.tcl rake_buffers.tcl)
 yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 yser_fld_FILES.eco3 = $(yser_fld_FILES.eco)
 # The last fill takes the plain fill cells from eight sites down, since the wider ones draw
@@ -80,9 +80,20 @@ yser_fld_eco_step = $(yser_fld_ECO) $(7) ECO_MODE=$(2) ECO_SDC=constraints/yser_
   ECO_IN=$(call results,yser_fld)/$(4) ECO_OUT=$(call results,yser_fld)/$(5) \
   openroad -exit -no_init -threads $(NUM_CORES) flow/yser_fld/$(1).tcl > $(yser_fld_ECO_LOGS)/$(6).log 2>&1 \
   || { tail -20 $(yser_fld_ECO_LOGS)/$(6).log; exit 1; }
-yser_fld_AFTER.eco = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt && \
-  $(call yser_fld_eco_step,eco_extract,func,func,5_route_ant.odb,,5_5_eco_func_rcx,SCAN_ENABLE_FREE=1 ECO_SPEF=$(call results,yser_fld)/5_5_eco_func.spef) && \
-  $(call yser_fld_eco_step,timing_eco,func,func,5_route_ant.odb,5_5_eco_func.odb,5_5_eco_func,SCAN_ENABLE_FREE=1 ECO_SPEF=$(call results,yser_fld)/5_5_eco_func.spef) && \
+# The pass opens with buffers at the rake's long outputs (rake_buffers.tcl), routed in
+# sessions of eco_route.tcl, so that the timing repair reads them extracted.
+yser_fld_RAKE_BUF = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_4_rake_buffers.rpt \
+  ECO_CLOCKS=$(call results,yser_fld)/5_4_rake_buf_clocks.txt
+yser_fld_AFTER.eco = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_5_timing_eco.rpt \
+    $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_4_rake_buffers.rpt $(call results,yser_fld)/5_4_rake_buf.odb && \
+  $(call yser_fld_eco_step,rake_buffers,func,func,5_route_ant.odb,5_4_rake_buf_placed.odb,5_4_rake_buffers,SCAN_ENABLE_FREE=1 $(yser_fld_RAKE_BUF)) && \
+  $(call yser_fld_eco_step,eco_route,func,func,5_4_rake_buf_placed.odb,5_4_rake_buf.odb,5_4_rake_buf_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_RAKE_BUF)) && \
+  for round in 1 2 3 4; do \
+    $(call yser_fld_eco_step,eco_route,func,func,5_4_rake_buf_placed.odb,5_4_rake_buf.odb,5_4_rake_buf_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4 $(yser_fld_RAKE_BUF)); \
+    if [ -f $(call results,yser_fld)/5_4_rake_buf.odb ]; then break; fi; \
+  done && \
+  $(call yser_fld_eco_step,eco_extract,func,func,5_4_rake_buf.odb,,5_5_eco_func_rcx,SCAN_ENABLE_FREE=1 ECO_SPEF=$(call results,yser_fld)/5_5_eco_func.spef) && \
+  $(call yser_fld_eco_step,timing_eco,func,func,5_4_rake_buf.odb,5_5_eco_func.odb,5_5_eco_func,SCAN_ENABLE_FREE=1 ECO_SPEF=$(call results,yser_fld)/5_5_eco_func.spef) && \
   $(call yser_fld_eco_step,eco_extract,shift,shift,5_5_eco_func.odb,,5_6_eco_shift_rcx,ECO_SPEF=$(call results,yser_fld)/5_6_eco_shift.spef) && \
   $(call yser_fld_eco_step,timing_eco,shift,shift,5_5_eco_func.odb,5_6_eco_shift.odb,5_6_eco_shift,ECO_SPEF=$(call results,yser_fld)/5_6_eco_shift.spef) && \
   cp $(call results,yser_fld)/5_6_eco_shift.odb $(call results,yser_fld)/5_7_eco_route.odb && \
