@@ -54,14 +54,16 @@ yser_fld_AFTER.route = cp $(call results,yser_fld)/5_route.odb $(call results,ys
 # diode beside the far gate of a 740 um net of the SRAM band's OR tree after the timing
 # repair, and the net's slew at slow rose to 2.664 ns against 2.507 (yser_fld-signoff-9);
 # no later repair saw it.
-yser_fld_STAGES := synth floorplan place dplace cts route eco eco2 eco3 final
+yser_fld_STAGES := synth floorplan place dplace cts route eco eco2 eco3 diodes final
 yser_fld_previous.eco := route
 yser_fld_previous.eco2 := eco
 yser_fld_previous.eco3 := eco2
-yser_fld_previous.final := eco3
+yser_fld_previous.diodes := eco3
+yser_fld_previous.final := diodes
 yser_fld_result.eco := 5_route_eco.odb
 yser_fld_result.eco2 := 5_route_eco2.odb
 yser_fld_result.eco3 := 5_route_eco3.odb
+yser_fld_result.diodes := 5_route_diodes.odb
 yser_fld_FILES.eco = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,timing_eco.tcl eco_common.tcl eco_route.tcl eco_extract.tcl clock_lengths.tcl rake_buffers.tcl)
 yser_fld_FILES.eco2 = $(yser_fld_FILES.eco)
 yser_fld_FILES.eco3 = $(yser_fld_FILES.eco)
@@ -136,6 +138,23 @@ yser_fld_AFTER.eco3 = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5
     if [ -f $(call results,yser_fld)/5_route_eco3.odb ]; then break; fi; \
   done && \
   cp $(call results,yser_fld)/5_route_eco3.odb $(call results,yser_fld)/5_route.odb
+
+# DIODES AT THE RAKE'S OUTPUT BUFFERS
+# Two of the buffers at the rake's outputs became the strict antenna deck's failing gates
+# (ratio 387.9 and 370.5 on Metal4, yser_fld-eco-10): the Metal4 that counts lies at the
+# rake's pin. A stage after the third pass puts a diode at each such pin, in a band of the
+# rake's halo opened for them, and routes the short nets again (rake_diodes.tcl).
+yser_fld_DIODES = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_14_rake_diodes.rpt \
+  ECO_CLOCKS=$(call results,yser_fld)/5_14_rake_diodes_clocks.txt
+yser_fld_FILES.diodes = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,rake_diodes.tcl eco_common.tcl eco_route.tcl clock_lengths.tcl)
+yser_fld_AFTER.diodes = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_14_rake_diodes.rpt $(call results,yser_fld)/5_route_diodes.odb && \
+  $(call yser_fld_eco_step,rake_diodes,func,func,5_route_eco3.odb,5_14_rake_diodes_placed.odb,5_14_rake_diodes,SCAN_ENABLE_FREE=1 $(yser_fld_DIODES)) && \
+  $(call yser_fld_eco_step,eco_route,func,func,5_14_rake_diodes_placed.odb,5_route_diodes.odb,5_14_rake_diodes_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_DIODES)) && \
+  for round in 1 2 3 4; do \
+    $(call yser_fld_eco_step,eco_route,func,func,5_14_rake_diodes_placed.odb,5_route_diodes.odb,5_14_rake_diodes_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4 $(yser_fld_DIODES)); \
+    if [ -f $(call results,yser_fld)/5_route_diodes.odb ]; then break; fi; \
+  done && \
+  cp $(call results,yser_fld)/5_route_diodes.odb $(call results,yser_fld)/5_route.odb
 
 yser_fld_FILES.final = $(yser_fld_COMMON)
 

@@ -348,3 +348,90 @@ its repair.
      - +0.096
      - +0.055
      - 9 of 1,885 clock nets changed length, at most 2.1 um
+
+Buffers at the rake's outputs (yser_fld-eco-10)
+-----------------------------------------------
+
+Two own checks failed on the whole build's layout (yser_fld-eco-9; whole-build record), both
+at the rake's outputs, which leave the rake from its own ``sg13g2_buf_4`` or smaller and run
+up to a millimetre across the top:
+
+- flat timing, -0.035 ns at slow from ``u_rake/ds_sector[0]`` to ``u_combiner.in_i0[0]``.
+  The rake's view gives its pin 0.637 ns of slew into the 0.522 pF of top wiring, where
+  flat timing has the rake's buffer drive that wire and reads 1.508 ns up to the first
+  gate's output; the top's repair, timing the view, saw +0.222 ns on that path;
+- the strict antenna deck, a nor2 on ``pil_sum_q[1]`` at ratio 402 on Metal4, guarded
+  only by the edge diode that the route stage had placed for it, legalised 22 um away and
+  joined on Metal5.
+
+The cause of both is the same: a top gate on a long net whose driver is inside the
+rake's abstract. The first timing-ECO pass now opens with ``flow/yser_fld/rake_buffers.tcl``:
+each rake output whose farthest load lies more than 100 um from its pin (x plus y) gets a
+buffer of the top's own (``sg13g2_buf_8`` past 500 um, ``sg13g2_buf_4`` below), placed
+just outside the rake's halo on the pin's side and legalised with every other cell held.
+The rake's pin then drives one buffer input over a short wire, which its view times
+truly, and every gate on the long wire has a driver that joins it on Metal1. The nets are
+routed by ``eco_route.tcl`` before the pass's extraction, so the repair reads them
+extracted::
+
+   [INFO FLW-0962] Buffers at the rake's outputs: 115 of them, for loads up to 1028 um from the pin.
+   [INFO FLW-0963] Farthest buffer from its rake pin after legalising: 94.5 um.
+   [INFO FLW-0984] Detailed route 1: 1 nets break the antenna rule.
+   [INFO FLW-0984] Detailed route 2: 0 nets break the antenna rule.
+   [INFO FLW-0989] Clock nets whose routed length changed: 28 of 1850; largest change: clknet_1_1_0_u_smp_buf.g_capture\[4\].u_capture_gate.gclk 174.12 um to 180.36 um.
+
+With the buffers in, the flow's own timing of the path through ``ds_sector[0]`` is the
+one that flat timing reads: after the first pass's route it stood at -0.328 ns (the
+combiner's ``in_i0`` and ``in_q1`` inputs, ten endpoints, TNS -9.1 ns), where the same pass
+had read +0.036 ns through the view before. The second pass repaired it (13 buffers, 14
+cells sized up, 2 pin swaps) and the third added margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - yser_fld-eco-9, setup / hold (ns)
+     - yser_fld-eco-10, setup / hold (ns)
+   * - before the first pass (extracted)
+     - -0.424 / -0.071
+     - -0.433 / -0.085
+   * - after the first pass's route
+     - +0.036 / +0.054
+     - -0.328 / +0.052
+   * - after the second pass's route
+     - +0.111 / +0.053
+     - +0.094 / +0.052
+   * - after the third pass's route
+     - +0.113 / +0.053
+     - +0.114 / +0.052
+
+On the layout that followed (yser_fld-signoff-12 and its own checks; whole-build record,
+Second build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - yser_fld-eco-9
+     - yser_fld-eco-10
+   * - sign-off setup at slow, func
+     - +0.134 ns
+     - +0.114 ns
+   * - flat timing, setup at slow, func (rake edge)
+     - **-0.035 ns** (-0.035 ns)
+     - +0.114 ns (+0.225 ns)
+   * - flat timing, hold at fast
+     - +0.053 ns
+     - +0.052 ns
+   * - strict antennas, gates above the allowance
+     - **2**, ratio 402 on Metal4
+     - see the whole-build record, Second build
+
+The eco_route step's line ``Global-route overflow before detailed routing: 89`` gives 89
+on every pass of both builds, and the report file that it sums is the same byte for byte
+in each pass (38,305 bytes), though each pass routed other nets (230, 632, 69 and 12 without
+wires). The router's own final report for the same step gives a total overflow of 0
+(``GRT-0096``), and detailed routing then ended with no violation. So the line does not
+measure the step's route; what the file holds was not settled here. The script is left as
+it is in this build, since a change to ``eco_route.tcl`` would rerun every timing-ECO pass,
+and the line is listed as a weakness of the flow's reporting.
