@@ -20,7 +20,7 @@ seen to pass.
      - 512 capture outputs, the write bus and controls (about 600 nets) crossed the 80 um gap between the bank columns, which offers about 230 usable vertical tracks.
      - high
      - The capture registers are AND-ed with the bank's one-hot select at E2 and OR-ed per channel, per column and across the gap, so one 64-bit bus leaves the band. E3 is a plain register beside the rake.
-     - Run yser_fld-place-7: global route with zero overflow in the band and gap; the E2 to E3 path has 4.358 ns of slack at the slow corner with placement parasitics (top placement record). Routed (yser_fld-route-21, yser_fld-route-25, and yser_fld-route-27 of the whole build): zero overflow after repair and zero detailed-routing violations. In sign-off (yser_fld-signoff-5, yser_fld-signoff-7, and yser_fld-signoff-11 of the whole build) timing passes; on the timing ECO's extraction, which equals sign-off's, the capture flops' paths to E3 keep 2.7 ns and more, and the bank reads, which missed by up to 0.45 ns, pass after the ECO delays each bank's capture branch (timing ECO record). Closed.
+     - Run yser_fld-place-7: global route with zero overflow in the band and gap; the E2 to E3 path has 4.358 ns of slack at the slow corner with placement parasitics (top placement record). Routed (yser_fld-route-21, yser_fld-route-25, and yser_fld-route-27 of the whole build): zero overflow after repair and zero detailed-routing violations. In sign-off (yser_fld-signoff-5, yser_fld-signoff-7, and yser_fld-signoff-11 and -13 of the whole build) timing passes; on the timing ECO's extraction, which equals sign-off's, the capture flops' paths to E3 keep 2.7 ns and more, and the bank reads, which missed by up to 0.45 ns, pass after the ECO delays each bank's capture branch (timing ECO record). Closed.
    * - R2
      - The pilot burst needs 97 words for 96 chips, and a timing step one chip earlier needs a word ahead. With one read slot per stream and frame, one early or late product per burst is wrong or the stream slips a chip per half slot.
      - medium
@@ -45,22 +45,22 @@ seen to pass.
      - The SPI domain was released through a synchronizer clocked by ``spi_sck``, which only runs inside frames, so the first two bits after reset were lost.
      - high
      - The SPI shifter and bit counter are reset asynchronously by ``rst_n`` or a high ``spi_cs_n``, with no synchronizer; ``spi_cs_n`` is timed as a recovery check.
-     - SPI bench run (passes): a write as the first access after ``rst_n`` rises, read back. Recovery on ``spi_cs_n`` in sign-off timing is not yet run.
+     - SPI bench run (passes): a write as the first access after ``rst_n`` rises, read back. In sign-off (yser_fld-signoff-13), ``spi_cs_n`` is timed into the SPI shifter's reset pins: removal +0.925 ns at slow in func (its hold report); recovery is among the same run's setup checks, which pass.
    * - R7
      - In shift mode the reset bits and ``spi_cs_n`` still drove resets, so a 1 shifting through DP_RESET cleared the core mid-load.
      - medium
      - In test mode every internal reset follows ``rst_n`` alone.
-     - Scan shift simulation through all four chains on the final netlists of both levels, with random data through every reset bit (``make own-scan-shift``): passes on yser_fld-eco-4 (15,037 flops, seed 2041951911), on yser_fld-eco-6 (seed 1286370619), on the changed chip, yser_fld-pilot-4 (seed 1887100560), and on the whole build's yser_fld-eco-9 (15,511 flops, seed 1195594927).
+     - Scan shift simulation through all four chains on the final netlists of both levels, with random data through every reset bit (``make own-scan-shift``): passes on yser_fld-eco-4 (15,037 flops, seed 2041951911), on yser_fld-eco-6 (seed 1286370619), on the changed chip, yser_fld-pilot-4 (seed 1887100560), on the whole build's yser_fld-eco-9 (15,511 flops, seed 1195594927) and on its final yser_fld-eco-11 (seed 53963973).
    * - R8
      - A 2.45 mm die could not hold a 1.95 mm core once bond pad, seal-ring offset, pad and core ring (337 um a side) were counted.
      - medium
      - The die is the core plus 0.68 mm.
-     - Top floorplan record: 340 um a side; since yser_fld-route-18 a 2628.96 um core in a 3309.60 um die. DRC of the sealed, filled top passes in yser_fld-signoff-7, yser_fld_eco-signoff-2 and the whole build's yser_fld-signoff-11.
+     - Top floorplan record: 340 um a side; since yser_fld-route-18 a 2628.96 um core in a 3309.60 um die. DRC of the sealed, filled top passes in yser_fld-signoff-7, yser_fld_eco-signoff-2 and the whole build's yser_fld-signoff-11 and -13.
    * - R9
      - The core was sized for 53% at the first synthesis, but scan, the tree and repair add about 30%, so the final layout would sit near 59%.
      - medium
      - 53% is measured on the final layout, and the core is sized from the area after scan and repair.
-     - Utilization script on the final layout (``make own-utilization``): 52.67% with the rake counted by its outline on the whole build's yser_fld-eco-9, 52.71% on yser_fld-eco-6 and 52.80% on the changed chip (pass; 52.67% on yser_fld-eco-4, 52.44% on yser_fld-route-19; yser_fld-route-17 read 54.29% before the core was sized from its cell area).
+     - Utilization script on the final layout (``make own-utilization``): 52.71% with the rake counted by its outline on the whole build's final yser_fld-eco-11 (52.67% on its yser_fld-eco-9), 52.71% on yser_fld-eco-6 and 52.80% on the changed chip (pass; 52.67% on yser_fld-eco-4, 52.44% on yser_fld-route-19; yser_fld-route-17 read 54.29% before the core was sized from its cell area).
    * - S1
      - The strobe reached the time base directly while samples waited in the FIFO and the write slot, so the offset between system time and stored samples changed by up to two chips from one start to the next.
      - high
@@ -75,7 +75,7 @@ seen to pass.
      - Scan capture between clock domains was timed in neither mode, because shift held ``scan_en`` at 1.
      - medium
      - Both ``clk_mux`` instances are selected by ``test_mode`` alone; the shift constraints fix only ``test_mode``.
-     - Shift-mode timing at sign-off: setup and hold pass (yser_fld-signoff-7 and yser_fld-signoff-11, hold +0.100 ns at fast; missed by up to 0.264 ns in yser_fld-signoff-1 and by 0.027 ns in yser_fld-signoff-6). The shift-mode port skew of clk_core is 0.848 ns at slow against 1.2 ns in yser_fld-signoff-11 (0.996 ns in yser_fld-signoff-7), with no register over, since the late leaves' registers move to leaves near the target (1.549 ns in yser_fld-signoff-5, 2.050 ns in yser_fld-signoff-3). Closed.
+     - Shift-mode timing at sign-off: setup and hold pass (yser_fld-signoff-7, yser_fld-signoff-11 and yser_fld-signoff-13, hold +0.101 ns at fast; missed by up to 0.264 ns in yser_fld-signoff-1 and by 0.027 ns in yser_fld-signoff-6). The shift-mode port skew of clk_core is 0.863 ns at slow against 1.2 ns in yser_fld-signoff-13 (0.848 ns in yser_fld-signoff-11, 0.996 ns in yser_fld-signoff-7), with no register over, since the late leaves' registers move to leaves near the target (1.549 ns in yser_fld-signoff-5, 2.050 ns in yser_fld-signoff-3). Closed.
    * - S4
      - A reassigned finger averaged its new path with the old path's pilot estimate, giving a weight of the wrong sign for a half slot.
      - medium

@@ -271,7 +271,7 @@ in both.
 ``make pad-list-eco PAD_LIST_RUN=<run>`` writes the pad list again from the changed chip's
 final database, the named sign-off run's parasitics and the constraints of both modes
 (``make pad-list`` does so for the frozen chip). The committed list comes from
-yser_fld_eco-signoff-2.
+yser_fld_eco-signoff-5.
 
 Open items
 ----------
@@ -280,7 +280,8 @@ Neither the frozen nor the changed chip is signed off: each sign-off run ends wi
 items open, the routing check's top layer, a ``tool:`` row for the bond pads that are the
 ports (the project's own check of the top layer stands in and passes), and gatesim's
 ``test=modes`` on the final netlist, a listed miss of the testbench, which expects a status
-bit to survive a scan shift. Setup, hold, port budgets, clocks, IR drop, DRC, LVS and the
-project's own checks pass. The README's status paragraph and ``signoff/pending`` give each
-figure and the run that measured it. The pad list states the run whose layout and
-parasitics its slacks come from.
+bit to survive a scan shift. ``signoff run --release``, which takes no pending row, fails on
+those two items and passes the rest. Setup, hold, port budgets, clocks, IR drop, DRC, LVS
+and the project's own checks pass (the changed chip's strict antenna run had not ended at this commit). The release note (Yser-FLD release 1.0),
+the README's status paragraph and ``signoff/pending`` give each figure and the run that
+measured it. The pad list states the run whose layout and parasitics its slacks come from.

@@ -76,3 +76,17 @@ yser_fld-own-11,yser_fld,own checks,-0.035,-0.084,0.053,,,,"on yser_fld-signoff-
 yser_fld-pilot-5,yser_fld,functional ECO,0.130,0.000,0.053,0,0,,"whole build, on yser_fld-eco-9: 1096 cells in (60 fanout buffers), 510 out; first route 67 minutes (the detailed router at 4 to 8 Metal2 violations from its 13th to 42nd iteration, none at the 43rd); -0.006 ns after the cones' route, +0.128 after pass 1, +0.130 after pass 2"
 yser_fld_eco-signoff-3,yser_fld,sign-off,0.131,,0.053,,0,650481,"whole build at c5066a0, on yser_fld-pilot-5 (--record): SIGNOFF OPEN (29 passed); open: gatesim test=modes and the routing tool row; frozen and goals pass (1096 added, 1 moved, 2327 rerouted); bench 11 of 11; IR 1.78%; 45 min"
 yser_fld_eco-own-3,yser_fld,own checks,-0.043,-0.115,0.053,,,,"on yser_fld_eco-signoff-3: flat timing fails at slow func (-0.043 ns at the rake's edge, as the frozen chip); clk_sample, utilization 52.76%, top layer, scan shift, four-state reset and macro placement pass"
+rake-signoff-9,rake,sign-off,0.438,,0.030,,0,1089103,"second build at 0c7c126, rake unchanged: SIGNOFF PASS (27 passed), the same figures as rake-signoff-8; 31 min"
+rake-release-1,rake,sign-off,0.438,,0.030,,0,1089103,"signoff run --release on the rake's layout of rake-signoff-9: SIGNOFF PASS (28 passed)"
+yser_fld-eco-10,yser_fld,timing ECO,0.114,0.000,0.052,0,0,,"115 buffers of the top's own at the rake's outputs with loads over 100 um from the pin (farthest 94.5 um from its pin), routed before the first pass; -0.433 before, -0.328 after pass 1's route (the combiner's in_i0 through ds_sector[0], now timed through a real driver), +0.094 after pass 2, +0.114 after pass 3"
+yser_fld-signoff-12,yser_fld,sign-off,0.114,,0.052,,0,646333,"second build at 0c7c126, on yser_fld-eco-10: SIGNOFF OPEN (28 passed); open: gatesim test=modes and the routing tool row; clk_sample port skew 0.262 ns, shift port skew 0.864 ns; IR 1.78% VDD; 47 min"
+yser_fld-own-12,yser_fld,own checks,0.114,0.000,0.052,,,,"on yser_fld-signoff-12: flat timing passes (+0.114 ns, rake edge +0.225 ns; was -0.035); strict antennas fail, 6 violations at two of the new buffers' inputs (387.9 and 370.5 on Metal4); clk_sample, utilization 52.70%, top layer, scan shift, four-state reset pass"
+yser_fld-release-1,yser_fld,sign-off,0.114,,0.052,,0,,"signoff run --release on yser_fld-eco-10: SIGNOFF FAIL (29 passed); failed gatesim (test=modes) and routing (top_layer), the two pending rows, which a release run does not take"
+yser_fld-pilot-6,yser_fld,functional ECO,0.161,0.000,0.052,0,0,,"on yser_fld-eco-10: 1096 cells in (60 fanout buffers), 510 out; first route 33 min; -0.244 after the cones' route, +0.161 after pass 1, +0.161 after pass 2; its sign-off (yser_fld_eco-signoff-4) stopped with the build"
+yser_fld-eco-11,yser_fld,timing ECO,0.114,0.000,0.052,0,0,,"diodes stage on yser_fld-eco-10: 115 diodes at the rake's pins of the output buffers, in a band of the halo (farthest 13.9 um from its pin); one detailed-routing round, no antenna net; setup and hold unchanged"
+rake-signoff-10,rake,sign-off,0.438,,0.030,,0,1089103,"second build at a03a9f0, rake unchanged: SIGNOFF PASS (27 passed); 28 min"
+yser_fld-signoff-13,yser_fld,sign-off,0.114,,0.052,,0,646959,"second build at a03a9f0, on yser_fld-eco-11: SIGNOFF OPEN (28 passed); open: gatesim test=modes (listed miss) and the routing tool row; clk_sample port skew 0.263 ns, shift port skew 0.863 ns; IR 1.78% VDD, 1.51% VSS; drc and lvs pass; 56 min"
+yser_fld-own-13,yser_fld,own checks,0.114,0.000,0.052,,,,"on yser_fld-signoff-13 and yser_fld-eco-11's GDS: every own check passes: flat timing (+0.114 ns, rake edge +0.213 ns, hold +0.052 ns), strict antennas (none above the allowance, 18 within, worst 202.3), clk_sample insertion 2.977 to 3.441 ns and skew 0.464 ns, utilization 52.71%, top layer, scan shift, four-state reset"
+yser_fld-pilot-7,yser_fld,functional ECO,0.106,0.000,0.052,0,0,,"on yser_fld-eco-11: 1096 cells in (60 fanout buffers), 510 out; first route 49 min (the detailed router held 32 to 14 violations from its 8th to 17th iteration, none at the 18th); -0.106 after the cones' route, +0.064 after pass 1, +0.106 after pass 2"
+yser_fld_eco-signoff-5,yser_fld,sign-off,0.106,,0.052,,0,653485,"second build at a03a9f0, on yser_fld-pilot-7 (--record): SIGNOFF OPEN (29 passed); open: gatesim test=modes and the routing tool row; frozen and goals pass (1096 added, 0 moved, 2376 rerouted); bench 11 of 11; clk_sample port skew 0.263 ns, shift 0.859 ns; IR 1.78%; drc and lvs pass; 60 min"
+yser_fld_eco-release-1,yser_fld,sign-off,,,,,,,"signoff run --release on yser_fld-pilot-7, started before its sealed GDS was written in full: drc and lvs failed on the mismatch between database and GDS (22055 shapes, 2234 cells), gatesim and routing on the pending rows; void for drc and lvs"

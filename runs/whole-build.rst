@@ -162,3 +162,120 @@ TNS -0.115 ns); the sample clock (insertion 2.975 to 3.441 ns, skew 0.466 ns), u
 (52.76%), the top layer, scan shift (seed 469687408), four-state reset and the macro check
 (269 macros and pads in place) pass. Its strict antenna run had not ended at this record's
 writing.
+
+Second build: the rake's outputs
+--------------------------------
+
+The two own checks that failed above share a cause at the rake's outputs (timing-ECO record,
+Buffers at the rake's outputs). The same tree (``/var/cache`` clean clone, every stage kept
+by content) was taken on by the same command after each fix:
+
+- 08:26, ``0c7c126``: a buffer of the top's own at each rake output whose loads lie more
+  than 100 um from its pin (115 of 188), placed and routed at the start of the first
+  timing-ECO pass. The three passes ran again (yser_fld-eco-10), then the final stage, the
+  pilot-filter ECO and every sign-off step. The rake's sign-off ran again on its unchanged
+  layout (rake-signoff-9, SIGNOFF PASS, the same figures).
+- 10:49, ``a03a9f0``: the strict antenna deck found the fault moved to two of the new
+  buffers; a diode at each buffered rake pin, in a stage of its own after the third pass
+  (``diodes``, yser_fld-eco-11). The build was stopped while the changed chip's sign-off
+  (on yser_fld-pilot-6) and its strict antenna run were under way, and resumed.
+
+On yser_fld-eco-10, at ``0c7c126`` (top sign-off yser_fld-signoff-12, 47 minutes)::
+
+   SIGNOFF OPEN yser_fld (not signed off): 28 passed; open: gatesim, routing; not applicable: frozen, rebuilt, faults, record
+   setup +0.1140 ns at slow (func), hold +0.0522 ns in func and +0.1011 ns in shift at fast
+   clocks port_skew/func/slow_1p08V_125C/clk_sample 0.26244 ns (at most 0.76293)
+   clocks port_skew/shift/slow_1p08V_125C/clk_core 0.86353 ns (at most 1.2), 0 of 4598 port registers over
+   ir drop/VDD 1.7758 %, drop/VSS 1.5068 % (at most 2); drc 3 of 3, lvs 27 of 27 passed
+
+Own checks on it: flat timing passes in both modes at every corner (setup +0.114 ns at
+slow in func, +0.225 ns at the rake's edge, where it had read -0.035 ns; hold +0.052 ns at
+fast); the sample clock passes (insertion 2.977 to 3.441 ns, skew 0.464 ns at slow);
+utilization 52.70%, the top layer (35,318 nets), scan shift (seed 464752795) and four-state
+reset pass; the strict antenna deck fails with 6 violations at the inputs of two of the
+new buffers, ratio 387.9 and 370.5 on Metal4 (74 minutes).
+
+The pilot-filter ECO on yser_fld-eco-10 (yser_fld-pilot-6) put in the same cones (1,096
+cells in, 60 of them fanout buffers, 510 out); its first route took 33 minutes and two
+detailed-routing rounds, and its repair went from -0.244 ns after that route to +0.161 ns
+after the first pass and +0.161 ns after the second, hold +0.052 ns. Its sign-off was
+stopped with the build.
+
+Release runs on that layout (``signoff run --release``, each with its own ``--out``):
+
+- ``signoff/rake.toml``: SIGNOFF PASS, 28 passed (rake-release-1).
+- ``signoff/yser_fld.toml`` on yser_fld-eco-10: gatesim and routing FAIL, since a release
+  run takes no pending row; every other group that had ended when the build was resumed
+  passed (yser_fld-release-1).
+
+On yser_fld-eco-11, at ``a03a9f0`` (the diodes stage: 115 diodes at the buffered rake
+pins, routed in one round with no antenna net; setup +0.114 ns and hold +0.052 ns after its
+route, as before it). Rake sign-off rake-signoff-10 (28 minutes)::
+
+   SIGNOFF PASS rake: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+
+Top sign-off yser_fld-signoff-13 (56 minutes, beside the changed chip's route)::
+
+   SIGNOFF OPEN yser_fld (not signed off): 28 passed; open: gatesim, routing; not applicable: frozen, rebuilt, faults, record
+   setup/func/slow_1p08V_125C 0.11363 ns, u_time_base.frame_cycle[0]$_DFF_PN0_/Q to u_smp_buf.write_word[40]$_DFFE_PN0P_/D
+   hold +0.0522 ns in func, +0.1011 ns in shift at fast; output_setup/func/slow +0.8138 ns
+   port_skew/func/slow_1p08V_125C/clk_sample 0.26251 ns (at most 0.76293)
+   port_skew/shift/slow_1p08V_125C/clk_core 0.86328 ns (at most 1.2), 0 of 4598 port registers over
+   drop/VDD 1.7758 %, drop/VSS 1.5068 % (at most 2); drc 3 of 3, lvs 27 of 27; mutants 90.0% and 85.0%
+
+Own checks on it, every one passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - flat timing (``make own-flat-timing``)
+     - pass in both modes at every corner: setup +0.114 ns at slow in func, +0.213 ns at the
+       rake's edge; hold +0.052 ns at fast
+   * - strict antennas, top (81 minutes)
+     - pass: no gate above the allowance, 18 within it (worst ratio 202.3 on Metal3, at the
+       same places as on yser_fld-eco-9)
+   * - strict antennas, rake
+     - pass, no ratio at a limit
+   * - sample clock
+     - pass: insertion 2.977 to 3.441 ns, skew 0.464 ns at slow, 0.251 ns at typical,
+       0.167 ns at fast
+   * - utilization
+     - pass, 52.71% (43.97% with the rake by its cells)
+   * - top layer
+     - pass, no wiring above Metal5 on 35,318 nets
+   * - scan shift, top and rake
+     - pass, 15,511 flops (seed 53963973); rake 10,913 (seed 759471040)
+   * - four-state reset
+     - pass, 10 control outputs known from reset to 20 us
+   * - failing inputs
+     - each fails as it must
+
+The layout picture (``runs/yser_fld-final.png``) is drawn from the sealed, filled GDS of
+this layout by ``python3 scripts/picture.py build/yser_fld/gds/yser_fld.gds
+runs/yser_fld-final.png --lyp $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+--layers 10/0,30/0,50/0,67/0,126/0,134/0,39/0`` (Metal2 to Metal5, the top metals and the
+seal ring's outline layer), with the kit's klayout module.
+
+The changed chip on yser_fld-eco-11 (yser_fld-pilot-7; pilot-filter ECO record) and its
+sign-off yser_fld_eco-signoff-5 (60 minutes)::
+
+   SIGNOFF OPEN yser_fld_eco (not signed off): 29 passed; open: gatesim, routing; not applicable: rebuilt, faults, record
+   frozen ports, pins, pin_order, outline: 0 changes
+   goals cells_added 1096 (at most 1600), cells_moved 0 (at most 2000), nets_rerouted 2376 (at most 3000)
+   setup/func/slow_1p08V_125C 0.10562 ns; hold +0.0522 ns in func, +0.1011 ns in shift at fast
+   port_skew clk_sample 0.26264 ns, shift clk_core 0.85895 ns at slow; drop/VDD 1.776 %, drop/VSS 1.5069 %
+   bench 11 of 11 runs, 96 core cycles a chip; drc and lvs pass
+
+Its own checks: flat timing passes (+0.106 ns at slow, +0.212 ns at the rake's edge, hold
++0.052 ns at fast), the sample clock (insertion 2.977 to 3.441 ns, skew 0.464 ns),
+utilization (52.80%), the top layer (35,904 nets), scan shift (seed 680533234), four-state
+reset and the macro check (269 macros and pads in place) pass; its strict antenna run had not ended at this record's writing.
+
+A first ``signoff run --release`` of the changed chip (yser_fld_eco-release-1) was started
+a few seconds before the changed chip's sealed GDS had been written in full, and compared
+the database of yser_fld-pilot-7 with a GDS that was not its own: drc and lvs failed on
+22,055 shapes and 2,234 cells that differ between the two, and gatesim and routing on the
+two pending rows. Its drc and lvs outcome says nothing of the layout; the run was repeated
+on the finished GDS (yser_fld_eco-release-2): it had not ended at this record's writing.

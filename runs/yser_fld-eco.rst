@@ -423,9 +423,24 @@ Second build):
    * - flat timing, hold at fast
      - +0.053 ns
      - +0.052 ns
-   * - strict antennas, gates above the allowance
-     - **2**, ratio 402 on Metal4
-     - see the whole-build record, Second build
+   * - strict antennas, above the allowance
+     - **2** violations, ratio 402 on Metal4 (the nor2 on ``pil_sum_q[1]``)
+     - **6** violations, ratio 387.9 and 370.5 on Metal4, at the inputs of two of the new
+       buffers, ``rake_out_buf_pil_diff_i_1_`` and ``rake_out_buf_pil_sum_q_1_``
+
+The antenna fault moved with the gate: the buffer on ``pil_sum_q[1]`` reads nearly the
+figure that the nor2 read on the same net (370.5 against 402), over a short net of its own.
+So the Metal4 that counts lies at the rake's pin, whose driver inside the rake joins it
+above Metal4, and not on the top's long wire; the top's router sees no antenna figure in
+the rake's abstract and cannot find it. A stage after the third pass (``diodes``,
+``flow/yser_fld/rake_diodes.tcl``) therefore puts a diode at the rake's pin of each buffer.
+Beside the buffers the rows east of the rake were full: legalised next to them, 83 of the
+115 diodes landed more than 5 um away, up to 48 um. The halo's blockages are drawn again
+with a band next to the rake left open (one row above and below, 10.08 um beside it), and
+the diodes go on free sites of that band, fixed, at most 13.9 um from their pins (a trial
+on yser_fld-eco-10's database)::
+
+   [INFO FLW-0969] Diodes at the rake's pins of its output buffers: 115 of 115; farthest 13.9 um from its pin.
 
 The eco_route step's line ``Global-route overflow before detailed routing: 89`` gives 89
 on every pass of both builds, and the report file that it sums is the same byte for byte

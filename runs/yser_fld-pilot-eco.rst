@@ -275,3 +275,32 @@ chip's two open items (gatesim's ``test=modes`` and the routing ``tool:`` row); 
 +0.053 ns in func and +0.101 ns in shift; the bench's 11 runs pass, ``colocated`` among
 them. The own checks pass but flat timing, which misses by 0.043 ns at the rake's edge as
 on the frozen chip (whole-build record).
+
+Second build: on the buffered top (yser_fld-pilot-6 and -7)
+-----------------------------------------------------------
+
+The second build (whole-build record, Second build) applied the ECO twice more, each time to
+the top's new final database; the cone copy found the same 192 register pins each time,
+and 1,096 cells went in (60 fanout buffers) and 510 out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - yser_fld-pilot-6, on yser_fld-eco-10 (ns)
+     - yser_fld-pilot-7, on yser_fld-eco-11 (ns)
+   * - first route
+     - 33 minutes, two detailed-routing rounds
+     - 49 minutes, two rounds; the detailed router held 32 to 14 violations from its 8th to
+       its 17th iteration and ended at none on the 18th
+   * - after the cones' route, setup / hold
+     - -0.244 / +0.052
+     - -0.106 / +0.052
+   * - after the first resizing pass's route
+     - +0.161 / +0.052
+     - +0.064 / +0.052
+   * - after the second
+     - +0.161 / +0.052
+     - +0.106 / +0.052
+
+The sign-off of yser_fld-pilot-6 was stopped with the build when the diodes stage went in.

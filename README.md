@@ -9,40 +9,49 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the routed top of the whole build (yser_fld-eco-9): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
+![the routed top of the whole build (yser_fld-eco-11): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
 
-**Status: not signed off.** The last pass found a functional fault in the rake (six fingers
-on one delay overflowed a finger's Walsh chip queue; `runs/function.rst`, Co-located
-fingers), and the fix reaches every layout. Everything was therefore built again from a
-clean checkout with an empty `build/` (`make -j4 signoff NUM_CORES=8 SIGNOFF_JOBS=6
-SIGNOFF_RECORD=1`, `runs/whole-build.rst`). That build found two faults in the top's layout,
-each fixed at its cause, and the build went on from the stage that the fix touched:
+**Status: the rake is signed off; the top and the changed chip are not.** Everything was
+built from a clean checkout with an empty `build/` (`make -j4 signoff NUM_CORES=8
+SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`, `runs/whole-build.rst`), and taken on by the same command
+after each fix that a run showed, with every stage whose inputs' content was unchanged
+kept. Each fix was made at its cause:
 
-- The sample clock's trunks to the east and south-east islands ran straight across the
-  rake, which the router cannot cross. It took them round in 4.4 and 5.2 mm, and sign-off
-  read 2.848 ns of slew at a trunk repeater and a clk_sample port skew of 1.064 ns
-  (yser_fld-signoff-8). The trunks now take the shortest path that crosses no macro
-  (yser_fld-cts-17; `runs/yser_fld-cts.rst`, Sample trunks round the rake).
-- The second timing-ECO pass's antenna repair left one net of the SRAM band's OR tree at
-  2.664 ns of slew; a third pass mends it (yser_fld-eco-9).
+- The sample clock's trunks ran across the rake, which the router cannot cross, and were
+  taken round in 4.4 and 5.2 mm (yser_fld-signoff-8: trunk slew 2.848 ns, clk_sample port
+  skew 1.064 ns). They now take the shortest path that crosses no macro (yser_fld-cts-17).
+- The second timing-ECO pass left one net of the SRAM band's OR tree at 2.664 ns of slew;
+  a third pass mends it (yser_fld-eco-9).
+- Flat timing missed by 0.035 ns at the rake's `ds_sector[0]`: the rake's view times its
+  pin into 0.522 pF of top wiring more kindly than the flat netlist does. A buffer of the
+  top's own now takes each rake output whose loads lie more than 100 um from the pin (115
+  of 188), and flat timing reads +0.114 ns (yser_fld-eco-10; `runs/yser_fld-eco.rst`,
+  Buffers at the rake's outputs).
+- The strict antenna deck found a gate on a rake output at ratio 402, and then two of the
+  new buffers at 387.9 and 370.5: the Metal4 that counts lies at the rake's pin. A diode
+  now stands at each buffered pin, in a band of the rake's halo (yser_fld-eco-11).
 
 Every figure below for the rake and the top comes from the build's last start, at commit
-`c5066a0` (the top's sign-off was run a second time at that commit, after the rake's own run
-had ended; `make signoff` now orders the two):
+`a03a9f0`:
 
-- rake: `SIGNOFF PASS` (rake-signoff-8);
-- top: `SIGNOFF OPEN` (yser_fld-signoff-11), 28 checks passed; open are only the two items
+- rake: `SIGNOFF PASS` (rake-signoff-10), and `signoff run --release` passes too
+  (rake-release-1, on the same layout);
+- top: `SIGNOFF OPEN` (yser_fld-signoff-13), 28 checks passed; open are only the two items
   of `signoff/pending`: gatesim's `test=modes`, a listed miss of the testbench, which
   expects a status bit to survive a scan shift, and the routing check's top layer, a
-  `tool:` row;
-- the own checks on the top pass except two: flat timing misses by 0.035 ns at slow from
-  the rake's `ds_sector[0]` to the combiner, and the strict antenna deck finds one gate at
-  ratio 402 on a rake output whose diode the router joined on Metal5 only.
+  `tool:` row. `signoff run --release`, which takes no pending row, fails on exactly those
+  two (yser_fld-release-1, on yser_fld-eco-10, the layout before the diodes);
+- the own checks on the top all pass: flat timing across both levels (+0.114 ns setup at
+  slow, +0.052 ns hold at fast), the sample clock, utilization, the top layer, scan shift,
+  four-state reset, and the strict antenna deck (no gate above the allowance; 18 within it,
+  worst ratio 202.3).
 
-The changed chip (the pilot-filter ECO on the top's final database, yser_fld-pilot-5) comes
-from the same build: `SIGNOFF OPEN` (yser_fld_eco-signoff-3), 29 checks passed, with the same
-two open items as the frozen chip, its frozen items and goals passed; its own checks show the
-frozen chip's flat-timing miss (-0.043 ns).
+The changed chip (the pilot-filter ECO on the top's final database, yser_fld-pilot-7) comes
+from the same start: `SIGNOFF OPEN` (yser_fld_eco-signoff-5), 29 checks passed, with the
+same two open items as the frozen chip; its frozen items (ports, pins, pin order, outline)
+and its goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted). Its own checks pass:
+flat timing (+0.106 ns), the sample clock, utilization (52.80%), the top layer, scan shift,
+four-state reset, the macro check (269 macros and pads in place); its strict antenna run had not ended at this commit.
 
 The RTL was frozen at commit `db24205`. It has changed twice since, each time for a
 reason from a run: the FIFO stores' reset (the recovery report of yser_fld-signoff-3) and
@@ -52,35 +61,41 @@ the Walsh chip queue (the failing bench run `colocated`).
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.134 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels **-0.035 ns** (`u_rake/ds_sector[0]` to `u_combiner.in_i0[0]`, func only); changed chip +0.131 ns (flat -0.043 ns), the weight stores timed over two cycles | rake-signoff-8, yser_fld-signoff-11, `make own-flat-timing` on yser_fld-signoff-11, yser_fld_eco-signoff-3 |
-| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.054 ns in func, +0.100 ns in shift; flat +0.053 ns; changed chip +0.053 ns in func, +0.101 ns in shift | rake-signoff-8, yser_fld-signoff-11, yser_fld_eco-signoff-3 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.975 to 3.441 ns, skew 0.466 ns at slow, 0.247 ns at typical, 0.151 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-11's parasitics |
-| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.1 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-11 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.736 ns at slow, clk_sample port skew 0.270 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-3) | yser_fld-signoff-11, yser_fld_eco-signoff-3 |
-| Shift-mode port skew | 1.2 ns | 0.848 ns at slow, 0.673 ns at typical, 0.547 ns at fast: passes | yser_fld-signoff-11 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.114 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels +0.114 ns, +0.213 ns at the rake's edge (-0.035 ns before the buffers at the rake's outputs); changed chip +0.106 ns (flat +0.106 ns), the weight stores timed over two cycles | rake-signoff-10, yser_fld-signoff-13, `make own-flat-timing` on yser_fld-signoff-13, yser_fld_eco-signoff-5 |
+| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.052 ns in func, +0.101 ns in shift; flat +0.052 ns; changed chip +0.052 ns in func, +0.101 ns in shift | rake-signoff-10, yser_fld-signoff-13, yser_fld_eco-signoff-5 |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.977 to 3.441 ns, skew 0.464 ns at slow, 0.251 ns at typical, 0.167 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-13's parasitics |
+| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.2 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-13 |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.814 ns at slow, clk_sample port skew 0.263 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-5) | yser_fld-signoff-13, yser_fld_eco-signoff-5 |
+| Shift-mode port skew | 1.2 ns | 0.863 ns at slow, 0.688 ns at typical, 0.571 ns at fast: passes | yser_fld-signoff-13 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench workload |
-| Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 36,893 logic cells with the four-chip queue | rake-place-3, yser_fld floorplan, rake-signoff-8 |
-| Square core at 53% | 53% of the final layout | 52.67% with the rake counted by its outline (43.93% by its cells), on a 2628.96 um core; changed chip 52.76% | `make own-utilization` on yser_fld-eco-9 and yser_fld-pilot-5 |
-| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um | yser_fld-signoff-11 |
-| SRAM band routability (review R1) | no overflow | first route 40 cells over, 0 after the repair; zero detailed-routing violations; E2 to E3 passes in sign-off | yser_fld-route-27, yser_fld-signoff-11 |
-| Scan | four chains through both levels | 15,511 flops, 44 lock-up latches; the shift simulation on the final netlists passes | `make own-scan-shift` (seed 1195594927), `own-scan-shift-rake` (seed 635150794) |
+| Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 36,893 logic cells with the four-chip queue | rake-place-3, yser_fld floorplan, rake-signoff-10 |
+| Square core at 53% | 53% of the final layout | 52.71% with the rake counted by its outline (43.97% by its cells), on a 2628.96 um core; changed chip 52.80% | `make own-utilization` on yser_fld-eco-11 and yser_fld-pilot-7 |
+| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um | yser_fld-signoff-13 |
+| SRAM band routability (review R1) | no overflow | first route 40 cells over, 0 after the repair; zero detailed-routing violations; E2 to E3 passes in sign-off | yser_fld-route-27, yser_fld-signoff-13 |
+| Scan | four chains through both levels | 15,511 flops, 44 lock-up latches; the shift simulation on the final netlists passes | `make own-scan-shift` (seed 53963973), `own-scan-shift-rake` (seed 759471040) |
 | Four-state reset | outputs known from reset | passes: 10 control outputs known from reset to 20 us, frozen and changed chip | `make own-xprop` |
-| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD; top 1.78% on VDD and 1.51% on VSS, with the rake's 133 mW | rake-signoff-8, yser_fld-signoff-11 |
-| DRC, LVS | clean | rake: both pass, the kit's extra rules included; top: both pass, main and density decks (the extra rules are left out as at a release; their own run on the last pass's GDS passed, 3 of 3 items; its 362 minimum-area markers inside the rake's outline come from the deck's black-box view, `scripts/marker_areas.py`) | rake-signoff-8, yser_fld-signoff-11, yser_fld-extra-2 |
-| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-11 |
-| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck: the rake alone passes; the sealed top **fails**, two gates above the allowance of 220 at ratio 402 on Metal4 (one nor2 on the rake's `pil_sum_q[1]`, whose diode 22 um away joins the net on Metal5 only), 18 within it | rake-signoff-8, `make own-antenna-strict-rake`, `-yser_fld` on yser_fld-eco-9 |
-| Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-11, rake-signoff-8 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,096 cells added, 1 moved, 2,327 nets rerouted), setup +0.131 ns, hold +0.053 ns, bench 11 of 11 (the co-located case among them) at 96 core cycles a chip, equivalence, drc and lvs pass; 269 macros and pads in place; own checks as the frozen chip's (flat timing -0.043 ns) | yser_fld_eco-signoff-3, `runs/yser_fld-pilot-eco.rst` |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS; top and changed chip: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open | rake-signoff-8, yser_fld-signoff-11, yser_fld_eco-signoff-3 |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD; top 1.78% on VDD and 1.51% on VSS, with the rake's 133 mW | rake-signoff-10, yser_fld-signoff-13 |
+| DRC, LVS | clean | rake: both pass, the kit's extra rules included; top: both pass, main and density decks (the extra rules are left out as at a release; their own run on the last pass's GDS passed, 3 of 3 items; its 362 minimum-area markers inside the rake's outline come from the deck's black-box view, `scripts/marker_areas.py`) | rake-signoff-10, yser_fld-signoff-13, yser_fld-extra-2 |
+| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-13 |
+| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck: the rake alone passes; the sealed top passes, no gate above the allowance of 220 and 18 within it (worst 202.3 on Metal3); it had failed at ratio 402 on the whole build's first layout (yser_fld-eco-9) and at 387.9 on the buffered one (yser_fld-eco-10) | rake-signoff-10, `make own-antenna-strict-rake`, `-yser_fld` on yser_fld-eco-11 |
+| Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-13, rake-signoff-10 |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted), setup +0.106 ns, hold +0.052 ns, bench 11 of 11 (the co-located case among them) at 96 core cycles a chip, equivalence, drc and lvs pass; 269 macros and pads in place; own checks pass, the strict antenna run not ended at this commit | yser_fld_eco-signoff-5, `runs/yser_fld-pilot-eco.rst` |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open, and `--release` fails on those two | rake-signoff-10, rake-release-1, yser_fld-signoff-13, yser_fld-release-1, yser_fld_eco-signoff-5, yser_fld_eco-release-2 (running at this commit) |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
 TopMetal2, as nets above Metal5. `scripts/top_layer.py` (`make own-top-layer`) stands in for
-that item: it reads every wire and via of the signal and clock nets, and passes (35,185 nets
-on yser_fld-eco-9).
+that item: it reads every wire and via of the signal and clock nets, and passes (35,318 nets
+on yser_fld-eco-11).
 
-Release 1.0 is not made: `signoff run --release` allows nothing open, and gatesim's
-`test=modes` miss stays open on both chips.
+Release 1.0 is the commit that adds the release note (`doc/release.rst`), tagged
+`release-1.0`; its design, constraints and flow are those of `a03a9f0`, at which the build
+above ran. It hands off both chips with the open items above: of the three configurations,
+only the rake is signed off. `signoff run --release`, which takes no pending row: rake
+SIGNOFF PASS (rake-release-1); top SIGNOFF FAIL on gatesim and routing alone
+(yser_fld-release-1, on yser_fld-eco-10, the layout before the diodes stage); changed chip: a first run read a GDS that was not yet written in full and is void for drc
+and lvs (yser_fld_eco-release-1); its repeat (yser_fld_eco-release-2) had not ended at this
+commit.
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
@@ -112,7 +127,7 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
 
     make all                        # both levels to GDS, the rake's views from its routed layout
     make gds-yser_fld               # the top's seal ring and fill
-    make final-yser_fld             # the top to its final database, through the timing ECO stages eco and eco2
+    make final-yser_fld             # the top to its final database, through the timing-ECO stages eco, eco2 and eco3 and the diodes stage
     make -j4 signoff SIGNOFF_JOBS=6 # all of it: both levels, the ECO, signoff on each and every own
                                     # check, independent steps side by side; logs in build/signoff_steps;
                                     # SIGNOFF_RECORD=1 renews runs/signoff.csv after a change
@@ -144,24 +159,23 @@ puts the cones in with every other cell fixed. The changed chip has its own sign
 configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]` table;
 `scripts/macro_frozen.tcl` holds the macros and pads in place.
 
-On the whole build's closed database (yser_fld-eco-9) the ECO replaced the cones of the 192
-weight-store registers (1,096 cells added, 60 of them fanout buffers, 510 removed) and kept
-all 269 macros and pads in place (yser_fld-pilot-5). Its functional constraints time the
-adder tree into the weight stores over two cycles (`eco/yser_fld_func.sdc`), since the
+On the whole build's closed database (yser_fld-eco-11) the ECO replaced the cones of the
+192 weight-store registers (1,096 cells added, 60 of them fanout buffers, 510 removed) and
+kept all 269 macros and pads in place (yser_fld-pilot-7). Its functional constraints time
+the adder tree into the weight stores over two cycles (`eco/yser_fld_func.sdc`), since the
 operands hold from step 4 to step 5, which the patched RTL checks in every simulation. Its
 repair only resizes cells on the routed extraction, so that the nets keep their extracted
-loads: -0.006 ns after the cones' route, +0.128 ns after the first pass and +0.130 ns after
+loads: -0.106 ns after the cones' route, +0.064 ns after the first pass and +0.106 ns after
 the second (an earlier buffering repair had ended at -1.610 ns). Its sign-off,
-yser_fld_eco-signoff-3, passes frozen ports, pins, pin order and outline, its goals (1,096
-cells added, 1 moved, 2,327 nets rerouted), setup (+0.131 ns), hold, equivalence with the
-patched synthesis, the bench (11 of 11 runs, 96 core cycles a chip), drc and lvs; open are the frozen chip's
-`test=modes` miss and the routing `tool:` row (`runs/yser_fld-pilot-eco.rst`).
+yser_fld_eco-signoff-5, passes frozen ports, pins, pin order and outline, its goals (1,096
+cells added, 0 moved, 2,376 nets rerouted), setup (+0.106 ns), hold, equivalence with the
+patched synthesis, the bench (11 of 11 runs, 96 core cycles a chip), drc and lvs; open are
+the frozen chip's `test=modes` miss and the routing `tool:` row (`runs/yser_fld-pilot-eco.rst`).
 
 `make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
 filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
 SDC by mode (the functional one written out with the frozen constraints in place), the pad
-list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-3. Release
-1.0 waits for a signed-off chip.
+list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-5.
 
 ## Test command
 
