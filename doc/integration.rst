@@ -282,6 +282,6 @@ ports (the project's own check of the top layer stands in and passes), and gates
 ``test=modes`` on the final netlist, a listed miss of the testbench, which expects a status
 bit to survive a scan shift. ``signoff run --release``, which takes no pending row, fails on
 those two items and passes the rest. Setup, hold, port budgets, clocks, IR drop, DRC, LVS
-and the project's own checks pass (the changed chip's strict antenna run had not ended at this commit). The release note (Yser-FLD release 1.0),
+and the project's own checks pass. The release note (Yser-FLD release 1.0),
 the README's status paragraph and ``signoff/pending`` give each figure and the run that
 measured it. The pad list states the run whose layout and parasitics its slacks come from.

@@ -3,7 +3,7 @@ Yser-FLD release 1.0
 
 Release 1.0 hands off the Yser-FLD chip with the three-burst pilot filter (specification,
 Three-burst pilot filter (ECO)) and the frozen chip that it was made from. It is the
-commit that adds this note, tagged ``release-1.0``. Its design, constraints, flow and
+commit tagged ``release-1.0``, which completes this note. Its design, constraints, flow and
 sign-off configurations are those of commit ``a03a9f0``, at which the whole build below
 ran; the commits after it change records, documents and ``signoff/pending`` only.
 
@@ -34,7 +34,9 @@ Sign-off
        yser_fld-eco-10, the layout before the diodes stage)
    * - ``signoff/yser_fld_eco.toml``, the changed chip
      - SIGNOFF OPEN, 29 passed (yser_fld_eco-signoff-5)
-     - a first run (yser_fld_eco-release-1) read a GDS not yet written in full and is void for drc and lvs; failed gatesim and routing; the repeat had not ended at this commit
+     - SIGNOFF FAIL, 30 passed; failed gatesim and routing (yser_fld_eco-release-2; a first
+       run, yser_fld_eco-release-1, read a GDS not yet written in full and is void for drc
+       and lvs)
 
 Only SIGNOFF PASS is signed off: the rake is, the two chips are not. Each chip's run leaves
 the same two items open, which ``signoff/pending`` lists and a release run does not take:
@@ -66,7 +68,7 @@ Measured on the final layouts
      - pass, +0.106 ns setup, +0.052 ns hold
    * - strict antennas (own check)
      - pass, none above the allowance
-     - not ended at this commit
+     - pass, none above the allowance
    * - clk_sample port skew, shift-mode port skew at slow
      - 0.263 ns, 0.863 ns
      - 0.263 ns, 0.859 ns

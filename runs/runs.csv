@@ -90,3 +90,5 @@ yser_fld-own-13,yser_fld,own checks,0.114,0.000,0.052,,,,"on yser_fld-signoff-13
 yser_fld-pilot-7,yser_fld,functional ECO,0.106,0.000,0.052,0,0,,"on yser_fld-eco-11: 1096 cells in (60 fanout buffers), 510 out; first route 49 min (the detailed router held 32 to 14 violations from its 8th to 17th iteration, none at the 18th); -0.106 after the cones' route, +0.064 after pass 1, +0.106 after pass 2"
 yser_fld_eco-signoff-5,yser_fld,sign-off,0.106,,0.052,,0,653485,"second build at a03a9f0, on yser_fld-pilot-7 (--record): SIGNOFF OPEN (29 passed); open: gatesim test=modes and the routing tool row; frozen and goals pass (1096 added, 0 moved, 2376 rerouted); bench 11 of 11; clk_sample port skew 0.263 ns, shift 0.859 ns; IR 1.78%; drc and lvs pass; 60 min"
 yser_fld_eco-release-1,yser_fld,sign-off,,,,,,,"signoff run --release on yser_fld-pilot-7, started before its sealed GDS was written in full: drc and lvs failed on the mismatch between database and GDS (22055 shapes, 2234 cells), gatesim and routing on the pending rows; void for drc and lvs"
+yser_fld_eco-own-5,yser_fld,own checks,0.106,0.000,0.052,,,,"on yser_fld_eco-signoff-5 and yser_fld-pilot-7's GDS: every own check passes: flat timing (+0.106 ns, rake edge +0.212 ns, hold +0.052 ns), strict antennas (none above the allowance, 18 within, worst 202.3), clk_sample insertion 2.977 to 3.441 ns and skew 0.464 ns, utilization 52.80%, top layer (35,904 nets), scan shift, four-state reset, macro placement (269 in place)"
+yser_fld_eco-release-2,yser_fld,sign-off,0.106,,0.052,,0,,"signoff run --release on yser_fld-pilot-7 with its finished GDS: SIGNOFF FAIL (30 passed); failed gatesim (test=modes) and routing (top_layer), the two pending rows, which a release run does not take; drc 3 of 3 and lvs 27 of 27 pass; 53 min"

@@ -160,8 +160,9 @@ from -0.006 ns to +0.128 ns and +0.130 ns. Sign-off (45 minutes)::
 Its own checks: flat timing fails as the frozen chip's does (-0.043 ns at the rake's edge,
 TNS -0.115 ns); the sample clock (insertion 2.975 to 3.441 ns, skew 0.466 ns), utilization
 (52.76%), the top layer, scan shift (seed 469687408), four-state reset and the macro check
-(269 macros and pads in place) pass. Its strict antenna run had not ended at this record's
-writing.
+(269 macros and pads in place) pass. Its strict antenna run (70 minutes) ended after this
+record was first written, and fails as the frozen chip's does: the same two violations
+above the allowance, ratio 402.0 on Metal4 at (1892.5, 2413) um, and 18 within it.
 
 Second build: the rake's outputs
 --------------------------------
@@ -271,11 +272,18 @@ sign-off yser_fld_eco-signoff-5 (60 minutes)::
 Its own checks: flat timing passes (+0.106 ns at slow, +0.212 ns at the rake's edge, hold
 +0.052 ns at fast), the sample clock (insertion 2.977 to 3.441 ns, skew 0.464 ns),
 utilization (52.80%), the top layer (35,904 nets), scan shift (seed 680533234), four-state
-reset and the macro check (269 macros and pads in place) pass; its strict antenna run had not ended at this record's writing.
+reset, the macro check (269 macros and pads in place) and the strict antenna deck (80
+minutes; none above the allowance, 18 within it, worst 202.3 on Metal3) pass.
 
 A first ``signoff run --release`` of the changed chip (yser_fld_eco-release-1) was started
 a few seconds before the changed chip's sealed GDS had been written in full, and compared
 the database of yser_fld-pilot-7 with a GDS that was not its own: drc and lvs failed on
 22,055 shapes and 2,234 cells that differ between the two, and gatesim and routing on the
 two pending rows. Its drc and lvs outcome says nothing of the layout; the run was repeated
-on the finished GDS (yser_fld_eco-release-2): it had not ended at this record's writing.
+on the finished GDS (yser_fld_eco-release-2, 53 minutes)::
+
+   SIGNOFF FAIL yser_fld_eco (not signed off): 30 passed; failed: gatesim, routing; not applicable: rebuilt, faults
+   PASS  lvs          27 of 27 items passed
+   PASS  drc          3 of 3 items passed
+
+So on both chips a release run fails on the two pending rows alone.

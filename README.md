@@ -51,7 +51,8 @@ from the same start: `SIGNOFF OPEN` (yser_fld_eco-signoff-5), 29 checks passed, 
 same two open items as the frozen chip; its frozen items (ports, pins, pin order, outline)
 and its goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted). Its own checks pass:
 flat timing (+0.106 ns), the sample clock, utilization (52.80%), the top layer, scan shift,
-four-state reset, the macro check (269 macros and pads in place); its strict antenna run had not ended at this commit.
+four-state reset, the macro check (269 macros and pads in place) and the strict antenna deck
+(none above the allowance, 18 within it, worst 202.3).
 
 The RTL was frozen at commit `db24205`. It has changed twice since, each time for a
 reason from a run: the FIFO stores' reset (the recovery report of yser_fld-signoff-3) and
@@ -79,8 +80,8 @@ the Walsh chip queue (the failing bench run `colocated`).
 | Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-13 |
 | Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck: the rake alone passes; the sealed top passes, no gate above the allowance of 220 and 18 within it (worst 202.3 on Metal3); it had failed at ratio 402 on the whole build's first layout (yser_fld-eco-9) and at 387.9 on the buffered one (yser_fld-eco-10) | rake-signoff-10, `make own-antenna-strict-rake`, `-yser_fld` on yser_fld-eco-11 |
 | Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-13, rake-signoff-10 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted), setup +0.106 ns, hold +0.052 ns, bench 11 of 11 (the co-located case among them) at 96 core cycles a chip, equivalence, drc and lvs pass; 269 macros and pads in place; own checks pass, the strict antenna run not ended at this commit | yser_fld_eco-signoff-5, `runs/yser_fld-pilot-eco.rst` |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open, and `--release` fails on those two | rake-signoff-10, rake-release-1, yser_fld-signoff-13, yser_fld-release-1, yser_fld_eco-signoff-5, yser_fld_eco-release-2 (running at this commit) |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted), setup +0.106 ns, hold +0.052 ns, bench 11 of 11 (the co-located case among them) at 96 core cycles a chip, equivalence, drc and lvs pass; 269 macros and pads in place; own checks pass, the strict antenna deck among them (none above the allowance) | yser_fld_eco-signoff-5, `runs/yser_fld-pilot-eco.rst` |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open, and `--release` fails on those two | rake-signoff-10, rake-release-1, yser_fld-signoff-13, yser_fld-release-1, yser_fld_eco-signoff-5, yser_fld_eco-release-2 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
@@ -88,14 +89,14 @@ TopMetal2, as nets above Metal5. `scripts/top_layer.py` (`make own-top-layer`) s
 that item: it reads every wire and via of the signal and clock nets, and passes (35,318 nets
 on yser_fld-eco-11).
 
-Release 1.0 is the commit that adds the release note (`doc/release.rst`), tagged
-`release-1.0`; its design, constraints and flow are those of `a03a9f0`, at which the build
+Release 1.0 is the commit tagged `release-1.0`, which completes the release note
+(`doc/release.rst`); its design, constraints and flow are those of `a03a9f0`, at which the build
 above ran. It hands off both chips with the open items above: of the three configurations,
 only the rake is signed off. `signoff run --release`, which takes no pending row: rake
 SIGNOFF PASS (rake-release-1); top SIGNOFF FAIL on gatesim and routing alone
-(yser_fld-release-1, on yser_fld-eco-10, the layout before the diodes stage); changed chip: a first run read a GDS that was not yet written in full and is void for drc
-and lvs (yser_fld_eco-release-1); its repeat (yser_fld_eco-release-2) had not ended at this
-commit.
+(yser_fld-release-1, on yser_fld-eco-10, the layout before the diodes stage); changed chip SIGNOFF FAIL on gatesim and routing alone, drc and lvs passing
+(yser_fld_eco-release-2; a first run, yser_fld_eco-release-1, read a GDS that was not yet
+written in full and is void for drc and lvs).
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
