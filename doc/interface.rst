@@ -128,6 +128,34 @@ handshake, so a datapath reset, which resets that handshake as a unit, also sets
 ``fb_drc`` to 0. ``spi_miso`` is 0 while ``rst_n`` is low or
 ``spi_cs_n`` is high. ``irq`` is 0 while ``rst_n`` is low.
 
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high the chip runs on ``clk_core`` alone. Both clock muxes select it,
+every internal reset follows ``rst_n`` directly, ``smp_data[3:0]`` are the four scan inputs
+and ``sym_data[3:0]`` the four scan outputs.
+
+With ``scan_en`` low (capture) every register takes its functional next state, as in func
+mode, with the sample domain clocked by ``clk_core``. Events set STATUS bits as they do in
+func mode; a byte with ``smp_frame`` high in a wrong place of its group sets FRAME_ERR, and
+``irq`` rises when IRQ_MASK enables it. When the chip returns to func mode with no shift in
+between, every register keeps its value, so STATUS reads back as it was left and clears by
+a write of 1.
+
+With ``scan_en`` high (shift) every flip-flop of both levels takes the value of the flip-flop
+before it in its chain at each rising edge of ``clk_core``. The content of every register
+after a shift is chain data, not a functional state, and no value of STATUS, the finger
+settings or the RAM pointers is defined after it. During and after a shift the control
+outputs (``sym_valid``, ``sym_hslot``, ``fb_strobe``, ``fb_rpc``, ``fb_drc``, ``irq`` and
+``spi_miso``) stay at known levels, 0 or 1.
+
+After a shift, functional operation starts with ``test_mode`` low and ``rst_n`` low for at
+least its minimum of 200 ns. After that reset every register holds its reset value, as after
+power-up (no sticky STATUS bit set, ALIGNED low, alignment armed, IRQ_MASK and the finger
+settings cleared), and the chip aligns on the next ``slot_strobe`` tag. A shift can also
+write the RAMs, whose enables come from registers, so their content afterwards is as
+undefined as at power-up, which the chip does not rely on.
+
 Sample bus
 ----------
 
