@@ -134,12 +134,12 @@ beside it. Three findings follow.
      - The change's subsection states that in the changed chip E comes from A, in place of the frozen rule, which stays the frozen chip's.
      - The ECO bench with the model written from the corrected text: 11 of 11 runs pass on the patched RTL (``colocated`` added after finding P1), and five fail on the frozen RTL on symbol bytes alone (``make eco-sim-bad``).
    * - E3
-     - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applies it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream is combined with E = 32 while its S is 0, so the DRC is chosen on an estimate that the combiner does not use.
-     - low
-     - None in the design. The take-back of a stored report would need its three-burst S, 23 bits per stream. Word {s, 1} has 3 free bits and the 10 spare words hold 20 streams at two a word, against 24. As 552 scan flops (about 35,000 um2) it would take the core to about 53.2%. The specification states at the change that S and N keep the two-burst filter, as a limit against the requirements' wording.
-     - The patched model keeps S, N and the DRC on two bursts; on the workload, reassign and finger-mix cases only the symbol bytes differ from the frozen model's vectors, and the feedback and STATUS vectors are equal. The ECO bench passes on them.
+     - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applied it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream was combined with E = 32 while its S was 0, so the DRC was chosen on an estimate that the combiner does not use.
+     - medium
+     - S is formed from the same three-burst F, and N weights |Dp|16 of the current report and the two before it with the same weights. The stored report's S and N, which a take-back needs, and the older |Dp|16 are kept in words 32 + s of ``u_est_ram`` and in the freed N field of word {s, 1}, so the change adds no register; the changed chip then serves 6 to 8 fingers (E4). An earlier text kept S and N on two bursts, on the grounds of storage and of the core rising above 53%; neither held, since the 53% sets the frozen chip's outline and the RAM had room.
+     - The ECO bench case ``eco_sinr`` (E3's bursts) with its S, N and DRC from the model, and the ECO bench on the changed RTL (``make eco-sim``); ``make eco-sim-bad`` fails the frozen RTL on the DRC as well as on symbol bytes (testbench record).
 
-These cases held:
+For the first text of the change, with S and N on two bursts, these cases held:
 
 - History. A ``first`` report writes count 1 with a burst of the old path in bits 63..32 of
   word {s, 0}, which w2 = 0 keeps out of A. The next report writes count 2 with two bursts
@@ -176,3 +176,44 @@ These cases held:
 - Wording. The third burst is read from ``u_est_ram`` with every report, in the frozen read
   of word {s, 0} that already holds it, and fixed real weights make the complex
   multiply-accumulate two shift-and-add trees, which meets the requirements' description.
+
+The change was reviewed again after S and N were moved to the three-burst filter, by a
+reviewer who had only the requirements and the specification. Cases were worked by hand for
+a take-back, a ``first`` report followed by counts 1 and 2, count 1 with an old burst in
+place, a loss of alignment, 8 and 12 fingers, and E3's and E1's bursts. The arithmetic,
+widths, field positions, access steps and port spacing held. Five findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E4
+     - At 9 to 12 fingers stream 16 keeps its history in words 32 and 33, where streams 0 and 1 keep their stored S and N, so stream 0's step-15 write becomes stream 16's Pprev and enters E. The requirements accept 6 to 12 fingers.
+     - medium
+     - The specification states that the changed chip serves 6 to 8 fingers (introduction and the change's Storage part), and the patched RTL stops at elaboration above 8. At 12 fingers the spare words (54 to 63) hold 640 bits against 1,152 needed, so more fingers would need storage outside the RAM. The changed chip is built at 6 fingers on the frozen die.
+     - The elaboration stop, seen on the patched RTL with ``FINGERS`` = 9. The built chip (6 fingers) is unaffected.
+   * - E5
+     - The specification gave no state that tells a report whether to take back the stored report, so a finger disabled after a counted report and re-enabled before the next decision could not be told from one committed after a counted report of the current slot. Taking back in the first case would wrap the 29-bit sums and make the member count 31.
+     - medium
+     - The specification now describes the counted flag of each stream, which the frozen design has: set or cleared by the parity of each report, cleared for every stream by the decision and by loss of alignment, read when the report arrives. The first case finds its flag cleared by the decision and takes nothing back.
+     - The bench runs ``drc``, ``reassign`` and the ECO's ``assign`` pass with take-backs and commits compared with the model. The disable-and-re-enable case itself is not run: open.
+   * - E6
+     - With DESKEW_LAG L = 200 and the only finger of sector 0 at D = 10 (floor((D - 2) / 4) = 2), the finger's report of half slot 2n + 2 comes 79 chips before the decision at V(2n + 1) + 1000, takes back its counted report of 2n + 1, and the sector has no member: DRC 0 and cover 0 in every slot. This holds for any finger more than about 118 chips earlier than L. The fault is the frozen chip's decision point and is not introduced by the change.
+     - medium
+     - None in the design, whose frozen RTL stays as it is. The integration notes state the limit: DESKEW_LAG must lie within 118 chips of every finger's floor((D - 2) / 4). A fixed decision point between the last report of 2n + 1 and the first of 2n + 2 would remove it in a later revision.
+     - Worked by hand in the review; not simulated. Open.
+   * - E7
+     - The order between the sweep after a loss of alignment and a report that is under way or waiting was not stated, and in one permitted order a report run after the sweep would write a burst from before the loss.
+     - low
+     - The specification states the design's order: loss of alignment ends a report under way and drops a waiting one, and the sweep then clears every word.
+     - The ECO bench run ``history`` (RESYNC in mid-case, old bursts kept out by the clear alone) passes, compared with the model.
+   * - E8
+     - The interface note gave eight RAM accesses a report, against ten in the changed chip.
+     - low
+     - The note gives both figures.
+     - Document only.

@@ -170,6 +170,47 @@ finger of the serving sector has reported its pilot for it, so ``sym_valid`` sta
 then. Settings may be changed while the chip runs, with the outcomes that the interface
 note gives (Requests that meet).
 
+DRC thresholds
+--------------
+
+The DRC of a sector counts the thresholds k with 16 S >= THR(k) N, where S and N are the
+sector's sums over the streams of its fingers. On a steady channel |Dp|16 carries only the
+noise of a whole pilot burst, so N estimates the burst's noise power, while S holds the
+filtered pilot's power together with the noise that the filter leaves in F. With g the
+burst's SINR (pilot power over noise power of one burst sum), 16 S / N is close to
+16 (g + b), where b is the share of a burst's noise left in F:
+
+.. list-table::
+   :header-rows: 1
+
+   * - History count of the streams
+     - b, frozen chip
+     - b, changed chip
+   * - 0 (first report after a commit or a clear)
+     - 1
+     - 1
+   * - 1
+     - 1/2
+     - 1/2
+   * - 2 (steady state)
+     - 1/2
+     - 3/8
+
+To report DRC k from a burst SINR g(k) on, THR(k) is set to 16 (g(k) + b) with the
+steady-state b, that is 16 g(k) + 8 for the frozen chip and 16 g(k) + 6 for the changed
+chip. Thresholds written for the frozen chip are two steps stricter on the changed chip:
+each DRC then needs a burst SINR 1/8 higher. In the changed chip E, S and N come from one
+filter, so the DRC is chosen on the channel estimate that the combiner weights with. That
+filter spans 0.75 burst spacings (0.625 ms) against 0.5, so on a fast-fading channel S
+follows the channel a little later than in the frozen chip.
+
+A finger counts in its sector's DRC only while its report of the second half slot of a slot
+is its latest at the decision, which comes 1000 chips into that half slot of the reference
+path at DESKEW_LAG. A finger more than about 118 chips earlier than DESKEW_LAG (floor((D -
+2) / 4) < DESKEW_LAG - 118) reports the next half slot before the decision and never counts,
+so DESKEW_LAG must stay within 118 chips of every finger's delay (design review, E6). The
+reset value of 64 chips meets this for every delay.
+
 Sample and symbol interfaces
 ----------------------------
 

@@ -426,4 +426,5 @@ clocked by ``clk_core``.
 ``ds_valid`` is high at most once in three cycles, so that the combiner can finish the
 read-modify-write of one transfer before the next: a block of 16 codes takes a window of 48
 cycles. A finger's two pilot reports come 41 cycles apart, and reports of different fingers
-at least 76 cycles apart, which covers the estimator's eight RAM accesses a report.
+at least 76 cycles apart, which covers the estimator's eight RAM accesses a report (ten in
+the changed chip of the pilot-filter ECO).

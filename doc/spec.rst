@@ -5,7 +5,8 @@ Yser-FLD demodulates the forward link of one cdma2000 1xEV-DO carrier received o
 antennas. An ADC delivers 8-bit I and Q samples of both antennas at eight samples per chip
 on a system-synchronous bus. The chip decimates them to four samples per chip, stores two
 half slots in a ring of eight SRAM banks, and despreads them in a rake of ``FINGERS``
-fingers (planned 8, accepted 6 to 12). Each finger tracks its path on the pilot bursts.
+fingers (planned 8, accepted 6 to 12; the changed chip of the pilot-filter ECO serves 6 to
+8, section Three-burst pilot filter (ECO)). Each finger tracks its path on the pilot bursts.
 The pilot estimates weight the fingers of the serving sector, which are combined into soft
 symbols for the host FPGA. The MAC channel gives reverse power control (RPC) and DRCLock
 for up to six sectors, and a selector maps the filtered SINR to a 4-bit DRC once a slot.
@@ -331,6 +332,16 @@ For the current report (P, Dp) and the previous one (Pprev, Dpprev):
 The estimate E serves the data and MAC chips of the same half slot, which the finger
 reads after its pilot. S and N are kept for the DRC selector.
 
+The sector sums of S and N are kept as the reports come. Each stream has a counted flag,
+which its report sets when the report is of an odd half slot and clears when it is of an
+even one, and which the decision and loss of alignment clear for every stream. A report of
+an odd half slot adds its S, N and one member to its sector's sums. A report whose stream
+was counted first takes the stored report's S, N and member back out of the stored report's
+sector, so the sums always hold the streams whose latest report is of the odd half slot.
+The flag is read and set when the report arrives, so a report that waits behind another job
+meets the decision in arrival order. Loss of alignment ends a report that is under way,
+drops one that is waiting, and starts the sweep that writes zero to every word.
+
 The 64x64 RAM holds four 32-bit entries for each of up to 32 streams. Word {s, 0} holds
 Pprev (bits 31..0: I in 15..0, Q in 31..16) and the burst before it (bits 63..32, for the
 pilot-filter change), word {s, 1} holds Dpprev in bits 31..0 and the count in bits 33..32.
@@ -339,8 +350,8 @@ Three-burst pilot filter (ECO)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The late change filters the channel weight of each stream over the current burst and the
-two bursts before it. In the changed chip E is given by A below, in place of the rule above,
-which stays the frozen chip's. Let P, Pprev and Pprev2 be the bursts of the report, of the report
+two bursts before it. In the changed chip F, and with it E and S, is given by A below, and N
+by the same weights, in place of the rules above, which stay the frozen chip's. Let P, Pprev and Pprev2 be the bursts of the report, of the report
 before and of the one before that, and c the count of valid history bursts, taken as 0 for
 a report marked ``first``. Per part (I and Q separately) the filter forms
 
@@ -370,71 +381,95 @@ equal thirds) while the filter's delay grows to 0.75 burst spacings, 0.625 ms (0
 at a third more delay. The weights are fixed because no requirement asks the host to set
 them, and a weight register would change the register map and the host's software.
 
-S and N do not change. S is taken from the two-burst filter G = P for c = 0, else
-floor((P + Pprev) / 2), as S = floor(Re G / 16)^2 + floor(Im G / 16)^2, and N keeps its
-current two-report average. A report that is taken back from the sector sums (its stream
-reported again before the decision) needs its S again. G of the stored report is rebuilt
-from Pprev and Pprev2, but its three-burst F would need a third stored burst, and word
-{s, 1} has only 3 free bits, too few for that burst or for a stored S. Keeping S and N on
-the same two bursts also keeps the noise bias that the DRC_THR settings assume. Where the
-requirements are read as one filter for the weights and the SINR, this is a departure: the
-SINR, and with it the DRC, stays on two bursts (design review, case E3).
+S and N follow the same filter. S is formed from F as in the frozen chip, S =
+floor(Re F / 16)^2 + floor(Im F / 16)^2, and N weights |Dp|16 of the current report and of
+the two before it with the same weights:
 
-The layout of ``u_est_ram`` is the frozen one. Streams 0 to 23 use words 0 to 47, words 48
-to 53 hold the sector sums, and words 54 to 63 are unused, so the RAM serves up to 12
-fingers.
+   N = floor((w0 |Dp|16 + w1 |Dpprev|16 + w2 |Dpprev2|16) / 4)
+
+so counts 0 and 1 give the frozen N, and count 2 gives floor((2 |Dp|16 + |Dpprev|16 +
+|Dpprev2|16) / 4). Weights and SINR then rest on one estimate of the channel, and the DRC is
+chosen on the F that the combiner uses. A report that is taken back from the sector sums
+(its stream reported again before the decision) takes back exactly the S and N that it
+added.
+
+Storage
+~~~~~~~
+
+The change needs two more values a stream: |Dp|16 of the report before the stored one
+(24 bits), and the stored report's S and N (24 bits each), since its F would need a third
+burst. They are kept in words of ``u_est_ram`` that the frozen map leaves to streams 16 to
+23, so the change adds no register and no RAM:
 
 ========  ==============================  ==================================================
 Word      Bits                            Content
 ========  ==============================  ==================================================
 {s, 0}    31..0                           Pprev (I in 15..0, Q in 31..16)
 {s, 0}    63..32                          Pprev2, in the same order
-{s, 1}    31..0, 33..32, 57..34, 60..58   Dpprev, count, N and sector of the stored report
+{s, 1}    31..0, 33..32, 57..34, 60..58   Dpprev, count, |Dpprev2|16 and sector
+32 + s    23..0, 47..24                   N and S of the stored report
 48 + j    28..0, 57..29, 62..58           S, N and member count of sector j
 ========  ==============================  ==================================================
 
+Streams 0 to 15 use words 0 to 31 and words 32 to 47, so the changed chip serves
+``FINGERS`` from 6 to 8 (the frozen map serves up to 12). The RTL stops at elaboration for
+more than 8 fingers. The built size (6 fingers, 12 streams) uses words 0 to 23, 32 to 43 and
+48 to 53. The storage costs no area. The logic that the change adds to the estimator is the
+three-term adder tree of A (two 18-bit trees), the 26-bit sum of N and the multiplexers of
+the new RAM fields, about 1,100 cells in the layout (run record of the pilot-filter ECO).
+
 Each report writes word {s, 0} as {Pprev, P}, so the burst that it read as Pprev moves to
-bits 63..32. Both history bursts therefore arrive with the frozen step-1 read of word
-{s, 0}, and the extra history read of the change is bits 63..32 of that read, which stay in
-the read register from step 4 to step 12. A second access would return the same word, so
-none is made. Step n of a report is cycle n + 2 after ``pil_valid`` when the estimator is
-idle, and at most 4 cycles later when a sector fetch is under way.
+bits 63..32, and word {s, 1} with |Dpprev|16 in bits 57..34, so the value that it squared as
+|Dpprev|16 becomes the next report's |Dpprev2|16. Both history bursts therefore arrive with
+the frozen step-1 read of word {s, 0}, which stays in the read register from step 4 to step
+12. The squarer, which served four pairs in the frozen chip, serves three: Dp, the stored Dp
+and F. The stored report's S and N are read from word 32 + s in step 11, while the
+estimator waits for the sector word, and the report's own S and N are written there in
+step 15. Step n of a report is cycle n + 2 after ``pil_valid`` when the estimator is idle,
+and at most 4 cycles later when a sector fetch is under way.
 
 ======  ==========================================  ===================================
 Step    ``u_est_ram``                               Filter
 ======  ==========================================  ===================================
 0       read {s, 1}
 1       read {s, 0} (Pprev and Pprev2)
-3                                                   c from {s, 1}, or 0 for ``first``
+3                                                   c and the stored Dp from {s, 1}
+                                                    (c = 0 for ``first``)
 4                                                   A from P and word {s, 0}
-5                                                   E stored (as frozen)
-8       write {s, 1}: Dp, min(c + 1, 2), N, sector
+5                                                   E stored (as frozen), |Dp|16 kept
+8       write {s, 1}: Dp, min(c + 1, 2),            N formed
+        |Dpprev|16, sector
 9       write {s, 0}: {Pprev, P}
-10, 13  read, write sector word (odd half slot)
+10, 13  read, write sector word (odd half slot)     S formed (step 10)
+11      read 32 + s (stored S and N)
 14, 17  read, write the stored report's sector
         word (taken back only)
+15      write 32 + s (S and N of the report)
 18      last step, one idle cycle follows
 ======  ==========================================  ===================================
 
-The change adds no access and moves none, so a report still holds the port for 20 cycles
-with 8 accesses, and its last step comes at most 24 cycles after its ``pil_valid``. A
-finger's two reports are 41 cycles apart and the first reports of two fingers at least 76,
-so a finger's antenna-1 report and the next finger's antenna-0 report are at least 35
-cycles apart and every report finds the port free. At most three reports start in a
-96-cycle frame (24 accesses), and at 12 fingers the 24 reports of a half slot take 12 turns
-of the report scheduler, as in the frozen chip.
+A report now holds the port for 20 cycles with 10 accesses, and its last step comes at most
+24 cycles after its ``pil_valid``, as in the frozen chip. A finger's two reports are 41
+cycles apart and the first reports of two fingers at least 76, so a finger's antenna-1
+report and the next finger's antenna-0 report are at least 35 cycles apart and every report
+finds the port free. At most three reports start in a 96-cycle frame (30 accesses), and at
+8 fingers the 16 reports of a half slot take 8 turns of the report scheduler.
 
 The count is cleared by reset and by loss of alignment, when the sweep writes zero to every
 word, and a report marked ``first`` uses c = 0 whatever is stored. A ``first`` report
 leaves the older burst in place, so bits 63..32 of word {s, 0} hold a burst of the old path
-while the count is 1, and w2 = 0 keeps it out of F (the stored report's G also uses Pprev
-alone at count 1). The second report after the clear writes count 2 together with
-{Pprev, P}, both bursts of the new path, so Pprev2 enters F only once it is valid.
+while the count is 1, and w2 = 0 keeps it out of F. Such a report also writes the |Dpprev|16
+of the Dp that it finds stored, which the next report (count 1, w2 = 0) leaves out of N. The
+second report after the clear writes count 2 together with {Pprev, P} and the |Dpprev|16 of
+the first, all of the new path, so Pprev2 and |Dpprev2|16 enter F and N only once they are
+valid. Word 32 + s always holds S and N of the
+stream's stored report, whatever its count, and the sweep clears it with the rest.
 
 At the ports the values of the symbol bytes on ``sym_data`` change in half slots where a
 serving stream reports with c = 2, and so can the RPC and DRCLock bits on ``fb_rpc`` and in
-RPC_LAST, since the MAC decoder weights its chips with the same E. Pins, registers and their
-reset values, the timing and number of symbols, the DRC and STATUS stay as they are.
+RPC_LAST, since the MAC decoder weights its chips with the same E, and the DRC and cover on
+``fb_drc`` and in the feedback word, since S and N change with it. Pins, registers and their
+reset values, and the timing and number of symbols and feedback words, stay as they are.
 
 The frozen chip's RTL stays as it is, so make still rebuilds its database. The change is
 carried as a patch in eco/ that make applies to a copy of the RTL, with the adders placed in

@@ -53,11 +53,14 @@ eco-lint: $(eco_root)/stamp/rtl.done
 	@echo "eco-lint: patched RTL elaborates and lints clean"
 
 # CHANGED REGISTERS
-# Yosys proves the frozen and the patched pilot_est equal net by net. Only clip_i and clip_q
-# may stay unproven: they are read by weight_store_i and weight_store_q alone, whose D pins
-# the ECO gives new cones (ECO_CHANGED in eco/layout.mk). Any other unproven net fails.
+# Yosys proves the frozen and the patched pilot_est equal net by net. Only the nets of the
+# change may stay unproven: the weights' clip_i and clip_q, the filter's floor(F / 16), the
+# squarer's schedule and pair, N and S, and the RAM port that writes and reads word 32 + s.
+# Their registers' D pins get new cones (ECO_CHANGED in eco/layout.mk). Any other unproven
+# net fails.
 eco_sram64 = $(eco_sram_lib)/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
-ECO_UNPROVEN ?= clip_i clip_q
+ECO_UNPROVEN ?= clip_i clip_q filter_i filter_q noise noise_old pair ram_addr ram_din ram_men ram_ren ram_wen \
+  signal square_in
 
 eco-changed: $(eco_root)/stamp/rtl.done
 	@mkdir -p $(eco_root)/changed

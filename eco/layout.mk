@@ -8,7 +8,8 @@ ECO_REPORTS = $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/eco
 ECO_STAMPS = $(BUILD)/yser_fld/stamp/eco
 ECO_UNITS = u_pilot_est.
 # The register pins whose function the patch changes (eco-changed proves the rest equal).
-ECO_CHANGED = u_pilot_est.weight_store_*/D
+ECO_CHANGED = $(addprefix u_pilot_est.,$(addsuffix */D,weight_store_ noise pair signal square_in \
+  ram_addr ram_din ram_men ram_ren ram_wen))
 ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(YSER_FLD_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib) \

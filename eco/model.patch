@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -161,6 +161,34 @@
+@@ -163,6 +163,36 @@
     * - ``reassign``
       - four fingers, four half slots and two feedback words, with commits at half slots 2 and 3; finger 0 leaves a strong path of sector 0 for a path of opposite sign in the same sector, finger 2 moves from sector 1 to a third path of sector 0 with the other PN offset, and finger 3 (sector 1) is stopped at half slot 2 and started again at half slot 3 on the path that finger 2 left; finger 1 stays on the strong path; sector 1 has no finger in half slot 2, so its MAC sums and DRC for slot 1 come from finger 3 in half slot 3 alone
  
@@ -9,9 +9,11 @@
 +
 +The pilot-filter change of the Yser-FLD specification (Pilot estimator, Three-burst pilot
 +filter) forms each estimate from the current burst and the two before it, with the weights
-+of the stream's count of valid history bursts. S and N keep the two-burst filter. A stream
-+keeps the burst before its previous one whatever its count, as the estimator's RAM word
-+does, so a ``first`` report leaves a burst of the old path there and the weights keep it out.
++of the stream's count of valid history bursts. S is formed from the same filtered pilot F,
++and N weights |Dp|16 of the current report and the two before it alike. A stream keeps the
++burst before its previous one, and that report's |Dp|16, whatever its count, as the
++estimator's RAM words do, so a ``first`` report leaves values of the old path there and the
++weights keep them out.
 +
 +The generator adds two lines to its summary: the pilot reports and the saturated estimate
 +parts by history count, and how many expected symbol bytes and feedback words would differ
@@ -49,7 +51,7 @@
  
  class CaseError(Exception):
      pass
-@@ -200,27 +205,41 @@
+@@ -200,27 +205,43 @@
  
  
  class Stream:
@@ -60,6 +62,7 @@
          self.previous_sum = (0, 0)
 +        self.older_sum = (0, 0)
          self.previous_diff = (0, 0)
++        self.older_diff_size = 0
  
      def report(self, pilot_sum, pilot_diff, first):
          if first:
@@ -68,17 +71,15 @@
          size = lambda v: (v[0] // 16) ** 2 + (v[1] // 16) ** 2
 -        if self.count == 0:
 -            filtered = pilot_sum
-+        if count == 0:
-+            two_burst = pilot_sum
-             noise = size(pilot_diff)
-         else:
+-            noise = size(pilot_diff)
+-        else:
 -            filtered = tuple((a + b) // 2 for a, b in zip(pilot_sum, self.previous_sum))
-+            two_burst = tuple((a + b) // 2 for a, b in zip(pilot_sum, self.previous_sum))
-             noise = (size(pilot_diff) + size(self.previous_diff)) // 2
+-            noise = (size(pilot_diff) + size(self.previous_diff)) // 2
 -        estimate = tuple(int(saturate(part // 128, 8)) for part in filtered)
--        signal = size(filtered)
 +
 +        # THREE-BURST FILTER
++        # E, S and N take the same weights: F = floor(A / 4) gives E and S, and N weights
++        # |Dp|16 of the current report and the two before it.
 +        w0, w1, w2 = self.weights[count]
 +        accumulated = tuple(w0 * p + w1 * q + w2 * r
 +                            for p, q, r in zip(pilot_sum, self.previous_sum, self.older_sum))
@@ -86,10 +87,15 @@
 +            if not -(1 << 17) <= part < (1 << 17):
 +                raise AssertionError("pilot filter sum outside 18 bits")
 +        estimate = tuple(int(saturate(part // 512, 8)) for part in accumulated)
-+        signal = size(two_burst)
++        filtered = tuple(part // 4 for part in accumulated)
+         signal = size(filtered)
++        previous_diff_size = size(self.previous_diff)
++        noise = (w0 * size(pilot_diff) + w1 * previous_diff_size + w2 * self.older_diff_size) // 4
 +
-+        # A first report leaves the burst before it in place, as the RAM word {Pprev, P} does.
++        # A first report leaves the bursts before it in place, as the RAM words do, and the
++        # weights keep them out until they are valid again.
 +        self.older_sum = self.previous_sum
++        self.older_diff_size = previous_diff_size
          self.previous_sum = pilot_sum
          self.previous_diff = pilot_diff
 -        self.count = min(self.count + 1, 2)
@@ -99,7 +105,7 @@
  
  
  def finger_half_slot(z, codes, half_slot, delay, offset):
-@@ -285,7 +304,7 @@
+@@ -285,7 +306,7 @@
  
  
  def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, trace=None,
@@ -108,7 +114,7 @@
      """Compute what the chip sends for a sample stream, its slot strobes and register writes.
  
      half_slots is the number of whole half slots expected on the symbol port. The feedback
-@@ -293,6 +312,7 @@
+@@ -293,6 +314,7 @@
      (half slot, finger register writes) of commits made while the case runs, each taking
      effect at the start event of that half slot. clear_on_commit False keeps the pilot
      history across a commit, which shows what a chip without the first flag would send.
@@ -116,7 +122,7 @@
      """
      registers = Registers(writes)
      codes = short_codes()
-@@ -304,7 +324,7 @@
+@@ -304,7 +326,7 @@
  
      configured = [f for f, cfg in enumerate(registers.fingers) if cfg["enable"]]
      current = {f: dict(registers.fingers[f]) for f in configured}
@@ -125,7 +131,7 @@
      fresh = set(configured)
      last_event = {f: 0 for f in configured}
      lag = registers.deskew_lag
-@@ -362,9 +382,9 @@
+@@ -362,9 +384,9 @@
              result["sector"] = finger["sector"]
              for antenna in range(2):
                  values = result["antennas"][antenna]
