@@ -423,9 +423,10 @@ bits 63..32, and word {s, 1} with |Dpprev|16 in bits 57..34, so the value that i
 |Dpprev|16 becomes the next report's |Dpprev2|16. Both history bursts therefore arrive with
 the frozen step-1 read of word {s, 0}, which stays in the read register from step 4 to step
 12. The squarer, which served four pairs in the frozen chip, serves three: Dp, the stored Dp
-and F. The stored report's S and N are read from word 32 + s in step 11, while the
-estimator waits for the sector word, and the report's own S and N are written there in
-step 15. Step n of a report is cycle n + 2 after ``pil_valid`` when the estimator is idle,
+and F. The weighted sum of N is formed in the squarer's accumulator after the stored Dp's
+square, and stays below 2^25 because no part of Dp exceeds 24,384 in magnitude. The stored
+report's S and N are read from word 32 + s in step 11, while the estimator waits for the
+sector word, and the report's own S and N are written there in step 15. Step n of a report is cycle n + 2 after ``pil_valid`` when the estimator is idle,
 and at most 4 cycles later when a sector fetch is under way.
 
 ======  ==========================================  ===================================
@@ -437,11 +438,12 @@ Step    ``u_est_ram``                               Filter
                                                     (c = 0 for ``first``)
 4                                                   A from P and word {s, 0}
 5                                                   E stored (as frozen), |Dp|16 kept
-8       write {s, 1}: Dp, min(c + 1, 2),            N formed
+8       write {s, 1}: Dp, min(c + 1, 2),            N summed (steps 8 and 9)
         |Dpprev|16, sector
 9       write {s, 0}: {Pprev, P}
-10, 13  read, write sector word (odd half slot)     S formed (step 10)
+10, 13  read, write sector word (odd half slot)     N formed (step 10)
 11      read 32 + s (stored S and N)
+12                                                  S formed
 14, 17  read, write the stored report's sector
         word (taken back only)
 15      write 32 + s (S and N of the report)

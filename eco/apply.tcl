@@ -309,8 +309,34 @@ foreach name [dict keys $changed_nets] {
     continue
   }
   set count [expr {([llength $loads] + 7) / 8}]
+  if {$count > 64} {
+    utl::error FLW 969 "$name has [llength $loads] loads, more than two levels of buffers serve"
+  }
+  # Over 64 loads, a first level of buffers takes groups of eight, and the groups below
+  # then split the first level's inputs.
   if {$count > 8} {
-    utl::error FLW 969 "$name has [llength $loads] loads, more than one level of buffers serves"
+    set inputs {}
+    foreach group [load_groups $loads $count] {
+      set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_buffers]
+      set branch [odb::dbNet_create $block eco_fanout_${fanout_buffers}_net]
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]] / [llength $group])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      dict set changed_nets [$branch getName] 1
+      lappend added $buffer
+      incr fanout_buffers
+      lappend inputs [list $x $y [$buffer findITerm A]]
+    }
+    set loads $inputs
+    set count [expr {([llength $loads] + 7) / 8}]
   }
   # The group nearest the driver stays on it where the driver's fanout allows, so that only
   # the other groups take a buffer's delay.

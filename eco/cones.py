@@ -141,28 +141,46 @@ def cone_hash(netlist, net, sequential, combinational, memo, directions):
 
 
 VECTORS = 1024
-MASK = (1 << VECTORS) - 1
 
 
-def simulate(netlist, net, sequential, combinational, functions, inputs, memo, random):
-    """The net's values over VECTORS random patterns of the boundary signals, which both
-    netlists share through inputs."""
+def simulate(netlist, net, sequential, combinational, functions, inputs, memo, random, vectors=VECTORS):
+    """The net's values over random patterns of the boundary signals, which both netlists
+    share through inputs."""
     if net in memo:
         return memo[net]
+    mask = (1 << vectors) - 1
     edge = boundary(netlist, net, sequential, combinational)
     if edge is not None:
         if edge[0] == "const":
-            value = MASK if edge[1] == "1" else 0
+            value = mask if edge[1] == "1" else 0
         else:
-            value = inputs.setdefault(edge, random.getrandbits(VECTORS))
+            value = inputs.setdefault(edge, random.getrandbits(vectors))
         memo[net] = value
         return value
     name, pin = netlist.driver[net]
     master, pins = netlist.cells[name]
-    values = {input_pin: simulate(netlist, input_net, sequential, combinational, functions, inputs, memo, random)
+    values = {input_pin: simulate(netlist, input_net, sequential, combinational, functions, inputs, memo, random,
+                                  vectors)
               for input_pin, input_net in pins.items() if input_pin != pin}
-    memo[net] = eval(functions[master][pin], {}, {"v": values}) & MASK
+    memo[net] = eval(functions[master][pin], {}, {"v": values}) & mask
     return memo[net]
+
+
+def support(netlist, net, sequential, combinational, memo):
+    """The boundary signals that a net's cone reads."""
+    if net in memo:
+        return memo[net]
+    edge = boundary(netlist, net, sequential, combinational)
+    if edge is not None:
+        memo[net] = frozenset([edge]) if edge[0] != "const" else frozenset()
+        return memo[net]
+    name, pin = netlist.driver[net]
+    found = frozenset()
+    for input_pin, input_net in netlist.cells[name][1].items():
+        if input_pin != pin:
+            found |= support(netlist, input_net, sequential, combinational, memo)
+    memo[net] = found
+    return found
 
 
 def cone_cells(netlist, net, sequential, combinational, found, reused):
@@ -273,7 +291,32 @@ def main():
     for net in frozen.driver:
         if net in final_nets and boundary(frozen, net, sequential, combinational) is None:
             frozen_by_hash.setdefault(cone_hash(frozen, net, sequential, combinational, frozen_memo, directions), net)
+    # A patched net that synthesis mapped in another structure is still read from the closed
+    # database when a frozen net there reads the same boundary signals and has the same values
+    # on 8192 random patterns, such as the sector sums' adders behind the RAM's write data.
+    # Random patterns alone would match a register's enable-gated input to the frozen one
+    # whatever its data, so the boundary signals must agree too, and nets that are nearly
+    # constant on the patterns are left out. Sign-off's equivalence check proves the result
+    # against the patched netlist.
+    match_vectors = 8192
+    match_inputs = {}
+    frozen_match = {}
+    patched_match = {}
+    frozen_support = {}
+    patched_support = {}
+    frozen_by_values = {}
+    for net in frozen.driver:
+        if net in final_nets and boundary(frozen, net, sequential, combinational) is None:
+            try:
+                values = simulate(frozen, net, sequential, combinational, functions, match_inputs, frozen_match,
+                                  rng, match_vectors)
+            except KeyError:
+                continue                      # behind a cell with no function read, a clock gate
+            if match_vectors // 64 <= bin(values).count("1") <= match_vectors - match_vectors // 64:
+                key = (values, support(frozen, net, sequential, combinational, frozen_support))
+                frozen_by_values.setdefault(key, net)
     reused = {}
+    by_values = set()
     cells = set()
     for _, _, net in sinks:
         stack = [net]
@@ -286,6 +329,16 @@ def main():
             key = cone_hash(patched, current, sequential, combinational, patched_memo, directions)
             if key in frozen_by_hash:
                 reused[current] = frozen_by_hash[key]
+                continue
+            try:
+                values = simulate(patched, current, sequential, combinational, functions, match_inputs,
+                                  patched_match, rng, match_vectors)
+                key = (values, support(patched, current, sequential, combinational, patched_support))
+            except KeyError:
+                key = None
+            if key in frozen_by_values:
+                reused[current] = frozen_by_values[key]
+                by_values.add(current)
                 continue
             stack.extend(patched.cells[patched.driver[current][0]][1].values())
     for _, _, net in sinks:
@@ -317,7 +370,7 @@ def main():
     print(f"{len(registers)} registers in the changed units, {len(added)} new, {len(removed)} removed; "
           f"{agreeing} register pins whose cone differs in structure alone; "
           f"{len(sinks)} register pins with a changed cone; {len(cells)} cells in the patched cones, "
-          f"{len(reused)} nets read from the closed database")
+          f"{len(reused)} nets read from the closed database ({len(by_values)} of them matched by value)")
 
 
 if __name__ == "__main__":

@@ -33,7 +33,7 @@
    logic [SECTOR_W-1:0] sector_old;
    logic [11:0]         diff_old_q;
    logic [1:0]          count_used;
-@@ -183,43 +189,44 @@
+@@ -183,43 +189,55 @@
          sector_old <= ram_q[60:58];
          diff_old_q <= ram_q[31:20];
        end
@@ -82,27 +82,39 @@
 -  logic [23:0]        noise;                   // N
 -  logic [23:0]        signal;                  // S
 -  logic               history;
-+  logic [23:0]        noise;                   // |Dp|16 from step 6, N from step 9
-+  logic [23:0]        signal;                  // stored Dp I from step 4, S from step 11
-+  /* verilator lint_off UNUSEDSIGNAL */       // bits 1..0 fall to the floor
-+  logic [25:0]        noise_sum;
-+  /* verilator lint_on UNUSEDSIGNAL */
-+  logic [23:0]        noise_next;
- 
+-
 -  assign history = count_used != 2'd0;
-+  // N = (w0 |Dp|16 + w1 |Dpprev|16 + w2 |Dpprev2|16) / 4 with the weights of F
++  logic [23:0]        noise;                   // |Dp|16 from step 6, N from step 11
++  logic [23:0]        signal;                  // stored Dp I from step 4, S from step 13
++  logic [24:0]        pair_base;
++  logic [24:0]        pair_addend;
++  logic [23:0]        noise_next;
++
++  // N = (w0 |Dp|16 + w1 |Dpprev|16 + w2 |Dpprev2|16) / 4 with the weights of F, summed in
++  // pair in steps 8 and 9 onto |Dpprev|16. The sum stays below 2^25, since no part of Dp
++  // exceeds 24,384 in magnitude.
 +  always_comb begin
++    pair_base = pair;
++    pair_addend = 25'(square_out);
++    if ((job == JOB_REPORT) && (step == 6'd8)) begin
++      if (count_used == 2'd0) begin
++        pair_base = '0;
++      end
++      pair_addend = (count_used == 2'd2) ? 25'(noise) << 1 : 25'(noise);
++    end
++    if ((job == JOB_REPORT) && (step == 6'd9)) begin
++      pair_addend = (count_used == 2'd2) ? 25'(noise_old) : '0;
++    end
 +    case (count_used)
-+      2'd0: noise_sum = 26'(noise) << 2;
-+      2'd1: noise_sum = (26'(noise) + 26'(pair)) << 1;
-+      default: noise_sum = (26'(noise) << 1) + 26'(pair) + 26'(noise_old);
++      2'd0: noise_next = pair[23:0];
++      2'd1: noise_next = pair[24:1];
++      default: noise_next = 24'(pair[24:2]);
 +    endcase
-+    noise_next = noise_sum[25:2];
 +  end
  
    // The square is summed from the upper triangle of the magnitude's partial products,
    // about half the cells of a general multiplier.
-@@ -253,24 +260,30 @@
+@@ -253,24 +271,30 @@
        case (step)
          6'd0: square_in <= diff_i[15:4];
          6'd1: square_in <= diff_q[15:4];
@@ -114,17 +126,18 @@
 -        6'd8: square_in <= filter_before_q;
 +        6'd4: square_in <= diff_old_q;
 +        6'd5: square_in <= signal[11:0];
-+        6'd6: square_in <= filter_i;
-+        6'd7: square_in <= filter_q;
++        6'd8: square_in <= filter_i;
++        6'd9: square_in <= filter_q;
          default: square_in <= '0;
        endcase
 -      if ((step == 6'd2) || (step == 6'd7) || (step == 6'd9)) begin
 +      if ((job == JOB_REPORT) && (step == 6'd14)) begin
 +        pair <= 25'(ram_q[47:24]);
-+      end else if ((step == 6'd2) || (step == 6'd6) || (step == 6'd8)) begin
++      end else if ((step == 6'd2) || (step == 6'd6) || (step == 6'd10)) begin
          pair <= 25'(square_out);
        end else begin
-         pair <= pair + 25'(square_out);
+-        pair <= pair + 25'(square_out);
++        pair <= pair_base + pair_addend;
        end
        if (job == JOB_REPORT) begin
 -        if (step == 6'd7) begin
@@ -135,15 +148,15 @@
 +        if (step == 6'd5) begin
 +          noise <= pair[23:0];
 +        end
-+        if (step == 6'd8) begin
++        if (step == 6'd10) begin
 +          noise <= noise_next;
          end
 -        if (step == 6'd9) begin
-+        if (step == 6'd10) begin
++        if (step == 6'd12) begin
            signal <= pair[23:0];
          end
        end
-@@ -278,22 +291,90 @@
+@@ -278,22 +302,90 @@
    end
  
    // WEIGHTS
@@ -166,7 +179,14 @@
 +  logic [17:0] accum_q;
 +  /* verilator lint_on UNUSEDSIGNAL */
 +
-+  always_comb begin
+   always_comb begin
+-    clip_i = filter_i[10:3];
+-    if (filter_i[11] != filter_i[10]) begin
+-      clip_i = filter_i[11] ? 8'h80 : 8'h7F;
+-    end
+-    clip_q = filter_q[10:3];
+-    if (filter_q[11] != filter_q[10]) begin
+-      clip_q = filter_q[11] ? 8'h80 : 8'h7F;
 +    term_current_i = 18'(signed'(sum_i)) <<< 1;
 +    term_current_q = 18'(signed'(sum_q)) <<< 1;
 +    term_previous_i = '0;
@@ -196,14 +216,7 @@
 +  assign filter_i = accum_i[17:6];
 +  assign filter_q = accum_q[17:6];
 +
-   always_comb begin
--    clip_i = filter_i[10:3];
--    if (filter_i[11] != filter_i[10]) begin
--      clip_i = filter_i[11] ? 8'h80 : 8'h7F;
--    end
--    clip_q = filter_q[10:3];
--    if (filter_q[11] != filter_q[10]) begin
--      clip_q = filter_q[11] ? 8'h80 : 8'h7F;
++  always_comb begin
 +    clip_i = accum_i[16:9];
 +    if (accum_i[17] != accum_i[16]) begin
 +      clip_i = accum_i[17] ? 8'h80 : 8'h7F;
@@ -218,7 +231,7 @@
 +  // TWO-CYCLE FILTER PATHS
 +  // The changed chip's constraints time the adder tree into the weight stores and into
 +  // square_in over two cycles, since its operands hold from step 4 to the store at step 5
-+  // and to the squarer's loads at steps 6 and 7. Simulation stops if they ever change in
++  // and to the squarer's loads at steps 8 and 9. Simulation stops if they ever change in
 +  // between.
 +  logic [63:0] ram_q_held;
 +  logic [1:0]  count_held;
@@ -232,17 +245,17 @@
 +    sum_i_held <= sum_i;
 +    sum_q_held <= sum_q;
 +    report_first_held <= report_first;
-+    if ((job == JOB_REPORT) && (step >= 6'd5) && (step <= 6'd7)
++    if ((job == JOB_REPORT) && (step >= 6'd5) && (step <= 6'd9)
 +        && ((ram_q != ram_q_held) || (count != count_held) || (sum_i != sum_i_held)
 +            || (sum_q != sum_q_held) || (report_first != report_first_held))) begin
-+      $fatal(1, "pilot_est: a filter operand changed between steps 4 and 7");
++      $fatal(1, "pilot_est: a filter operand changed between steps 4 and 9");
      end
    end
 +`endif
  
    always_ff @(posedge clk_core or negedge rst_n) begin
      if (!rst_n) begin
-@@ -342,7 +423,8 @@
+@@ -342,7 +434,8 @@
    end
  
    // SECTOR SUM UPDATE
@@ -252,7 +265,7 @@
    logic [28:0] sector_signal;
    logic [28:0] sector_noise;
    logic [4:0]  sector_members;
-@@ -398,7 +480,7 @@
+@@ -398,7 +491,7 @@
                ram_men <= 1'b1;
                ram_wen <= 1'b1;
                ram_addr <= {report_stream, 1'b1};
@@ -261,7 +274,7 @@
              end
              6'd9: begin
                ram_men <= 1'b1;
-@@ -411,6 +493,11 @@
+@@ -411,6 +504,11 @@
                ram_ren <= report_odd;
                ram_addr <= SECTOR_BASE + 6'(report_sector);
              end
@@ -273,7 +286,7 @@
              6'd13: begin
                ram_men <= report_odd;
                ram_wen <= report_odd;
-@@ -422,6 +509,12 @@
+@@ -422,6 +520,12 @@
                ram_ren <= counted;
                ram_addr <= SECTOR_BASE + 6'(sector_old);
              end
