@@ -82,7 +82,9 @@
       "+test=drc",
       "+test=modes",
       "+test=assign",
-      "+test=history"
+      "+test=history",
+      "+test=sinr",
+      "+test=rpc"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,6 @@
 --- a/model/README.rst
 +++ b/model/README.rst
-@@ -163,6 +163,36 @@
+@@ -163,6 +163,42 @@
     * - ``reassign``
       - four fingers, four half slots and two feedback words, with commits at half slots 2 and 3; finger 0 leaves a strong path of sector 0 for a path of opposite sign in the same sector, finger 2 moves from sector 1 to a third path of sector 0 with the other PN offset, and finger 3 (sector 1) is stopped at half slot 2 and started again at half slot 3 on the path that finger 2 left; finger 1 stays on the strong path; sector 1 has no finger in half slot 2, so its MAC sums and DRC for slot 1 come from finger 3 in half slot 3 alone
  
@@ -14,6 +14,8 @@
 +burst before its previous one, and that report's |Dp|16, whatever its count, as the
 +estimator's RAM words do, so a ``first`` report leaves values of the old path there and the
 +weights keep them out.
++
++A finger's ``pn_offset`` in ``fingers`` gives it its own PN offset, as ``eco_sinr`` uses.
 +
 +The generator adds two lines to its summary: the pilot reports and the saturated estimate
 +parts by history count, and how many expected symbol bytes and feedback words would differ
@@ -33,6 +35,10 @@
 +     - four fingers, three half slots and one feedback word; one strong real path on antenna 0 and one imaginary path on antenna 1 give the estimates 127 (I) and -128 (Q) at every count, with filter sums near 82000
 +   * - ``eco_history``
 +     - the setup of ``eco_saturate`` with pilots of the other sign (estimates -128 on I and 127 on Q) and noise 16, four half slots and two feedback words; the testbench replays it without a register write after RESYNC cuts ``eco_saturate`` in half slot 2, so that only the clear on the loss of alignment keeps the old bursts out
++   * - ``eco_sinr``
++     - design review E3's bursts on one stream (count 2, P and Pprev near 0, Pprev2 near 16,384 on I), made from the MAC bursts of two sectors 64 chips either side of the finger on neighbouring PN offsets; slot 1's DRC and cover differ from the two-burst filter's (``streams.py`` in the case prints each stream's E, S and N for both filters)
++   * - ``eco_rpc``
++     - design review E1's kind of case: finger 0 alone in sector 0, antenna 1 silent, whose three-burst E turns the sign of the RPC sum of sector 0 in slot 1
 +
  Conventions of the model
  ------------------------

@@ -10,3 +10,5 @@
 +test=modes
 +test=assign
 +test=history
++test=sinr
++test=rpc

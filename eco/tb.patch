@@ -1,6 +1,26 @@
 --- a/tb/yser_fld_tb.sv
 +++ b/tb/yser_fld_tb.sv
-@@ -167,6 +167,9 @@
+@@ -105,11 +105,17 @@
+   endfunction
+ 
+   // REPORTING
++  // The limit counts printed messages, not failures. Symbol bytes after the eighth count
++  // without a message, so a run that differs in thousands of them still prints the
++  // feedback words and register reads that differ after them.
++  int fail_messages = 0;
++
+   function automatic void fail(input string message);
+     error_count++;
+-    if (error_count <= 40)
++    fail_messages++;
++    if (fail_messages <= 40)
+       $display("BENCH FAIL %0s: %0s (at %0.3f us)", test_name, message, $realtime / 1000.0);
+-    else if (error_count == 41)
++    else if (fail_messages == 41)
+       $display("BENCH FAIL %0s: further failures not printed", test_name);
+   endfunction
+ 
+@@ -167,6 +173,9 @@
    localparam int MAX_REGS = 1024;
    localparam int MAX_FB = 1024;
  
@@ -10,7 +30,7 @@
    logic [31:0] meta_mem [0:7];
    logic [8:0]  smp_mem [0:MAX_SMP-1];
    logic [31:0] strobe_mem [0:MAX_STROBES-1];
-@@ -189,7 +192,7 @@
+@@ -189,7 +198,7 @@
    task automatic load_case(input string name);
      string dir;
      int fd;
@@ -19,7 +39,7 @@
      fd = $fopen({dir, "meta.hex"}, "r");
      if (fd == 0) begin
        fail({"vectors missing: ", dir, "meta.hex"});
-@@ -1404,12 +1407,12 @@
+@@ -1404,12 +1413,12 @@
    task automatic load_moves(input string name);
      foreach (move_mem[i])
        move_mem[i] = '1;
@@ -34,7 +54,7 @@
        finish_run();
      end
      note($sformatf("case %0s: %0d mid-run writes", name, move_lines));
-@@ -1474,6 +1477,57 @@
+@@ -1474,6 +1483,57 @@
      expect_equal(value[3:0], fb_mem[fb_lines - 1][19:16], "DRC_LAST after the last feedback word");
    endtask
  
@@ -92,7 +112,7 @@
    // TEST MODE TEST
    // With test_mode high both clock muxes pass clk_core, so the sample receiver must take
    // bytes from clk_core while clk_sample stands still. SPI is gated off in this mode, so
-@@ -1546,7 +1600,7 @@
+@@ -1546,7 +1606,7 @@
    // RUN CONTROL
    function automatic void finish_run();
      finished = 1'b1;
@@ -101,7 +121,7 @@
        $display("BENCH FAIL %0s: %0d symbol bytes differ in all", test_name, sym_mismatches);
      $display("%0s: %0d checks, %0d failures, %0.1f us simulated", test_name, check_count, error_count,
               $realtime / 1000.0);
-@@ -1602,6 +1656,14 @@
+@@ -1606,6 +1666,22 @@
          phase_fraction = 0.25;
          watchdog_us = 500.0;
        end
@@ -113,15 +133,25 @@
 +        phase_fraction = 0.79;
 +        watchdog_us = 14000.0;
 +      end
++      "sinr": begin
++        phase_fraction = 0.12;
++        watchdog_us = 8000.0;
++      end
++      "rpc": begin
++        phase_fraction = 0.93;
++        watchdog_us = 8000.0;
++      end
        default: begin
          phase_fraction = 0.34;
          watchdog_us = 16000.0;
-@@ -1623,6 +1685,8 @@
+@@ -1628,6 +1704,10 @@
        "reassign": test_moves("reassign");
        "drc": test_workload("drc_edge");
        "modes": test_modes();
 +      "assign": test_moves("assign");
 +      "history": test_history();
++      "sinr": test_workload("sinr");
++      "rpc": test_workload("rpc");
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();

@@ -183,3 +183,88 @@ that added the case::
    signoff run signoff/yser_fld_eco.toml --only bench -j 2
    PASS  bench        16 of 16 items passed, 96 s
    figures: bench_chip_cycles=96
+
+Pilot-filter ECO: SINR and RPC cases
+------------------------------------
+
+Two cases of the changed chip's bench cover findings E3 and E1 of the design review
+(Three-burst pilot filter). Their vectors come from the patched model (``make eco-cases``),
+and the bench replays them like the workload case as runs ``sinr`` and ``rpc``. The test
+signal has no fading, so in both cases the finger's pilot sum is made to change from slot
+to slot. Two sectors on PN offsets one step either side of the finger's arrive 64 chips
+early and late, so their MAC bursts (MAC index 0) fall into the finger's pilot window
+on its code, and their RPC bits set the I part of P for each slot. The case notes give the
+construction and every expected value.
+
+- ``eco_sinr`` (E3). In half slot 3, antenna 0 of finger 0 has count 2 with P = (47, -5),
+  Pprev = (25, 29) and Pprev2 = (16392, 0). The model gives that stream E = 32 and S =
+  66,049 with the three-burst filter, against E = 0 and S = 4 with the two-burst filter.
+  Antenna 1 sees one sector only, so its N changes too. For sector 0 in slot 1 the model
+  gives S 82,523, N 93,305 and DRC 6 (word 2000), against S 13,229, N 103,805 and DRC 0
+  (word 0000) with the two-burst filter.
+- ``eco_rpc`` (E1). Finger 0 is alone in sector 0 with antenna 1 silent. In half slot 3
+  the real parts are P = 2557, Pprev = 2551 and Pprev2 = -9237, so E on I is 19 with the
+  two-burst filter and -4 with the three-burst one. The RPC sum of sector 0 in slot 1 is
+  +242 and -324, and RPC of sector 0 turns from 0 to 1 (word 2000 against 2002). The
+  review's own bursts need P and Pprev from one slot to differ, which the test signal
+  can't give.
+
+On the patched RTL ``make eco-sim`` passes all 13 runs (49 s, bench build reused)::
+
+   test=sinr        PASS    2.6 s  sinr: 6405 checks, 0 failures, 3956.9 us simulated
+   test=rpc         PASS    3.0 s  rpc: 6405 checks, 0 failures, 3960.1 us simulated
+   eco-sim: 0 of 13 runs fail
+
+Failing input
+~~~~~~~~~~~~~
+
+Before this change ``make eco-sim-bad`` failed on the unchanged tree. Since S and N moved
+to the three-burst filter, the frozen RTL also differs in feedback words. ``workload``,
+``colocated`` and ``history`` counted 1, 2 and 2 failures beyond their symbol bytes (3981
+failures for 3980 bytes, 2042 for 2040, 1674 for 1672), and the old check, which wanted
+symbol bytes alone, failed them. None of those failures was in the logs. The bench stops
+printing messages after 40 failures, and it counted every differing symbol byte towards
+that limit, so the feedback words that come after thousands of them were never printed.
+
+The limit now counts printed messages only (eco/tb.patch). Symbol bytes after the eighth
+still count without a message, so every feedback word and DRC_LAST read that differs is
+printed, as in::
+
+   BENCH FAIL sinr: feedback word 1: expected drc 6 word 2000, seen drc 0 word 0000 (at 3933.185 us)
+   BENCH FAIL sinr: DRC_LAST after the last feedback word: expected 6, seen 0 (at 3956.886 us)
+   BENCH FAIL rpc: feedback word 1: expected drc 2 word 2002, seen drc 2 word 2000 (at 3936.447 us)
+
+Each entry of ``ECO_SIM_BAD_RUNS`` now names the kinds of mismatch that the model shows
+against the two-burst filter. The check sorts every feedback-word message by the fields
+that differ (DRC, cover, RPC, DRCLock, spare bit 12) and counts a DRC_LAST message as DRC.
+A listed run must fail on exactly its kinds, its failure count must equal its symbol
+bytes plus these messages, and every other run must pass. Result on the frozen RTL (3 min
+12 s with the frozen bench build):
+
+===========  ============  ==============  ========  ===================
+Run          Symbol bytes  Feedback words  DRC_LAST  Kinds
+===========  ============  ==============  ========  ===================
+workload     3980          1               0         symbols, DRC
+colocated    2040          1               1         symbols, DRC
+reassign     1163          0               0         symbols
+assign       2797          0               0         symbols
+history      1672          1               1         symbols, DRC
+sinr         1658          1               1         symbols, DRC, cover
+rpc          1634          1               0         symbols, RPC
+===========  ============  ==============  ========  ===================
+
+``resets``, ``spi``, ``frame``, ``strobe``, ``drc`` and ``modes`` pass. The symbol counts
+equal what the model gives for the two-burst filter (``workload`` 2704 and ``finger_mix``
+1276 after it). Only ``history`` can't be compared this way, since its count includes the
+saturation case up to the RESYNC in half slot 2. Every feedback word that differs is the
+model's two-burst word.
+
+The check was seen to fail twice. Given wrong kinds on the command line (``workload``
+without DRC, ``sinr`` without cover, ``rpc`` with DRCLock, the passing ``drc`` and ``spi``
+listed, and a run that is not in eco/runs.txt), it named each of them. With the bench
+patch of the previous commit it failed ``workload``, ``colocated`` and ``history`` on 1, 2
+and 2 failures that are not in their logs, and ``sinr`` and ``rpc`` on the unknown test.
+
+Not run here: sign-off's bench on the changed chip's configuration, which takes its run
+list from the design file of the changed chip. That file lists 11 runs until it is written
+again from eco/runs.txt.
