@@ -254,8 +254,8 @@ step_cmd.signoff-yser_fld = $(call signoff_run,signoff/yser_fld.toml,$(BUILD)/si
 # Own checks of the frozen chip. Flat timing, the sample clock and the failing inputs of
 # the timing checks read the netlists and parasitics that the sign-off runs export.
 OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-scan-shift-rake own-xprop \
-  own-antenna-strict-rake own-antenna-strict-yser_fld
-OWN_BAD_CHECKS := own-checks-bad own-sim-bad antenna-strict-bad
+  own-antenna-strict-rake own-antenna-strict-yser_fld own-time-base
+OWN_BAD_CHECKS := own-checks-bad own-sim-bad antenna-strict-bad own-time-base-bad
 step_deps.own-flat-timing = step-signoff-yser_fld step-signoff-rake
 step_deps.own-clock-sample = step-signoff-yser_fld abstract-rake
 step_deps.own-utilization = final-yser_fld final-rake
@@ -268,6 +268,8 @@ step_deps.own-antenna-strict-yser_fld = gds-yser_fld
 step_deps.own-checks-bad = step-signoff-yser_fld step-signoff-rake
 step_deps.own-sim-bad = synth-yser_fld final-rake
 step_deps.antenna-strict-bad =
+step_deps.own-time-base =
+step_deps.own-time-base-bad =
 $(foreach check,$(OWN_CHECKS) $(OWN_BAD_CHECKS),$(eval step_cmd.$(check) = $$(sub_make) $(check)))
 
 # Sign-off of the changed chip and its own checks (eco/layout.mk). The rake is unchanged,

@@ -40,7 +40,7 @@ seen to pass.
      - Every slot strobe re-aligned system time, so a strobe one cycle either side of a frame boundary moved every finger by a chip.
      - high
      - Only the first strobe after a reset or a resync aligns; later strobes are compared, and more than a chip of difference sets STROBE_ERR. Fingers idle until aligned.
-     - Strobe bench run (passes): strobes at each frame phase, a strobe moved by two chips, a datapath reset in mid-traffic. A no-error strobe at system chip 32767 is not covered, since it needs 27 ms of simulation.
+     - Strobe bench run (passes): strobes at each frame phase, a strobe moved by two chips, a datapath reset in mid-traffic. Time-base testbench (``make own-time-base``, passes): ``time_base`` alone runs 32,773 chips past the wrap; tags at system chips 32767, 0 and 1 set no STROBE_ERR and move neither ``wr_chip`` nor the frame count, and tags at 32766 and 2 set it. It fails at chip 32767 when the compare loses its modulo (``make own-time-base-bad``).
    * - R6
      - The SPI domain was released through a synchronizer clocked by ``spi_sck``, which only runs inside frames, so the first two bits after reset were lost.
      - high
@@ -87,7 +87,7 @@ keeps the PN state at the start of the half slot and after the pilot burst, so t
 after the pilot reload a saved state; and the feedback word carries the DRC cover and an
 RPC and DRCLock bit per sector, cover first.
 
-One failing case was found after the reviews, by a probe of the bench's surviving mutants:
+Two failing cases were found after the reviews, one by a probe of the bench's surviving mutants and one by gate-level sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +103,11 @@ One failing case was found after the reviews, by a probe of the bench's survivin
      - high
      - The queue holds ``(FINGERS + 3) / 2`` chips (4 at six fingers), one more than the wait needs.
      - Bench run ``colocated`` (three co-located sectors, two fingers each, compared with the model): fails on the old queue at 690.5 us (``queue_overflow``; 5594 of 6400 symbol bytes differ with assertions off), passes with the fix (testbench record).
+   * - P2
+     - The bench's modes run raised STATUS.FRAME_ERR in capture, shifted for 16 cycles and expected the bit to survive. A shift loads every register from its chain, so no scan-inserted netlist can keep it, and gatesim of ``test=modes`` failed on the final netlist from every start (yser_fld-signoff-6, -7, -11 and -13, yser_fld_eco-signoff-5). The specification stated no value after a shift, so the check went beyond it.
+     - low
+     - The interface note's Test mode section states what capture keeps, that a shift leaves no defined register value while the control outputs stay known, and that func operation starts with ``rst_n`` low for 200 ns. The run checks only that.
+     - Modes bench run: FRAME_ERR from capture seen on ``irq``, kept and cleared after a return with no shift, a mid-traffic shift of 175 cycles with the seven control outputs watched, then after 200 ns of ``rst_n`` every written register at reset, alignment on the next tag and 128 symbol bytes equal to the model's. Passes on the RTL (sign-off's bench) and on both netlists of the last frozen layout from all four starts (gatesim); fails on RTL whose reset synchronizers hold their domains in reset in test mode (testbench record). The changed chip's gatesim is in its sign-off run.
 
 Three-burst pilot filter
 ------------------------
@@ -126,18 +131,18 @@ beside it. Three findings follow.
    * - E1
      - Finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2560, Pprev = -2048, Pprev2 = -4096. The frozen filter gives E0 = floor(512 / 256) = 2 and the change gives floor(-1024 / 512) = -2. A MAC code value d0 = 4064 then adds +127 to the RPC sum in the frozen chip and -127 after the change, so where it is the only term RPC of sector 0 turns from 0 to 1. The MAC decoder forms v with the combiner's E, so the statement that the RPC and DRCLock bits stay as they are does not hold.
      - medium
-     - The specification states that the RPC and DRCLock bits (``fb_rpc`` and RPC_LAST) follow the new E as the symbol bytes do, in slots where a stream of the sector reports with c = 2. Keeping the frozen E for the MAC decoder would need a second weight store of 384 scan flops (about 24,400 um2), which takes the core from 52.67% to above 53%.
-     - The ECO bench (``make eco-sim``, and sign-off's bench on ``signoff/yser_fld_eco.toml``) compares every symbol byte and feedback word with the three-burst model in 11 runs, all passing. None of its nine cases turns an RPC or DRCLock bit, so this case itself is not run: open.
+     - The specification states that the RPC and DRCLock bits (``fb_rpc`` and RPC_LAST) follow the new E as the symbol bytes do, in slots where a stream of the sector reports with c = 2. The MAC decoder keeps weighting its chips with the combiner's E, since the requirements give one filter for the channel weights.
+     - The ECO bench case ``eco_rpc``: finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2557, Pprev = 2551 and Pprev2 = -9237 (the test signal cannot give P and Pprev of one slot different values). E on I turns from 19 to -4 and the RPC sum of sector 0 in slot 1 from +242 to -324. It passes on the changed RTL (``make eco-sim``, 13 of 13 runs), and ``make eco-sim-bad`` fails the frozen RTL on that RPC bit (word 2000 for 2002) and on symbol bytes (testbench record).
    * - E2
      - The Pilot estimator section still defines F as the two-burst filter and E = sat8(floor(F / 128)), while the change takes E from A. For c = 2 with P = Pprev = 0 and Pprev2 = 25,600 (real parts) the first rule gives E = 0 and the second E = 50, so a reference model written from the first section fails the changed chip.
      - low
      - The change's subsection states that in the changed chip E comes from A, in place of the frozen rule, which stays the frozen chip's.
-     - The ECO bench with the model written from the corrected text: 11 of 11 runs pass on the patched RTL (``colocated`` added after finding P1), and five fail on the frozen RTL on symbol bytes alone (``make eco-sim-bad``).
+     - The ECO bench with the model written from the corrected text: 13 of 13 runs pass on the patched RTL (``colocated`` added after finding P1, ``sinr`` and ``rpc`` after E1 and E3), and seven fail on the frozen RTL with exactly their expected kinds of mismatch (``make eco-sim-bad``).
    * - E3
      - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applied it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream was combined with E = 32 while its S was 0, so the DRC was chosen on an estimate that the combiner does not use.
      - medium
      - S is formed from the same three-burst F, and N weights |Dp|16 of the current report and the two before it with the same weights. The stored report's S and N, which a take-back needs, and the older |Dp|16 are kept in words 32 + s of ``u_est_ram`` and in the freed N field of word {s, 1}, so the change adds no register; the changed chip then serves 6 to 8 fingers (E4). An earlier text kept S and N on two bursts, on the grounds of storage and of the core rising above 53%; neither held, since the 53% sets the frozen chip's outline and the RAM had room.
-     - The ECO bench case ``eco_sinr`` (E3's bursts) with its S, N and DRC from the model, and the ECO bench on the changed RTL (``make eco-sim``); ``make eco-sim-bad`` fails the frozen RTL on the DRC as well as on symbol bytes (testbench record).
+     - The ECO bench case ``eco_sinr``: c = 2 with P = 47, Pprev = 25 and Pprev2 = 16,392 on I gives the stream E = 32 and S = 66,049 (two-burst E = 0, S = 4). From the model, sector 0 in slot 1 has S 82,523, N 93,305 and DRC 6, against S 13,229, N 103,805 and DRC 0 for the two-burst filter. It passes on the changed RTL (``make eco-sim``, 13 of 13 runs), and ``make eco-sim-bad`` fails the frozen RTL on the DRC and cover (DRC 0, word 0000, DRC_LAST 0) and on symbol bytes (testbench record).
 
 For the first text of the change, with S and N on two bursts, these cases held:
 

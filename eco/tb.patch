@@ -112,7 +112,7 @@
    // TEST MODE TEST
    // With test_mode high both clock muxes pass clk_core, so the sample receiver must take
    // bytes from clk_core while clk_sample stands still. SPI is gated off in this mode, so
-@@ -1546,7 +1606,7 @@
+@@ -1600,7 +1660,7 @@
    // RUN CONTROL
    function automatic void finish_run();
      finished = 1'b1;
@@ -121,9 +121,9 @@
        $display("BENCH FAIL %0s: %0d symbol bytes differ in all", test_name, sym_mismatches);
      $display("%0s: %0d checks, %0d failures, %0.1f us simulated", test_name, check_count, error_count,
               $realtime / 1000.0);
-@@ -1606,6 +1666,22 @@
+@@ -1660,6 +1720,22 @@
          phase_fraction = 0.25;
-         watchdog_us = 500.0;
+         watchdog_us = 3000.0;
        end
 +      "assign": begin
 +        phase_fraction = 0.41;
@@ -144,7 +144,7 @@
        default: begin
          phase_fraction = 0.34;
          watchdog_us = 16000.0;
-@@ -1628,6 +1704,10 @@
+@@ -1682,6 +1758,10 @@
        "reassign": test_moves("reassign");
        "drc": test_workload("drc_edge");
        "modes": test_modes();

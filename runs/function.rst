@@ -265,6 +265,165 @@ listed, and a run that is not in eco/runs.txt), it named each of them. With the 
 patch of the previous commit it failed ``workload``, ``colocated`` and ``history`` on 1, 2
 and 2 failures that are not in their logs, and ``sinr`` and ``rpc`` on the unknown test.
 
-Not run here: sign-off's bench on the changed chip's configuration, which takes its run
-list from the design file of the changed chip. That file lists 11 runs until it is written
-again from eco/runs.txt.
+The design file of the changed chip was written again from eco/runs.txt, so sign-off's bench
+on its configuration runs all 13.
+
+Test mode
+---------
+
+The ``modes`` run covers the interface's Test mode section. Its first version raised
+STATUS.FRAME_ERR in capture, held ``scan_en`` high for 16 cycles, and then expected the bit
+to read back as set in func mode. RTL has no scan chains, so it passed there. In the
+netlist a shift loads every register from the one before it in its chain, so gatesim
+failed on the final netlist from every start state in yser_fld-signoff-6, -7, -11 and -13
+and in yser_fld_eco-signoff-5::
+
+   BENCH FAIL modes: FRAME_ERR raised in test mode: expected 1, seen 0 (at 18.956 us)
+
+The check asked for something that no scan-inserted netlist can give, and the
+specification states no register value after a shift. The run now checks only what the
+section states, in this order:
+
+- Capture (``scan_en`` low) on ``clk_core`` with ``clk_sample`` stopped. Bytes with
+  ``smp_frame`` in the wrong place raise FRAME_ERR, seen on ``irq`` with IRQ_MASK set.
+  ``sym_valid`` and ``fb_strobe`` stay low, since the chip is not aligned.
+- Return to func mode with no shift. ``irq`` is still high, FRAME_ERR reads back as set,
+  a write of 1 clears it and ``irq`` falls.
+- A second entry in mid-traffic. The ``restart`` case runs with its three fingers, and the
+  mode changes 40 symbol bytes into the case, inside the burst of period 1. Eight capture
+  cycles are followed by a shift of 64 to 256 cycles (175 with the default seed) with
+  random data on ``smp_data``, and by eight more capture cycles. Then the chip returns to
+  func mode. From the first entry to the end of the run, ``sym_valid``, ``sym_hslot``,
+  ``fb_strobe``, ``fb_rpc``, ``fb_drc``, ``irq`` and ``spi_miso`` are checked for known
+  levels at every falling edge of ``clk_core``.
+- ``rst_n`` low for exactly 200 ns. STATUS must then read 0x0200, and IRQ_MASK, CTRL and
+  all 29 registers that the case wrote (finger settings among them) must read their reset
+  values. The case is replayed, ALIGNED must be set 12 chips after its tag, the first 128
+  symbol bytes must equal the model's, and the fingers must be running.
+
+The mode pins change while ``clk_core`` is low and ``clk_sample`` is held low, so neither
+clock mux makes an edge of its own. Note that Verilator simulates two states, so the
+known-level check cannot fail in the bench or in gatesim. It only matters in a four-state
+simulator, and none was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``modes`` on RTL (sign-off bench)
+     - pass, 9 checks, 39.2 us simulated
+     - pass, 213 checks, 1511.6 us simulated, 0.87 s
+   * - ``modes`` on the synthesized netlist (gatesim, 4 starts)
+     - pass
+     - pass, 3.0 to 3.4 s each
+   * - ``modes`` on the final netlist (gatesim, 4 starts)
+     - fail at 18.956 us from every start
+     - pass, 23.5 to 24.9 s each
+   * - changed chip's bench (``make eco-sim``)
+     - 11 runs pass
+     - 11 runs pass, ``modes`` 1.0 s
+
+The new runs were made on the RTL of the commit that adds the Test mode section, with
+the netlists and the rake's views of the whole build's finished tree, whose RTL is the
+same::
+
+   signoff run signoff/yser_fld.toml --only lock,design,bench -j 4   (so_bench)
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        14 of 14 items passed, 73 s
+   figures: bench_chip_cycles=96
+
+   signoff run signoff/yser_fld.toml --only gatesim -j 4             (so_gatesim_top)
+   FAIL  gatesim      18 of 19 items passed, 639 s
+           fail pending/*: nothing fails under the pending row yser_fld:gatesim: remove the row
+
+The bench's simulation time (``rtl_simulation_s``) is 17.1 s of the 40 s allowed. All 18
+run items of gatesim pass, on both netlists and from every start. The one item that fails is
+the pending row, which now lists a miss that no longer occurs. The other eight runs give
+the same check counts and simulated times as before. The changed chip's gatesim was not
+run.
+
+Failing inputs
+~~~~~~~~~~~~~~
+
+The bench was built with sign-off's Verilator command on copies of the RTL with a single
+change each, and all nine runs were made on each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``modes``
+     - Other runs
+   * - ``rst_sync`` holds its output low in test mode (``test_mode ? 1'b0 : release_q``),
+       so every domain stays in reset there
+     - fails: ``irq after misplaced smp_frame bytes on clk_core in test mode: irq 0,
+       expected 1``, the same on the return to func mode, and FRAME_ERR reads 0
+     - pass
+   * - IRQ_MASK left out of the ``rst_n`` reset in ``regfile``
+     - fails: ``IRQ_MASK after the reset that follows a shift: register 03 expected 0000,
+       read 0001`` (the old run passes it)
+     - ``spi`` fails, the others pass
+   * - ``rst_sync`` without its test-mode bypass (``rst_n_out = release_q``)
+     - passes
+     - pass
+
+The bypass is not seen in any RTL run, which is a limit of the bench. With ``rst_n`` high
+through test mode both paths give 1, and the bypass only matters when a shift loads chain
+data into the synchronizers. That is left to the scan shift simulation of the netlists,
+which was not run here.
+
+Time base at the wrap
+---------------------
+
+A strobe whose tag falls in system chip 32767, 0 or 1 must not set STROBE_ERR.
+Reaching chip 32767 takes 27 ms, which the chip bench cannot afford, so
+``tb/time_base_tb.sv`` drives ``time_base`` alone at its ports, as the top drives it. It
+aligns, writes one chip per 96-cycle frame in frame cycle 95, and checks the frame
+counter, ``wr_chip``, ALIGNED and ARMED in every cycle. Tags are given at the frame cycles
+in the table, each for the next chip to be written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag at system chip
+     - Frame cycle
+     - STROBE_ERR
+   * - 5, before chip 0 is written
+     - 40
+     - 0 (ignored)
+   * - 1
+     - 3
+     - 0
+   * - 2
+     - 95
+     - 1
+   * - 32766
+     - 48
+     - 1
+   * - 32767
+     - 95
+     - 0
+   * - 0, after the wrap
+     - 0
+     - 0
+   * - 1, after the wrap
+     - 94
+     - 0
+   * - 2, after the wrap
+     - 17
+     - 1
+
+``make own-time-base`` passes in 9 s of simulation (3,147,281 cycles, 32,773 chips
+written), and in about 16 s with the build::
+
+   PASS time_base_tb: 8 strobes, 32773 chips written, wr_chip 4, 9440702 checks in 3147281 cycles
+
+``make own-time-base-bad`` writes the compare of chip 32767 as ``tag_chip == -1``, the
+same compare without the modulo, and the run fails on that strobe alone::
+
+   FAIL strobe tagged at system chip 32767 (wr_chip 32766, frame cycle 95), STROBE_ERR: 1, expected 0
+   FAIL time_base_tb: 1 of 9440702 checks failed in 3147281 cycles
+
+A run cut by ``SIM_TIME_BASE_TIMEOUT`` (3 s as a trial) fails the target.

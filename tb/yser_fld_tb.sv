@@ -1478,6 +1478,20 @@ module yser_fld_tb;
   // With test_mode high both clock muxes pass clk_core, so the sample receiver must take
   // bytes from clk_core while clk_sample stands still. SPI is gated off in this mode, so
   // the receiver's FRAME_ERR is seen on irq and read back after the return to func mode.
+  // A shift loads every register from its chain, so no state is expected after one: the
+  // control outputs must stay known, and rst_n must start the chip as from power-up.
+  bit known_watch = 1'b0;
+  int known_cycles = 0;
+
+  always @(negedge clk_core) begin
+    if (known_watch) begin
+      known_cycles++;
+      if ($isunknown({sym_valid, sym_hslot, fb_strobe, fb_rpc, fb_drc, irq, spi_miso}))
+        fail($sformatf("control output unknown: sym_valid %b sym_hslot %b fb_strobe %b fb_rpc %b fb_drc %b irq %b spi_miso %b",
+                       sym_valid, sym_hslot, fb_strobe, fb_rpc, fb_drc, irq, spi_miso));
+    end
+  end
+
   task automatic drive_core_bytes(input int count, input bit framed);
     repeat (count) begin
       @(posedge clk_core);
@@ -1487,8 +1501,34 @@ module yser_fld_tb;
     end
   endtask
 
+  // The mode pins change while clk_core is low and clk_sample is held low, so neither
+  // clock mux makes an edge of its own.
+  task automatic set_mode(input bit test, input bit shift);
+    @(negedge clk_core);
+    #(1.0);
+    test_mode = test;
+    scan_en = shift;
+  endtask
+
+  task automatic enter_test_mode();
+    out_mode = OUT_IGNORE;
+    sample_clock_hold = 1'b1;
+    #(2.0 * sample_ns());
+    set_mode(1'b1, 1'b0);
+    stop_stream();
+  endtask
+
+  task automatic leave_test_mode();
+    set_mode(1'b0, 1'b0);
+    smp_frame = 1'b0;
+    smp_data = 8'h00;
+    #(2.0 * sample_ns());
+    sample_clock_hold = 1'b0;
+  endtask
+
   task automatic test_modes();
     logic [15:0] value;
+    int shift_cycles;
     power_on();
     spi_write(REG_IRQ_MASK, 16'(1 << FRAME_ERR));
     start_filler();
@@ -1499,48 +1539,62 @@ module yser_fld_tb;
     expect_equal(value[FRAME_ERR], 1'b0, "FRAME_ERR before test mode");
     check_irq(1'b0, "irq before test mode");
 
-    // sample clock stopped, bus on clk_core
-    out_mode = OUT_IGNORE;
-    sample_clock_hold = 1'b1;
-    #(2.0 * sample_ns());
-    test_mode = 1'b1;
-    scan_en = 1'b0;
+    // capture on clk_core with misplaced smp_frame bytes
+    enter_test_mode();
+    known_watch = 1'b1;
     drive_core_bytes(64, 1'b0);
-    // In test mode sym_data[3:0] carry the scan chains' outputs (Yser-FLD interface, section
-    // Pins): the RTL ties them low before the chains are stitched, and the final
-    // netlist shows each chain's last register there, so they are held to known values only.
     check_count++;
-    if (sym_valid !== 1'b0 || fb_strobe !== 1'b0 || $isunknown(sym_data[3:0]))
-      fail($sformatf("test mode outputs: sym_valid %b fb_strobe %b sym_data %02h", sym_valid, fb_strobe, sym_data));
+    if (sym_valid !== 1'b0 || fb_strobe !== 1'b0)
+      fail($sformatf("outputs of an unaligned chip in test mode: sym_valid %b fb_strobe %b", sym_valid, fb_strobe));
     drive_core_bytes(16, 1'b1);
     drive_core_bytes(8, 1'b0);
     check_irq(1'b1, "irq after misplaced smp_frame bytes on clk_core in test mode");
-    scan_en = 1'b1;
-    drive_core_bytes(16, 1'b0);
-    scan_en = 1'b0;
-    smp_frame = 1'b0;
-    smp_data = 8'h00;
 
-    // back to func mode
-    test_mode = 1'b0;
-    #(2.0 * sample_ns());
-    sample_clock_hold = 1'b0;
+    // back to func mode with no shift
+    leave_test_mode();
     wait_samples(8);
+    check_irq(1'b1, "irq after the return to func mode");
     out_mode = OUT_QUIET;
     spi_read(REG_STATUS, value);
-    expect_equal(value[FRAME_ERR], 1'b1, "FRAME_ERR raised in test mode");
-    spi_write(REG_STATUS, 16'h007f);
+    expect_equal(value[FRAME_ERR], 1'b1, "FRAME_ERR raised in test mode, read after the return to func mode");
+    spi_write(REG_STATUS, 16'(1 << FRAME_ERR));
     spi_read(REG_STATUS, value);
-    expect_equal(value[FRAME_ERR], 1'b0, "FRAME_ERR cleared after test mode");
+    expect_equal(value[FRAME_ERR], 1'b0, "FRAME_ERR after a write of 1");
     check_irq(1'b0, "irq after clearing FRAME_ERR");
 
-    // the chip aligns again after a reset
+    // second entry in mid-traffic, a few bytes into a symbol burst, then a shift of random
+    // chain data on smp_data[3:0] between capture cycles
+    load_case("restart");
+    replay_case(1'b1);
+    wait_symbols(PERIOD_BYTES + 8, 1200.0);
+    enter_test_mode();
+    drive_core_bytes(8, 1'b0);
+    shift_cycles = $urandom_range(64, 256);
+    set_mode(1'b1, 1'b1);
+    drive_core_bytes(shift_cycles, 1'b0);
+    set_mode(1'b1, 1'b0);
+    drive_core_bytes(8, 1'b0);
+    note($sformatf("%0d shift cycles in test mode, entered after %0d symbol bytes", shift_cycles, sym_next));
+    leave_test_mode();
+    wait_samples(8);
+
+    // func mode after rst_n at its minimum: every register the case wrote, IRQ_MASK and
+    // STATUS at their reset values, then the case again from its aligning tag
     pulse_rst_n(200.0);
-    spi_write(REG_IRQ_MASK, 16'h0000);
-    check_status(7'h00, 1'b0, "STATUS after the reset that follows test mode");
-    strobe_in(3, 4);
-    #(4.0 * chip_ns());
-    check_status(7'h00, 1'b1, "STATUS after the strobe that follows test mode");
+    spi_expect(REG_STATUS, reset_value(REG_STATUS), "STATUS after the reset that follows a shift");
+    spi_expect(REG_IRQ_MASK, reset_value(REG_IRQ_MASK), "IRQ_MASK after the reset that follows a shift");
+    spi_expect(REG_CTRL, reset_value(REG_CTRL), "CTRL after the reset that follows a shift");
+    foreach (case_reg_value[address])
+      spi_expect(address, reset_value(address), "register written before the shift, after the reset");
+    replay_case(1'b1);
+    #(12.0 * chip_ns());
+    check_status(7'h00, 1'b1, "STATUS after the strobe that follows the shift and the reset");
+    wait_symbols(4 * PERIOD_BYTES, 1200.0);
+    check_running(1'b1, "fingers after the shift and the reset");
+    check_count++;
+    if (known_cycles < shift_cycles)
+      fail($sformatf("control outputs watched in only %0d clk_core cycles", known_cycles));
+    note($sformatf("control outputs known in %0d clk_core cycles from the first entry into test mode", known_cycles));
   endtask
 
   // RUN CONTROL
@@ -1604,7 +1658,7 @@ module yser_fld_tb;
       end
       "modes": begin
         phase_fraction = 0.25;
-        watchdog_us = 500.0;
+        watchdog_us = 3000.0;
       end
       default: begin
         phase_fraction = 0.34;
