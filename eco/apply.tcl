@@ -390,6 +390,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# A global placement of the new cells alone, from the means above, spreads them. Left at
+# the means, the three-burst change's 2,748 cells piled up beside the estimator, up to 222
+# in a 50 um square, and the changed nets' global route overflowed by 3,497 over 1.0 m of
+# wire; spread (at most 131), it had no overflow over 0.32 m.
+global_placement -skip_initial_place -density 0.70 -skip_io
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
