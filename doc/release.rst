@@ -2,8 +2,8 @@ Yser-FLD release 1.0
 ====================
 
 Release 1.0 hands off the Yser-FLD chip with the three-burst pilot filter (specification,
-Three-burst pilot filter (ECO)) and the frozen chip that it was made from. It is the
-commit tagged ``release-1.0``, which completes this note. Its design, constraints, flow and
+Three-burst pilot filter (ECO)) and the frozen chip that it was made from. It is commit
+``b324612``, which completes this note. Its design, constraints, flow and
 sign-off configurations are those of commit ``a03a9f0``, at which the whole build below
 ran; the commits after it change records, documents and ``signoff/pending`` only.
 

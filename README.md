@@ -89,7 +89,7 @@ TopMetal2, as nets above Metal5. `scripts/top_layer.py` (`make own-top-layer`) s
 that item: it reads every wire and via of the signal and clock nets, and passes (35,318 nets
 on yser_fld-eco-11).
 
-Release 1.0 is the commit tagged `release-1.0`, which completes the release note
+Release 1.0 is commit `b324612`, which completes the release note
 (`doc/release.rst`); its design, constraints and flow are those of `a03a9f0`, at which the build
 above ran. It hands off both chips with the open items above: of the three configurations,
 only the rake is signed off. `signoff run --release`, which takes no pending row: rake
