@@ -144,16 +144,45 @@ yser_fld_AFTER.eco3 = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5
 # (ratio 387.9 and 370.5 on Metal4, yser_fld-eco-10): the Metal4 that counts lies at the
 # rake's pin. A stage after the third pass puts a diode at each such pin, in a band of the
 # rake's halo opened for them, and routes the short nets again (rake_diodes.tcl).
+#
+# DIODES AT GATES OVER THE STRICT ESTIMATE
+# The same stage puts a diode beside every gate input pin whose ratio, as gate_antennas.py
+# estimates the strict deck on the routed database, is above 150 (three quarters of the
+# Ant.b limit of 200), and routes those nets again (gate_diodes.tcl). The router's check had
+# passed gates that the strict deck put at 200 to 202.3, since it counts neither the metal
+# inside a cell or an SRAM behind an input pin nor a diffusion's layer as the deck does. A
+# net routed again can expose another of its gates, so the estimate runs on the route, and a
+# second round protects what it lists. The stage fails if a gate pin is then still at or
+# above the limit.
 yser_fld_DIODES = ECO_REPORT=$(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_14_rake_diodes.rpt \
   ECO_CLOCKS=$(call results,yser_fld)/5_14_rake_diodes_clocks.txt
-yser_fld_FILES.diodes = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,rake_diodes.tcl eco_common.tcl eco_route.tcl clock_lengths.tcl)
-yser_fld_AFTER.diodes = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_14_rake_diodes.rpt $(call results,yser_fld)/5_route_diodes.odb && \
-  $(call yser_fld_eco_step,rake_diodes,func,func,5_route_eco3.odb,5_14_rake_diodes_placed.odb,5_14_rake_diodes,SCAN_ENABLE_FREE=1 $(yser_fld_DIODES)) && \
-  $(call yser_fld_eco_step,eco_route,func,func,5_14_rake_diodes_placed.odb,5_route_diodes.odb,5_14_rake_diodes_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_DIODES)) && \
+yser_fld_GATE_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(YSER_FLD_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+# $(call yser_fld_gate_antennas,database,name of report and log,more arguments)
+yser_fld_gate_antennas = openroad -python -no_init -threads 1 flow/yser_fld/gate_antennas.py \
+  --db $(call results,yser_fld)/$(1) --lef $(yser_fld_GATE_LEFS) --threshold 150 \
+  --report $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/$(2).rpt $(3) > $(yser_fld_ECO_LOGS)/$(2).log 2>&1 \
+  || { tail -20 $(yser_fld_ECO_LOGS)/$(2).log; exit 1; }
+# $(call yser_fld_diodes_route,placed database,log prefix): to 5_route_diodes.odb
+yser_fld_diodes_route = \
+  $(call yser_fld_eco_step,eco_route,func,func,$(1),5_route_diodes.odb,$(2)_global,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=global $(yser_fld_DIODES)) && \
   for round in 1 2 3 4; do \
-    $(call yser_fld_eco_step,eco_route,func,func,5_14_rake_diodes_placed.odb,5_route_diodes.odb,5_14_rake_diodes_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4 $(yser_fld_DIODES)); \
+    $(call yser_fld_eco_step,eco_route,func,func,$(1),5_route_diodes.odb,$(2)_detail_$$round,SCAN_ENABLE_FREE=1 ECO_ROUTE_STEP=detail ECO_ROUND=$$round ECO_ROUNDS=4 $(yser_fld_DIODES)); \
     if [ -f $(call results,yser_fld)/5_route_diodes.odb ]; then break; fi; \
-  done && \
+  done
+yser_fld_FILES.diodes = $(yser_fld_COMMON) $(addprefix flow/yser_fld/,rake_diodes.tcl gate_diodes.tcl gate_antennas.py eco_common.tcl eco_route.tcl clock_lengths.tcl)
+yser_fld_AFTER.diodes = rm -f $(BUILD)/yser_fld/reports/ihp-sg13g2/yser_fld/base/5_14_rake_diodes.rpt $(call results,yser_fld)/5_route_diodes.odb \
+    $(call results,yser_fld)/5_14_gate_antennas.txt $(call results,yser_fld)/5_14_gate_antennas_2.txt && \
+  $(call yser_fld_gate_antennas,5_route_eco3.odb,5_14_gate_antennas,--list $(call results,yser_fld)/5_14_gate_antennas.txt) && \
+  $(call yser_fld_eco_step,rake_diodes,func,func,5_route_eco3.odb,5_14_rake_diodes_placed.odb,5_14_rake_diodes,SCAN_ENABLE_FREE=1 $(yser_fld_DIODES) GATE_ANTENNA_LIST=$(call results,yser_fld)/5_14_gate_antennas.txt) && \
+  $(call yser_fld_diodes_route,5_14_rake_diodes_placed.odb,5_14_rake_diodes) && \
+  $(call yser_fld_gate_antennas,5_route_diodes.odb,5_14_gate_antennas_2,--list $(call results,yser_fld)/5_14_gate_antennas_2.txt) && \
+  if [ -s $(call results,yser_fld)/5_14_gate_antennas_2.txt ]; then \
+    mv $(call results,yser_fld)/5_route_diodes.odb $(call results,yser_fld)/5_14_gate_diodes_in.odb && \
+    $(call yser_fld_eco_step,gate_diodes,func,func,5_14_gate_diodes_in.odb,5_14_gate_diodes_placed.odb,5_14_gate_diodes,SCAN_ENABLE_FREE=1 $(yser_fld_DIODES) GATE_ANTENNA_LIST=$(call results,yser_fld)/5_14_gate_antennas_2.txt) && \
+    $(call yser_fld_diodes_route,5_14_gate_diodes_placed.odb,5_14_gate_diodes); \
+  fi && \
+  $(call yser_fld_gate_antennas,5_route_diodes.odb,5_14_gate_antennas_routed,--fail-above 200) && \
   cp $(call results,yser_fld)/5_route_diodes.odb $(call results,yser_fld)/5_route.odb
 
 yser_fld_FILES.final = $(yser_fld_COMMON)

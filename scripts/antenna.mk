@@ -5,8 +5,8 @@
 # it, even one that only a higher metal joins. This check runs a copy of the kit's deck,
 # made in the build folder, that counts a diffusion only from the layer at which it joins
 # the net (scripts/antenna_strict.py).
-# Allowance of this check: a ratio up to 1.1 times the deck's limit (220 against 200) may
-# stand; a ratio above it fails, and so does a check that cannot run or read its report.
+# The check is held to the deck's limits: a ratio at or above its rule's limit (200 for
+# Ant.b) fails, and so does a check that cannot run or read its report.
 # Each target reads the layout as it stands and builds nothing of the flow.
 PYTHON_EXE ?= python3
 ANTENNA_THREADS ?= 4
@@ -37,7 +37,7 @@ own-antenna-strict-yser_fld:
 # Two gates of 0.13 um2 with no diode below Metal3 (scripts/antenna_bad_gds.py): one on a
 # Metal2 and Metal3 wire with no diffusion at all (ratio about 2460), one on a Metal2 wire
 # (ratio about 310) with a diffusion that only a Metal3 strap joins, which the kit's deck
-# passes. The check must fail, with a violation above the allowance at each gate.
+# passes. The check must fail, with a ratio above the Ant.b limit of 200 at each gate.
 antenna-strict-bad:
 	@mkdir -p $(ANTENNA_DIR)/bad
 	@$(PYTHON_EXE) scripts/antenna_bad_gds.py $(ANTENNA_DIR)/bad/antenna_bad.gds
@@ -51,7 +51,7 @@ antenna-strict-bad:
 	  || { echo "the strict antenna check did not end with a FAIL naming its violations"; exit 1; }; \
 	for gate in '0.515, 0.500' '0.515, 40.500'; do \
 	  grep -F "at ($$gate)" $$bad/check.log | grep '^  above allowance: ' \
-	    | awk '{ for (i = 1; i < NF; i++) if ($$i == "ratio" && $$(i + 1) > 220) found = 1 } END { exit !found }' \
-	    || { echo "the strict antenna check reported no ratio above 220 at ($$gate)"; exit 1; }; \
+	    | awk '{ for (i = 1; i < NF; i++) if ($$i == "ratio" && $$(i + 1) > 200) found = 1 } END { exit !found }' \
+	    || { echo "the strict antenna check reported no ratio above 200 at ($$gate)"; exit 1; }; \
 	done
 	@echo "the strict antenna check fails on both gates of the failing input, as it must"

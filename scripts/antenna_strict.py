@@ -15,14 +15,14 @@ are etched, so this check makes a runtime copy of the deck in which:
 The deck's cumulative sums (Ant.b_Metal2 = Metal1 + Metal2 ratios, and so on) then count
 only the layers below the level at which a diffusion first joins the net.
 
-Allowance of this check: a ratio up to 10 % above a rule's limit (220 against the Ant.b
-limit of 200) may stand; any ratio above it fails. A finding without a ratio (Ant.g, Ant.h,
-Ant.i, or a rule this script does not know) fails with no allowance.
+The check is held to the deck's limits: a ratio at or above its rule's limit (200 for
+Ant.b) fails, as does a finding without a ratio (Ant.g, Ant.h, Ant.i, or a rule this script
+does not know). Since the deck reports only ratios from its limit on, every finding fails.
 
 The copy of the deck is written in the output folder, never next to the kit's deck. The
 check fails (exit 2) on a missing input, a deck whose text no longer takes the edits, a
 KLayout error, a report that does not parse or lacks the deck's categories, and fails
-(exit 1) on any finding above the allowance. The last line printed is the verdict.
+(exit 1) on any finding. The last line printed is the verdict.
 
 Usage: antenna_strict.py --gds GDS [--top CELL] --folder DIR [--threads 4] [--name LABEL]
 """
@@ -33,7 +33,7 @@ import subprocess
 import sys
 import time
 
-ALLOWANCE = 1.10  # a ratio up to 1.1 x the deck's limit (220 against 200) may stand
+ALLOWANCE = 1.0  # the deck's own limit: a ratio must stay below it
 
 DECK_SUBDIR = "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 
@@ -299,7 +299,7 @@ def main():
 
     allowed, above = [], []
     for finding in findings:
-        within = finding["ratio"] is not None and finding["ratio"] <= ALLOWANCE * finding["limit"]
+        within = finding["ratio"] is not None and finding["ratio"] < ALLOWANCE * finding["limit"]
         (allowed if within else above).append(finding)
     worst_of = worst_by_key(above)
     tolerated = worst_by_key(allowed)

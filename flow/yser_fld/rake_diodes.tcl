@@ -17,7 +17,8 @@
 #   ECO_IN   the routed database (5_route_eco3.odb)
 #   ECO_OUT  the database with the diodes placed and the short nets' wires taken off, for
 #            eco_route.tcl to route
-foreach name {ECO_MODE ECO_IN ECO_OUT ECO_SDC RAKE_VIEWS DONT_USE_CELLS ECO_REPORT ECO_CLOCKS} {
+#   GATE_ANTENNA_LIST  the gate pins over the strict antenna estimate (gate_antennas.py)
+foreach name {ECO_MODE ECO_IN ECO_OUT ECO_SDC RAKE_VIEWS DONT_USE_CELLS ECO_REPORT ECO_CLOCKS GATE_ANTENNA_LIST} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 964 "$name is not set"
   }
@@ -266,6 +267,9 @@ foreach buffer $buffers {
 }
 utl::info FLW 969 [format "Diodes at the rake's pins of its output buffers: %d of %d; farthest %.1f um from its pin." \
   $placed [llength $buffers] $worst]
+
+# DIODES AT GATES OVER THE STRICT ESTIMATE
+source $::env(YSER_FLD_DIR)/gate_diodes.tcl
 check_placement
 
 foreach net $changed {
