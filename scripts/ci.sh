@@ -27,6 +27,9 @@ step() {
 step top-function signoff run signoff/yser_fld.toml -j "$THREADS" --only lock,design,bench,mutants,coverage --out build/ci/top-function
 step rake-function signoff run signoff/rake.toml -j "$THREADS" --only lock,design,bench --out build/ci/rake-function
 
+# TIME BASE AT THE WRAP, AND ITS FAILING INPUT
+step time-base make own-time-base own-time-base-bad
+
 # PILOT-FILTER ECO ON ITS PATCHED COPIES
 step eco-patch make eco-changed build/eco/stamp/tb.done build/eco/stamp/model.done
 step eco-function signoff run signoff/yser_fld_eco.toml -j "$THREADS" --only lock,design,bench --out build/ci/eco-function
