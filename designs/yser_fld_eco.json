@@ -83,8 +83,7 @@
       "+test=modes",
       "+test=assign",
       "+test=history",
-      "+test=sinr",
-      "+test=rpc"
+      "+test=filter"
     ]
   },
   "spec": "doc/spec.rst",

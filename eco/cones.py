@@ -296,9 +296,17 @@ def main():
     # on 8192 random patterns, such as the sector sums' adders behind the RAM's write data.
     # Random patterns alone would match a register's enable-gated input to the frozen one
     # whatever its data, so the boundary signals must agree too, and nets that are nearly
-    # constant on the patterns are left out. Sign-off's equivalence check proves the result
-    # against the patched netlist.
+    # constant on the patterns are left out. A match found so is taken only if it holds on
+    # 2^18 further patterns: with 8192 alone, two nets of the weight stores' cones matched
+    # frozen ones that differ on about one pattern in 32,768 (a report step, a stream number
+    # and a count at once), and sign-off's equivalence check failed the changed chip on the
+    # stores of stream 8. That check still proves the result against the patched netlist.
     match_vectors = 8192
+    confirm_vectors = 1 << 18
+    confirm_inputs = {}
+    frozen_confirm = {}
+    patched_confirm = {}
+    refuted = set()
     match_inputs = {}
     frozen_match = {}
     patched_match = {}
@@ -337,9 +345,16 @@ def main():
             except KeyError:
                 key = None
             if key in frozen_by_values:
-                reused[current] = frozen_by_values[key]
-                by_values.add(current)
-                continue
+                old = frozen_by_values[key]
+                confirmed = simulate(patched, current, sequential, combinational, functions, confirm_inputs,
+                                     patched_confirm, rng, confirm_vectors) == \
+                    simulate(frozen, old, sequential, combinational, functions, confirm_inputs, frozen_confirm,
+                             rng, confirm_vectors)
+                if confirmed:
+                    reused[current] = old
+                    by_values.add(current)
+                    continue
+                refuted.add(current)
             stack.extend(patched.cells[patched.driver[current][0]][1].values())
     for _, _, net in sinks:
         cone_cells(patched, net, sequential, combinational, cells, reused)
@@ -370,7 +385,8 @@ def main():
     print(f"{len(registers)} registers in the changed units, {len(added)} new, {len(removed)} removed; "
           f"{agreeing} register pins whose cone differs in structure alone; "
           f"{len(sinks)} register pins with a changed cone; {len(cells)} cells in the patched cones, "
-          f"{len(reused)} nets read from the closed database ({len(by_values)} of them matched by value)")
+          f"{len(reused)} nets read from the closed database ({len(by_values)} of them matched by value, "
+          f"{len(refuted)} refuted)")
 
 
 if __name__ == "__main__":

@@ -32,12 +32,15 @@ eco_step = $(yser_fld_ECO) ECO_REPAIR=size $(6) ECO_MODE=$(2) ECO_SDC=$(or $(wil
   || { tail -20 $(ECO_LOGS)/$(5).log; exit 1; }
 
 # SYNTHESIS
+# The patched netlist's registers take the frozen synthesis's instance names
+# (eco/register_names.py), which sign-off's equivalence check pairs them by.
 $(eval $(call eco_sum,synth,$(BUILD)/eco/stamp/rtl.done flow/yser_fld/config.mk $(wildcard constraints/yser_fld_*.sdc) \
-  $(BUILD)/yser_fld/stamp/tools.sum $(yser_fld_NEEDS)))
+  $(BUILD)/yser_fld/stamp/tools.sum $(yser_fld_NEEDS) $(call stamp,yser_fld,synth) eco/register_names.py))
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.sum
 	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/yser_fld/config.mk \
 	  WORK_HOME=$(CURDIR)/$(BUILD)/yser_fld FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
 	  VERILOG_FILES="$(abspath $(ECO_RTL))" do-yosys-canonicalize do-yosys do-1_synth
+	python3 eco/register_names.py --frozen $(call results,yser_fld)/1_2_yosys.v --netlist $(ECO_RESULTS)/1_2_yosys.v
 	cp $< $@
 
 # CONES

@@ -10,5 +10,4 @@
 +test=modes
 +test=assign
 +test=history
-+test=sinr
-+test=rpc
++test=filter

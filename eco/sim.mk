@@ -114,7 +114,7 @@ eco-sim: eco-rtl $(eco_dir)/stamp/tb.done eco-cases-check
 # every failure that it counts must be a symbol byte or a message of one of them, and every
 # run not named must pass.
 ECO_SIM_BAD_RUNS ?= test=workload:symbols,drc test=colocated:symbols,drc test=reassign:symbols \
-  test=assign:symbols test=history:symbols,drc test=sinr:symbols,drc,cover test=rpc:symbols,rpc
+  test=assign:symbols test=history:symbols,drc test=filter:symbols,drc,cover,rpc
 
 eco-sim-bad: $(eco_dir)/stamp/tb.done eco-cases-check
 	@$(call eco_bench_build,$(eco_dir)/sim_frozen,rtl)

@@ -121,7 +121,7 @@
        $display("BENCH FAIL %0s: %0d symbol bytes differ in all", test_name, sym_mismatches);
      $display("%0s: %0d checks, %0d failures, %0.1f us simulated", test_name, check_count, error_count,
               $realtime / 1000.0);
-@@ -1660,6 +1720,22 @@
+@@ -1660,6 +1720,18 @@
          phase_fraction = 0.25;
          watchdog_us = 3000.0;
        end
@@ -133,25 +133,24 @@
 +        phase_fraction = 0.79;
 +        watchdog_us = 14000.0;
 +      end
-+      "sinr": begin
++      "filter": begin
 +        phase_fraction = 0.12;
-+        watchdog_us = 8000.0;
-+      end
-+      "rpc": begin
-+        phase_fraction = 0.93;
-+        watchdog_us = 8000.0;
++        watchdog_us = 16000.0;
 +      end
        default: begin
          phase_fraction = 0.34;
          watchdog_us = 16000.0;
-@@ -1682,6 +1758,10 @@
+@@ -1682,6 +1754,13 @@
        "reassign": test_moves("reassign");
        "drc": test_workload("drc_edge");
        "modes": test_modes();
 +      "assign": test_moves("assign");
 +      "history": test_history();
-+      "sinr": test_workload("sinr");
-+      "rpc": test_workload("rpc");
++      "filter": begin
++        // the SINR case, then the RPC case, in one run to keep within the run limit
++        test_workload("sinr");
++        test_workload("rpc");
++      end
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();
