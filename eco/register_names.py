@@ -7,6 +7,7 @@ import re
 import sys
 
 CELL = re.compile(r"^(\s*)(sg13g2_\w+)\s+(\\\S+|\S+)(\s*\(\s*)$")
+UNNAMED = re.compile(r"^_\d+_$")
 OUTPUT = re.compile(r"^\s*\.(?:Q|Q_N)\((\\\S+ |[^)\s]+)\s*\)")
 
 
@@ -44,9 +45,11 @@ def main():
     # Yosys numbers unnamed registers (memories' words, for one) in the order it meets them, so
     # a change in one unit renumbers those of the others, and sign-off's equivalence check,
     # which pairs registers by instance name, then finds them without partners.
+    # Only unnamed registers are renamed: a named one keeps its name, by which the changed
+    # units' registers are paired with the frozen ones (eco/cones.py).
     renames = {}
     for net, name in patched.items():
-        if net in frozen and frozen[net] != name:
+        if net in frozen and frozen[net] != name and UNNAMED.match(name):
             renames[name] = frozen[net]
     taken = set()
     for line in lines:
