@@ -234,14 +234,36 @@ step-$(1): $(step_deps.$(1))
 	grep -E '^(PASS|FAIL|SIGNOFF )' $(STEPS_DIR)/$(1).log | tail -12 | sed 's/^/  /' || true
 endef
 
-# $(call steps_verdict,steps): one line a step, and a failure if any step failed or is missing.
+# $(call steps_verdict,steps): one line a step. A sign-off step (signoff-*) shows the last
+# SIGNOFF line of its log, an own check pass or FAIL, followed by that line if its log has
+# one. The target fails unless every step exited 0 and every sign-off step ended SIGNOFF
+# PASS, or SIGNOFF PARTIAL for the --only runs of PARTIAL_STEPS: a chip that ended SIGNOFF
+# OPEN is not signed off, although its run exited 0.
 steps_verdict = failed=0; \
   for step in $(1); do \
     status=$$(cat $(STEPS_DIR)/$$step.status 2>/dev/null || echo missing); \
-    printf '%-36s %s\n' $$step "$$([ "$$status" = 0 ] && echo pass || echo "FAIL ($$status)")"; \
-    [ "$$status" = 0 ] || failed=1; \
+    verdict=$$(grep -E '^SIGNOFF ' $(STEPS_DIR)/$$step.log 2>/dev/null | tail -1 || true); \
+    ok=$$([ "$$status" = 0 ] && echo 1 || echo 0); \
+    case $$step in \
+      (signoff-*) [ -n "$$verdict" ] || { verdict="FAIL (no SIGNOFF line)"; ok=0; }; \
+        case "$$verdict" in \
+          ("SIGNOFF PASS "*) ;; \
+          ("SIGNOFF PARTIAL "*) case " $(PARTIAL_STEPS) " in (*" $$step "*) ;; (*) ok=0;; esac;; \
+          (*) ok=0;; \
+        esac;; \
+    esac; \
+    if [ "$$status" = missing ]; then line="FAIL (missing)"; \
+    else \
+      case $$step in \
+        (signoff-*) line="$$verdict$$([ "$$status" = 0 ] || echo " (exit $$status)")";; \
+        (*) line="$$([ "$$status" = 0 ] && echo pass || echo "FAIL ($$status)")$${verdict:+, $$verdict}";; \
+      esac; \
+    fi; \
+    printf '%-36s %s\n' $$step "$$line"; \
+    [ "$$ok" = 1 ] || failed=$$((failed + 1)); \
   done; \
-  exit $$failed
+  [ $$failed = 0 ] || echo "$$failed of $(words $(1)) steps failed or are not signed off"; \
+  exit $$((failed > 0))
 
 # Sign-off of each level.
 step_deps.signoff-rake = final-rake
@@ -274,7 +296,7 @@ $(foreach check,$(OWN_CHECKS) $(OWN_BAD_CHECKS),$(eval step_cmd.$(check) = $$(su
 
 # Sign-off of the changed chip and its own checks (eco/layout.mk). The rake is unchanged,
 # so its own checks stand.
-step_deps.signoff-yser_fld_eco = eco-gds $(eco_dir)/stamp/tb.done eco-cases-check step-signoff-rake
+step_deps.signoff-yser_fld_eco = eco-gds $(ECO_FROZEN_EXCEPT) $(eco_dir)/stamp/tb.done eco-cases-check step-signoff-rake
 step_cmd.signoff-yser_fld_eco = $(call signoff_run,signoff/yser_fld_eco.toml,$(BUILD)/signoff/yser_fld_eco)
 step_deps.eco-own-flat-timing = step-signoff-yser_fld_eco step-signoff-rake
 step_deps.eco-own-clock-sample = step-signoff-yser_fld_eco abstract-rake
@@ -289,10 +311,21 @@ step_deps.eco-macro-frozen-bad = final-yser_fld
 step_deps.eco-sim-bad = $(eco_dir)/stamp/tb.done eco-cases-check
 $(foreach check,eco-macro-frozen eco-macro-frozen-bad eco-sim-bad,$(eval step_cmd.$(check) = $$(sub_make) $(check)))
 
+# The kit's extra DRC rules on the sealed GDS of both chips, in runs of their own. Being
+# --only runs, they end SIGNOFF PARTIAL at best. Each takes about an hour and up to 10 GB in
+# its parallel KLayout runs, and they start after the changed chip's sign-off: alongside the
+# sign-off runs and the strict antenna checks they ran the machine out of memory, which
+# killed the top's sign-off run.
+PARTIAL_STEPS := signoff-yser_fld_extra signoff-yser_fld_eco_extra
+step_deps.signoff-yser_fld_extra = gds-yser_fld step-signoff-yser_fld step-signoff-yser_fld_eco
+step_cmd.signoff-yser_fld_extra = signoff run signoff/yser_fld_extra.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/yser_fld_extra
+step_deps.signoff-yser_fld_eco_extra = eco-gds step-signoff-yser_fld_eco
+step_cmd.signoff-yser_fld_eco_extra = signoff run signoff/yser_fld_eco_extra.toml --only drc -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/yser_fld_eco_extra
+
 LEVEL_STEPS := signoff-rake signoff-yser_fld
 OWN_STEPS := $(OWN_CHECKS) $(OWN_BAD_CHECKS)
 ECO_STEPS := signoff-yser_fld_eco $(addprefix eco-,$(ECO_OWN_CHECKS)) eco-macro-frozen eco-macro-frozen-bad eco-sim-bad
-SIGNOFF_STEPS := $(LEVEL_STEPS) $(OWN_STEPS) $(ECO_STEPS)
+SIGNOFF_STEPS := $(LEVEL_STEPS) $(PARTIAL_STEPS) $(OWN_STEPS) $(ECO_STEPS)
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call step_rule,$(step))))
 
 .PHONY: signoff signoff-levels signoff-own signoff-eco

@@ -175,6 +175,7 @@ global_connect
 # SWEEP
 # A cell of an old cone goes once nothing reads it, the new cones included.
 set removed 0
+set removed_names {}
 while {1} {
   set swept 0
   dict for {name inst} $old_cells {
@@ -200,6 +201,7 @@ while {1} {
         dict set changed_nets [$other getName] 1
       }
     }
+    lappend removed_names $name
     odb::dbInst_destroy $inst
     dict unset old_cells $name
     incr removed
@@ -224,6 +226,7 @@ foreach name [dict keys $changed_nets] {
     continue
   }
   foreach diode $diodes {
+    lappend removed_names [$diode getName]
     odb::dbInst_destroy $diode
     incr removed
   }
@@ -422,5 +425,8 @@ puts $stream "nets changed: [dict size $changed_nets], of which $unwired had wir
 close $stream
 set stream [open $::env(ECO_OUT).nets w]
 puts $stream [join [dict keys $changed_nets] \n]
+close $stream
+set stream [open $::env(ECO_OUT).removed w]
+puts $stream [join $removed_names \n]
 close $stream
 write_db $::env(ECO_OUT)

@@ -450,3 +450,60 @@ wires). The router's own final report for the same step gives a total overflow o
 measure the step's route; what the file holds was not settled here. The script is left as
 it is in this build, since a change to ``eco_route.tcl`` would rerun every timing-ECO pass,
 and the line is listed as a weakness of the flow's reporting.
+
+Diodes at gates over the strict estimate (yser_fld-diodes-2)
+------------------------------------------------------------
+
+The strict antenna check had let a ratio stand up to 1.1 times the deck's limit, with no
+reason that rests on the process. It now holds every gate to the deck's limit, Ant.b's 200,
+and the 18 gates (80 report items) that yser_fld-eco-11 left between 200 and 202.3 had to be
+protected in the layout. They sit on seven input pins: ``A_DIN[20]`` of banks 4 and 5 and
+``A_DIN[22]`` of banks 0 and 1 (202.3 and 200.3 on Metal3), and ``_39131_/A0``,
+``wire16749/A`` and ``_29543_/A`` (200.1 to 200.4 on Metal4).
+
+The router's check passed them because its model differs from the deck's at the pin. Its
+islands and per-layer ratios equal the deck's, but it counts neither a cell input's own
+Metal1 nor the metal behind an SRAM pin (the LEF's 1.794 um2 of Metal2 and the macro's
+internal Metal1), and the flow repairs with a margin only where it finds a violation at the
+full limit, so pins at 190 to 199.9 in its model were never repaired.
+
+``flow/yser_fld/gate_antennas.py`` estimates the strict deck on a routed database: islands
+layer by layer from the nets' wires and vias, gate and diffusion areas from the LEF, an
+SRAM pin's partial metal, and a diffusion counted only from the layer at which it joins.
+On yser_fld-eco-11's database it gives the seven pins 200.1 to 202.3, as the deck does,
+and on two 700 um clips of its GDS run through the strict deck with the limit lowered to
+100, all 62 pins agree within 0.1. It reads 79,110 gate pins in 15 s.
+
+The diodes stage now runs the estimate on the third pass's route and puts a diode beside
+every pin above 150 (three quarters of the limit), on the nearest free site, fixed; a clock
+net gets one only at the limit, since routing it again moves the tree's lengths. The nets
+are routed again, the estimate runs on that route, and a second round protects what the
+route exposed. The stage fails on any pin still at 200.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pins above 150
+     - Pins above 200
+   * - third pass's route (yser_fld-eco-11's flow, rebuilt)
+     - 191
+     - 7
+   * - after the first round
+     - 9
+     - 0
+   * - after the second round
+     - 4
+     - 0
+
+The diodes lie up to 25 um from their pins, which the stage allows: the rows facing the SRAM
+pin edges begin 5.8 and 7.1 um from the edge, and there and in the buffer clusters west of
+the sample FIFO the nearest rows are full. The top's strict check on this layout's sealed GDS
+passes with nothing at or above a limit of the deck (4,880 s), where yser_fld-eco-11 had 18
+gates between 200 and 202.3. The timing cost is small: flat timing +0.096 ns setup and
++0.052 ns hold at the slow and fast corners, against +0.114 and +0.052 ns before.
+
+The FLW 983 line of ``eco_route.tcl`` now reads the router's own final table of the step,
+and the step fails if that table is missing; the report file it had summed is written from
+the database's stored congestion markers, which a route without overflow leaves as they
+were, so it gave the 89 of the first full route on every pass.

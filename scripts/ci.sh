@@ -32,6 +32,11 @@ step time-base make own-time-base own-time-base-bad
 
 # PILOT-FILTER ECO ON ITS PATCHED COPIES
 step eco-patch make eco-changed build/eco/stamp/tb.done build/eco/stamp/model.done
+# The changed chip's configuration includes the except list of its frozen placement, which
+# the ECO's apply step writes; CI reads the configuration for its function checks alone, so
+# an empty list stands in where no ECO has run.
+except_list=build/yser_fld/results/ihp-sg13g2/yser_fld/eco/frozen_except.toml
+[ -f "$except_list" ] || { mkdir -p "$(dirname "$except_list")"; printf '[frozen]\nexcept = []\n' > "$except_list"; }
 step eco-function signoff run signoff/yser_fld_eco.toml -j "$THREADS" --only lock,design,bench --out build/ci/eco-function
 
 # RAKE THROUGH GLOBAL PLACEMENT

@@ -1,6 +1,8 @@
 # The chip with the three-burst pilot filter, an ECO on the closed database of the frozen
-# chip (eco/layout.mk). It shares the frozen chip's settings and limits.
-include = "signoff/yser_fld_base.toml"
+# chip (eco/layout.mk). It shares the frozen chip's settings and limits. The second file is
+# written by the ECO's apply step (make eco-apply): it names the cells of the old cones that
+# the ECO removed, as the except list of [frozen], and must exist before this file is read.
+include = ["signoff/yser_fld_base.toml", "build/yser_fld/results/ihp-sg13g2/yser_fld/eco/frozen_except.toml"]
 design = "designs/yser_fld_eco.json"
 patience = 2
 
@@ -23,19 +25,25 @@ gds = "build/yser_fld/gds_eco/yser_fld.gds"
 [decks]
 extra_rules = false
 
-# Die, pads and pins stay as the frozen chip has them. The macros' places are held by
-# scripts/macro_frozen.tcl (make eco-macro-frozen), since the placement item also counts
-# every cell of the old cones that the ECO removes.
+# Die, pads, pins and every placed cell stay as the frozen chip has them, save the cells of
+# the old cones that the ECO removes (frozen.except, from the included file). The placement
+# item leaves out the pad ring's corners and fillers, which scripts/macro_frozen.tcl holds
+# (make eco-macro-frozen).
 [frozen]
 start = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the pilot-filter change keeps the die, the pads, the pins and the macro placement of the closed chip"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the pilot-filter change keeps the die, the pads, the pins and the placement of the closed chip; the excepted cells are those of the old cones that eco/apply.tcl removed"
 
-# The change's own targets. The patched cones of the weight registers hold about 1,040 cells
-# (eco/cones.py on yser_fld-eco-4), and the timing repair adds some.
+# The change's own targets. With S and N on the three-burst filter the patched cones hold
+# 2,587 cells (eco/cones.py on the second build's closed database): the weights' adder trees
+# and stores as before, and now also N's sum, the squarer's schedule and the RAM port's new
+# write data and addresses. About 170 fanout buffers go in with them, and the timing repair
+# adds some; the changed nets, 3,720 with the buffers', are rerouted with those that the
+# repair touches. The limits were 1,600 cells and 3,000 nets while the change gave the
+# weights alone (1,040 cells in the cones).
 [[goal]]
 figure = "cells_added"
-max = 1600
+max = 3200
 
 [[goal]]
 figure = "cells_moved"
@@ -43,4 +51,4 @@ max = 2000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3000
+max = 4500

@@ -29,15 +29,15 @@ if {$::env(ECO_ROUTE_STEP) eq "global"} {
   }
   utl::info FLW 981 "Signal nets without wires, to be routed: $unrouted."
   pin_access
+  # The overflow is read from the router's own final table. The report file is written from
+  # the database's stored congestion markers, which a route without overflow leaves as they
+  # were, so it gave the 89 of the first full route on every pass.
+  utl::teeStringBegin
   global_route -congestion_report_file $::env(ECO_OUT).congestion.rpt -congestion_iterations 30 \
     -congestion_report_iter_step 5 -allow_congestion -verbose
-  set overflow 0
-  if {[file exists $::env(ECO_OUT).congestion.rpt]} {
-    set stream [open $::env(ECO_OUT).congestion.rpt]
-    foreach {all amount} [regexp -all -inline {overflow:(\d+)} [read $stream]] {
-      incr overflow $amount
-    }
-    close $stream
+  set route_log [utl::teeStringEnd]
+  if {![regexp {Final congestion report:.*\nTotal +\d+ +\d+ +[\d.]+% +\d+ */ *\d+ */ *(\d+) *\n} $route_log all overflow]} {
+    utl::error FLW 992 "no total overflow in the global router's final congestion report"
   }
   utl::info FLW 983 "Global-route overflow before detailed routing: $overflow."
   write_db $::env(ECO_IN)

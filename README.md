@@ -144,6 +144,13 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     python3 scripts/gen_design_json.py   # writes design.json, designs/rake.json and designs/yser_fld_eco.json
     python3 model/gen_case.py tests/cases/workload   # regenerates a case's vectors
 
+`make signoff` ends with one line a step: the last `SIGNOFF` line of each sign-off run, and
+pass or FAIL for each own check. It exits 0 only when every step passed and every sign-off
+run ended `SIGNOFF PASS`, or `SIGNOFF PARTIAL` for the two runs of the kit's extra DRC rules
+(`--only drc`, started as soon as each chip's GDS is written). A chip that ends `SIGNOFF OPEN`
+makes the target fail, although every step still runs and keeps its log. `signoff-levels`,
+`signoff-own` and `signoff-eco` judge their steps in the same way.
+
 `build/` holds every result and is not part of the repository. `design.json`,
 `designs/rake.json` and `designs/yser_fld_eco.json` are written by
 `scripts/gen_design_json.py`.
