@@ -208,7 +208,8 @@ ci-flow: gate-rake check-floorplan-rake check-floorplan-bad $(BUILD)/rake/ci/pla
 # waits only for the results that it reads, so that 'make -j3 signoff' runs independent
 # steps side by side (the flows keep NUM_CORES threads; sign-off runs take SIGNOFF_JOBS). A
 # failing step does not stop the others: each writes its log and exit status under
-# build/signoff_steps, and the target fails at the end if any step failed or did not run.
+# build/signoff_steps, and the target fails at the end if any step failed or did not run,
+# or if a chip's sign-off run ended short of SIGNOFF PASS (steps_verdict below).
 include scripts/own.mk scripts/sim.mk scripts/gds.mk scripts/antenna.mk scripts/handoff.mk
 include eco/eco.mk eco/sim.mk eco/layout.mk
 
