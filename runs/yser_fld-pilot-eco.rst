@@ -304,3 +304,62 @@ and 1,096 cells went in (60 fanout buffers) and 510 out.
      - +0.106 / +0.052
 
 The sign-off of yser_fld-pilot-6 was stopped with the build when the diodes stage went in.
+
+S and N on the three-burst filter (yser_fld-pilot-8 to -14)
+-----------------------------------------------------------
+
+The change now forms S from the same three-burst F as E, and N from |Dp|16 of the report and
+the two before it with the same weights (specification, Three-burst pilot filter (ECO),
+Storage). The stored report's S and N live in words 32 + s of ``u_est_ram``, so no register
+is added, and the squarer, the accumulator ``pair``, ``noise``, ``signal`` and the RAM port
+get new cones. ``make eco-changed`` leaves 14 nets unproven, all of the change. Every run
+below is on the second build's tree, incremental, at 8 threads; -8 to -11 on yser_fld-eco-11's
+closed database, -12 to -14 on the one with the gate diodes (yser_fld-diodes-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells in the cones
+     - What happened
+   * - yser_fld-pilot-8
+     - 3,682 (3,856 added)
+     - The cones' global route overflowed by 5,825 over 1.23 m of wire; the detailed router
+       held 32,000 violations at 70% of its first pass. Stopped.
+   * - yser_fld-pilot-9
+     - 2,875
+     - ``eco/cones.py`` now reads a patched net from the closed database where a frozen net
+       there has the same values on random patterns. ``apply.tcl`` stopped on a reused net
+       with 77 loads (FLW 969); a second level of fanout buffers now serves such nets.
+   * - yser_fld-pilot-10
+     - 2,578 (2,748 added)
+     - N is summed in the squarer's accumulator, which removes a 26-bit three-input adder
+       (633 cells to about 100). The cones' global route still overflowed by 3,497 over
+       1.01 m of wire, with up to 222 new cells in a 50 um square beside the estimator.
+   * - yser_fld-pilot-11
+     - 2,578
+     - ``apply.tcl`` spreads the new cells by a global placement of their own, every other
+       cell locked (at most 131 in a 50 um square): no overflow over 0.32 m of wire.
+       Stopped in its detailed route when the diodes stage changed the closed database.
+   * - yser_fld-pilot-12
+     - 2,578
+     - First detailed route in about 6 minutes with no violation; setup +0.121 ns and hold
+       +0.052 ns after the second pass. Sign-off (yser_fld_eco-signoff-6) failed equivalence and the RTL comparison on the
+       weight stores of stream 8, and gatesim on symbol bytes: two value matches were false,
+       agreeing on 8,192 patterns but differing on about one in 32,768 (a report step, a
+       stream number and a count at once). A value match must now also hold on 2^18 further
+       patterns. Equivalence also paired 8 registers of ``u_smp_buf`` wrongly, since Yosys
+       renumbers unnamed registers when another unit changes; the patched netlist's unnamed
+       registers now take the frozen synthesis's names (``eco/register_names.py``). The run
+       had 13 bench runs against the limit of 12; the SINR and RPC cases now share one.
+   * - yser_fld-pilot-13
+     - 
+     - Renaming by output net had swapped two named ``job`` bits and the cone check failed;
+       only unnamed registers are renamed now.
+   * - yser_fld-pilot-14
+     - 2,587 (2,758 added, 171 fanout buffers, 9 value matches refuted)
+     - 1,745 cells removed, 3,726 nets changed; the cones' first route without overflow;
+       setup -0.183 ns before the repair, +0.171 ns after the second pass, hold +0.052 ns.
+
+The cone count sets the changed chip's goals: 3,200 cells added and 4,500 nets rerouted
+(they were 1,600 and 3,000 while only the weights changed).

@@ -1,7 +1,7 @@
 # The chip with the three-burst pilot filter, an ECO on the closed database of the frozen
 # chip (eco/layout.mk). It shares the frozen chip's settings and limits. The second file is
-# written by the ECO's apply step (make eco-apply): it names the cells of the old cones that
-# the ECO removed, as the except list of [frozen], and must exist before this file is read.
+# written after the ECO's final step (make eco-final, eco/frozen_except.tcl): it holds the
+# except list of [frozen], and must exist before this file is read.
 include = ["signoff/yser_fld_base.toml", "build/yser_fld/results/ihp-sg13g2/yser_fld/eco/frozen_except.toml"]
 design = "designs/yser_fld_eco.json"
 patience = 2
@@ -26,13 +26,14 @@ gds = "build/yser_fld/gds_eco/yser_fld.gds"
 extra_rules = false
 
 # Die, pads, pins and every placed cell stay as the frozen chip has them, save the cells of
-# the old cones that the ECO removes (frozen.except, from the included file). The placement
+# the old cones that the ECO removes and those that its repair resizes and the legaliser then
+# moves (frozen.except, from the included file). The placement
 # item leaves out the pad ring's corners and fillers, which scripts/macro_frozen.tcl holds
 # (make eco-macro-frozen).
 [frozen]
 start = "build/yser_fld/results/ihp-sg13g2/yser_fld/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the pilot-filter change keeps the die, the pads, the pins and the placement of the closed chip; the excepted cells are those of the old cones that eco/apply.tcl removed"
+reason = "the pilot-filter change keeps the die, the pads, the pins and the placement of the closed chip; the excepted cells are those of the old cones that eco/apply.tcl removed and those that the repair resized and the legaliser moved"
 
 # The change's own targets. With S and N on the three-burst filter the patched cones hold
 # 2,587 cells (eco/cones.py on the second build's closed database): the weights' adder trees
