@@ -92,3 +92,19 @@ yser_fld_eco-signoff-5,yser_fld,sign-off,0.106,,0.052,,0,653485,"second build at
 yser_fld_eco-release-1,yser_fld,sign-off,,,,,,,"signoff run --release on yser_fld-pilot-7, started before its sealed GDS was written in full: drc and lvs failed on the mismatch between database and GDS (22055 shapes, 2234 cells), gatesim and routing on the pending rows; void for drc and lvs"
 yser_fld_eco-own-5,yser_fld,own checks,0.106,0.000,0.052,,,,"on yser_fld_eco-signoff-5 and yser_fld-pilot-7's GDS: every own check passes: flat timing (+0.106 ns, rake edge +0.212 ns, hold +0.052 ns), strict antennas (none above the allowance, 18 within, worst 202.3), clk_sample insertion 2.977 to 3.441 ns and skew 0.464 ns, utilization 52.80%, top layer (35,904 nets), scan shift, four-state reset, macro placement (269 in place)"
 yser_fld_eco-release-2,yser_fld,sign-off,0.106,,0.052,,0,,"signoff run --release on yser_fld-pilot-7 with its finished GDS: SIGNOFF FAIL (30 passed); failed gatesim (test=modes) and routing (top_layer), the two pending rows, which a release run does not take; drc 3 of 3 and lvs 27 of 27 pass; 53 min"
+yser_fld-extra-3,yser_fld,sign-off,,,,,0,,"the kit's extra rules (signoff/yser_fld_extra.toml --only drc) on release 1.0's final top GDS (yser_fld-eco-11): drc 3 of 3 pass, 3450 s; 752 markers where a bond pad meets its I/O cell inside the kit's pad cells, not counted"
+yser_fld_eco-extra-1,yser_fld,sign-off,,,,,0,,"the kit's extra rules (signoff/yser_fld_eco_extra.toml --only drc) on release 1.0's changed chip's GDS (yser_fld-pilot-7): drc 3 of 3 pass"
+yser_fld-pilot-8,yser_fld,functional ECO,,,,5825,,,"S and N on the three-burst filter, on yser_fld-eco-11: 3682 cells in the cones (3856 added); the cones' global route overflowed by 5825 over 1.23 m of wire and detailed routing held 32000 violations at 70% of its first pass; stopped"
+yser_fld-pilot-9,yser_fld,functional ECO,,,,,,,"value-matched reuse of closed-database nets: 2875 cells in the cones; apply.tcl stopped on a reused net with 77 loads (FLW 969)"
+yser_fld-pilot-10,yser_fld,functional ECO,,,,3497,,,"N summed in the squarer's accumulator, two levels of fanout buffers: 2578 cells (2748 added); the cones' global route overflowed by 3497 over 1.01 m; stopped"
+yser_fld-pilot-11,yser_fld,functional ECO,,,,0,,,"new cells spread by a global placement of their own: no overflow over 0.32 m of wire; stopped in detailed routing for the diodes stage's new closed database"
+yser_fld-diodes-2,yser_fld,diodes,0.096,0.000,0.052,0,0,,"second build's tree at dcec751: diodes at 191 gate pins over 150 in the strict estimate, then 4 more; no pin at 200 after the route; 115 rake-pin diodes as before; clock nets changed: 15 of 1876, largest 1.9 um"
+yser_fld-signoff-14,yser_fld,sign-off,,,,,,,"on yser_fld-diodes-2: killed by the kernel when the machine ran out of memory (exit 137 after 2315 s) beside the extra-rule runs, the strict antenna checks and the changed chip's sign-off"
+yser_fld-signoff-15,yser_fld,sign-off,0.096,0.000,0.052,,0,648009,"on yser_fld-diodes-2, run again alone: SIGNOFF OPEN (30 passed); open only the routing tool row; gatesim 18 of 18 (modes included); hold +0.101 ns in shift; shift port skew 0.861 ns; IR 1.78%; drc 3 of 3, lvs 27 of 27"
+yser_fld-own-15,yser_fld,own checks,0.096,0.000,0.052,,,,"on yser_fld-signoff-15 and yser_fld-diodes-2's GDS: all pass; strict antennas held to the deck's limit: nothing at or above it (4880 s); clk_sample 3.023 to 3.497 ns, skew 0.474 ns; utilization 52.73%; time base at the wrap"
+yser_fld-extra-4,yser_fld,sign-off,,,,,0,,"the kit's extra rules on yser_fld-diodes-2's sealed GDS: drc 3 of 3 pass, 3449 s"
+yser_fld-pilot-12,yser_fld,functional ECO,0.121,0.000,0.052,0,0,,"on yser_fld-diodes-2: 2578 cells in the cones; first detailed route 6 min, no violation; sign-off yser_fld_eco-signoff-6 failed equivalence, the RTL comparison and gatesim on the weight stores of stream 8 (two false value matches) and paired 8 u_smp_buf registers wrongly (renumbered unnamed registers); 13 bench runs against 12"
+yser_fld-pilot-13,yser_fld,functional ECO,,,,,,,"registers renamed by output net swapped two named job bits: the cone check failed"
+yser_fld-pilot-14,yser_fld,functional ECO,0.171,0.000,0.052,0,0,,"value matches confirmed on 2^18 patterns (9 refuted), unnamed registers take the frozen names: 2587 cells in the cones, 2758 added (171 fanout buffers), 1745 removed, 3726 nets changed; -0.183 before the repair"
+rake-signoff-11,rake,sign-off,0.438,,0.030,,0,,"second build's rake in the tree of the release 1.1 checks: SIGNOFF PASS (28 passed)"
+yser_fld_eco-signoff-6,yser_fld,sign-off,,,,,,,"on yser_fld-pilot-12: failed design (13 bench runs, at most 12), equiv and rtl (weight stores of stream 8; 8 u_smp_buf registers paired wrongly), gatesim (symbol bytes); stopped to free memory"

@@ -11,8 +11,50 @@ core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output port
 
 ![the routed top of the whole build (yser_fld-eco-11): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
 
-**Status: the rake is signed off; the top and the changed chip are not.** Everything was
-built from a clean checkout with an empty `build/` (`make -j4 signoff NUM_CORES=8
+**Status: release 1.0 (commit `b324612`) is the last release, with the rake signed off and
+both chips `SIGNOFF OPEN`. The changes for release 1.1 have landed; its release build, one
+`make signoff` from an empty `build/`, has not run yet.**
+
+## Toward release 1.1
+
+Changes since release 1.0:
+
+- The bench's `modes` run checks what the interface note's Test mode section states. Its
+  old form expected a status bit to survive a scan shift, which no scan-inserted netlist can
+  give (design review P2); both chips' gatesim pending rows are gone.
+- The changed chip forms S and N from the three-burst filter as well as E (design review
+  E3), with the stored report's S and N in spare words of `u_est_ram`, so it adds no
+  register and serves 6 to 8 fingers (E4). Bench cases `eco_sinr` and `eco_rpc` (one run,
+  `filter`) turn the DRC and an RPC bit between the filters (E1, E3), and `make eco-sim-bad`
+  fails the frozen RTL on exactly those kinds of mismatch.
+- The ECO's cone copy reads nets of the closed database whose function it confirms on
+  2^18 random patterns, spreads the new cells by a global placement of their own, and gives
+  the patched netlist's unnamed registers the frozen names; sign-off's frozen placement item
+  now judges the changed chip, with the removed and the resized-and-moved cells excepted
+  (`eco/frozen_except.tcl`).
+- The strict antenna check holds every gate to the deck's limit, and the top's diodes stage
+  protects every gate pin above 150 in an estimate of that deck
+  (`flow/yser_fld/gate_antennas.py`).
+- A testbench of the time base alone covers the strobe at system chip 32767 (review R5).
+- `make signoff` runs the kit's extra DRC rules on both chips, prints each sign-off run's
+  verdict line and fails unless every chip ends `SIGNOFF PASS`; FLW 983 reports the overflow
+  of the route that it names.
+- The second design review of the change (E4 to E8) is in the design review.
+
+These were checked on a copy of the second build's tree, taken on incrementally at the
+changes' commits, not from an empty `build/` (`runs/release-1.1-checks.rst`):
+
+| Check | Outcome | Run |
+| --- | --- | --- |
+| rake | `SIGNOFF PASS`, 28 passed | rake-signoff-11 |
+| top | `SIGNOFF OPEN`, 30 passed; open only the routing `tool:` row; setup +0.096 ns, hold +0.052 ns (func) and +0.101 ns (shift), IR 1.78%, shift port skew 0.861 ns, gatesim 18 of 18 | yser_fld-signoff-15 |
+| top, own checks | all pass: flat timing +0.096 / +0.052 ns, clk_sample 3.023 to 3.497 ns (skew 0.474 ns), utilization 52.73%, top layer, scan shift, four-state reset, strict antennas with nothing at a limit of the deck, time base at the wrap | yser_fld-own-15 |
+| top, the kit's extra rules | `drc` passes, 3 of 3 | yser_fld-extra-4 |
+| changed chip | see `runs/release-1.1-checks.rst` | yser_fld_eco-signoff-7 |
+
+## Release 1.0
+
+Everything was built from a clean checkout with an empty `build/` (`make -j4 signoff NUM_CORES=8
 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`, `runs/whole-build.rst`), and taken on by the same command
 after each fix that a run showed, with every stage whose inputs' content was unchanged
 kept. Each fix was made at its cause:
@@ -58,7 +100,7 @@ The RTL was frozen at commit `db24205`. It has changed twice since, each time fo
 reason from a run: the FIFO stores' reset (the recovery report of yser_fld-signoff-3) and
 the Walsh chip queue (the failing bench run `colocated`).
 
-## Targets and results
+### Targets and results of release 1.0
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
@@ -161,24 +203,27 @@ The late change (specification, Three-burst pilot filter) lives in `eco/`: the R
 and testbench changes as patches that make applies to copies under `build/eco`, the
 generated cases in `tests/cases/eco_*`, and the steps on the closed database
 (`eco/layout.mk`). `make eco-changed` proves with Yosys that the patch changes only the
-weight stores' next state; `eco/cones.py` takes the patched synthesis's cones of those
-registers, reuses nets of the closed database whose cones are equal, and `eco/apply.tcl`
-puts the cones in with every other cell fixed. The changed chip has its own sign-off
-configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]` table;
-`scripts/macro_frozen.tcl` holds the macros and pads in place.
+estimator's weights, filter, squarer schedule, N, S and RAM port; `eco/cones.py` takes the
+patched synthesis's cones of those registers and reads a net of the closed database where
+its cone is equal, or where it reads the same registers and agrees on 8,192 and then 2^18
+random patterns; `eco/apply.tcl` puts the cones in, spreads them by a global placement of
+their own with every other cell locked, and legalises them. The changed chip has its own
+sign-off configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]`
+table whose placement item excepts the removed cells and those that the repair resized and
+moved (`eco/frozen_except.tcl`); `scripts/macro_frozen.tcl` also holds the pad ring's
+corners and fillers, which that item does not judge.
 
-On the whole build's closed database (yser_fld-eco-11) the ECO replaced the cones of the
-192 weight-store registers (1,096 cells added, 60 of them fanout buffers, 510 removed) and
-kept all 269 macros and pads in place (yser_fld-pilot-7). Its functional constraints time
-the adder tree into the weight stores over two cycles (`eco/yser_fld_func.sdc`), since the
-operands hold from step 4 to step 5, which the patched RTL checks in every simulation. Its
-repair only resizes cells on the routed extraction, so that the nets keep their extracted
-loads: -0.106 ns after the cones' route, +0.064 ns after the first pass and +0.106 ns after
-the second (an earlier buffering repair had ended at -1.610 ns). Its sign-off,
-yser_fld_eco-signoff-5, passes frozen ports, pins, pin order and outline, its goals (1,096
-cells added, 0 moved, 2,376 nets rerouted), setup (+0.106 ns), hold, equivalence with the
-patched synthesis, the bench (11 of 11 runs, 96 core cycles a chip), drc and lvs; open are
-the frozen chip's `test=modes` miss and the routing `tool:` row (`runs/yser_fld-pilot-eco.rst`).
+With S and N on the three-burst filter the cones hold 2,587 cells, and the ECO adds 2,758
+(171 fanout buffers) and removes 1,745 on the validation layout (yser_fld-pilot-14,
+`runs/yser_fld-pilot-eco.rst`). Its functional constraints time the adder tree into the
+weight stores and into the squarer over two cycles (`eco/yser_fld_func.sdc`), since the
+operands hold from step 4 to step 9, which the patched RTL checks in every simulation. Its
+repair only resizes cells on the routed extraction.
+
+Release 1.0's ECO (E only on three bursts) replaced the cones of the 192 weight-store
+registers on yser_fld-eco-11 (1,096 cells added, 510 removed; yser_fld-pilot-7), and its
+sign-off, yser_fld_eco-signoff-5, passed all but the `test=modes` miss and the routing
+`tool:` row.
 
 `make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
 filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
@@ -189,6 +234,7 @@ list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-5
 
     scripts/ci.sh
 
-It runs the testbench through `signoff` (lock, design, bench, mutants, coverage), the rake through global
-placement with its constraint gate, `signoff run --early` on both levels, and the
-floorplan check, and ends with a line of passed and failed steps.
+It runs the testbench through `signoff` (lock, design, bench, mutants, coverage), the
+time-base testbench and its failing input, the changed chip's patch checks and bench, the
+rake through global placement with its constraint gate, `signoff run --early` on both
+levels, and the floorplan check, and ends with a line of passed and failed steps.
