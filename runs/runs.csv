@@ -45,7 +45,7 @@ yser_fld-cts-15,yser_fld,clock tree,,,,,,,trial: late leaves also fed from earli
 yser_fld-cts-16,yser_fld,clock tree,,,,,,,trial: feeds bounded below the target; latest leaf 4.380 ns; latest register in shift 4.460 against 3.602 ns (estimate)
 yser_fld-route-22,yser_fld,global route,,,,122,,,full run with feeds from earlier nets: first route stopped (GRT-0116) in the channel under the rake and the west island; demand 631759
 yser_fld-route-23,yser_fld,global route,,,,47,,,without the feeds: first route stopped; 38 cells in the channel; demand 622250
-yser_fld-route-24,yser_fld,detailed route,-2.784,-213.879,0.030,0,0,,Metal5 reserve 0.05 and incremental routes allowed over capacity: 25 after the first route, 0 after repair; WNS on rc.tcl estimates; route 15.6 min
+yser_fld-route-24,yser_fld,detailed route,-2.784,-213.879,0.030,0,0,,"Metal5 reserve 0.05 and incremental routes allowed over capacity: 25 after the first route, 0 after repair; WNS on rc.tcl estimates; route 15.6 min"
 yser_fld-eco-5,yser_fld,timing ECO,0.096,0.000,0.055,39,0,,two passes on sign-off's extraction: -0.275 ns extracted before; 22 delay cells ahead of the capture gates; figures the stage's own
 yser_fld-signoff-6,yser_fld,sign-off,0.096,,-0.027,,0,642880,"whole run on yser_fld-eco-5: SIGNOFF FAIL (24 passed); gatesim test=modes (scan shift scrambles FRAME_ERR); shift hold -0.027 (4 endpoints); fanout 9 on one clock leaf feed; drc and shift port skew (1.037 ns) pass, their rows removed; IR 1.71%; 49 min"
 yser_fld-extra-1,yser_fld,sign-off,,,,,1,,"the kit's extra rules in a run of their own on yser_fld-eco-4's GDS (patience 8, 110 min): drc fails on TM2.bR alone; 285 M2.d and 70 M3.d markers inside the rake, not counted"
