@@ -416,7 +416,9 @@ Streams 0 to 15 use words 0 to 31 and words 32 to 47, so the changed chip serves
 more than 8 fingers. The built size (6 fingers, 12 streams) uses words 0 to 23, 32 to 43 and
 48 to 53. The storage costs no area. The logic that the change adds to the estimator is the
 three-term adder tree of A (two 18-bit trees), the 26-bit sum of N and the multiplexers of
-the new RAM fields, about 1,100 cells in the layout (run record of the pilot-filter ECO).
+the new RAM fields. On the closed layout the ECO adds 2,758 cells and removes 1,745, since
+the registers whose cones change are copied with their whole cones (yser_fld-pilot-14, run
+record of the pilot-filter ECO).
 
 Each report writes word {s, 0} as {Pprev, P}, so the burst that it read as Pprev moves to
 bits 63..32, and word {s, 1} with |Dpprev|16 in bits 57..34, so the value that it squared as
