@@ -132,17 +132,17 @@ beside it. Three findings follow.
      - Finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2560, Pprev = -2048, Pprev2 = -4096. The frozen filter gives E0 = floor(512 / 256) = 2 and the change gives floor(-1024 / 512) = -2. A MAC code value d0 = 4064 then adds +127 to the RPC sum in the frozen chip and -127 after the change, so where it is the only term RPC of sector 0 turns from 0 to 1. The MAC decoder forms v with the combiner's E, so the statement that the RPC and DRCLock bits stay as they are does not hold.
      - medium
      - The specification states that the RPC and DRCLock bits (``fb_rpc`` and RPC_LAST) follow the new E as the symbol bytes do, in slots where a stream of the sector reports with c = 2. The MAC decoder keeps weighting its chips with the combiner's E, since the requirements give one filter for the channel weights.
-     - The ECO bench case ``eco_rpc``: finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2557, Pprev = 2551 and Pprev2 = -9237 (the test signal cannot give P and Pprev of one slot different values). E on I turns from 19 to -4 and the RPC sum of sector 0 in slot 1 from +242 to -324. It passes on the changed RTL (``make eco-sim``, 13 of 13 runs), and ``make eco-sim-bad`` fails the frozen RTL on that RPC bit (word 2000 for 2002) and on symbol bytes (testbench record).
+     - The ECO bench case ``eco_rpc``: finger 0 alone in sector 0 with antenna 1 silent reports with c = 2 and real parts P = 2557, Pprev = 2551 and Pprev2 = -9237 (the test signal cannot give P and Pprev of one slot different values). E on I turns from 19 to -4 and the RPC sum of sector 0 in slot 1 from +242 to -324. It passes on the changed RTL (``make eco-sim``, 12 of 12 runs), and ``make eco-sim-bad`` fails the frozen RTL on that RPC bit (word 2000 for 2002) and on symbol bytes (testbench record).
    * - E2
      - The Pilot estimator section still defines F as the two-burst filter and E = sat8(floor(F / 128)), while the change takes E from A. For c = 2 with P = Pprev = 0 and Pprev2 = 25,600 (real parts) the first rule gives E = 0 and the second E = 50, so a reference model written from the first section fails the changed chip.
      - low
      - The change's subsection states that in the changed chip E comes from A, in place of the frozen rule, which stays the frozen chip's.
-     - The ECO bench with the model written from the corrected text: 13 of 13 runs pass on the patched RTL (``colocated`` added after finding P1, ``sinr`` and ``rpc`` after E1 and E3), and seven fail on the frozen RTL with exactly their expected kinds of mismatch (``make eco-sim-bad``).
+     - The ECO bench with the model written from the corrected text: 12 of 12 runs pass on the patched RTL (``colocated`` added after finding P1, ``filter`` after E1 and E3), and seven fail on the frozen RTL with exactly their expected kinds of mismatch (``make eco-sim-bad``).
    * - E3
      - The requirements describe one filter that gives the channel weights and the SINR, and the change makes that filter use the current and two previous bursts. The specification applied it to E only. For c = 2 with P = Pprev = 0 and Pprev2 = 16,384 the stream was combined with E = 32 while its S was 0, so the DRC was chosen on an estimate that the combiner does not use.
      - medium
      - S is formed from the same three-burst F, and N weights |Dp|16 of the current report and the two before it with the same weights. The stored report's S and N, which a take-back needs, and the older |Dp|16 are kept in words 32 + s of ``u_est_ram`` and in the freed N field of word {s, 1}, so the change adds no register; the changed chip then serves 6 to 8 fingers (E4). An earlier text kept S and N on two bursts, on the grounds of storage and of the core rising above 53%; neither held, since the 53% sets the frozen chip's outline and the RAM had room.
-     - The ECO bench case ``eco_sinr``: c = 2 with P = 47, Pprev = 25 and Pprev2 = 16,392 on I gives the stream E = 32 and S = 66,049 (two-burst E = 0, S = 4). From the model, sector 0 in slot 1 has S 82,523, N 93,305 and DRC 6, against S 13,229, N 103,805 and DRC 0 for the two-burst filter. It passes on the changed RTL (``make eco-sim``, 13 of 13 runs), and ``make eco-sim-bad`` fails the frozen RTL on the DRC and cover (DRC 0, word 0000, DRC_LAST 0) and on symbol bytes (testbench record).
+     - The ECO bench case ``eco_sinr``: c = 2 with P = 47, Pprev = 25 and Pprev2 = 16,392 on I gives the stream E = 32 and S = 66,049 (two-burst E = 0, S = 4). From the model, sector 0 in slot 1 has S 82,523, N 93,305 and DRC 6, against S 13,229, N 103,805 and DRC 0 for the two-burst filter. It passes on the changed RTL (``make eco-sim``, 12 of 12 runs), and ``make eco-sim-bad`` fails the frozen RTL on the DRC and cover (DRC 0, word 0000, DRC_LAST 0) and on symbol bytes (testbench record).
 
 For the first text of the change, with S and N on two bursts, these cases held:
 

@@ -317,12 +317,14 @@ yser_fld_eco-signoff-5.
 Open items
 ----------
 
-Neither the frozen nor the changed chip is signed off: each sign-off run ends with two
-items open, the routing check's top layer, a ``tool:`` row for the bond pads that are the
-ports (the project's own check of the top layer stands in and passes), and gatesim's
-``test=modes`` on the final netlist, a listed miss of the testbench, which expects a status
-bit to survive a scan shift. ``signoff run --release``, which takes no pending row, fails on
-those two items and passes the rest. Setup, hold, port budgets, clocks, IR drop, DRC, LVS
-and the project's own checks pass. The release note (Yser-FLD release 1.0),
-the README's status paragraph and ``signoff/pending`` give each figure and the run that
-measured it. The pad list states the run whose layout and parasitics its slacks come from.
+Neither the frozen nor the changed chip is signed off. Release 1.0 ended each chip's
+sign-off with two items open: the routing check's top layer, a ``tool:`` row for the bond
+pads that are the ports (the project's own check of the top layer stands in and passes),
+and gatesim's ``test=modes``, whose old form expected a status bit to survive a scan shift.
+The bench now checks what the interface note's Test mode section states, and in the checks
+toward release 1.1 the top's sign-off ends with the routing ``tool:`` row alone
+(yser_fld-signoff-15). ``signoff run --release``, which takes no pending row, fails on that
+row. Setup, hold, port budgets, clocks, IR drop, DRC, LVS and the project's own checks pass.
+The release note, the README's status and ``signoff/pending`` give each figure and the run
+that measured it. The pad list states the run whose layout and parasitics its slacks come
+from; it is release 1.0's until the release 1.1 build writes it again.

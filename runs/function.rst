@@ -209,11 +209,23 @@ construction and every expected value.
   review's own bursts need P and Pprev from one slot to differ, which the test signal
   can't give.
 
-On the patched RTL ``make eco-sim`` passes all 13 runs (49 s, bench build reused)::
+On the patched RTL ``make eco-sim`` passed all 13 runs (49 s, bench build reused)::
 
    test=sinr        PASS    2.6 s  sinr: 6405 checks, 0 failures, 3956.9 us simulated
    test=rpc         PASS    3.0 s  rpc: 6405 checks, 0 failures, 3960.1 us simulated
    eco-sim: 0 of 13 runs fail
+
+The specification's limits allow 12 bench runs, and sign-off's design check failed the
+changed chip on 13 (yser_fld_eco-signoff-6), so the two cases now play one after the other
+in a single run, ``filter``. ``make eco-sim`` then passes 12 of 12, and ``make eco-sim-bad``
+fails the frozen RTL's ``filter`` run on symbol bytes, DRC, cover and RPC::
+
+   test=filter      PASS    6.3 s  filter: 12810 checks, 0 failures, 7917.0 us simulated
+   eco-sim: 0 of 12 runs fail
+   test=filter      fails on symbols,drc,cover,rpc: 3292 symbol bytes, 2 feedback words, 1 DRC_LAST reads
+
+Sign-off's bench and gatesim on the changed chip pass the 12 runs, on the synthesized and
+the final netlist of yser_fld-pilot-14 from all four starts (24 of 24).
 
 Failing input
 ~~~~~~~~~~~~~
