@@ -39,9 +39,10 @@ reason = "the pilot-filter change keeps the die, the pads, the pins and the plac
 # 2,587 cells (eco/cones.py on the second build's closed database): the weights' adder trees
 # and stores as before, and now also N's sum, the squarer's schedule and the RAM port's new
 # write data and addresses. About 170 fanout buffers go in with them, and the timing repair
-# adds some; the changed nets, 3,720 with the buffers', are rerouted with those that the
-# repair touches. The limits were 1,600 cells and 3,000 nets while the change gave the
-# weights alone (1,040 cells in the cones).
+# adds some; the changed nets, 3,726 with the buffers', are rerouted with those that the
+# repair touches, 5,865 in all on yser_fld-pilot-14 (yser_fld_eco-signoff-7). The limits were
+# 1,600 cells and 3,000 nets while the change gave the weights alone (1,040 cells in the
+# cones).
 [[goal]]
 figure = "cells_added"
 max = 3200
@@ -52,4 +53,4 @@ max = 2000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4500
+max = 6500
