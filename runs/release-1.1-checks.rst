@@ -133,14 +133,15 @@ settled so:
 Own checks of the changed chip (yser_fld_eco-own-7): flat timing +0.171 ns setup and
 +0.052 ns hold, rake edge +0.209 ns; clk_sample 3.023 to 3.497 ns, skew 0.474 ns;
 utilization 52.89%; top layer (36,331 nets); scan shift (seed 210935630); four-state reset;
-macro placement (269 in place) pass. The strict antenna check and the kit's extra rules
-(yser_fld_eco-extra-2) on its GDS were still running when these changes landed.
+macro placement (269 in place) pass. The kit's extra rules on its sealed GDS pass 3 of 3
+(yser_fld_eco-extra-2, 4,127 s at ``-j 3``, with the same 752 uncounted markers inside the
+kit's pad cells). The strict antenna check on its GDS was still running when these changes
+landed.
 
 What these checks leave to the release build
 --------------------------------------------
 
 - one ``make signoff`` from an empty ``build/`` at the release's commit, with the FLW 983
   change of ``eco_route.tcl`` that this tree did not take, and ``SIGNOFF_RECORD=1``;
-- the changed chip's whole sign-off in one run, and its strict antenna check and extra
-  rules to their end;
+- the changed chip's whole sign-off in one run, and its strict antenna check to its end;
 - ``signoff run --release`` on each configuration, on that build's layouts.
