@@ -135,13 +135,13 @@ Own checks of the changed chip (yser_fld_eco-own-7): flat timing +0.171 ns setup
 utilization 52.89%; top layer (36,331 nets); scan shift (seed 210935630); four-state reset;
 macro placement (269 in place) pass. The kit's extra rules on its sealed GDS pass 3 of 3
 (yser_fld_eco-extra-2, 4,127 s at ``-j 3``, with the same 752 uncounted markers inside the
-kit's pad cells). The strict antenna check on its GDS was still running when these changes
-landed.
+kit's pad cells). The strict antenna check on its GDS passes with nothing at or above a
+limit of the deck (5,027 s).
 
 What these checks leave to the release build
 --------------------------------------------
 
 - one ``make signoff`` from an empty ``build/`` at the release's commit, with the FLW 983
   change of ``eco_route.tcl`` that this tree did not take, and ``SIGNOFF_RECORD=1``;
-- the changed chip's whole sign-off in one run, and its strict antenna check to its end;
+- the changed chip's whole sign-off in one run;
 - ``signoff run --release`` on each configuration, on that build's layouts.

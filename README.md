@@ -51,7 +51,7 @@ changes' commits, not from an empty `build/` (`runs/release-1.1-checks.rst`):
 | top, own checks | all pass: flat timing +0.096 / +0.052 ns, clk_sample 3.023 to 3.497 ns (skew 0.474 ns), utilization 52.73%, top layer, scan shift, four-state reset, strict antennas with nothing at a limit of the deck, time base at the wrap | yser_fld-own-15 |
 | top, the kit's extra rules | `drc` passes, 3 of 3 | yser_fld-extra-4 |
 | changed chip | equivalence, RTL comparison, setup +0.171 ns, hold +0.052 ns, lvs and drc pass; bench 17 of 17 and gatesim 24 of 24 on the refreshed testbench; frozen placement 6 of 6 with the generated except list; 2,758 cells added, 5,865 nets rerouted; the first whole run read a stale testbench and except list (`runs/release-1.1-checks.rst`) | yser_fld_eco-signoff-7, -8, -9 |
-| changed chip, own checks | flat timing +0.171 / +0.052 ns, clk_sample, utilization 52.89%, top layer, scan shift, four-state reset and macro placement pass; strict antennas not finished at landing | yser_fld_eco-own-7 |
+| changed chip, own checks | flat timing +0.171 / +0.052 ns, clk_sample, utilization 52.89%, top layer, scan shift, four-state reset, macro placement and the strict antennas (nothing at a limit of the deck) pass | yser_fld_eco-own-7 |
 | changed chip, the kit's extra rules | `drc` passes, 3 of 3 | yser_fld_eco-extra-2 |
 
 ## Release 1.0
