@@ -113,3 +113,13 @@ yser_fld_eco-signoff-8,yser_fld,sign-off,,,,,,,"--only bench,coverage,mutants,ga
 yser_fld_eco-signoff-9,yser_fld,sign-off,,,,,,,"--only frozen on yser_fld-pilot-14 with the except list of eco/frozen_except.tcl (1745 removed, 6 resized and moved): 6 of 6 pass; figures cells_added 2758, cells_moved 6, cells_resized 8, nets_rerouted 5865"
 yser_fld_eco-own-7,yser_fld,own checks,0.171,0.000,0.052,,,,"on yser_fld_eco-signoff-7 and yser_fld-pilot-14: flat timing, clk_sample, utilization 52.89%, top layer, scan shift, four-state reset and macro placement pass; strict antennas held to the deck's limit: nothing at or above it (5027 s)"
 yser_fld_eco-extra-2,yser_fld,sign-off,,,,,0,,"the kit's extra rules on yser_fld-pilot-14's sealed GDS: drc 3 of 3 pass, 4127 s at -j 3; 752 markers inside the kit's pad cells not counted"
+rake-signoff-12,rake,sign-off,0.438,,0.030,,0,1089103,"release 1.1 build from an empty build/ at 8a653ff: SIGNOFF PASS (27 passed, record renewed); the same figures as rake-signoff-10; IR 0.19%; 36 min"
+rake-release-2,rake,sign-off,0.438,,0.030,,0,,"--release on the release 1.1 build's rake: SIGNOFF PASS (28 passed)"
+yser_fld-eco-12,yser_fld,timing ECO,0.094,0.000,0.052,0,0,,"release 1.1 build: 115 buffers at the rake's outputs and three timing-ECO passes; setup -0.433 before the first, -0.328 before the second, +0.094 before the third; every route with overflow 0"
+yser_fld-diodes-3,yser_fld,diodes,0.096,0.000,0.052,0,0,,"release 1.1 build: 115 rake-pin diodes, 187 then 5 at gate pins over the strict estimate; no antenna net after the route"
+yser_fld-signoff-16,yser_fld,sign-off,0.096,0.000,0.052,,0,648009,"release 1.1 build: SIGNOFF OPEN (29 passed); open only the routing tool row; gatesim 18 of 18; hold +0.101 ns in shift; shift port skew 0.861 ns; clk_sample port skew 0.275 ns; IR 1.78%; drc 3 of 3, lvs 27 of 27; 74 min"
+yser_fld-own-16,yser_fld,own checks,0.096,0.000,0.052,,,,"release 1.1 build: all pass; flat +0.096/+0.052 ns; clk_sample 3.023 to 3.497 ns, skew 0.474 ns; utilization 52.73%; strict antennas nothing at a limit of the deck (6299 s); time base at the wrap"
+yser_fld-release-2,yser_fld,sign-off,,,,,,,"--release on the release 1.1 build's top, started beside the build's sign-off runs: stopped at 06:41 with 5 GB of memory left (void)"
+yser_fld-pilot-15,yser_fld,functional ECO,0.171,0.000,0.052,0,0,,"release 1.1 build: 2758 cells added (171 fanout buffers), 1745 removed; 8 resized, 6 of them moved; route without violation or antenna net"
+yser_fld_eco-signoff-10,yser_fld,sign-off,0.171,0.000,0.052,,0,659141,"release 1.1 build: SIGNOFF OPEN (30 passed); open only the routing tool row; frozen 6 of 6; goals 2758 added, 6 moved, 5865 rerouted; bench 17 of 17, gatesim 24 of 24; IR 1.78%; 65 min"
+yser_fld_eco-own-8,yser_fld,own checks,0.171,0.000,0.052,,,,"release 1.1 build: flat timing, clk_sample, utilization 52.89%, top layer, scan shift, four-state reset, macro placement pass"

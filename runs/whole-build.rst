@@ -253,8 +253,8 @@ Own checks on it, every one passing:
    * - failing inputs
      - each fails as it must
 
-The layout picture (``runs/yser_fld-final.png``) is drawn from the sealed, filled GDS of
-this layout by ``python3 scripts/picture.py build/yser_fld/gds/yser_fld.gds
+Release 1.0's layout picture (``runs/yser_fld-final.png``, since redrawn from the release
+1.1 build's GDS by the same command) was drawn from the sealed, filled GDS of this layout by ``python3 scripts/picture.py build/yser_fld/gds/yser_fld.gds
 runs/yser_fld-final.png --lyp $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 --layers 10/0,30/0,50/0,67/0,126/0,134/0,39/0`` (Metal2 to Metal5, the top metals and the
 seal ring's outline layer), with the kit's klayout module.

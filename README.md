@@ -9,11 +9,12 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the routed top of the whole build (yser_fld-eco-11): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
+![the routed top of the release 1.1 build (yser_fld-diodes-3): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
 
 **Status: release 1.0 (commit `b324612`) is the last release, with the rake signed off and
-both chips `SIGNOFF OPEN`. The changes for release 1.1 have landed; its release build, one
-`make signoff` from an empty `build/`, has not run yet.**
+both chips `SIGNOFF OPEN`. The release build of release 1.1, one `make signoff` from an empty
+`build/` at commit `8a653ff`, is running (`runs/release-1.1-build.rst`): the rake has ended
+`SIGNOFF PASS`, and both chips `SIGNOFF OPEN` with only the routing `tool:` row open.**
 
 ## Toward release 1.1
 
