@@ -13,31 +13,31 @@ rake,synth_cells,39748
 rake,timed_endpoints,54927
 rake,wire_length_um,2.30375e+06
 yser_fld,bench_chip_cycles,96
-yser_fld,cell_area_um2,646959
+yser_fld,cell_area_um2,648009
 yser_fld,core_area_um2,6.90654e+06
 yser_fld,die_area_um2,1.09465e+07
 yser_fld,excepted_endpoints,1624
 yser_fld,exceptions,18
-yser_fld,hold_slack_ns,0.052169
+yser_fld,hold_slack_ns,0.052189
 yser_fld,max_delays_ns,41
 yser_fld,period_ns,8.477
-yser_fld,power_mw,183.979
-yser_fld,setup_slack_ns,0.113628
+yser_fld,power_mw,183.988
+yser_fld,setup_slack_ns,0.095776
 yser_fld,synth_cells,25860
 yser_fld,timed_endpoints,28861
-yser_fld,wire_length_um,4.46279e+06
+yser_fld,wire_length_um,4.46032e+06
 yser_fld_eco,bench_chip_cycles,96
-yser_fld_eco,cell_area_um2,653485
+yser_fld_eco,cell_area_um2,659141
 yser_fld_eco,core_area_um2,6.90654e+06
 yser_fld_eco,die_area_um2,1.09465e+07
-yser_fld_eco,excepted_endpoints,2012
-yser_fld_eco,exceptions,20
-yser_fld_eco,hold_slack_ns,0.05222
+yser_fld_eco,excepted_endpoints,2036
+yser_fld_eco,exceptions,22
+yser_fld_eco,hold_slack_ns,0.052181
 yser_fld_eco,max_delays_ns,41
 yser_fld_eco,multicycles,3
 yser_fld_eco,period_ns,8.477
-yser_fld_eco,power_mw,184.021
-yser_fld_eco,setup_slack_ns,0.10562
-yser_fld_eco,synth_cells,26255
+yser_fld_eco,power_mw,184.075
+yser_fld_eco,setup_slack_ns,0.170997
+yser_fld_eco,synth_cells,26415
 yser_fld_eco,timed_endpoints,28861
-yser_fld_eco,wire_length_um,4.59173e+06
+yser_fld_eco,wire_length_um,4.55575e+06
