@@ -111,7 +111,7 @@ the Walsh chip queue (the failing bench run `colocated`).
 | Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.052 ns in func, +0.101 ns in shift; flat +0.052 ns; changed chip +0.052 ns in func, +0.101 ns in shift | rake-signoff-10, yser_fld-signoff-13, yser_fld_eco-signoff-5 |
 | Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.977 to 3.441 ns, skew 0.464 ns at slow, 0.251 ns at typical, 0.167 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-13's parasitics |
 | Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.2 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-13 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.814 ns at slow, clk_sample port skew 0.263 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-5) | yser_fld-signoff-13, yser_fld_eco-signoff-5 |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.814 ns at slow, clk_sample port skew 0.263 ns against 0.763); per pad in `doc/pad_list.rst` (now generated from the release 1.1 build, yser_fld_eco-signoff-10) | yser_fld-signoff-13, yser_fld_eco-signoff-5 |
 | Shift-mode port skew | 1.2 ns | 0.863 ns at slow, 0.688 ns at typical, 0.571 ns at fast: passes | yser_fld-signoff-13 |
 | Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench workload |
 | Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 36,893 logic cells with the four-chip queue | rake-place-3, yser_fld floorplan, rake-signoff-10 |
@@ -231,7 +231,7 @@ sign-off, yser_fld_eco-signoff-5, passed all but the `test=modes` miss and the r
 `make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
 filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
 SDC by mode (the functional one written out with the frozen constraints in place), the pad
-list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-5.
+list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-10 (release 1.1 build).
 
 ## Test command
 
