@@ -138,7 +138,8 @@ Sign-off, yser_fld_eco-signoff-10 (06:34 to 07:38)::
 Its own checks (yser_fld_eco-own-8): flat timing (+0.171 ns setup at slow), the sample
 clock (insertion 3.023 to 3.497 ns, skew 0.474 ns), utilization (52.89%, 44.15% with the
 rake by its cells), the top layer (36,331 nets), scan shift (seed 1165042975), four-state
-reset and the macro placement (269 macros and pads in place) pass.
+reset, the macro placement (269 macros and pads in place) and the strict antenna deck on its
+sealed GDS (nothing at or above a limit of the deck, 5,944 s) pass.
 
 Runs beside the build
 ---------------------
@@ -150,7 +151,12 @@ checks. With the changed chip's sign-off started as well, three sign-off runs he
 (yser_fld-release-2, void), to keep the build from the kernel's out-of-memory kill that
 stopped yser_fld-signoff-14. It was started again at 07:02 at ``-j 4`` (yser_fld-release-3),
 with a watchdog that stops release runs, and never a step of the build, below 3.5 GB
-available.
+available. When the two extra-rule runs started their KLayout decks (about 4 GB each for
+the largest), the machine fell to 3.1 GB available and the watchdog stopped it at 07:53,
+after gatesim (18 of 18) and rtl had passed (void). It was started a third time at 08:17, once the
+strict antenna checks had ended, with the kernel's out-of-memory score of the release run
+set to its highest, so that the kernel would take it before any step of the build
+(yser_fld-release-4).
 
 Layout picture
 --------------
