@@ -6,7 +6,7 @@ The release build of release 1.1: one ``make signoff`` from a clean clone of com
 
    make -j4 signoff NUM_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1
 
-Started at 02:24:10 UTC on 2026-12-27. Every flow stage ran at 8 threads and each sign-off
+Started at 02:24:10 UTC on 2026-12-27, ended at 08:42:07 UTC. Every flow stage ran at 8 threads and each sign-off
 run of the build at ``-j 6``; ``SIGNOFF_RECORD`` renewed ``runs/signoff.csv`` from each
 sign-off run. The environment was the machine's: the kit, OpenROAD-flow-scripts, the
 sign-off command and the kit's klayout module, as the README's Tools section lists them.
@@ -41,6 +41,9 @@ Timeline
        antenna check start
    * - 07:38
      - the kit's extra rules on both chips' GDS start (yser_fld-extra-5, yser_fld_eco-extra-3)
+   * - 08:42:07
+     - end: ``make`` exits 2, ``2 of 29 steps failed or are not signed off``, the two
+       chips' SIGNOFF OPEN; every other step passed (6 h 18 min in all)
 
 Rake
 ----
@@ -140,6 +143,35 @@ clock (insertion 3.023 to 3.497 ns, skew 0.474 ns), utilization (52.89%, 44.15% 
 rake by its cells), the top layer (36,331 nets), scan shift (seed 1165042975), four-state
 reset, the macro placement (269 macros and pads in place) and the strict antenna deck on its
 sealed GDS (nothing at or above a limit of the deck, 5,944 s) pass.
+
+The kit's extra rules
+---------------------
+
+Both started at 07:38, once the changed chip's sign-off had ended, each ``--only drc`` and
+so ending SIGNOFF PARTIAL::
+
+   signoff-yser_fld_extra      PASS  drc  3 of 3 items passed, 3722 s   (yser_fld-extra-5)
+   signoff-yser_fld_eco_extra  PASS  drc  3 of 3 items passed, 3784 s   (yser_fld_eco-extra-3)
+   note: not counted: 752 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ... Pad.fR_TM2)
+
+863 KLayout rules ran on each chip's sealed GDS; no shape of the database is missing from
+the GDS and no cell differs. The 752 uncounted markers lie inside the kit's own pad cells,
+as on every GDS before.
+
+The build's summary
+-------------------
+
+::
+
+   signoff-rake                         SIGNOFF PASS rake: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   signoff-yser_fld                     SIGNOFF OPEN yser_fld (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+   signoff-yser_fld_extra               SIGNOFF PARTIAL yser_fld_extra (not signed off): 1 passed; not run: lock, design, ...
+   signoff-yser_fld_eco_extra           SIGNOFF PARTIAL yser_fld_eco_extra (not signed off): 1 passed; not run: lock, design, ...
+   own-flat-timing ... own-time-base-bad  pass (14 steps)
+   signoff-yser_fld_eco                 SIGNOFF OPEN yser_fld_eco (not signed off): 30 passed; open: routing; not applicable: rebuilt, faults, record
+   eco-own-flat-timing ... eco-sim-bad  pass (10 steps)
+   2 of 29 steps failed or are not signed off
+   make: *** [Makefile:336: signoff] Error 1
 
 Runs beside the build
 ---------------------

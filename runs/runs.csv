@@ -124,3 +124,5 @@ yser_fld-pilot-15,yser_fld,functional ECO,0.171,0.000,0.052,0,0,,"release 1.1 bu
 yser_fld_eco-signoff-10,yser_fld,sign-off,0.171,0.000,0.052,,0,659141,"release 1.1 build: SIGNOFF OPEN (30 passed); open only the routing tool row; frozen 6 of 6; goals 2758 added, 6 moved, 5865 rerouted; bench 17 of 17, gatesim 24 of 24; IR 1.78%; 65 min"
 yser_fld_eco-own-8,yser_fld,own checks,0.171,0.000,0.052,,,,"release 1.1 build: flat timing, clk_sample, utilization 52.89%, top layer, scan shift, four-state reset, macro placement pass; strict antennas nothing at a limit of the deck (5944 s)"
 yser_fld-release-3,yser_fld,sign-off,,,,,,,"--release on the release 1.1 build's top at -j 4, beside the extra-rule runs: gatesim 18 of 18 and rtl passed; stopped by the memory watchdog at 07:53 with 3.1 GB available (void)"
+yser_fld-extra-5,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the top's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL, --only drc), 3722 s; 752 markers inside the kit's pad cells not counted"
+yser_fld_eco-extra-3,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the changed chip's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL), 3784 s; the same 752 markers not counted"
