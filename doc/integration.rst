@@ -312,19 +312,15 @@ in both.
 ``make pad-list-eco PAD_LIST_RUN=<run>`` writes the pad list again from the changed chip's
 final database, the named sign-off run's parasitics and the constraints of both modes
 (``make pad-list`` does so for the frozen chip). The committed list comes from
-yser_fld_eco-signoff-5.
+yser_fld_eco-signoff-10, the changed chip's sign-off in the release 1.1 build.
 
 Open items
 ----------
 
-Neither the frozen nor the changed chip is signed off. Release 1.0 ended each chip's
-sign-off with two items open: the routing check's top layer, a ``tool:`` row for the bond
-pads that are the ports (the project's own check of the top layer stands in and passes),
-and gatesim's ``test=modes``, whose old form expected a status bit to survive a scan shift.
-The bench now checks what the interface note's Test mode section states, and in the checks
-toward release 1.1 the top's sign-off ends with the routing ``tool:`` row alone
-(yser_fld-signoff-15). ``signoff run --release``, which takes no pending row, fails on that
-row. Setup, hold, port budgets, clocks, IR drop, DRC, LVS and the project's own checks pass.
-The release note, the README's status and ``signoff/pending`` give each figure and the run
-that measured it. The pad list states the run whose layout and parasitics its slacks come
-from; it is release 1.0's until the release 1.1 build writes it again.
+Neither the frozen nor the changed chip is signed off. In the release 1.1 build each chip's
+sign-off ends with one item open, the routing check's top layer: a ``tool:`` row for the
+bond pads that are the ports, for which the project's own check of the top layer stands in
+and passes (yser_fld-signoff-16, yser_fld_eco-signoff-10). `signoff run --release` on both chips' layouts is running (yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port
+budgets, clocks, IR drop, DRC, LVS and the project's own checks pass. The release note and
+the README give each figure and the run that measured it; the pad list states the run whose
+layout and parasitics its slacks come from.

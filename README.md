@@ -11,14 +11,34 @@ core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output port
 
 ![the routed top of the release 1.1 build (yser_fld-diodes-3): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
 
-**Status: release 1.0 (commit `b324612`) is the last release, with the rake signed off and
-both chips `SIGNOFF OPEN`. The release build of release 1.1, one `make signoff` from an empty
-`build/` at commit `8a653ff`, is running (`runs/release-1.1-build.rst`): the rake has ended
-`SIGNOFF PASS`, and both chips `SIGNOFF OPEN` with only the routing `tool:` row open.**
+**Status: release 1.1 is the last release. Its design, constraints, flow and sign-off
+configurations are those of commit `8a653ff`, built and signed off once from an empty
+`build/` (`runs/release-1.1-build.rst`). The rake is signed off (`SIGNOFF PASS`); both chips
+end `SIGNOFF OPEN` with only the routing check's `tool:` row open, so neither chip is signed
+off.**
 
-## Toward release 1.1
+## Release 1.1
 
-Changes since release 1.0:
+One `make -j4 signoff NUM_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` in a clean clone of
+`8a653ff` with an empty `build/`, not taken on after any fix: started 02:24 UTC on
+2026-12-27, ended 08:42 UTC (6 h 18 min). Every figure in this README comes from that build, and each names
+its run (`runs/runs.csv`, `runs/release-1.1-build.rst`):
+
+- rake: `SIGNOFF PASS`, 27 passed (rake-signoff-12); `signoff run --release` passes, 28
+  passed (rake-release-2);
+- top: `SIGNOFF OPEN`, 29 passed, open only routing's `tool:` row (yser_fld-signoff-16);
+  `signoff run --release` on its layout: running (yser_fld-release-4);
+- changed chip: `SIGNOFF OPEN`, 30 passed, open only routing's `tool:` row
+  (yser_fld_eco-signoff-10); `signoff run --release` on its layout: running (yser_fld_eco-release-3);
+- every own check passes on both chips' final layouts (yser_fld-own-16, yser_fld_eco-own-8),
+  and each check's failing input fails;
+- the kit's extra DRC rules: `drc` passes 3 of 3 on both chips' sealed GDS (yser_fld-extra-5, yser_fld_eco-extra-3),
+  which as `--only drc` runs end `SIGNOFF PARTIAL`; the 752 markers that sign-off leaves
+  uncounted lie inside the kit's own pad cells, where a bond pad meets its I/O cell.
+
+`make signoff` therefore exits nonzero: the chips are `SIGNOFF OPEN`, not signed off.
+
+Changes since release 1.0 (`doc/release.rst` gives them in full):
 
 - The bench's `modes` run checks what the interface note's Test mode section states. Its
   old form expected a status bit to survive a scan shift, which no scan-inserted netlist can
@@ -42,109 +62,46 @@ Changes since release 1.0:
   of the route that it names.
 - The second design review of the change (E4 to E8) is in the design review.
 
-These were checked on a copy of the second build's tree, taken on incrementally at the
-changes' commits, not from an empty `build/` (`runs/release-1.1-checks.rst`):
-
-| Check | Outcome | Run |
-| --- | --- | --- |
-| rake | `SIGNOFF PASS`, 28 passed | rake-signoff-11 |
-| top | `SIGNOFF OPEN`, 30 passed; open only the routing `tool:` row; setup +0.096 ns, hold +0.052 ns (func) and +0.101 ns (shift), IR 1.78%, shift port skew 0.861 ns, gatesim 18 of 18 | yser_fld-signoff-15 |
-| top, own checks | all pass: flat timing +0.096 / +0.052 ns, clk_sample 3.023 to 3.497 ns (skew 0.474 ns), utilization 52.73%, top layer, scan shift, four-state reset, strict antennas with nothing at a limit of the deck, time base at the wrap | yser_fld-own-15 |
-| top, the kit's extra rules | `drc` passes, 3 of 3 | yser_fld-extra-4 |
-| changed chip | equivalence, RTL comparison, setup +0.171 ns, hold +0.052 ns, lvs and drc pass; bench 17 of 17 and gatesim 24 of 24 on the refreshed testbench; frozen placement 6 of 6 with the generated except list; 2,758 cells added, 5,865 nets rerouted; the first whole run read a stale testbench and except list (`runs/release-1.1-checks.rst`) | yser_fld_eco-signoff-7, -8, -9 |
-| changed chip, own checks | flat timing +0.171 / +0.052 ns, clk_sample, utilization 52.89%, top layer, scan shift, four-state reset, macro placement and the strict antennas (nothing at a limit of the deck) pass | yser_fld_eco-own-7 |
-| changed chip, the kit's extra rules | `drc` passes, 3 of 3 | yser_fld_eco-extra-2 |
-
-## Release 1.0
-
-Everything was built from a clean checkout with an empty `build/` (`make -j4 signoff NUM_CORES=8
-SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`, `runs/whole-build.rst`), and taken on by the same command
-after each fix that a run showed, with every stage whose inputs' content was unchanged
-kept. Each fix was made at its cause:
-
-- The sample clock's trunks ran across the rake, which the router cannot cross, and were
-  taken round in 4.4 and 5.2 mm (yser_fld-signoff-8: trunk slew 2.848 ns, clk_sample port
-  skew 1.064 ns). They now take the shortest path that crosses no macro (yser_fld-cts-17).
-- The second timing-ECO pass left one net of the SRAM band's OR tree at 2.664 ns of slew;
-  a third pass mends it (yser_fld-eco-9).
-- Flat timing missed by 0.035 ns at the rake's `ds_sector[0]`: the rake's view times its
-  pin into 0.522 pF of top wiring more kindly than the flat netlist does. A buffer of the
-  top's own now takes each rake output whose loads lie more than 100 um from the pin (115
-  of 188), and flat timing reads +0.114 ns (yser_fld-eco-10; `runs/yser_fld-eco.rst`,
-  Buffers at the rake's outputs).
-- The strict antenna deck found a gate on a rake output at ratio 402, and then two of the
-  new buffers at 387.9 and 370.5: the Metal4 that counts lies at the rake's pin. A diode
-  now stands at each buffered pin, in a band of the rake's halo (yser_fld-eco-11).
-
-Every figure below for the rake and the top comes from the build's last start, at commit
-`a03a9f0`:
-
-- rake: `SIGNOFF PASS` (rake-signoff-10), and `signoff run --release` passes too
-  (rake-release-1, on the same layout);
-- top: `SIGNOFF OPEN` (yser_fld-signoff-13), 28 checks passed; open are only the two items
-  of `signoff/pending`: gatesim's `test=modes`, a listed miss of the testbench, which
-  expects a status bit to survive a scan shift, and the routing check's top layer, a
-  `tool:` row. `signoff run --release`, which takes no pending row, fails on exactly those
-  two (yser_fld-release-1, on yser_fld-eco-10, the layout before the diodes);
-- the own checks on the top all pass: flat timing across both levels (+0.114 ns setup at
-  slow, +0.052 ns hold at fast), the sample clock, utilization, the top layer, scan shift,
-  four-state reset, and the strict antenna deck (no gate above the allowance; 18 within it,
-  worst ratio 202.3).
-
-The changed chip (the pilot-filter ECO on the top's final database, yser_fld-pilot-7) comes
-from the same start: `SIGNOFF OPEN` (yser_fld_eco-signoff-5), 29 checks passed, with the
-same two open items as the frozen chip; its frozen items (ports, pins, pin order, outline)
-and its goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted). Its own checks pass:
-flat timing (+0.106 ns), the sample clock, utilization (52.80%), the top layer, scan shift,
-four-state reset, the macro check (269 macros and pads in place) and the strict antenna deck
-(none above the allowance, 18 within it, worst 202.3).
-
-The RTL was frozen at commit `db24205`. It has changed twice since, each time for a
-reason from a run: the FIFO stores' reset (the recovery report of yser_fld-signoff-3) and
-the Walsh chip queue (the failing bench run `colocated`).
-
-### Targets and results of release 1.0
+### Targets and results of release 1.1
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.114 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels +0.114 ns, +0.213 ns at the rake's edge (-0.035 ns before the buffers at the rake's outputs); changed chip +0.106 ns (flat +0.106 ns), the weight stores timed over two cycles | rake-signoff-10, yser_fld-signoff-13, `make own-flat-timing` on yser_fld-signoff-13, yser_fld_eco-signoff-5 |
-| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.052 ns in func, +0.101 ns in shift; flat +0.052 ns; changed chip +0.052 ns in func, +0.101 ns in shift | rake-signoff-10, yser_fld-signoff-13, yser_fld_eco-signoff-5 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.977 to 3.441 ns, skew 0.464 ns at slow, 0.251 ns at typical, 0.167 ns at fast: passes | `make own-clock-sample` on yser_fld-signoff-13's parasitics |
-| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.2 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-13 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.814 ns at slow, clk_sample port skew 0.263 ns against 0.763); per pad in `doc/pad_list.rst` (now generated from the release 1.1 build, yser_fld_eco-signoff-10) | yser_fld-signoff-13, yser_fld_eco-signoff-5 |
-| Shift-mode port skew | 1.2 ns | 0.863 ns at slow, 0.688 ns at typical, 0.571 ns at fast: passes | yser_fld-signoff-13 |
-| Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench workload |
-| Cells | about 31,000, `FINGERS` 6 to 12 | 57,341 logic cells without buffers (rake 34,400, top 22,941), so `FINGERS` = 6, the nearest; the rake has 36,893 logic cells with the four-chip queue | rake-place-3, yser_fld floorplan, rake-signoff-10 |
-| Square core at 53% | 53% of the final layout | 52.71% with the rake counted by its outline (43.97% by its cells), on a 2628.96 um core; changed chip 52.80% | `make own-utilization` on yser_fld-eco-11 and yser_fld-pilot-7 |
-| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um | yser_fld-signoff-13 |
-| SRAM band routability (review R1) | no overflow | first route 40 cells over, 0 after the repair; zero detailed-routing violations; E2 to E3 passes in sign-off | yser_fld-route-27, yser_fld-signoff-13 |
-| Scan | four chains through both levels | 15,511 flops, 44 lock-up latches; the shift simulation on the final netlists passes | `make own-scan-shift` (seed 53963973), `own-scan-shift-rake` (seed 759471040) |
-| Four-state reset | outputs known from reset | passes: 10 control outputs known from reset to 20 us, frozen and changed chip | `make own-xprop` |
-| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD; top 1.78% on VDD and 1.51% on VSS, with the rake's 133 mW | rake-signoff-10, yser_fld-signoff-13 |
-| DRC, LVS | clean | rake: both pass, the kit's extra rules included; top: both pass, main and density decks (the extra rules are left out as at a release; their own run on the last pass's GDS passed, 3 of 3 items; its 362 minimum-area markers inside the rake's outline come from the deck's black-box view, `scripts/marker_areas.py`) | rake-signoff-10, yser_fld-signoff-13, yser_fld-extra-2 |
-| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-13 |
-| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes; the strict copy of the kit's deck: the rake alone passes; the sealed top passes, no gate above the allowance of 220 and 18 within it (worst 202.3 on Metal3); it had failed at ratio 402 on the whole build's first layout (yser_fld-eco-9) and at 387.9 on the buffered one (yser_fld-eco-10) | rake-signoff-10, `make own-antenna-strict-rake`, `-yser_fld` on yser_fld-eco-11 |
-| Mutants | 85% and 70% | top 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-13, rake-signoff-10 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, with the same two items open as the frozen chip; frozen items pass (0 changes), goals pass (1,096 cells added, 0 moved, 2,376 nets rerouted), setup +0.106 ns, hold +0.052 ns, bench 11 of 11 (the co-located case among them) at 96 core cycles a chip, equivalence, drc and lvs pass; 269 macros and pads in place; own checks pass, the strict antenna deck among them (none above the allowance) | yser_fld_eco-signoff-5, `runs/yser_fld-pilot-eco.rst` |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only gatesim's listed miss and the routing `tool:` row open, and `--release` fails on those two | rake-signoff-10, rake-release-1, yser_fld-signoff-13, yser_fld-release-1, yser_fld_eco-signoff-5, yser_fld_eco-release-2 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.096 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels +0.096 ns, +0.210 ns at the rake's edge; changed chip +0.171 ns (flat +0.171 ns), the weight stores and the squarer's operands timed over two cycles | rake-signoff-12, yser_fld-signoff-16, yser_fld-own-16, yser_fld_eco-signoff-10, yser_fld_eco-own-8 |
+| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.052 ns in func, +0.101 ns in shift; flat +0.052 ns; changed chip +0.052 ns in func, +0.101 ns in shift | rake-signoff-12, yser_fld-signoff-16, yser_fld_eco-signoff-10 |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 3.023 to 3.497 ns, skew 0.474 ns at slow, 0.253 ns at typical, 0.154 ns at fast, both chips: passes | `make own-clock-sample` in yser_fld-own-16 and yser_fld_eco-own-8 |
+| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.2 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.715 ns at slow, clk_sample port skew 0.275 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-10) | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
+| Shift-mode port skew | 1.2 ns | 0.861 ns at slow, 0.687 ns at typical, 0.570 ns at fast; changed chip 0.855 ns at slow: passes | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
+| Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench of yser_fld-signoff-16 and yser_fld_eco-signoff-10 |
+| Cells | about 31,000, `FINGERS` 6 to 12 | 39,748 synthesized cells in the rake (36,893 logic cells) and 25,860 at the top (23,780 logic cells); `FINGERS` = 6, the nearest to the estimate from the first synthesis | rake-signoff-12, yser_fld-signoff-16 |
+| Square core at 53% | 53% of the final layout | 52.73% with the rake counted by its outline (43.99% by its cells), on a 2628.96 um core; changed chip 52.89% (44.15%): the ECO's cells inside the frozen die | `make own-utilization` in yser_fld-own-16 and yser_fld_eco-own-8 |
+| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um (10,946,502 um2) | yser_fld-signoff-16 |
+| SRAM band routability (review R1) | no overflow | first global route 40 over capacity, 0 after the router's repair; zero detailed-routing violations | yser_fld-eco-12, yser_fld-signoff-16 |
+| Scan | four chains through both levels | 15,511 flops in four chains of 3,876 to 3,880 with 44 lock-up latches; the shift simulation on the final netlists passes; rake 10,913 flops | `make own-scan-shift` (seed 943195589; changed chip 1165042975), `own-scan-shift-rake` (seed 1219764417) |
+| Four-state reset | outputs known from reset | passes: 10 control outputs known from reset to 20 us, frozen and changed chip | `make own-xprop`, `eco-own-xprop` |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD and VSS; top 1.78% on VDD and 1.51% on VSS, with the rake's 133 mW; changed chip the same | rake-signoff-12, yser_fld-signoff-16, yser_fld_eco-signoff-10 |
+| DRC, LVS | clean | rake, top and changed chip: both pass, drc 3 of 3 (main and density decks), lvs 27 of 27; the rake's run includes the kit's extra rules, and the chips' own runs of the extra rules pass 3 of 3 (752 uncounted markers inside the kit's pad cells) | rake-signoff-12, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-extra-5, yser_fld_eco-extra-3 |
+| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
+| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes on all three; the strict copy of the kit's deck, held to the deck's limit: rake and top pass with no ratio at or above a limit; changed chip passes in the same way | rake-signoff-12, yser_fld-own-16, yser_fld_eco-own-8 |
+| Mutants | 85% and 70% | top 90.0% and 85.0%; changed chip 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-16, yser_fld_eco-signoff-10, rake-signoff-12 |
+| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, only routing's `tool:` row open; frozen items pass (ports, pins, pin order, outline and placement: 0 changes beyond the except list), goals pass (2,758 cells added, 6 moved, 5,865 nets rerouted); bench 17 of 17 at 96 core cycles a chip and gatesim 24 of 24; equivalence, rtl, drc and lvs pass; 269 macros and pads in place | yser_fld-pilot-15, yser_fld_eco-signoff-10, yser_fld_eco-own-8 |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only the routing `tool:` row open; `--release` on both chips: running | rake-signoff-12, rake-release-2, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-release-4, yser_fld_eco-release-3 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
 TopMetal2, as nets above Metal5. `scripts/top_layer.py` (`make own-top-layer`) stands in for
 that item: it reads every wire and via of the signal and clock nets, and passes (35,318 nets
-on yser_fld-eco-11).
-
-Release 1.0 is commit `b324612`, which completes the release note
-(`doc/release.rst`); its design, constraints and flow are those of `a03a9f0`, at which the build
-above ran. It hands off both chips with the open items above: of the three configurations,
-only the rake is signed off. `signoff run --release`, which takes no pending row: rake
-SIGNOFF PASS (rake-release-1); top SIGNOFF FAIL on gatesim and routing alone
-(yser_fld-release-1, on yser_fld-eco-10, the layout before the diodes stage); changed chip SIGNOFF FAIL on gatesim and routing alone, drc and lvs passing
-(yser_fld_eco-release-2; a first run, yser_fld_eco-release-1, read a GDS that was not yet
-written in full and is void for drc and lvs).
+on the top, 36,331 on the changed chip).
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
+
+## Release 1.0
+
+Release 1.0 is commit `b324612`. It handed off the rake signed off and both chips
+`SIGNOFF OPEN`, with the old `modes` check and the routing `tool:` row open and the ECO's
+three-burst weights applied to E alone. Its note, its build and its figures are in
+`doc/release.rst` and `runs/whole-build.rst`.
 
 ## Layout of the repository
 
@@ -216,22 +173,17 @@ table whose placement item excepts the removed cells and those that the repair r
 moved (`eco/frozen_except.tcl`); `scripts/macro_frozen.tcl` also holds the pad ring's
 corners and fillers, which that item does not judge.
 
-With S and N on the three-burst filter the cones hold 2,587 cells, and the ECO adds 2,758
-(171 fanout buffers) and removes 1,745 on the validation layout (yser_fld-pilot-14,
-`runs/yser_fld-pilot-eco.rst`). Its functional constraints time the adder tree into the
-weight stores and into the squarer over two cycles (`eco/yser_fld_func.sdc`), since the
-operands hold from step 4 to step 9, which the patched RTL checks in every simulation. Its
-repair only resizes cells on the routed extraction.
-
-Release 1.0's ECO (E only on three bursts) replaced the cones of the 192 weight-store
-registers on yser_fld-eco-11 (1,096 cells added, 510 removed; yser_fld-pilot-7), and its
-sign-off, yser_fld_eco-signoff-5, passed all but the `test=modes` miss and the routing
-`tool:` row.
+With S and N on the three-burst filter the ECO adds 2,758 cells (171 fanout buffers) and
+removes 1,745 on the frozen chip's final database (yser_fld-pilot-15, release 1.1 build;
+`runs/yser_fld-pilot-eco.rst` for how it was brought there). Its functional constraints time
+the adder tree into the weight stores and into the squarer over two cycles
+(`eco/yser_fld_func.sdc`), since the operands hold from step 4 to step 9, which the patched
+RTL checks in every simulation. Its repair only resizes cells on the routed extraction.
 
 `make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
 filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
 SDC by mode (the functional one written out with the frozen constraints in place), the pad
-list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-10 (release 1.1 build).
+list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-10.
 
 ## Test command
 
