@@ -33,8 +33,8 @@ Changes since release 1.0
   a scan shift, which no scan-inserted netlist gives (design review P2); it failed at gate
   level on both chips in release 1.0. Both gatesim pending rows are gone.
 - The changed chip forms S and N from the three-burst filter as well as E (design review
-  E3): N with the same weights over the current and two previous |Dp|16, the stored
-  report's S and N for a take-back in words 32 + s of ``u_est_ram``, and the older |Dp|16 in
+  E3): N with the same weights over the current and two previous ``|Dp|16``, the stored
+  report's S and N for a take-back in words 32 + s of ``u_est_ram``, and the older ``|Dp|16`` in
   word {s, 1}. No register is added; the change serves 6 to 8 fingers (E4) and makes 10 RAM
   accesses a report. Release 1.0's ECO applied the three-burst weights to E alone.
 - ECO bench cases ``eco_sinr`` (E3: the DRC follows the new S and N) and ``eco_rpc`` (E1:
