@@ -74,7 +74,8 @@ Sign-off
      - SIGNOFF PASS, 28 passed (rake-release-2)
    * - ``signoff/yser_fld.toml``, the frozen chip
      - SIGNOFF OPEN, 29 passed; open: routing (yser_fld-signoff-16)
-     - running (yser_fld-release-4)
+     - SIGNOFF FAIL, 30 passed; failed: routing, the ``tool:`` row, which a release run
+       does not take (yser_fld-release-4)
    * - ``signoff/yser_fld_eco.toml``, the changed chip
      - SIGNOFF OPEN, 30 passed; open: routing (yser_fld_eco-signoff-10)
      - running (yser_fld_eco-release-3)

@@ -198,3 +198,16 @@ Layout picture
 build/yser_fld/gds/yser_fld.gds runs/yser_fld-final.png --lyp
 $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --layers
 10/0,30/0,50/0,67/0,126/0,134/0,39/0``, with the kit's klayout module.
+
+Release runs
+------------
+
+``signoff run signoff/yser_fld.toml --release -j 4`` on the build's top (yser_fld-release-4,
+08:16:48 to 09:24:24)::
+
+   SIGNOFF FAIL yser_fld (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+   FAIL  routing      5 of 6 items passed: top_layer, 36 nets above Metal5 (the bond pads on TopMetal2)
+   PASS  gatesim 18 of 18; lvs 27 of 27; drc 3 of 3; record 16 of 16
+
+A release run takes no pending row, so it fails on the routing ``tool:`` row and on nothing
+else.

@@ -126,3 +126,4 @@ yser_fld_eco-own-8,yser_fld,own checks,0.171,0.000,0.052,,,,"release 1.1 build: 
 yser_fld-release-3,yser_fld,sign-off,,,,,,,"--release on the release 1.1 build's top at -j 4, beside the extra-rule runs: gatesim 18 of 18 and rtl passed; stopped by the memory watchdog at 07:53 with 3.1 GB available (void)"
 yser_fld-extra-5,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the top's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL, --only drc), 3722 s; 752 markers inside the kit's pad cells not counted"
 yser_fld_eco-extra-3,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the changed chip's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL), 3784 s; the same 752 markers not counted"
+yser_fld-release-4,yser_fld,sign-off,0.096,,0.052,,0,,"--release on the release 1.1 build's top: SIGNOFF FAIL (30 passed) on the routing tool row alone, which a release run does not take; gatesim 18 of 18, lvs, drc 3 of 3, record 16 of 16 pass; 68 min"

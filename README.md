@@ -27,7 +27,8 @@ its run (`runs/runs.csv`, `runs/release-1.1-build.rst`):
 - rake: `SIGNOFF PASS`, 27 passed (rake-signoff-12); `signoff run --release` passes, 28
   passed (rake-release-2);
 - top: `SIGNOFF OPEN`, 29 passed, open only routing's `tool:` row (yser_fld-signoff-16);
-  `signoff run --release` on its layout: running (yser_fld-release-4);
+  `signoff run --release`, which takes no pending row, fails on that row alone, 30 passed
+  (yser_fld-release-4);
 - changed chip: `SIGNOFF OPEN`, 30 passed, open only routing's `tool:` row
   (yser_fld_eco-signoff-10); `signoff run --release` on its layout: running (yser_fld_eco-release-3);
 - every own check passes on both chips' final layouts (yser_fld-own-16, yser_fld_eco-own-8),
