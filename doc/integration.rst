@@ -320,7 +320,8 @@ Open items
 Neither the frozen nor the changed chip is signed off. In the release 1.1 build each chip's
 sign-off ends with one item open, the routing check's top layer: a ``tool:`` row for the
 bond pads that are the ports, for which the project's own check of the top layer stands in
-and passes (yser_fld-signoff-16, yser_fld_eco-signoff-10). `signoff run --release` on both chips' layouts is running (yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port
+and passes (yser_fld-signoff-16, yser_fld_eco-signoff-10). ``signoff run --release``, which takes no pending row, fails on that row alone on both
+chips (yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port
 budgets, clocks, IR drop, DRC, LVS and the project's own checks pass. The release note and
 the README give each figure and the run that measured it; the pad list states the run whose
 layout and parasitics its slacks come from.

@@ -78,7 +78,8 @@ Sign-off
        does not take (yser_fld-release-4)
    * - ``signoff/yser_fld_eco.toml``, the changed chip
      - SIGNOFF OPEN, 30 passed; open: routing (yser_fld_eco-signoff-10)
-     - running (yser_fld_eco-release-3)
+     - SIGNOFF FAIL, 31 passed; failed: routing, the same ``tool:`` row
+       (yser_fld_eco-release-3)
    * - ``signoff/yser_fld_extra.toml``, ``--only drc``
      - SIGNOFF PARTIAL, as an ``--only`` run ends: drc 3 of 3 passed (yser_fld-extra-5,
        3,722 s); 752 markers inside the kit's pad cells not counted

@@ -211,3 +211,11 @@ Release runs
 
 A release run takes no pending row, so it fails on the routing ``tool:`` row and on nothing
 else.
+
+``signoff run signoff/yser_fld_eco.toml --release -j 6`` on the build's changed chip
+(yser_fld_eco-release-3, 08:42 to 09:43, after the build had ended, so on its finished GDS)::
+
+   SIGNOFF FAIL yser_fld_eco (not signed off): 31 passed; failed: routing; not applicable: rebuilt, faults
+   PASS  bench 17 of 17; frozen 6 of 6; gatesim 24 of 24; lvs 27 of 27; drc 3 of 3; goals 5 of 5; record 17 of 17
+
+So each chip's release run fails on the routing ``tool:`` row alone, and the rake's passes.

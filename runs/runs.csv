@@ -127,3 +127,4 @@ yser_fld-release-3,yser_fld,sign-off,,,,,,,"--release on the release 1.1 build's
 yser_fld-extra-5,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the top's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL, --only drc), 3722 s; 752 markers inside the kit's pad cells not counted"
 yser_fld_eco-extra-3,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the changed chip's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL), 3784 s; the same 752 markers not counted"
 yser_fld-release-4,yser_fld,sign-off,0.096,,0.052,,0,,"--release on the release 1.1 build's top: SIGNOFF FAIL (30 passed) on the routing tool row alone, which a release run does not take; gatesim 18 of 18, lvs, drc 3 of 3, record 16 of 16 pass; 68 min"
+yser_fld_eco-release-3,yser_fld,sign-off,0.171,,0.052,,0,,"--release on the release 1.1 build's changed chip, after the build had ended: SIGNOFF FAIL (31 passed) on the routing tool row alone; frozen 6 of 6, goals 5 of 5, bench 17 of 17, gatesim 24 of 24, lvs, drc 3 of 3, record 17 of 17 pass; 61 min"

@@ -30,7 +30,7 @@ its run (`runs/runs.csv`, `runs/release-1.1-build.rst`):
   `signoff run --release`, which takes no pending row, fails on that row alone, 30 passed
   (yser_fld-release-4);
 - changed chip: `SIGNOFF OPEN`, 30 passed, open only routing's `tool:` row
-  (yser_fld_eco-signoff-10); `signoff run --release` on its layout: running (yser_fld_eco-release-3);
+  (yser_fld_eco-signoff-10); `signoff run --release` fails on that row alone, 31 passed (yser_fld_eco-release-3);
 - every own check passes on both chips' final layouts (yser_fld-own-16, yser_fld_eco-own-8),
   and each check's failing input fails;
 - the kit's extra DRC rules: `drc` passes 3 of 3 on both chips' sealed GDS (yser_fld-extra-5, yser_fld_eco-extra-3),
@@ -86,7 +86,7 @@ Changes since release 1.0 (`doc/release.rst` gives them in full):
 | Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes on all three; the strict copy of the kit's deck, held to the deck's limit: rake and top pass with no ratio at or above a limit; changed chip passes in the same way | rake-signoff-12, yser_fld-own-16, yser_fld_eco-own-8 |
 | Mutants | 85% and 70% | top 90.0% and 85.0%; changed chip 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-16, yser_fld_eco-signoff-10, rake-signoff-12 |
 | Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, only routing's `tool:` row open; frozen items pass (ports, pins, pin order, outline and placement: 0 changes beyond the except list), goals pass (2,758 cells added, 6 moved, 5,865 nets rerouted); bench 17 of 17 at 96 core cycles a chip and gatesim 24 of 24; equivalence, rtl, drc and lvs pass; 269 macros and pads in place | yser_fld-pilot-15, yser_fld_eco-signoff-10, yser_fld_eco-own-8 |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only the routing `tool:` row open; `--release` on both chips: running | rake-signoff-12, rake-release-2, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-release-4, yser_fld_eco-release-3 |
+| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only the routing `tool:` row open; `--release` fails on that row alone on both chips, every other item passing | rake-signoff-12, rake-release-2, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-release-4, yser_fld_eco-release-3 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
