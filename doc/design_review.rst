@@ -206,12 +206,12 @@ widths, field positions, access steps and port spacing held. Five findings follo
      - The specification gave no state that tells a report whether to take back the stored report, so a finger disabled after a counted report and re-enabled before the next decision could not be told from one committed after a counted report of the current slot. Taking back in the first case would wrap the 29-bit sums and make the member count 31.
      - medium
      - The specification now describes the counted flag of each stream, which the frozen design has: set or cleared by the parity of each report, cleared for every stream by the decision and by loss of alignment, read when the report arrives. The first case finds its flag cleared by the decision and takes nothing back.
-     - The bench runs ``drc``, ``reassign`` and the ECO's ``assign`` pass with take-backs and commits compared with the model. The disable-and-re-enable case itself is not run: open.
+     - The bench runs ``drc``, ``reassign`` and the ECO's ``assign`` pass with commits compared with the model, but a later count found no take-back in any ECO run (D8). The disable-and-re-enable case is the decision-point chip's run ``rejoin`` (D8).
    * - E6
      - With DESKEW_LAG L = 200 and the only finger of sector 0 at D = 10 (floor((D - 2) / 4) = 2), the finger's report of half slot 2n + 2 comes 79 chips before the decision at V(2n + 1) + 1000, takes back its counted report of 2n + 1, and the sector has no member: DRC 0 and cover 0 in every slot. This holds for any finger more than about 118 chips earlier than L. The fault is the frozen chip's decision point and is not introduced by the change.
      - medium
-     - None in the design, whose frozen RTL stays as it is. The integration notes state the limit: DESKEW_LAG must lie within 118 chips of every finger's floor((D - 2) / 4). A fixed decision point between the last report of 2n + 1 and the first of 2n + 2 would remove it in a later revision.
-     - Worked by hand in the review; not simulated. Open.
+     - None in the frozen and the pilot-filter chips. The decision-point ECO decides at a fixed point between the last report of 2n + 1 and the first of 2n + 2 (specification, Fixed decision point (ECO)). The exact bound is floor((D - 2) / 4) <= L - 120, not 118 (D3).
+     - The decision-point chip's run ``far`` (DESKEW_LAG 200, sole finger of sector 0 at D = 10) passes on its RTL and fails the pilot-filter RTL on DRC and cover alone (``make decision-sim``, ``make decision-sim-bad``).
    * - E7
      - The order between the sweep after a loss of alignment and a report that is under way or waiting was not stated, and in one permitted order a report run after the sweep would write a burst from before the loss.
      - low
@@ -222,3 +222,72 @@ widths, field positions, access steps and port spacing held. Five findings follo
      - low
      - The note gives both figures.
      - Document only.
+
+Fixed decision point
+--------------------
+
+The decision-point change (specification, Fixed decision point (ECO)) was reviewed by a
+reviewer who had no part in it, with the requirements, the specification, the frozen RTL,
+both patches and the model. A copy of the bench with a monitor printed ``decide``, the
+pilot reports, the MAC transfers, the take-backs and the start events, and new cases were
+made with the model deciding at X(n). Eight findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first form of the change had only lint and an equivalence check. The model still decided at V(2n + 1) + 1000 and refused E6's case (DESKEW_LAG 200, sole finger at D = 10) as a report too close to the decision, so the fault that the change removes could not be simulated.
+     - medium
+     - The model decides at X(n) (eco/decision/model.patch), with four bench cases.
+     - ``make decision-sim``: 16 of 16 runs pass on the decision-point RTL. ``make decision-sim-bad``: the pilot-filter RTL fails ``far`` and ``lag_max`` on DRC and cover alone (cover 2 where the model gives cover 1) and passes the other 14 runs.
+   * - D2
+     - ``decide`` is not tied to a change of ``wr_chip``. The sample buffer tolerates one frame without a ring write, and if that frame is the one at chip 538, ``wr_chip`` stays there for two frames and ``decide`` fires twice. ``drc_sel`` ignores the second pulse, but ``mac_dec`` clears its sums and the slot's word carries all RPC and DRCLock bits at 0 (2000 for 2002 in the monitored run). The frozen chip has the same exposure at its decision and in the readout triggers.
+     - low
+     - None. A fix needs a register that marks a changed ``wr_chip``, which the closed layout does not hold, and the exposure is the frozen chip's. A missed ring write is a loss of sample timing that the buffer reports as an underflow when it repeats.
+     - Not simulated. Open.
+   * - D3
+     - The E6 bound was written as floor((D - 2) / 4) < L - 120 in the first text and L - 118 in the integration notes. On the pilot-filter RTL at L = 200 a sole finger at D = 325 reports 0.31 chip before the decision and never counts, and one at D = 326 counts.
+     - low
+     - The specification, the integration notes and E6 give floor((D - 2) / 4) <= L - 120, D <= 325 at L = 200.
+     - The monitored runs at D = 325 and 326 (review record). Document only.
+   * - D4
+     - Margins were given as 120 chips either side, with reports at T + 97 and 400 cycles of queueing. Reports come at T + 95.3, so the first report of 2n + 2 is 118.3 chips after X(n) at D = 0 and 1 (119.3 measured at D = 2). The report scheduler adds 80 cycles a finger, about 630 cycles at 8 fingers. ``decide`` is high in frame cycle 3. The reason given for no commit between a counted report and the decision was wrong: other delays' start events do lie there, and the commit waits because its own finger still has more than one word left.
+     - low
+     - The specification gives the measured margins, the queueing at 8 fingers, the frame cycles and the right reason. Every margin holds.
+     - Monitored run at L = 0 with three fingers at D = 1023 and three at D = 2: last MAC transfer of 2n + 1 120.0 chips before X(n), last report of 2n + 1 647.7 before, first report of 2n + 2 119.3 after, first MAC transfer of 2n + 2 536.2 after. Start events fall in [1024k + 561, 1024k + 817] under tracking steps, early and skipped events and commits from D = 0 to 1023 and back.
+   * - D5
+     - ``drc_sel`` reads each threshold bit in its own shift-and-add step. A DRC_THR write in the middle of a level compares 16 S with a product of old high bits and new low bits (THR(5) from 0x00FF to 0xFF00 after bits 15 to 8 gives a product of 0, so the level passes whatever S is). The interface note had no row for it. The frozen chip behaves the same.
+     - low
+     - The specification and the interface note's Requests that meet state the outcome, and the host writes DRC_THR outside the search, about 1,570 cycles after the decision.
+     - Document only. Not simulated.
+   * - D6
+     - Two DESKEW_LAG writes before the reference path starts (200 at the alignment, 100 at chip 700, 0 at chip 1650) move its offset past 0 twice, so it starts at chip 2610, after X(0) = 2586. The first decision is skipped and one feedback word is missing.
+     - low
+     - The specification states the case. The integration notes' start sequence writes DESKEW_LAG before the RESYNC that aligns the chip.
+     - Monitored run with the combiner's input forced (review record). Not in the bench.
+   * - D7
+     - The interface note gave no time for the feedback word. In the decision-point chip the word is ready about 16.3 chips after X(n) (2602 for 2586), the same for every L, and at L = 200 it sits about 13 periods earlier in the symbol stream than in release 1.1.
+     - low
+     - The interface note's Feedback port gives the decision time and its independence of DESKEW_LAG, and the integration notes give the host's view.
+     - The bench compares words, not their times. In a one-off run the first word came 2207.95 us after the start at DESKEW_LAG 0 and 200 on the decision-point RTL, and 162.76 us (200 chips) later at 200 on the pilot-filter RTL. Not a bench check.
+   * - D8
+     - With the fixed point no report finds its stream counted, so the take-back path of ``pilot_est`` (steps 14 and 17) is never reached. The monitor counted no take-back in any of the 12 ECO runs on either chip, although E5 cited three of them as covering take-backs.
+     - low
+     - None in the design: the path is the frozen chip's and stays. E5's covered-by is corrected. Coverage and mutants in that path cannot be reached by stimulus on this chip.
+     - The run ``rejoin`` disables a finger after its counted report and enables it again before the next decision, and passes compared with the model. It passes on the pilot-filter RTL too, since at DESKEW_LAG 100 both points give the same order.
+
+These cases held. X(n) = 2048n + 2586 is chip 538 of every even half slot, and at L = 0 the
+frozen compare picks the same frame and cycle. Over 34 half slots at L = 200 with D = 10 the
+decisions at 31,258, 538 and 2,586 straddle the PN wrap, and all 17 feedback words match the
+model. A DESKEW_LAG write from 200 to 0 at chip 4,734 leaves the decisions at 4,634 and
+6,682 with the model's words, where the pilot-filter chip skips slot 1's decision. L above
+200 is clamped in the readout only, and ``ref_started`` is set by chip 762. Loss of
+alignment beats ``decide`` in the same cycle. The MAC sums see no transfer of 2n + 2 before
+X(n) + 535, so RPC and DRCLock are unchanged. The ECO's layout, the timing of the new
+``wr_chip`` to ``decide`` path and a build at 8 fingers were not part of the review.

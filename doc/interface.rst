@@ -147,7 +147,10 @@ before it in its chain at each rising edge of ``clk_core``. The content of every
 after a shift is chain data, not a functional state, and no value of STATUS, the finger
 settings or the RAM pointers is defined after it. During and after a shift the control
 outputs (``sym_valid``, ``sym_hslot``, ``fb_strobe``, ``fb_rpc``, ``fb_drc``, ``irq`` and
-``spi_miso``) stay at known levels, 0 or 1.
+``spi_miso``) stay at known levels, 0 or 1. The 272 store bits of the symbol FIFO have no
+reset, so the first shift after power-up, before any symbol has been written, unloads their
+power-up content on the scan outputs and passes it through the chains to those outputs. The
+tester ignores that first unload, as for any register whose power-up value is undefined.
 
 After a shift, functional operation starts with ``test_mode`` low and ``rst_n`` low for at
 least its minimum of 200 ns. After that reset every register holds its reset value, as after
@@ -177,6 +180,12 @@ Feedback port
 
 Once a slot, ``fb_strobe`` is high for one cycle. In that cycle ``fb_drc`` takes the new DRC
 and ``fb_rpc`` carries bit 15 of the word, and bits 14 to 0 follow in the next 15 cycles.
+
+In the decision-point chip the decision for slot n falls when ``wr_chip`` becomes
+1024(2n + 1) + 1562, chip 538 of half slot 2n + 2, for every DESKEW_LAG, and the word is
+ready about 16.3 chips later, after the threshold search. ``fb_strobe`` follows once the word
+has crossed into the sample domain. In the frozen and the pilot-filter chips the decision
+comes DESKEW_LAG chips later (specification, Fixed decision point (ECO)).
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +341,8 @@ Requests that meet
      - the last one counts
    * - SPI write of SERVING, SYM_SHIFT, DESKEW_LAG or MAC_INDEX while symbols flow
      - used from the next transfer or readout that reads it; symbols of one half slot may mix old and new values, the order is free
+   * - SPI write of DRC_THR during the threshold search (about 1,570 ``clk_core`` cycles after the decision)
+     - each threshold bit is read in its own step, so one level of that decision can be compared with a mix of old and new bits; the host writes DRC_THR outside the search
    * - STATUS write of 1 in the same cycle as a new event of that bit
      - the event wins, the bit stays set
    * - two serving fingers update one deskew address back to back, or in one frame

@@ -528,6 +528,93 @@ of half slot 2n + 1, per sector. For sector j, DRC(j) is the number of threshold
 sector is the one with the highest DRC (the lowest number on a tie). The chip sends
 DRC = DRC(best) and cover = best + 1, or DRC 0 and cover 0 when that DRC is 0.
 
+Fixed decision point (ECO)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the frozen and the pilot-filter chips the decision follows the reference path, so it
+moves with L. A finger reports half slot k about 95 chips after its start event T(k), and
+its report of half slot 2n + 2 comes before the decision when floor((D - 2) / 4) <= L - 120.
+That report takes back the counted report of 2n + 1, and a sector whose fingers all lie that
+far ahead of L has no member at the decision (design review, E6). With L = 200 this holds
+for every finger at D = 325 or less.
+
+The decision-point ECO, made on the pilot-filter chip, decides at a fixed system time. The
+MAC decoder and the DRC selector decide for slot n when ``wr_chip`` becomes
+
+   X(n) = 1024(2n + 1) + 1562   (modulo 32768)
+
+which is chip 538 of half slot 2n + 2 and the frozen point for L = 0. The first decision
+after an alignment comes in half slot 2, as in the frozen chip. X(n) lies between the last
+work of slot n and the first report of slot n + 1 for every delay from 0 to 1023 and every
+L from 0 to 200:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Latest or earliest ``wr_chip``
+     - Distance to X(n)
+   * - last MAC group of half slot 2n + 1 read (D = 1023, T = 1024(2n + 1) + 817)
+     - T + 625 = 1024(2n + 1) + 1442
+     - 120 chips before
+   * - last pilot report of half slot 2n + 1 (D = 1023)
+     - T + 95 = 1024(2n + 1) + 912
+     - 650 chips before
+   * - first pilot report of half slot 2n + 2 (D = 0 or 1, T = 1024(2n + 2) + 561)
+     - T + 95 = 1024(2n + 2) + 656
+     - 118 chips after
+
+A report that waits behind the reports of other fingers comes up to 80 core cycles a finger
+later, about 7 chips at 8 fingers, and a MAC transfer that waits for its Walsh window up to
+48 x ``FINGERS`` + 16 cycles, about 4 chips. Both only move the first two rows away from X(n),
+so the margins stay above 110 chips. The decision no longer depends on L, on SERVING or on
+any finger setting.
+
+The combiner compares in frame cycle 2 of the frame in which ``wr_chip[10:0]`` is 538, and
+``decide`` is high in frame cycle 3, once its reference path has started. The reference path starts at ``wr_chip`` = 562 + L
+after the alignment, at most 762, so the first decision comes in half slot 2 at every L and
+the change adds no register. The readout, which follows the reference path at L, is
+unchanged. A DESKEW_LAG write in the first two half slots after an alignment can move the
+reference path's offset past 0 before it starts. Two such writes (200 to 100 at chip 700,
+then to 0 at chip 1650) delay the start past X(0), so the first decision comes a slot later
+and one feedback word fewer is sent. The start sequence of the integration notes writes
+DESKEW_LAG before the RESYNC that aligns the chip, so this does not arise there.
+
+The counted flag, the take-back and the three-burst S and N work as before, and the order of
+events around the decision follows from the table:
+
+- Every report of half slot 2n + 1 arrives before X(n) and every report of 2n + 2 after it,
+  so decision n counts exactly the streams that reported half slot 2n + 1. A report of an
+  even half slot finds its flag cleared by the decision, and a report of an odd half slot
+  finds it cleared by the even report or by the decision. No report takes anything back in
+  steady operation, and the take-back logic stays in the design unchanged.
+- A finger disabled after its counted report of 2n + 1 stops at its start event of 2n + 2,
+  which comes at least 23 chips after X(n), so its streams count in decision n and not in
+  n + 1. Enabled again, the finger's first reports carry ``first`` and find the flags
+  cleared by decision n, so they take nothing back (design review, E5). A commit never takes
+  effect between a counted report and its decision: the finger reads its half slot 2n + 1
+  until at least 1024(2n + 2) + 560, 22 chips after X(n), and a start event that finds more
+  than one word left does not apply a commit.
+- A write of DESKEW_LAG or SERVING while symbols flow changes the readout and the combined
+  symbols only. The decision, the sector sums and the feedback words do not change.
+- Loss of alignment stops the reference path with the rest (section Pilot estimator), so
+  no decision follows until the next alignment, whose first decision again comes in half
+  slot 2. If the loss and ``decide`` fall in one cycle, the loss wins and no feedback word
+  is sent for that slot.
+- The decision meets no report, MAC transfer or start event in one cycle. The threshold
+  search takes about 1,570 core cycles after ``decide`` and reads each threshold bit in its
+  own shift-and-add step, as in the frozen chip. A DRC_THR write during the search can
+  therefore leave one level compared with a product of old and new bits, which is neither
+  threshold, so the host writes DRC_THR outside the 17 chips after X(n) (interface note,
+  Requests that meet).
+
+At the ports, the feedback word of slot n leaves L chips earlier than in the earlier chips,
+at the same system time for every L, and its DRC and cover count every finger that reported
+half slot 2n + 1. Pins, registers, reset values and the number of feedback words stay as
+they are. The change is a patch to ``combiner`` in eco/, applied after the pilot-filter
+patch, and the decision-point chip is made by a second ECO on the closed layout of the
+pilot-filter chip. It is signed off by its own configuration with the same limits.
+
 Feedback port
 ~~~~~~~~~~~~~
 
