@@ -11,16 +11,18 @@ eco_cases = $(patsubst tests/cases/%/case.json,%,$(wildcard tests/cases/eco_*/ca
 .PHONY: eco-cases eco-cases-check eco-sim eco-sim-bad
 
 # PATCHED MODEL AND TESTBENCH
+# $(call eco_copy_rules,tree,folder,later patch)
 define eco_copy_rules
-$(eco_dir)/stamp/$(1).done: eco/$(1).patch $(wildcard $(1)/*)
+$(2)/stamp/$(1).done: eco/$(1).patch $(3) $(wildcard $(1)/*)
 	@mkdir -p $$(@D)
-	rm -rf $(eco_dir)/$(1)
-	cp -r $(1) $(eco_dir)/$(1)
-	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(eco_dir) < eco/$(1).patch
+	rm -rf $(2)/$(1)
+	cp -r $(1) $(2)/$(1)
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(2) < eco/$(1).patch
+	$(if $(3),patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(2) < $(3))
 	touch $$@
 endef
 
-$(foreach tree,model tb,$(eval $(call eco_copy_rules,$(tree))))
+$(foreach tree,model tb,$(eval $(call eco_copy_rules,$(tree),$(eco_dir))))
 
 # CASES
 # eco-cases writes the vectors into tests/cases/eco_*. The check makes them again under
@@ -57,10 +59,10 @@ eco_models = python3 -B -c 'import sys; from pathlib import Path; sys.path.inser
   from scan_shift import cell_models, macro_models; out = Path(sys.argv[1]); \
   print(" ".join(str(path) for path in cell_models(out) + macro_models(out)))'
 
-# $(call eco_bench_build,folder,RTL folder)
+# $(call eco_bench_build,folder,RTL folder[,testbench folder])
 eco_bench_build = \
   mkdir -p $(1); \
-  files="$(2)/fld_pkg.sv $$(ls $(2)/*.sv | grep -v '/fld_pkg.sv$$') $(eco_dir)/tb/yser_fld_tb.sv $$($(eco_models) $(1)/models)"; \
+  files="$(2)/fld_pkg.sv $$(ls $(2)/*.sv | grep -v '/fld_pkg.sv$$') $(or $(3),$(eco_dir)/tb)/yser_fld_tb.sv $$($(eco_models) $(1)/models)"; \
   sha256sum $$files | sha256sum > $(1)/sources.sum.new; \
   if [ -x $(1)/obj/bench ] && cmp -s $(1)/sources.sum.new $(1)/sources.sum; then \
     rm $(1)/sources.sum.new; \
@@ -113,100 +115,104 @@ eco-sim: eco-rtl $(eco_dir)/stamp/tb.done eco-cases-check
 # DRC_LAST read that differs counts as drc. Such a run must fail on exactly these kinds,
 # every failure that it counts must be a symbol byte or a message of one of them, and every
 # run not named must pass.
+# $(call eco_bench_kinds,folder,variable of failing runs,runs file,RTL name)
+eco_bench_kinds = \
+  awk -v bad="$($(2))" -v folder=$(1) ' \
+  function hex(text,   value, i, digit) { \
+    value = 0; \
+    for (i = 1; i <= length(text); i++) { \
+      digit = index("0123456789abcdef", substr(text, i, 1)); \
+      if (digit == 0) \
+        return -1; \
+      value = value * 16 + digit - 1; \
+    } \
+    return value; \
+  } \
+  function bit(value, n) { return int(value / 2 ^ n) % 2 } \
+  function kinds(set,   i, text) { \
+    text = ""; \
+    for (i = 1; i <= 7; i++) \
+      if (order[i] in set) \
+        text = text (text == "" ? "" : ",") order[i]; \
+    return text; \
+  } \
+  BEGIN { \
+    split("symbols drc cover rpc lock spare other", order, " "); \
+    runs = split(bad, entries, " "); \
+    for (i = 1; i <= runs; i++) { \
+      split(entries[i], parts, ":"); \
+      split("", set); \
+      listed = split(parts[2], names, ","); \
+      for (j = 1; j <= listed; j++) \
+        set[names[j]] = 1; \
+      expected[parts[1]] = kinds(set); \
+      if (expected[parts[1]] == "" || expected[parts[1]] != parts[2]) { \
+        print "$(2): " entries[i] " must list its kinds in the order symbols,drc,cover,rpc,lock,spare"; \
+        wrong++; \
+      } \
+    } \
+  } \
+  { ran[$$1] = 1 } \
+  !($$1 in expected) { \
+    if ($$2 != "PASS") { print $$1 " must pass on $(4)"; wrong++ } \
+    next; \
+  } \
+  { \
+    split("", found); \
+    words = 0; reads = 0; others = 0; \
+    if ($$5 > 0) \
+      found["symbols"] = 1; \
+    logfile = folder "/" $$1 ".log"; \
+    while ((getline line < logfile) > 0) { \
+      if (line !~ /^BENCH FAIL [a-z_]+: / || line ~ /: symbol byte [0-9]+ / || line ~ /: [0-9]+ symbol bytes differ in all$$/) \
+        continue; \
+      if (line ~ /: feedback word [0-9]+: expected drc [0-9a-f]+ word [0-9a-f]+, seen drc [^ ]+ word [^ ]+ /) { \
+        words++; \
+        split(line, field, " "); \
+        sub(/,$$/, "", field[11]); \
+        if (hex(field[14]) < 0 || hex(field[16]) < 0) { \
+          found["other"] = 1; \
+          print "  " line; \
+          continue; \
+        } \
+        if (hex(field[14]) != hex(field[9])) \
+          found["drc"] = 1; \
+        for (n = 0; n < 16; n++) \
+          if (bit(hex(field[16]), n) != bit(hex(field[11]), n)) \
+            found[n >= 13 ? "cover" : (n == 12 ? "spare" : (n % 2 ? "rpc" : "lock"))] = 1; \
+      } else if (line ~ /: DRC_LAST after the last feedback word: expected /) { \
+        reads++; \
+        found["drc"] = 1; \
+      } else { \
+        others++; \
+        found["other"] = 1; \
+        print "  " line; \
+      } \
+    } \
+    close(logfile); \
+    if ($$4 != $$5 + words + reads + others) { \
+      print "  " ($$4 - $$5 - words - reads - others) " failures of " $$1 " are not in its log"; \
+      found["other"] = 1; \
+    } \
+    text = kinds(found); \
+    printf "%-16s %s on %s: %d symbol bytes, %d feedback words, %d DRC_LAST reads\n", $$1, \
+      ($$2 == "FAIL" ? "fails" : "passes"), (text == "" ? "nothing" : text), $$5, words, reads; \
+    if ($$2 != "FAIL" || text != expected[$$1]) { \
+      print $$1 " must fail on " expected[$$1] " alone"; \
+      wrong++; \
+    } \
+  } \
+  END { \
+    for (name in expected) \
+      if (!(name in ran)) { print name " is not a run of $(3)"; wrong++ } \
+    exit (wrong > 0); \
+  }' $(1)/results.txt
+
 ECO_SIM_BAD_RUNS ?= test=workload:symbols,drc test=colocated:symbols,drc test=reassign:symbols \
   test=assign:symbols test=history:symbols,drc test=filter:symbols,drc,cover,rpc
 
 eco-sim-bad: $(eco_dir)/stamp/tb.done eco-cases-check
 	@$(call eco_bench_build,$(eco_dir)/sim_frozen,rtl)
 	@$(call eco_bench_runs,$(eco_dir)/sim_frozen,eco/runs.txt)
-	@awk -v bad="$(ECO_SIM_BAD_RUNS)" -v folder=$(eco_dir)/sim_frozen ' \
-	  function hex(text,   value, i, digit) { \
-	    value = 0; \
-	    for (i = 1; i <= length(text); i++) { \
-	      digit = index("0123456789abcdef", substr(text, i, 1)); \
-	      if (digit == 0) \
-	        return -1; \
-	      value = value * 16 + digit - 1; \
-	    } \
-	    return value; \
-	  } \
-	  function bit(value, n) { return int(value / 2 ^ n) % 2 } \
-	  function kinds(set,   i, text) { \
-	    text = ""; \
-	    for (i = 1; i <= 7; i++) \
-	      if (order[i] in set) \
-	        text = text (text == "" ? "" : ",") order[i]; \
-	    return text; \
-	  } \
-	  BEGIN { \
-	    split("symbols drc cover rpc lock spare other", order, " "); \
-	    runs = split(bad, entries, " "); \
-	    for (i = 1; i <= runs; i++) { \
-	      split(entries[i], parts, ":"); \
-	      split("", set); \
-	      listed = split(parts[2], names, ","); \
-	      for (j = 1; j <= listed; j++) \
-	        set[names[j]] = 1; \
-	      expected[parts[1]] = kinds(set); \
-	      if (expected[parts[1]] == "" || expected[parts[1]] != parts[2]) { \
-	        print "ECO_SIM_BAD_RUNS: " entries[i] " must list its kinds in the order symbols,drc,cover,rpc,lock,spare"; \
-	        wrong++; \
-	      } \
-	    } \
-	  } \
-	  { ran[$$1] = 1 } \
-	  !($$1 in expected) { \
-	    if ($$2 != "PASS") { print $$1 " must pass on the frozen RTL"; wrong++ } \
-	    next; \
-	  } \
-	  { \
-	    split("", found); \
-	    words = 0; reads = 0; others = 0; \
-	    if ($$5 > 0) \
-	      found["symbols"] = 1; \
-	    logfile = folder "/" $$1 ".log"; \
-	    while ((getline line < logfile) > 0) { \
-	      if (line !~ /^BENCH FAIL [a-z_]+: / || line ~ /: symbol byte [0-9]+ / || line ~ /: [0-9]+ symbol bytes differ in all$$/) \
-	        continue; \
-	      if (line ~ /: feedback word [0-9]+: expected drc [0-9a-f]+ word [0-9a-f]+, seen drc [^ ]+ word [^ ]+ /) { \
-	        words++; \
-	        split(line, field, " "); \
-	        sub(/,$$/, "", field[11]); \
-	        if (hex(field[14]) < 0 || hex(field[16]) < 0) { \
-	          found["other"] = 1; \
-	          print "  " line; \
-	          continue; \
-	        } \
-	        if (hex(field[14]) != hex(field[9])) \
-	          found["drc"] = 1; \
-	        for (n = 0; n < 16; n++) \
-	          if (bit(hex(field[16]), n) != bit(hex(field[11]), n)) \
-	            found[n >= 13 ? "cover" : (n == 12 ? "spare" : (n % 2 ? "rpc" : "lock"))] = 1; \
-	      } else if (line ~ /: DRC_LAST after the last feedback word: expected /) { \
-	        reads++; \
-	        found["drc"] = 1; \
-	      } else { \
-	        others++; \
-	        found["other"] = 1; \
-	        print "  " line; \
-	      } \
-	    } \
-	    close(logfile); \
-	    if ($$4 != $$5 + words + reads + others) { \
-	      print "  " ($$4 - $$5 - words - reads - others) " failures of " $$1 " are not in its log"; \
-	      found["other"] = 1; \
-	    } \
-	    text = kinds(found); \
-	    printf "%-16s %s on %s: %d symbol bytes, %d feedback words, %d DRC_LAST reads\n", $$1, \
-	      ($$2 == "FAIL" ? "fails" : "passes"), (text == "" ? "nothing" : text), $$5, words, reads; \
-	    if ($$2 != "FAIL" || text != expected[$$1]) { \
-	      print $$1 " must fail on " expected[$$1] " alone"; \
-	      wrong++; \
-	    } \
-	  } \
-	  END { \
-	    for (name in expected) \
-	      if (!(name in ran)) { print name " is not a run of eco/runs.txt"; wrong++ } \
-	    exit (wrong > 0); \
-	  }' $(eco_dir)/sim_frozen/results.txt
+	@$(call eco_bench_kinds,$(eco_dir)/sim_frozen,ECO_SIM_BAD_RUNS,eco/runs.txt,the frozen RTL)
 	@echo "the frozen RTL fails the listed ECO runs on their kinds of mismatch alone and passes the others, as it must"
