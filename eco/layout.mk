@@ -157,9 +157,9 @@ eco-macro-frozen-bad: $(call stamp,yser_fld,final)
 ECO_OWN = OWN_DIR=$(BUILD)/own_eco OWN_TOP_SIGNOFF=$(BUILD)/signoff/yser_fld_eco OWN_SDC_DIR=eco \
   OWN_TOP_DB=$(ECO_RESULTS)/6_final.odb SIM_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
   SIM_XPROP_NETLIST=$(ECO_RESULTS)/1_2_yosys.v ANTENNA_DIR=$(BUILD)/antenna_eco \
-  ANTENNA_TOP_GDS=$(ECO_GDS_DIR)/yser_fld.gds
+  ANTENNA_TOP_GDS=$(ECO_GDS_DIR)/yser_fld.gds SIM_RTL_DIR=$(BUILD)/eco/rtl
 ECO_OWN_CHECKS := own-flat-timing own-clock-sample own-utilization own-top-layer own-scan-shift own-xprop \
-  own-antenna-strict-yser_fld
+  own-antenna-strict-yser_fld own-modes-xprop own-reset-bypass
 
 .PHONY: eco-macro-frozen eco-macro-frozen-bad
 
