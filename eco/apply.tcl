@@ -9,6 +9,10 @@ foreach name {ECO_IN ECO_OUT ECO_PLAN ECO_REPORT ECO_CLOCKS YSER_FLD_DIR} {
 }
 read_db $::env(ECO_IN)
 source $::env(ECO_PLAN)
+# A second ECO on a changed chip names its cells apart from the first one's.
+if {![info exists eco_prefix]} {
+  set eco_prefix eco
+}
 
 # The clock nets' routed lengths, which the ECO's routing compares after its route.
 source $::env(YSER_FLD_DIR)/clock_lengths.tcl
@@ -94,7 +98,7 @@ foreach iterm $sink_terms {
 }
 
 proc reference_net {reference} {
-  global block db eco_nets eco_ties changed_nets
+  global block db eco_nets eco_ties changed_nets eco_prefix
   lassign $reference kind name pin
   switch $kind {
     net {
@@ -106,8 +110,8 @@ proc reference_net {reference} {
     const {
       if {![dict exists $eco_ties $name]} {
         set master [$db findMaster [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
-        set tie [odb::dbInst_create $block $master "eco_tie_$name"]
-        set net [odb::dbNet_create $block "eco_tie_net_$name"]
+        set tie [odb::dbInst_create $block $master "${eco_prefix}_tie_$name"]
+        set net [odb::dbNet_create $block "${eco_prefix}_tie_net_$name"]
         [$tie findITerm [expr {$name ? "L_HI" : "L_LO"}]] connect $net
         dict set eco_ties $name $net
       }
@@ -133,7 +137,7 @@ proc reference_net {reference} {
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco_[[$iterm getInst] getName]_$pin"]
+        set net [odb::dbNet_create $block "${eco_prefix}_[[$iterm getInst] getName]_$pin"]
         $iterm connect $net
       }
     }
@@ -320,8 +324,8 @@ foreach name [dict keys $changed_nets] {
   if {$count > 8} {
     set inputs {}
     foreach group [load_groups $loads $count] {
-      set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_buffers]
-      set branch [odb::dbNet_create $block eco_fanout_${fanout_buffers}_net]
+      set buffer [odb::dbInst_create $block $fanout_master ${eco_prefix}_fanout_$fanout_buffers]
+      set branch [odb::dbNet_create $block ${eco_prefix}_fanout_${fanout_buffers}_net]
       set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]] / [llength $group])}]
       set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
       $buffer setLocation $x $y
@@ -365,8 +369,8 @@ foreach name [dict keys $changed_nets] {
     }
   }
   foreach group $groups {
-    set buffer [odb::dbInst_create $block $fanout_master eco_fanout_$fanout_buffers]
-    set branch [odb::dbNet_create $block eco_fanout_${fanout_buffers}_net]
+    set buffer [odb::dbInst_create $block $fanout_master ${eco_prefix}_fanout_$fanout_buffers]
+    set branch [odb::dbNet_create $block ${eco_prefix}_fanout_${fanout_buffers}_net]
     set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]] / [llength $group])}]
     set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]] / [llength $group])}]
     $buffer setLocation $x $y

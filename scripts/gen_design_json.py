@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes design.json, designs/rake.json and designs/yser_fld_eco.json from the RTL files in rtl/."""
+"""Writes design.json, designs/rake.json, designs/yser_fld_eco.json and designs/yser_fld_eco2.json
+from the RTL files in rtl/."""
 import json
 import pathlib
 import re
@@ -107,10 +108,24 @@ def main():
     eco["files"] = [f.replace("rtl/", "build/eco/rtl/", 1) for f in chip_files]
     eco["bench"] = dict(chip["bench"], files=eco_bench, plusargs=eco_runs)
     eco["model"] = "build/eco/model/fld_model.py"
+    # The decision-point ECO reads the copies that make builds under build/decision.
+    decision_runs_file = ROOT / "eco" / "decision" / "signoff_runs.txt"
+    decision_runs = [line.strip() for line in decision_runs_file.read_text().splitlines()
+                     if line.strip() and not line.startswith("#")]
+    all_runs = [line.strip() for line in (ROOT / "eco" / "decision" / "runs.txt").read_text().splitlines()
+                if line.strip() and not line.startswith("#")]
+    missing = [run for run in decision_runs if run not in all_runs]
+    if missing or len(decision_runs) > 12:
+        sys.exit(f"eco/decision/signoff_runs.txt: {len(decision_runs)} runs, not in runs.txt: {missing}")
+    decision = dict(chip)
+    decision["files"] = [f.replace("rtl/", "build/decision/rtl/", 1) for f in chip_files]
+    decision["bench"] = dict(chip["bench"], files=["build/decision/tb/yser_fld_tb.sv"], plusargs=decision_runs)
+    decision["model"] = "build/decision/model/fld_model.py"
     (ROOT / "design.json").write_text(json.dumps(chip, indent=2) + "\n")
     (ROOT / "designs").mkdir(exist_ok=True)
     (ROOT / "designs" / "rake.json").write_text(json.dumps(rake, indent=2) + "\n")
     (ROOT / "designs" / "yser_fld_eco.json").write_text(json.dumps(eco, indent=2) + "\n")
+    (ROOT / "designs" / "yser_fld_eco2.json").write_text(json.dumps(decision, indent=2) + "\n")
 
 
 if __name__ == "__main__":

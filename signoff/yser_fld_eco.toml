@@ -47,9 +47,12 @@ reason = "the pilot-filter change keeps the die, the pads, the pins and the plac
 figure = "cells_added"
 max = 3200
 
+# The repair only resizes cells, and the legaliser moves those that no longer fit: 1 on
+# yser_fld-pilot-5 and 6 of 8 resized on yser_fld-pilot-15. 30 leaves five times the last
+# count; the earlier 2,000 set no target.
 [[goal]]
 figure = "cells_moved"
-max = 2000
+max = 30
 
 [[goal]]
 figure = "nets_rerouted"
