@@ -204,12 +204,18 @@ filter, so the DRC is chosen on the channel estimate that the combiner weights w
 filter spans 0.75 burst spacings (0.625 ms) against 0.5, so on a fast-fading channel S
 follows the channel a little later than in the frozen chip.
 
-A finger counts in its sector's DRC only while its report of the second half slot of a slot
-is its latest at the decision, which comes 1000 chips into that half slot of the reference
-path at DESKEW_LAG. A finger more than about 118 chips earlier than DESKEW_LAG (floor((D -
-2) / 4) < DESKEW_LAG - 118) reports the next half slot before the decision and never counts,
-so DESKEW_LAG must stay within 118 chips of every finger's delay (design review, E6). The
-reset value of 64 chips meets this for every delay.
+The decision-point chip, which ships from release 1.2, decides at a fixed system time,
+chip 538 of every even half slot (specification, Fixed decision point (ECO)). Each decision
+counts every finger that reported the odd half slot before it, whatever its delay and
+whatever DESKEW_LAG, so DESKEW_LAG can take any value from 0 to 200. The host sees two differences from the
+pilot-filter chip of release 1.1:
+
+- the feedback word of a slot leaves DESKEW_LAG chips earlier than before, at the same
+  system time for every DESKEW_LAG, and a DESKEW_LAG write no longer moves it;
+- fingers at least 120 chips earlier than DESKEW_LAG (floor((D - 2) / 4) <= DESKEW_LAG -
+  120) now count in their sector's DRC and cover. In release 1.1 they never counted (design
+  review, E6), so a sector served only by such fingers reported DRC 0 and cover 0 there.
+  The integration notes of release 1.1 gave the bound as 118 chips, which is two chips short.
 
 Sample and symbol interfaces
 ----------------------------
@@ -274,12 +280,14 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``, with a
-SHA256SUMS file over them. The chip that ships is the changed one, with the three-burst
-pilot filter (specification, Three-burst pilot filter (ECO)): ``make handoff-eco`` collects
-its views under ``build/handoff_eco/`` in the same way, from the ECO's layout and its own
-sign-off run, with its functional constraints (the frozen chip's and the two-cycle path
-into the weight stores) written out as one file that sources nothing. The rake is the same
-in both.
+SHA256SUMS file over them. In release 1.1 the chip that ships is the changed one, with the
+three-burst pilot filter (specification, Three-burst pilot filter (ECO)): ``make
+handoff-eco`` collects its views under ``build/handoff_eco/`` in the same way, from the
+ECO's layout and its own sign-off run, with its functional constraints (the frozen chip's
+and the two-cycle path into the weight stores) written out as one file that sources
+nothing. From release 1.2 the decision-point chip ships, and ``make handoff-decision``
+collects its views under ``build/handoff_decision/`` from its layout and sign-off run, with
+the same functional constraints. The rake is the same in all three.
 
 .. list-table::
    :header-rows: 1

@@ -73,14 +73,27 @@ $(DECISION_STAMPS)/apply.done: $(DECISION_STAMPS)/apply.sum
 	cat $(DECISION_REPORTS)/apply.txt
 	cp $< $@
 
+# REPEATERS
+# A new net that runs farther than DECISION_REPEAT_UM from its driver gets a buffer beside the
+# driver (eco/decision/repeaters.tcl).
+DECISION_REPEAT_UM ?= 300
+$(eval $(call decision_sum,repeat,$(DECISION_STAMPS)/apply.done eco/decision/repeaters.tcl))
+$(DECISION_STAMPS)/repeat.done: $(DECISION_STAMPS)/repeat.sum
+	ECO_IN=$(DECISION_RESULTS)/5_1_eco_apply.odb ECO_OUT=$(DECISION_RESULTS)/5_1_eco_repeat.odb \
+	  ECO_PREFIX=decision ECO_REPEAT_UM=$(DECISION_REPEAT_UM) ECO_REPORT=$(DECISION_REPORTS)/repeaters.txt \
+	  openroad -exit -no_init -threads $(DECISION_CORES) eco/decision/repeaters.tcl > $(DECISION_LOGS)/5_1_eco_repeat.log 2>&1 \
+	  || { tail -20 $(DECISION_LOGS)/5_1_eco_repeat.log; exit 1; }
+	cat $(DECISION_REPORTS)/repeaters.txt
+	cp $< $@
+
 # ROUTING AND TIMING
 # As for the pilot-filter chip (eco/layout.mk): the changed nets are routed, the routed
 # database is resized on extracted parasitics in both modes, and the nets that the repair
 # changed are routed again, in two passes.
-$(eval $(call decision_sum,route,$(DECISION_STAMPS)/apply.done $(yser_fld_FILES.eco) $(wildcard eco/yser_fld_*.sdc)))
+$(eval $(call decision_sum,route,$(DECISION_STAMPS)/repeat.done $(yser_fld_FILES.eco) $(wildcard eco/yser_fld_*.sdc)))
 $(DECISION_STAMPS)/route.done: $(DECISION_STAMPS)/route.sum
 	rm -f $(DECISION_REPORTS)/timing_eco.rpt $(DECISION_RESULTS)/5_route.odb
-	$(call decision_route,5_1_eco_apply.odb,5_3_eco_routed.odb,5_2_eco)
+	$(call decision_route,5_1_eco_repeat.odb,5_3_eco_routed.odb,5_2_eco)
 	$(call decision_step,flow/yser_fld/eco_extract.tcl,func,5_3_eco_routed.odb,,5_4_eco_func_rcx,SCAN_ENABLE_FREE=1 ECO_SPEF=$(DECISION_RESULTS)/5_4_eco_func.spef)
 	$(call decision_step,flow/yser_fld/timing_eco.tcl,func,5_3_eco_routed.odb,5_4_eco_func.odb,5_4_eco_func,SCAN_ENABLE_FREE=1 ECO_SPEF=$(DECISION_RESULTS)/5_4_eco_func.spef)
 	$(call decision_step,flow/yser_fld/eco_extract.tcl,shift,5_4_eco_func.odb,,5_5_eco_shift_rcx,ECO_SPEF=$(DECISION_RESULTS)/5_5_eco_shift.spef)
@@ -109,10 +122,11 @@ $(DECISION_FROZEN_EXCEPT): $(DECISION_STAMPS)/final.done eco/frozen_except.tcl
 	  status=$$?; grep -E '^(PASS|FAIL)' $(DECISION_LOGS)/frozen_except.log; \
 	  test $$status -eq 0 && tail -1 $(DECISION_LOGS)/frozen_except.log | grep -q '^PASS' || { rm -f $@; exit 1; }
 
-.PHONY: decision-synth decision-plan decision-apply decision-route decision-final decision-gds
+.PHONY: decision-synth decision-plan decision-apply decision-repeat decision-route decision-final decision-gds
 decision-synth: $(DECISION_STAMPS)/synth.done
 decision-plan: $(DECISION_STAMPS)/plan.done
 decision-apply: $(DECISION_STAMPS)/apply.done
+decision-repeat: $(DECISION_STAMPS)/repeat.done
 decision-route: $(DECISION_STAMPS)/route.done
 decision-final: $(DECISION_STAMPS)/final.done $(DECISION_FROZEN_EXCEPT)
 decision-gds: $(DECISION_GDS_DIR)/yser_fld.gds

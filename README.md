@@ -15,7 +15,9 @@ core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output port
 configurations are those of commit `8a653ff`, built and signed off once from an empty
 `build/` (`runs/release-1.1-build.rst`). The rake is signed off (`SIGNOFF PASS`); both chips
 end `SIGNOFF OPEN` with only the routing check's `tool:` row open, so neither chip is signed
-off.**
+off.** Main also holds the decision-point ECO, the chip that is to ship in release 1.2
+(section Decision-point ECO), which has not yet been built as a release. The figures below
+are release 1.1's.
 
 ## Release 1.1
 
@@ -132,9 +134,10 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     make all                        # both levels to GDS, the rake's views from its routed layout
     make gds-yser_fld               # the top's seal ring and fill
     make final-yser_fld             # the top to its final database, through the timing-ECO stages eco, eco2 and eco3 and the diodes stage
-    make -j4 signoff SIGNOFF_JOBS=6 # all of it: both levels, the ECO, signoff on each and every own
-                                    # check, independent steps side by side; logs in build/signoff_steps;
-                                    # SIGNOFF_RECORD=1 renews runs/signoff.csv after a change
+    make -j4 signoff SIGNOFF_JOBS=6 # the release: every layout, and the chip that ships with every
+                                    # sign-off step and own check, independent steps side by side;
+                                    # logs in build/signoff_steps; SIGNOFF_RECORD=1 renews runs/signoff.csv
+    make -j4 signoff-released       # the frozen and the pilot-filter chip's own sign-off runs and checks
     make synth-rake place-rake      # the rake through global placement
     make place-yser_fld             # the top with the rake as a block
     make eco-sim                    # the pilot-filter ECO's bench on the patched RTL, model and testbench
@@ -143,20 +146,35 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     make signoff-levels signoff-own # signoff on both levels; the own checks of the frozen chip
     make handoff handoff-eco        # the hand-off views of the frozen and the changed chip under build/
     make pad-list-eco PAD_LIST_RUN=...  # doc/pad_list.rst from the changed chip and its sign-off parasitics
+    make decision-sim decision-sim-bad  # the decision-point ECO's bench on its RTL, and the release 1.1 RTL on it
+    make decision-gds               # the decision-point ECO on the pilot-filter chip's closed database
+    make signoff-decision           # signoff on signoff/yser_fld_eco2.toml, its own checks and extra rules
+    make handoff-decision pad-list-decision PAD_LIST_RUN=...  # the decision-point chip's views and pad list
     signoff run signoff/yser_fld_extra.toml --only drc   # the kit's extra rules on the top, with patience 8
-    python3 scripts/gen_design_json.py   # writes design.json, designs/rake.json and designs/yser_fld_eco.json
+    python3 scripts/gen_design_json.py   # writes design.json and the three files in designs/
     python3 model/gen_case.py tests/cases/workload   # regenerates a case's vectors
+
+`make signoff` builds the rake, the frozen chip, the pilot-filter chip and the
+decision-point chip, which ships. It judges the rake, the decision-point chip with its
+sign-off run, every own check, its bad inputs and the kit's extra rules, and the checks that
+belong to no chip. The frozen and the pilot-filter chips are judged by `make
+layouts-as-released`, which requires their final databases, DEF and netlists to equal those
+of release 1.1 (`runs/release-1.1-layouts.sha256`), so that release's sign-off stands for
+them. Their own sign-off runs, own checks and extra rules take about four and a half hours
+of the machine between them and are in `make signoff-released`, so that the release build
+fits in six hours.
 
 `make signoff` ends with one line a step: the last `SIGNOFF` line of each sign-off run, and
 pass or FAIL for each own check. It exits 0 only when every step passed and every sign-off
-run ended `SIGNOFF PASS`, or `SIGNOFF PARTIAL` for the two runs of the kit's extra DRC rules
-(`--only drc`, started as soon as each chip's GDS is written). A chip that ends `SIGNOFF OPEN`
-makes the target fail, although every step still runs and keeps its log. `signoff-levels`,
-`signoff-own` and `signoff-eco` judge their steps in the same way.
+run ended `SIGNOFF PASS`, or `SIGNOFF PARTIAL` for the runs of the kit's extra DRC rules
+(`--only drc`, started as soon as the chip's GDS is written). A chip that ends `SIGNOFF OPEN`
+makes the target fail, although every step still runs and keeps its log.
+`signoff-released`, `signoff-levels`, `signoff-own`, `signoff-eco` and `signoff-decision`
+judge their steps in the same way.
 
 `build/` holds every result and is not part of the repository. `design.json`,
-`designs/rake.json` and `designs/yser_fld_eco.json` are written by
-`scripts/gen_design_json.py`.
+`designs/rake.json`, `designs/yser_fld_eco.json` and `designs/yser_fld_eco2.json` are
+written by `scripts/gen_design_json.py`.
 
 ## Pilot-filter ECO
 
@@ -186,11 +204,63 @@ filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at e
 SDC by mode (the functional one written out with the frozen constraints in place), the pad
 list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-10.
 
+## Decision-point ECO
+
+The second change (specification, Fixed decision point (ECO)) moves the MAC and DRC decision
+of each slot to chip 538 of the next even half slot, whatever DESKEW_LAG, which removes
+design review finding E6. It is made on the closed layout of the pilot-filter chip, as a
+second ECO, and lives in `eco/decision/`: an RTL patch to `combiner` that make applies after
+the pilot-filter patch (`make decision-rtl`), the model and testbench patches with the cases
+in `tests/cases/decision_*` (`make decision-sim`, `make decision-sim-bad`), and the steps on
+the closed database (`eco/decision/layout.mk`: `make decision-gds`). `make decision-changed`
+proves with Yosys that only the `decide` register's input changes. The cone copy uses
+`eco/cones.py` and `eco/apply.tcl` as the first ECO does, with its own names and only nets
+that the RTL names, since the first ECO's synthesis numbers its other nets differently from
+the closed layout.
+
+The layout holds no spare cells, so this is not a metal-only ECO: the 35 cells of the new
+cone are placed, a buffer goes on each of the cone's nets that runs more than 300 um
+(`eco/decision/repeaters.tcl`), and every layer is open to the router. The chip has its own sign-off
+configuration, `signoff/yser_fld_eco2.toml`, with the same limits, a `[frozen]` table that
+starts from the pilot-filter chip's final database and goals from its own cone. `make
+signoff-decision` runs its sign-off, own checks and extra rules.
+
+The release 1.1 RTL of the pilot-filter chip fails the runs `far` (E6's case, DESKEW_LAG
+200 with the sole finger of sector 0 at D = 10) and `lag_max` on DRC and cover alone, and
+passes `lag_zero`, where both decision points coincide, and `rejoin` (E5's case), where no
+finger reports before either point.
+
+## Test-mode checks
+
+Two checks cover what the interface note's Test mode section states and the two-state bench
+cannot show. Both run on each chip and are steps of `make signoff`.
+
+- Four-state test mode (`make own-modes-xprop`). Icarus runs the top's final netlist with the
+  rake's, four-state, with the kit's cell and SRAM models, the SRAMs starting from random
+  content. The chains are first loaded with zeros, standing in for the tester's first shift,
+  since the symbol FIFO's 272 store bits have no reset. The chip then takes 2 us of framed
+  sample bytes in func mode and goes through test mode: 8 capture cycles, a 4,000-cycle
+  shift of random scan data (the longest chain has 3,880 flops), 8 more capture cycles,
+  the return to func mode and a 200 ns reset. No control output may be X or Z from the first
+  reset on, nor a scan output in any shift cycle. The failing input (`make
+  own-modes-xprop-bad`) drives `fb_rpc` in test mode from a flop with no reset and no scan
+  input, and the run must fail on `fb_rpc` alone. A run takes about 5 minutes.
+- Reset bypass (`make own-reset-bypass`). Verilator runs the RTL with the clocks stopped and
+  checks that in test mode `rst_n` drives all seven reset synchronizers' outputs low and high
+  without a clock edge, and that five registers behind them leave reset at the first
+  `clk_core` edge. In func mode the synchronizers must still hold each reset for two edges.
+  The failing input (`make own-reset-bypass-bad`) removes the bypass from `rst_sync` in a copy
+  of the RTL, and the bench must fail on the seven releases and the five registers alone.
+  Driving `rst_n` low in test mode and expecting an asynchronous reset cannot tell the two
+  RTLs apart, since the synchronizer's flops reset asynchronously in both, so the check
+  tests the release.
+
 ## Test command
 
     scripts/ci.sh
 
 It runs the testbench through `signoff` (lock, design, bench, mutants, coverage), the
-time-base testbench and its failing input, the changed chip's patch checks and bench, the
+time-base testbench and its failing input, the reset-bypass testbench and its failing input,
+the patch checks and bench of both changed chips, the
 rake through global placement with its constraint gate, `signoff run --early` on both
 levels, and the floorplan check, and ends with a line of passed and failed steps.
