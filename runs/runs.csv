@@ -128,3 +128,11 @@ yser_fld-extra-5,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra ru
 yser_fld_eco-extra-3,yser_fld,sign-off,,,,,0,,"release 1.1 build: the kit's extra rules on the changed chip's sealed GDS: drc 3 of 3 pass (SIGNOFF PARTIAL), 3784 s; the same 752 markers not counted"
 yser_fld-release-4,yser_fld,sign-off,0.096,,0.052,,0,,"--release on the release 1.1 build's top: SIGNOFF FAIL (30 passed) on the routing tool row alone, which a release run does not take; gatesim 18 of 18, lvs, drc 3 of 3, record 16 of 16 pass; 68 min"
 yser_fld_eco-release-3,yser_fld,sign-off,0.171,,0.052,,0,,"--release on the release 1.1 build's changed chip, after the build had ended: SIGNOFF FAIL (31 passed) on the routing tool row alone; frozen 6 of 6, goals 5 of 5, bench 17 of 17, gatesim 24 of 24, lvs, drc 3 of 3, record 17 of 17 pass; 61 min"
+yser_fld_eco-routing-retry,yser_fld,sign-off,,,,,,,"signoff 1.6d --only routing on the release 1.1 changed chip, tried again: top_layer counts the same 36 bond-pad pins on TopMetal2 (tool row stands); 246 s"
+yser_fld-pilot-16,yser_fld,pilot-filter ECO,,,,0,0,,"the pilot-filter ECO made again in a copy of the release 1.1 build after cones.py and apply.tcl changed: plan, 5_1_eco_apply.odb, 6_final.odb, .def, .v and .sdc byte for byte as yser_fld-pilot-15; routing logs equal but for times; 47 min at 8 threads"
+yser_fld-decision-1,yser_fld,decision-point ECO,,,,,,,"first cone plan on the pilot-filter chip: read ten unnamed nets of the other synthesis by name; apply stopped with FLW-0971 (u_time_base.frame_cycle[5] is _41934_ in the closed database); cones.py --named-only and output-net fallback followed"
+yser_fld-decision-2,yser_fld,decision-point ECO,0.172,0.000,,0,0,,"35 cells added, 4 removed; first route -1.885 ns at decide, one cell sized up to +0.172 ns; frozen except 4 removed, 0 moved; seal and fill 169 s; 39 min at 8 threads"
+yser_fld_eco2-signoff-1,yser_fld,sign-off,,,,,,,"stopped by hand: design failed on bench runs, 16 listed where a sign-off bench takes 12 (eco/decision/signoff_runs.txt followed)"
+yser_fld_eco2-signoff-2,yser_fld,sign-off,0.171,,0.052,,0,,"yser_fld-decision-2: SIGNOFF FAIL, 29 passed; electrical: slew at u_combiner.decide/D 3.255 ns (at most 2.507) from a 1,060 um cone output; routing tool row (pending row added during the run); record: no row for the new configuration; frozen 6 of 6, bench 17 of 17, gatesim 24 of 24, lvs 27 of 27"
+yser_fld_eco2-own-1,yser_fld,own checks,,,,,,,"yser_fld-decision-2: utilization 52.89%, top layer 36,362 nets, scan shift 15,511 flops, xprop, modes-xprop, reset bypass, macro placement 269, strict antennas nothing at a limit (6,401 s) pass; sim, modes and reset-bypass bad inputs fail as they must"
+yser_fld-decision-3,yser_fld,decision-point ECO,,,,0,0,,"repeaters.tcl: sg13g2_buf_8 on the three cone nets over 300 um (1,060, 334 and 333 um); 38 cells added, 4 removed; no setup or hold violation before the repair; frozen except 4 removed, 0 moved"

@@ -8,22 +8,34 @@
 # The check is held to the deck's limits: a ratio at or above its rule's limit (200 for
 # Ant.b) fails, and so does a check that cannot run or read its report.
 # Each target reads the layout as it stands and builds nothing of the flow.
+# Each of the deck's 13 ratio evaluations extracts the nets again, on one core whatever the
+# thread count, so the evaluations are shared among ANTENNA_JOBS KLayout runs at once of
+# ANTENNA_THREADS threads each. A last run with ANTENNA_JOBS x ANTENNA_THREADS threads
+# merges their ratio layers and applies the cumulative rules. On the top, six runs take
+# about 20 minutes and 12.5 GB together and the last one 7 minutes and 3.2 GB. With
+# ANTENNA_JOBS=1 the whole deck runs in one KLayout process, as in release 1.1.
 PYTHON_EXE ?= python3
-ANTENNA_THREADS ?= 4
+ANTENNA_THREADS ?= 1
+ANTENNA_JOBS ?= 6
 ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_RAKE_GDS ?= $(BUILD)/rake/results/ihp-sg13g2/rake/base/6_final.gds
 ANTENNA_TOP_GDS ?= $(BUILD)/yser_fld/gds/yser_fld.gds
 
-# $(1): GDS, $(2): top cell (empty: read from the GDS), $(3): output folder, $(4): label.
+# The rake's check runs beside the top's routing in the release build, off its critical
+# path, so it takes fewer runs.
+ANTENNA_RAKE_JOBS ?= 2
+
+# $(1): GDS, $(2): top cell (empty: read from the GDS), $(3): output folder, $(4): label,
+# $(5): KLayout runs at once (default ANTENNA_JOBS).
 antenna_strict = $(PYTHON_EXE) scripts/antenna_strict.py --gds $(1) $(if $(2),--top $(2)) \
-  --folder $(3) --threads $(ANTENNA_THREADS) --name $(4)
+  --folder $(3) --threads $(ANTENNA_THREADS) --jobs $(or $(5),$(ANTENNA_JOBS)) --name $(4)
 
 .PHONY: own-antenna-strict-rake own-antenna-strict-yser_fld antenna-strict-bad
 
 own-antenna-strict-rake:
 	@mkdir -p $(ANTENNA_DIR)/rake
 	@/usr/bin/time -f 'antenna_strict rake: %e s, %M KB' \
-	  $(call antenna_strict,$(ANTENNA_RAKE_GDS),rake,$(ANTENNA_DIR)/rake,rake) 2>&1 \
+	  $(call antenna_strict,$(ANTENNA_RAKE_GDS),rake,$(ANTENNA_DIR)/rake,rake,$(ANTENNA_RAKE_JOBS)) 2>&1 \
 	  | tee $(ANTENNA_DIR)/rake/check.log
 
 # The sealed and filled top, the rake's layout included; its top cell is read from the GDS.

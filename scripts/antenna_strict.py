@@ -19,19 +19,33 @@ The check is held to the deck's limits: a ratio at or above its rule's limit (20
 Ant.b) fails, as does a finding without a ratio (Ant.g, Ant.h, Ant.i, or a rule this script
 does not know). Since the deck reports only ratios from its limit on, every finding fails.
 
-The copy of the deck is written in the output folder, never next to the kit's deck. The
-check fails (exit 2) on a missing input, a deck whose text no longer takes the edits, a
-KLayout error, a report that does not parse or lacks the deck's categories, and fails
-(exit 1) on any finding. The last line printed is the verdict.
+The 13 ratio evaluations take most of the run. Each extracts the nets again, on one core
+whatever the thread count, so with --jobs above 1 they are shared among that many KLayout
+runs of the deck at once. Each part reads the whole GDS, makes every connection in the
+deck's order, evaluates only its own layers and writes their ratio layers (the gate shapes
+with the ratio properties) to an OASIS file. A last KLayout run reads those layers back and
+runs the deck's own text from the merge of the ratio layers through Ant.d and Ant.f. Ant.a
+and Ant.c run in one part on the deck's first connectivity, Ant.g to Ant.i in the part
+that evaluates TopMetal2, and the reports are merged into one. With --jobs 1 the whole
+deck runs in one KLayout process.
 
-Usage: antenna_strict.py --gds GDS [--top CELL] --folder DIR [--threads 4] [--name LABEL]
+The copy of the deck is written in the output folder, never next to the kit's deck. The
+check fails (exit 2) on a missing input, a deck whose text no longer takes the edits or no
+longer splits into its sections, a KLayout error, a ratio layer that is not read back with
+the count of gates written, a report that does not parse or lacks the deck's categories,
+and fails (exit 1) on any finding. The last line printed is the verdict.
+
+Usage: antenna_strict.py --gds GDS [--top CELL] --folder DIR [--threads 1] [--jobs 6]
+                         [--name LABEL]
 """
 import argparse
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
+import xml.etree.ElementTree as ElementTree
 
 ALLOWANCE = 1.0  # the deck's own limit: a ratio must stay below it
 
@@ -112,6 +126,359 @@ def make_deck(deck_dir, copy_path):
         raise CheckError("the kit's antenna deck no longer takes the strict edits: "
                          + "; ".join(problems))
     return len(changed)
+
+
+# SPLIT RUN
+# Each section of the strict deck starts at a line (stripped) that must occur exactly once;
+# the Ant.b to Ant.f section ends with the line that frees the merged ratio layer.
+SECTION_STARTS = [
+    ("file_setup", "#----------------- FILE SETUP -------------------"),
+    ("switches", "#------------------ SWITCHES --------------------"),
+    ("layer_definitions", "#------------- LAYERS DEFINITIONS ---------------"),
+    ("utilities", "# -------------------- UTILS --------------------"),
+    ("derivations", "#-------------- COMMON DERIVATIONS --------------"),
+    ("rules_a_c", "# Rule Ant.a: Max. ratio of GatPoly over field oxide area to connected Gate area"),
+    ("ratio_setup", "# Cumulative Antenna Ratio Calculations"),
+    ("ratio_loop", "layers.each do |layer, ratio_name, var|"),
+    ("diode_presence", "# diode existence flag"),
+    ("cumulative", "logger.info('Creating base layer with all individual ratios and diode flag')"),
+    ("final_rules", "# Rule Ant.g: Minimum Diode Size"),
+]
+CUMULATIVE_END = "ar_all_layers.forget"
+LOOP_CONNECT = "connect(eval(previous.to_s), eval(layer.to_s))"
+
+# The deck's ratio properties in its order of evaluation, and the minutes that each
+# evaluation took in the top's release 1.1 run, which balance the parts.
+RATIO_MINUTES = {"m1_ratio": 3.9, "v1_ratio": 4.5, "m2_ratio": 5.4, "v2_ratio": 5.7,
+                 "m3_ratio": 6.8, "v3_ratio": 7.0, "m4_ratio": 7.4, "v4_ratio": 8.4,
+                 "m5_ratio": 7.5, "tv1_ratio": 8.5, "tm1_ratio": 9.9, "tv2_ratio": 8.9,
+                 "tm2_ratio": 10.3}
+RULES_A_C_MINUTES = 2.4
+FINAL_RULES_MINUTES = 0.6
+DIODE_LAYER = 100  # OASIS layer of the diode flag; ratio layers are 1 to 13 in deck order
+
+PART_OUTPUT = """
+#================================================
+#------------- RATIO LAYERS OF THE PART ---------
+#================================================
+
+logger.info("Writing the ratio layers to #{$ratio_file}")
+ratio_target = new_target($ratio_file)
+File.open($ratio_counts, 'w') do |counts|
+  layers.each_with_index do |(_layer, ratio_name, _var), index|
+    next unless antenna_ratios.key?(ratio_name)
+    antenna_ratios[ratio_name].output(ratio_target, index + 1, 0)
+    counts.puts("#{ratio_name} #{index + 1} #{antenna_ratios[ratio_name].count}")
+  end
+@DIODE@end
+
+"""
+PART_DIODE_OUTPUT = """  diode_presence.output(ratio_target, @LAYER@, 0)
+  counts.puts("has_diode @LAYER@ #{diode_presence.count}")
+"""
+
+# Cells are matched by name: every part holds the same cell tree, and a cell that one part
+# lacks is an error rather than a silent loss of its gates.
+COMBINE_SOURCE = """
+#================================================
+#------------- RATIO LAYERS OF THE PARTS --------
+#================================================
+
+ratio_layout = nil
+$ratio_files.split(',').each do |path|
+  part = RBA::Layout.new
+  part.read(path)
+  if !ratio_layout
+    ratio_layout = part
+    next
+  end
+  (part.dbu - ratio_layout.dbu).abs < 1e-12 || raise("#{path} has another database unit")
+  part.each_cell do |cell|
+    target = ratio_layout.cell(cell.name) || raise("cell #{cell.name} of #{path} is not in the first part")
+    part.layer_indexes.each do |index|
+      next if cell.shapes(index).is_empty?
+      target.shapes(ratio_layout.layer(part.get_info(index))).insert(cell.shapes(index))
+    end
+  end
+end
+source(ratio_layout, $topcell)
+report('DRC Run Report at', $report)
+"""
+
+COMBINE_READ = """
+expected_counts = {}
+$ratio_counts.split(',').each do |path|
+  File.readlines(path).each do |line|
+    name, number, count = line.split
+    expected_counts[number.to_i] = [name, count.to_i]
+  end
+end
+read_back = lambda do |name, number|
+  layer = input(number, 0, enable_props)
+  expected = expected_counts[number] || raise("no part wrote the layer of #{name}")
+  expected[0] == name || raise("layer #{number} holds #{expected[0]}, expected #{name}")
+  layer.count == expected[1] || raise("#{name}: #{layer.count} gates read back, #{expected[1]} written")
+  logger.info("#{name}: #{expected[1]} gates read back")
+  layer
+end
+layers.each_with_index do |(_layer, ratio_name, _var), index|
+  antenna_ratios[ratio_name] = read_back.call(ratio_name, index + 1)
+end
+diode_presence = read_back.call('has_diode', @DIODE_LAYER@)
+
+"""
+
+
+def split_deck(text):
+    lines = text.splitlines(keepends=True)
+    stripped = [line.strip() for line in lines]
+    starts = []
+    problems = []
+    for name, anchor in SECTION_STARTS:
+        found = [index for index, line in enumerate(stripped) if line == anchor]
+        if len(found) != 1:
+            problems.append(f"'{anchor}' occurs {len(found)} times, expected once")
+        else:
+            starts.append((found[0], name))
+    ends = [index for index, line in enumerate(stripped) if line == CUMULATIVE_END]
+    if len(ends) != 1:
+        problems.append(f"'{CUMULATIVE_END}' occurs {len(ends)} times, expected once")
+    if problems:
+        raise CheckError("the strict deck no longer splits into its sections: " + "; ".join(problems))
+    if [index for index, _ in starts] != sorted(index for index, _ in starts):
+        raise CheckError("the strict deck's sections are no longer in the expected order")
+    sections = {"logging": "".join(lines[:starts[0][0]])}
+    bounds = [index for index, _ in starts[1:]] + [len(lines)]
+    for (start, name), end in zip(starts, bounds):
+        sections[name] = "".join(lines[start:end])
+    position = {name: index for index, name in starts}
+    if not position["cumulative"] < ends[0] < position["final_rules"]:
+        raise CheckError(f"'{CUMULATIVE_END}' is not at the end of the Ant.b to Ant.f section")
+    sections["cumulative"] = "".join(lines[position["cumulative"]:ends[0] + 1])
+    if "".join(lines[ends[0] + 1:position["final_rules"]]).strip():
+        raise CheckError("the strict deck has statements between Ant.f and Ant.g")
+    loop = sections["ratio_loop"].splitlines(keepends=True)
+    connects = [index for index, line in enumerate(loop) if line.strip() == LOOP_CONNECT]
+    if len(connects) != 1:
+        raise CheckError(f"the ratio loop has {len(connects)} lines '{LOOP_CONNECT}', expected 1")
+    # Skip the evaluation of another part's layer once its connection is made.
+    skip = ("  unless part_ratios.include?(ratio_name)\n"
+            "    logger.info(\"#{ratio_name} is evaluated in another part\")\n"
+            "    previous = layer\n"
+            "    next\n"
+            "  end\n")
+    sections["part_loop"] = "".join(loop[:connects[0] + 1]) + skip + "".join(loop[connects[0] + 1:])
+    names = re.findall(r"\[:\w+,\s*'(\w+)',\s*'[mv]'\]", sections["ratio_setup"])
+    if names != list(RATIO_MINUTES):
+        raise CheckError(f"the deck's ratio layers are {', '.join(names)}, expected "
+                         + ", ".join(RATIO_MINUTES))
+    return sections
+
+
+def plan_parts(jobs):
+    """Share the evaluations among the parts: longest first onto the least loaded part, then
+    moves and swaps out of the longest part while they shorten it."""
+    last = list(RATIO_MINUTES)[-1]
+    cost = dict(RATIO_MINUTES, rules_a_c=RULES_A_C_MINUTES)
+    cost[last] += FINAL_RULES_MINUTES
+    loads = [[] for _ in range(min(jobs, len(cost)))]
+    for name in sorted(cost, key=cost.get, reverse=True):
+        min(loads, key=lambda load: sum(cost[item] for item in load)).append(name)
+
+    def total(load):
+        return sum(cost[item] for item in load)
+
+    def improve():
+        longest = max(loads, key=total)
+        for other in loads:
+            for item in longest if other is not longest else []:
+                for swap in [None] + other:
+                    moved = cost[item] - (cost[swap] if swap else 0)
+                    if moved > 0 and total(other) + moved < total(longest) - 1e-9:
+                        longest.remove(item)
+                        other.append(item)
+                        if swap:
+                            other.remove(swap)
+                            longest.append(swap)
+                        return True
+        return False
+
+    while improve():
+        pass
+    order = list(RATIO_MINUTES)
+    return [{"ratios": sorted((item for item in load if item in order), key=order.index),
+             "rules_a_c": "rules_a_c" in load, "final": last in load, "minutes": total(load)}
+            for load in loads]
+
+
+def part_deck(sections, part):
+    text = "".join(sections[name] for name in ("logging", "file_setup", "switches",
+                                               "layer_definitions", "utilities", "derivations"))
+    if part["rules_a_c"]:
+        text += sections["rules_a_c"]
+    text += f"part_ratios = %w[{' '.join(part['ratios'])}]\n\n"
+    text += sections["ratio_setup"] + sections["part_loop"]
+    if part["final"]:
+        text += sections["diode_presence"]
+    if part["ratios"] or part["final"]:
+        diode = PART_DIODE_OUTPUT.replace("@LAYER@", str(DIODE_LAYER)) if part["final"] else ""
+        text += PART_OUTPUT.replace("@DIODE@", diode)
+    if part["final"]:
+        text += sections["final_rules"]
+    return text
+
+
+def combine_deck(sections):
+    return (sections["logging"] + COMBINE_SOURCE + sections["switches"] + sections["utilities"]
+            + sections["ratio_setup"] + COMBINE_READ.replace("@DIODE_LAYER@", str(DIODE_LAYER))
+            + sections["cumulative"])
+
+
+def resident_kb(pid):
+    try:
+        with open(f"/proc/{pid}/status") as f:
+            for line in f:
+                if line.startswith("VmRSS:"):
+                    return int(line.split()[1])
+    except OSError:
+        pass
+    return 0
+
+
+def run_klayout(runs):
+    """Run (label, command, log) at once; return elapsed seconds per run and the peak summed RSS."""
+    started = time.time()
+    active = []
+    elapsed = {}
+    peak_kb = 0
+    try:
+        for label, command, log in runs:
+            print(f"run {label}: " + " ".join(command))
+            out = open(log, "w")
+            active.append((label, subprocess.Popen(command, stdout=out, stderr=subprocess.STDOUT), out, log))
+        while len(elapsed) < len(active):
+            time.sleep(2)
+            peak_kb = max(peak_kb, sum(resident_kb(process.pid) for _, process, _, _ in active
+                                       if process.poll() is None))
+            for label, process, out, log in active:
+                if label in elapsed or process.poll() is None:
+                    continue
+                elapsed[label] = time.time() - started
+                out.close()
+                print(f"klayout {label}: exit {process.returncode} after {elapsed[label]:.0f} s, log {log}")
+                if process.returncode != 0:
+                    with open(log, errors="replace") as f:
+                        sys.stdout.write("".join(f.readlines()[-15:]))
+                    raise CheckError(f"klayout {label} exited with {process.returncode}")
+    finally:
+        for label, process, out, _ in active:
+            if process.poll() is None:
+                process.terminate()
+                process.wait()
+                print(f"klayout {label}: stopped")
+            out.close()
+    return elapsed, peak_kb
+
+
+def merge_reports(paths, merged):
+    """Merge KLayout reports of one layout: tags and cells by name, categories must differ."""
+    try:
+        trees = [ElementTree.parse(path) for path in paths]
+    except (ElementTree.ParseError, OSError) as error:
+        raise CheckError(f"a report of the parts does not parse: {error}")
+    root = trees[0].getroot()
+    sections = {}
+    for tag in ("tags", "categories", "cells", "items"):
+        sections[tag] = root.find(tag)
+        if sections[tag] is None:
+            sections[tag] = ElementTree.SubElement(root, tag)
+    tags = {tag.findtext("name") for tag in sections["tags"]}
+    categories = {category.findtext("name") for category in sections["categories"]}
+    cells = {(cell.findtext("name"), cell.findtext("variant")): cell for cell in sections["cells"]}
+    top = root.findtext("top-cell")
+    for path, tree in zip(paths[1:], trees[1:]):
+        other = tree.getroot()
+        if other.findtext("top-cell") != top:
+            raise CheckError(f"the report {path} is of top cell '{other.findtext('top-cell')}', "
+                             f"the first of '{top}'")
+        for tag in other.findall("tags/tag"):
+            if tag.findtext("name") not in tags:
+                tags.add(tag.findtext("name"))
+                sections["tags"].append(tag)
+        for category in other.findall("categories/category"):
+            if category.findtext("name") in categories:
+                raise CheckError(f"the category {category.findtext('name')} is in two reports of the parts")
+            categories.add(category.findtext("name"))
+            sections["categories"].append(category)
+        for cell in other.findall("cells/cell"):
+            key = (cell.findtext("name"), cell.findtext("variant"))
+            if key not in cells:
+                cells[key] = cell
+                sections["cells"].append(cell)
+                continue
+            known = cells[key]
+            if known.findtext("layout-name") != cell.findtext("layout-name"):
+                raise CheckError(f"the cell {key[0]} stands for two layout cells in the reports of the parts")
+            references = known.find("references")
+            if references is None:
+                references = ElementTree.SubElement(known, "references")
+            seen = {(ref.findtext("parent"), ref.findtext("trans")) for ref in references}
+            for ref in cell.findall("references/ref"):
+                if (ref.findtext("parent"), ref.findtext("trans")) not in seen:
+                    references.append(ref)
+        for item in other.findall("items/item"):
+            sections["items"].append(item)
+    trees[0].write(merged, encoding="utf-8", xml_declaration=True)
+
+
+def run_parts(deck, folder, gds, top, threads, jobs, report):
+    with open(deck) as f:
+        sections = split_deck(f.read())
+    parts = plan_parts(jobs)
+    runs = []
+    ratio_files, ratio_counts, part_reports = [], [], []
+    for number, part in enumerate(parts, 1):
+        stem = os.path.abspath(os.path.join(folder, f"part{number}"))
+        with open(stem + ".drc", "w") as f:
+            f.write(part_deck(sections, part))
+        rules = (["Ant.a", "Ant.c"] if part["rules_a_c"] else []) + (
+            ["has_diode", "Ant.g", "Ant.h", "Ant.i"] if part["final"] else [])
+        print(f"part{number}: {' '.join(part['ratios'] + rules)} (about {part['minutes']:.0f} min "
+              "in the release 1.1 run of the top)")
+        command = ["klayout", "-b", "-r", stem + ".drc", "-rd", f"input={os.path.abspath(gds)}",
+                   "-rd", f"topcell={top}", "-rd", f"report={stem}.lyrdb",
+                   "-rd", f"threads={threads}", "-rd", "run_mode=deep"]
+        if part["ratios"] or part["final"]:
+            command += ["-rd", f"ratio_file={stem}.oas", "-rd", f"ratio_counts={stem}.counts"]
+            ratio_files.append(stem + ".oas")
+            ratio_counts.append(stem + ".counts")
+        runs.append((f"part{number}", command, stem + ".log"))
+        part_reports.append((part, stem + ".lyrdb"))
+    elapsed, peak_kb = run_klayout(runs)
+    print(f"parts: {len(parts)} KLayout runs in {max(elapsed.values()):.0f} s, "
+          f"peak memory {peak_kb / 1048576:.1f} GB summed over the runs")
+    for path in ratio_files + ratio_counts + [path for _, path in part_reports]:
+        if not os.path.isfile(path):
+            raise CheckError(f"a part wrote no {path}")
+
+    stem = os.path.abspath(os.path.join(folder, "combine"))
+    with open(stem + ".drc", "w") as f:
+        f.write(combine_deck(sections))
+    # The combine run alone takes the threads of every part.
+    command = ["klayout", "-b", "-r", stem + ".drc", "-rd", f"topcell={top}",
+               "-rd", f"report={stem}.lyrdb", "-rd", f"threads={threads * len(parts)}",
+               "-rd", "run_mode=deep", "-rd", "ratio_files=" + ",".join(ratio_files),
+               "-rd", "ratio_counts=" + ",".join(ratio_counts)]
+    elapsed, peak_kb = run_klayout([("combine", command, stem + ".log")])
+    print(f"combine: {elapsed['combine']:.0f} s, peak memory {peak_kb / 1048576:.1f} GB")
+    if not os.path.isfile(stem + ".lyrdb"):
+        raise CheckError(f"the combine run wrote no {stem}.lyrdb")
+
+    # Report order of the deck: Ant.a and Ant.c, the cumulative rules, then Ant.g to Ant.i.
+    first = [path for part, path in part_reports if part["rules_a_c"]]
+    last = [path for part, path in part_reports if part["final"] and not part["rules_a_c"]]
+    others = [path for _, path in part_reports if path not in first + last]
+    merge_reports(first + [stem + ".lyrdb"] + last + others, report)
 
 
 def read_top(gds):
@@ -250,12 +617,18 @@ def severity(finding):
     return float("inf") if finding["ratio"] is None else finding["ratio"] / finding["limit"]
 
 
+def stop(signal_number, frame):
+    raise CheckError(f"stopped by signal {signal_number}")
+
+
 def main():
+    signal.signal(signal.SIGTERM, stop)
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", help="top cell; read from the GDS when not given")
     parser.add_argument("--folder", required=True, help="output folder (deck copy, log, report)")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=1, help="threads of each KLayout run")
+    parser.add_argument("--jobs", type=int, default=6, help="KLayout runs at once for the ratio layers")
     parser.add_argument("--name", help="label of the verdict line")
     parser.add_argument("--show", type=int, default=5, help="worst findings listed")
     args = parser.parse_args()
@@ -271,25 +644,21 @@ def main():
         deck = os.path.join(args.folder, "antenna_strict.drc")
         report = os.path.join(args.folder, "antenna_strict.lyrdb")
         log = os.path.join(args.folder, "klayout.log")
-        for stale in (deck, deck + ".rejected", report):
+        for stale in [deck, deck + ".rejected", report, log] + [
+                os.path.join(args.folder, name) for name in os.listdir(args.folder)
+                if re.match(r"(part\d+|combine)\.", name)]:
             if os.path.exists(stale):
                 os.remove(stale)
         edits = make_deck(os.path.join(pdk_root, DECK_SUBDIR), deck)
         print(f"deck: {deck} ({edits} lines edited from the kit's antenna deck)")
         top = args.top or read_top(args.gds)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
-                   "-rd", f"topcell={top}", "-rd", f"report={os.path.abspath(report)}",
-                   "-rd", f"threads={args.threads}", "-rd", "run_mode=deep"]
-        print("run: " + " ".join(command))
-        start = time.time()
-        with open(log, "w") as out:
-            result = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
-        elapsed = time.time() - start
-        print(f"klayout: exit {result.returncode} after {elapsed:.0f} s, log {log}")
-        if result.returncode != 0:
-            with open(log, errors="replace") as f:
-                sys.stdout.write("".join(f.readlines()[-15:]))
-            raise CheckError(f"klayout exited with {result.returncode}")
+        if args.jobs <= 1:
+            command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
+                       "-rd", f"topcell={top}", "-rd", f"report={os.path.abspath(report)}",
+                       "-rd", f"threads={args.threads}", "-rd", "run_mode=deep"]
+            run_klayout([("deck", command, log)])
+        else:
+            run_parts(deck, args.folder, args.gds, top, args.threads, args.jobs, report)
         if not os.path.isfile(report):
             raise CheckError(f"klayout wrote no report {report}")
         findings, categories = read_report(report, top)

@@ -18,7 +18,7 @@ proc centre {iterm} {
 # LONG NETS
 # The cone of decide sits beside the time base, whose registers feed most of its inputs,
 # and its output ran 1 mm to the register in the combiner. A sg13g2_nor4_2 drove that wire
-# with 3.25 ns of slew at slow, against the limit of 2.51 ns (yser_fld_eco2-signoff-1). A
+# with 3.25 ns of slew at slow, against the limit of 2.51 ns (yser_fld_eco2-signoff-2). A
 # net of the cone (named by eco/cones.py) whose farthest sink lies beyond the limit from its
 # driver gets a sg13g2_buf_8 beside the driver, which then drives only the buffer.
 set master [$db findMaster sg13g2_buf_8]
