@@ -136,3 +136,5 @@ yser_fld_eco2-signoff-1,yser_fld,sign-off,,,,,,,"stopped by hand: design failed 
 yser_fld_eco2-signoff-2,yser_fld,sign-off,0.171,,0.052,,0,,"yser_fld-decision-2: SIGNOFF FAIL, 29 passed; electrical: slew at u_combiner.decide/D 3.255 ns (at most 2.507) from a 1,060 um cone output; routing tool row (pending row added during the run); record: no row for the new configuration; frozen 6 of 6, bench 17 of 17, gatesim 24 of 24, lvs 27 of 27"
 yser_fld_eco2-own-1,yser_fld,own checks,,,,,,,"yser_fld-decision-2: utilization 52.89%, top layer 36,362 nets, scan shift 15,511 flops, xprop, modes-xprop, reset bypass, macro placement 269, strict antennas nothing at a limit (6,401 s) pass; sim, modes and reset-bypass bad inputs fail as they must"
 yser_fld-decision-3,yser_fld,decision-point ECO,,,,0,0,,"repeaters.tcl: sg13g2_buf_8 on the three cone nets over 300 um (1,060, 334 and 333 um); 38 cells added, 4 removed; no setup or hold violation before the repair; frozen except 4 removed, 0 moved"
+yser_fld_eco2-signoff-3,yser_fld,sign-off,0.171,,0.052,,0,,"yser_fld-decision-3 at -j 10, 66 min: SIGNOFF FAIL, 30 passed, failed only record (no row for the new configuration before a --record run), open routing (tool row); electrical 19 of 19, frozen 6 of 6, goals 38 added, 0 moved, 87 nets rerouted; bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, lvs 27 of 27, drc 3 of 3; IR 1.78%; shift port skew 0.855 ns"
+yser_fld_eco2-own-2,yser_fld,own checks,0.171,,0.052,,,,"yser_fld-decision-3: flat timing +0.171 setup at slow, +0.052 hold at fast; clk_sample insertion 3.023 to 3.497 ns, skew 0.474 ns (as release 1.1); utilization 52.89%; top layer 36,365 nets; scan shift; xprop; modes-xprop; reset bypass; macro placement 269; strict antennas in six parallel runs, nothing at a limit (1,216 s); every failing input fails"

@@ -32,15 +32,19 @@ start = "build/yser_fld/results/ihp-sg13g2/yser_fld/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the decision-point change keeps the die, the pads, the pins and the placement of the closed pilot-filter chip; the excepted cells are those of the old cone that eco/apply.tcl removed and those that the repair resized and the legaliser moved"
 
-# The change's own targets, set from its cone (eco/cones.py): see the comment of each goal.
+# The change's own targets, from its cone (eco/cones.py): 35 cells that replace 4, and a
+# buffer on each cone net over 300 um, three of them (eco/decision/repeaters.tcl), 38 cells
+# added and 87 nets rerouted on yser_fld-decision-3 (yser_fld_eco2-signoff-3). The limits
+# leave half as much again. Its repair resized nothing there and moved no cell; the
+# pilot-filter chip's moved six, which the limit of cells_moved allows.
 [[goal]]
 figure = "cells_added"
-max = 100
+max = 57
 
 [[goal]]
 figure = "cells_moved"
-max = 20
+max = 6
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 130

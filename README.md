@@ -225,6 +225,14 @@ configuration, `signoff/yser_fld_eco2.toml`, with the same limits, a `[frozen]` 
 starts from the pilot-filter chip's final database and goals from its own cone. `make
 signoff-decision` runs its sign-off, own checks and extra rules.
 
+A trial of the ECO on a copy of the release 1.1 build (`runs/yser_fld-decision-eco.rst`)
+added 38 cells and rerouted 87 nets, moved no cell, and left setup at +0.171 ns, hold at
++0.052 ns and the sample clock's insertion at 3.023 to 3.497 ns. Its sign-off run,
+yser_fld_eco2-signoff-3, passed 30 checks and failed only the record item, which has no row
+for the new configuration until a release build writes it, with routing open on the same
+`tool:` row as the other chips. Every own check passed on it. The release build of 1.2 has
+not been run.
+
 The release 1.1 RTL of the pilot-filter chip fails the runs `far` (E6's case, DESKEW_LAG
 200 with the sole finger of sector 0 at D = 10) and `lag_max` on DRC and cover alone, and
 passes `lag_zero`, where both decision points coincide, and `rejoin` (E5's case), where no
