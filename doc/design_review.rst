@@ -226,9 +226,9 @@ widths, field positions, access steps and port spacing held. Five findings follo
 Fixed decision point
 --------------------
 
-The decision-point change (specification, Fixed decision point (ECO)) was reviewed by a
-reviewer who had no part in it, with the requirements, the specification, the frozen RTL,
-both patches and the model. A copy of the bench with a monitor printed ``decide``, the
+The decision-point change (specification, Fixed decision point (ECO)) was reviewed apart
+from its design, with only the requirements, the specification, the frozen RTL, both
+patches and the model. A copy of the bench with a monitor printed ``decide``, the
 pilot reports, the MAC transfers, the take-backs and the start events, and new cases were
 made with the model deciding at X(n). Eight findings follow.
 
