@@ -35,6 +35,17 @@ LATE_MARGIN = 5
 COMMIT_READY = 8
 COMMIT_MARGIN = 16
 
+# Pilot filter weights (w0, w1, w2) of the current burst and the two before it, by count of
+# valid history bursts. The frozen chip's filter is kept for comparison.
+PILOT_WEIGHTS = ((4, 0, 0), (2, 2, 0), (2, 1, 1))
+TWO_BURST_WEIGHTS = ((4, 0, 0), (2, 2, 0), (2, 2, 0))
+
+# Decision points of the MAC decoder and the DRC selector. The decision-point chip decides at
+# a fixed system time. Release 1.1 decided at the reference path's offset 1000, which is kept
+# to show what it sends.
+FIXED_POINT = "fixed"
+REFERENCE_POINT = "reference"
+
 
 class CaseError(Exception):
     pass
@@ -200,27 +211,43 @@ def complex_weight(d_i, d_q, e_i, e_q):
 
 
 class Stream:
-    def __init__(self):
+    def __init__(self, weights=PILOT_WEIGHTS):
+        self.weights = weights
         self.count = 0
         self.previous_sum = (0, 0)
+        self.older_sum = (0, 0)
         self.previous_diff = (0, 0)
+        self.older_diff_size = 0
 
     def report(self, pilot_sum, pilot_diff, first):
         if first:
             self.count = 0
+        count = self.count
         size = lambda v: (v[0] // 16) ** 2 + (v[1] // 16) ** 2
-        if self.count == 0:
-            filtered = pilot_sum
-            noise = size(pilot_diff)
-        else:
-            filtered = tuple((a + b) // 2 for a, b in zip(pilot_sum, self.previous_sum))
-            noise = (size(pilot_diff) + size(self.previous_diff)) // 2
-        estimate = tuple(int(saturate(part // 128, 8)) for part in filtered)
+
+        # THREE-BURST FILTER
+        # E, S and N take the same weights: F = floor(A / 4) gives E and S, and N weights
+        # |Dp|16 of the current report and the two before it.
+        w0, w1, w2 = self.weights[count]
+        accumulated = tuple(w0 * p + w1 * q + w2 * r
+                            for p, q, r in zip(pilot_sum, self.previous_sum, self.older_sum))
+        for part in accumulated:
+            if not -(1 << 17) <= part < (1 << 17):
+                raise AssertionError("pilot filter sum outside 18 bits")
+        estimate = tuple(int(saturate(part // 512, 8)) for part in accumulated)
+        filtered = tuple(part // 4 for part in accumulated)
         signal = size(filtered)
+        previous_diff_size = size(self.previous_diff)
+        noise = (w0 * size(pilot_diff) + w1 * previous_diff_size + w2 * self.older_diff_size) // 4
+
+        # A first report leaves the bursts before it in place, as the RAM words do, and the
+        # weights keep them out until they are valid again.
+        self.older_sum = self.previous_sum
+        self.older_diff_size = previous_diff_size
         self.previous_sum = pilot_sum
         self.previous_diff = pilot_diff
-        self.count = min(self.count + 1, 2)
-        return estimate, int(signal), int(noise)
+        self.count = min(count + 1, 2)
+        return estimate, int(signal), int(noise), count
 
 
 def finger_half_slot(z, codes, half_slot, delay, offset):
@@ -285,7 +312,8 @@ def start_event(half_slot, delay):
 
 
 def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, trace=None,
-        settled_end=True, moves=(), clear_on_commit=True):
+        settled_end=True, moves=(), clear_on_commit=True, pilot_weights=PILOT_WEIGHTS,
+        decision_point=FIXED_POINT):
     """Compute what the chip sends for a sample stream, its slot strobes and register writes.
 
     half_slots is the number of whole half slots expected on the symbol port. The feedback
@@ -293,6 +321,9 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     (half slot, finger register writes) of commits made while the case runs, each taking
     effect at the start event of that half slot. clear_on_commit False keeps the pilot
     history across a commit, which shows what a chip without the first flag would send.
+    pilot_weights TWO_BURST_WEIGHTS gives what the frozen chip's pilot filter would send.
+    decision_point REFERENCE_POINT gives what release 1.1, which decides on the reference
+    path, would send.
     """
     registers = Registers(writes)
     codes = short_codes()
@@ -304,7 +335,7 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
 
     configured = [f for f, cfg in enumerate(registers.fingers) if cfg["enable"]]
     current = {f: dict(registers.fingers[f]) for f in configured}
-    streams = {(f, a): Stream() for f in configured for a in range(2)}
+    streams = {(f, a): Stream(pilot_weights) for f in configured for a in range(2)}
     fresh = set(configured)
     last_event = {f: 0 for f in configured}
     lag = registers.deskew_lag
@@ -362,9 +393,9 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
             result["sector"] = finger["sector"]
             for antenna in range(2):
                 values = result["antennas"][antenna]
-                estimate, signal, noise = streams[(index, antenna)].report(
+                estimate, signal, noise, count = streams[(index, antenna)].report(
                     values["sum"], values["diff"], first=index in fresh)
-                values.update(estimate=estimate, signal=signal, noise=noise)
+                values.update(estimate=estimate, signal=signal, noise=noise, count=count)
             fresh.discard(index)
             if finger["track"]:
                 new_delay, early, late = track(delay, result["antennas"])
@@ -426,8 +457,8 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     feedback = []
     decisions = []
     for n in range(half_slots // 2):
-        decision_time = HALF_SLOT * (2 * n + 1) + 562 + lag + 1000
-        check_decision_order(reports, delays, n, decision_time)
+        taken_back = check_decision_order(reports, delays, n, decision_time(n, lag, decision_point),
+                                          early_reports=decision_point == REFERENCE_POINT)
         rpc_bits = [0] * SECTORS
         lock_bits = [0] * SECTORS
         drc = [0] * SECTORS
@@ -457,14 +488,16 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
                             v_q += w_q
                         rpc_sum += sign * (v_i // 64)
                         lock_sum += sign * (v_q // 64)
-            for f in members:
+            counted = [f for f in members if f not in taken_back]
+            for f in counted:
                 for antenna in reports[2 * n + 1][f]["antennas"]:
                     signal += antenna["signal"]
                     noise += antenna["noise"]
             rpc_bits[sector] = 1 if rpc_sum < 0 else 0
             lock_bits[sector] = 1 if lock_sum >= 0 else 0
-            drc[sector] = sum(1 for k in range(1, 16)
-                              if 16 * signal >= registers.drc_thr[k] * noise)
+            if counted:
+                drc[sector] = sum(1 for k in range(1, 16)
+                                  if 16 * signal >= registers.drc_thr[k] * noise)
             decisions.append(dict(slot=n, sector=sector, rpc_sum=rpc_sum, lock_sum=lock_sum,
                                   signal=signal, noise=noise, drc=drc[sector]))
         best = max(range(SECTORS), key=lambda j: (drc[j], -j))
@@ -526,17 +559,33 @@ def commit_window(finger, half_slot, new, old, delays, steps, last_event):
     return first_write, last_write
 
 
-def check_decision_order(reports, delays, slot, decision_time):
-    # The decision must come after every finger's MAC and pilot work on half slots 2n and
-    # 2n + 1 and before any finger reports the pilot of half slot 2n + 2.
+def decision_time(slot, lag, point=FIXED_POINT):
+    """wr_chip value at which the MAC decoder and the DRC selector decide for the slot."""
+    if point == REFERENCE_POINT:
+        return HALF_SLOT * (2 * slot + 1) + 562 + lag + 1000
+    return HALF_SLOT * (2 * slot + 1) + 1562
+
+
+def check_decision_order(reports, delays, slot, decision_time, early_reports=False):
+    """Fingers whose pilot report of half slot 2n + 2 comes before the decision.
+
+    The decision must come after every finger's MAC and pilot work on half slots 2n and
+    2n + 1 and before any finger reports the pilot of half slot 2n + 2. With early_reports
+    a report well before the decision is allowed and returned, because its take-back leaves
+    the finger out of the sector sums. Release 1.1 does that at a large DESKEW_LAG.
+    """
     for half_slot in (2 * slot, 2 * slot + 1):
         for index in reports[half_slot]:
             last_mac = start_event(half_slot, delays[index][half_slot]) + 560 + 64 + 1
             if last_mac + REPORT_MARGIN > decision_time:
                 raise CaseError("MAC transfers of half slot %d end too close to the decision"
                                 % half_slot)
+    early = set()
     for index in reports[2 * slot + 2]:
         next_report = start_event(2 * slot + 2, delays[index][2 * slot + 2]) + 97
-        if next_report - REPORT_MARGIN < decision_time:
+        if early_reports and next_report + REPORT_MARGIN < decision_time:
+            early.add(index)
+        elif next_report - REPORT_MARGIN < decision_time:
             raise CaseError("pilot report of half slot %d comes too close to the decision"
                             % (2 * slot + 2))
+    return early
