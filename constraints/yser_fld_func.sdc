@@ -114,3 +114,18 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk_core] -to [get_clo
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
+
+# THREE-BURST FILTER
+# The weight stores take clip at step 5 of a report, and square_in takes the filter at steps
+# 8 and 9, from operands that hold from step 4 (ram_q from the step-1 read until the step-10
+# read, count from step 3, the report's sums and its first flag for the whole report). No
+# other input of either comes from these registers. pilot_est stops simulation if they
+# change in steps 5 to 9, so the adder tree into both is timed over two cycles, with hold
+# on the launching edge.
+set weight_operands [get_cells -regexp {u_pilot_est\.(ram_q|count|sum_i|sum_q)\\?\[[0-9]+\\?\].*|u_pilot_est\.report_first.*}]
+set weight_stores [get_cells -regexp {u_pilot_est\.weight_store_[iq]\\?\[[0-9]+\\?\].*}]
+set square_inputs [get_cells -regexp {u_pilot_est\.square_in\\?\[[0-9]+\\?\].*}]
+set_multicycle_path 2 -setup -from $weight_operands -to $weight_stores
+set_multicycle_path 2 -setup -from $weight_operands -to $square_inputs
+set_multicycle_path 1 -hold -from $weight_operands -to $weight_stores
+set_multicycle_path 1 -hold -from $weight_operands -to $square_inputs

@@ -363,10 +363,9 @@ module pilot_est
 
 `ifndef SYNTHESIS
   // TWO-CYCLE FILTER PATHS
-  // The changed chip's constraints time the adder tree into the weight stores and into
-  // square_in over two cycles, since its operands hold from step 4 to the store at step 5
-  // and to the squarer's loads at steps 8 and 9. Simulation stops if they ever change in
-  // between.
+  // The constraints time the adder tree into the weight stores and into square_in over two
+  // cycles, since its operands hold from step 4 to the store at step 5 and to the squarer's
+  // loads at steps 8 and 9. Simulation stops if they ever change in between.
   logic [63:0] ram_q_held;
   logic [1:0]  count_held;
   logic [15:0] sum_i_held;
