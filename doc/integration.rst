@@ -184,38 +184,24 @@ burst's SINR (pilot power over noise power of one burst sum), 16 S / N is close 
    :header-rows: 1
 
    * - History count of the streams
-     - b, frozen chip
-     - b, changed chip
+     - b
    * - 0 (first report after a commit or a clear)
-     - 1
      - 1
    * - 1
      - 1/2
-     - 1/2
    * - 2 (steady state)
-     - 1/2
      - 3/8
 
 To report DRC k from a burst SINR g(k) on, THR(k) is set to 16 (g(k) + b) with the
-steady-state b, that is 16 g(k) + 8 for the frozen chip and 16 g(k) + 6 for the changed
-chip. Thresholds written for the frozen chip are two steps stricter on the changed chip:
-each DRC then needs a burst SINR 1/8 higher. In the changed chip E, S and N come from one
-filter, so the DRC is chosen on the channel estimate that the combiner weights with. That
-filter spans 0.75 burst spacings (0.625 ms) against 0.5, so on a fast-fading channel S
-follows the channel a little later than in the frozen chip.
+steady-state b, that is 16 g(k) + 6. E, S and N come from one filter, so the DRC is chosen
+on the channel estimate that the combiner weights with. That filter spans 0.75 burst
+spacings (0.625 ms), so on a fast-fading channel S lags the channel by about that much.
 
-The decision-point chip, which ships from release 1.2, decides at a fixed system time,
-chip 538 of every even half slot (specification, Fixed decision point (ECO)). Each decision
-counts every finger that reported the odd half slot before it, whatever its delay and
-whatever DESKEW_LAG, so DESKEW_LAG can take any value from 0 to 200. The host sees two differences from the
-pilot-filter chip of release 1.1:
-
-- the feedback word of a slot leaves DESKEW_LAG chips earlier than before, at the same
-  system time for every DESKEW_LAG, and a DESKEW_LAG write no longer moves it;
-- fingers at least 120 chips earlier than DESKEW_LAG (floor((D - 2) / 4) <= DESKEW_LAG -
-  120) now count in their sector's DRC and cover. In release 1.1 they never counted (design
-  review, E6), so a sector served only by such fingers reported DRC 0 and cover 0 there.
-  The integration notes of release 1.1 gave the bound as 118 chips, which is two chips short.
+The chip decides at a fixed system time, chip 538 of every even half slot (specification,
+MAC decoder and DRC selector). Each decision counts every finger that reported the odd half
+slot before it, whatever its delay and whatever DESKEW_LAG, so DESKEW_LAG can take any value
+from 0 to 200. The feedback word leaves at the same system time for every DESKEW_LAG, and a
+DESKEW_LAG write does not move it.
 
 Sample and symbol interfaces
 ----------------------------
@@ -280,14 +266,7 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``, with a
-SHA256SUMS file over them. In release 1.1 the chip that ships is the changed one, with the
-three-burst pilot filter (specification, Three-burst pilot filter (ECO)): ``make
-handoff-eco`` collects its views under ``build/handoff_eco/`` in the same way, from the
-ECO's layout and its own sign-off run, with its functional constraints (the frozen chip's
-and the two-cycle path into the weight stores) written out as one file that sources
-nothing. From release 1.2 the decision-point chip ships, and ``make handoff-decision``
-collects its views under ``build/handoff_decision/`` from its layout and sign-off run, with
-the same functional constraints. The rake is the same in all three.
+SHA256SUMS file over them, from the final layouts and their sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -317,19 +296,22 @@ the same functional constraints. The rake is the same in all three.
      - Yser-FLD pad list
      -
 
-``make pad-list-eco PAD_LIST_RUN=<run>`` writes the pad list again from the changed chip's
-final database, the named sign-off run's parasitics and the constraints of both modes
-(``make pad-list`` does so for the frozen chip). The committed list comes from
-yser_fld_eco-signoff-10, the changed chip's sign-off in the release 1.1 build.
+``make pad-list PAD_LIST_RUN=<run>`` writes the pad list again from the chip's final
+database, the named sign-off run's parasitics and the constraints of both modes. The
+committed list comes from yser_fld_eco-signoff-10, the changed chip's sign-off in the
+release 1.1 build.
 
 Open items
 ----------
 
-Neither the frozen nor the changed chip is signed off. In the release 1.1 build each chip's
-sign-off ends with one item open, the routing check's top layer: a ``tool:`` row for the
-bond pads that are the ports, for which the project's own check of the top layer stands in
-and passes (yser_fld-signoff-16, yser_fld_eco-signoff-10). ``signoff run --release``, which takes no pending row, fails on that row alone on both
-chips (yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port
-budgets, clocks, IR drop, DRC, LVS and the project's own checks pass. The release note and
-the README give each figure and the run that measured it; the pad list states the run whose
-layout and parasitics its slacks come from.
+The chip has not yet been laid out from its present RTL, so it has no sign-off run. The
+release 1.1 build laid out two earlier forms of it, one with a two-burst pilot filter and
+one with the three-burst filter, both deciding on the reference path. Neither is signed
+off. Each form's sign-off ended with one item open, the routing check's top layer, which is a
+``tool:`` row for the bond pads that are the ports. The project's own check of the top
+layer stands in for it and passed (yser_fld-signoff-16, yser_fld_eco-signoff-10).
+``signoff run --release``, which takes no pending row, failed on that row alone on both
+(yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port budgets, clocks, IR drop,
+DRC, LVS and the project's own checks passed. The release note and the README give each
+figure and the run that measured it, and the pad list states the run whose layout and
+parasitics its slacks come from.

@@ -181,11 +181,10 @@ Feedback port
 Once a slot, ``fb_strobe`` is high for one cycle. In that cycle ``fb_drc`` takes the new DRC
 and ``fb_rpc`` carries bit 15 of the word, and bits 14 to 0 follow in the next 15 cycles.
 
-In the decision-point chip the decision for slot n falls when ``wr_chip`` becomes
-1024(2n + 1) + 1562, chip 538 of half slot 2n + 2, for every DESKEW_LAG, and the word is
-ready about 16.3 chips later, after the threshold search. ``fb_strobe`` follows once the word
-has crossed into the sample domain. In the frozen and the pilot-filter chips the decision
-comes DESKEW_LAG chips later (specification, Fixed decision point (ECO)).
+The decision for slot n falls when ``wr_chip`` becomes 1024(2n + 1) + 1562, chip 538 of half
+slot 2n + 2, for every DESKEW_LAG (specification, MAC decoder and DRC selector). The word is
+ready about 16.3 chips later, after the threshold search, and ``fb_strobe`` follows once the
+word has crossed into the sample domain.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +254,8 @@ Registers
    * - 0x02
      - STATUS
      - RW1C
-     - 0
-     - [0] FRAME_ERR, [1] FRAME_MISS, [2] BUF_OVERFLOW, [3] BUF_UNDERFLOW, [4] STROBE_ERR, [5] LATE_SYMBOL, [6] SYM_OVERFLOW: sticky, a write of 1 clears; [8] ALIGNED, [9] ARMED: read-only levels
+     - 0x0200
+     - [0] FRAME_ERR, [1] FRAME_MISS, [2] BUF_OVERFLOW, [3] BUF_UNDERFLOW, [4] STROBE_ERR, [5] LATE_SYMBOL, [6] SYM_OVERFLOW: sticky, a write of 1 clears; [8] ALIGNED, [9] ARMED: read-only levels, ARMED also reads 1 while CTRL.DP_RESET is held
    * - 0x03
      - IRQ_MASK
      - RW
@@ -321,7 +320,7 @@ Registers
      - FSTAT f
      - RO
      - 0
-     - [9:0] delay, updated by tracking when the pilot is processed; [15] high from a start event to the last read of that half slot
+     - [9:0] delay of the settings in use, from the start event that applies a commit (also one with the enable clear), as moved by tracking when the pilot is processed; [15] high from a start event to the last read of that half slot
 
 Finger registers exist for f = 0 to ``FINGERS`` - 1. They sit in the rake and are cleared
 by the datapath reset; while it is asserted they read 0 and ignore writes. DRC_THR 0x10
@@ -437,5 +436,4 @@ clocked by ``clk_core``.
 ``ds_valid`` is high at most once in three cycles, so that the combiner can finish the
 read-modify-write of one transfer before the next: a block of 16 codes takes a window of 48
 cycles. A finger's two pilot reports come 41 cycles apart, and reports of different fingers
-at least 76 cycles apart, which covers the estimator's eight RAM accesses a report (ten in
-the changed chip of the pilot-filter ECO).
+at least 76 cycles apart, which covers the estimator's RAM accesses, up to ten a report.

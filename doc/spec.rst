@@ -5,8 +5,8 @@ Yser-FLD demodulates the forward link of one cdma2000 1xEV-DO carrier received o
 antennas. An ADC delivers 8-bit I and Q samples of both antennas at eight samples per chip
 on a system-synchronous bus. The chip decimates them to four samples per chip, stores two
 half slots in a ring of eight SRAM banks, and despreads them in a rake of ``FINGERS``
-fingers (planned 8, accepted 6 to 12; the changed chip of the pilot-filter ECO serves 6 to
-8, section Three-burst pilot filter (ECO)). Each finger tracks its path on the pilot bursts.
+fingers (planned 8). The requirements accept 6 to 12 fingers, and the chip serves 6 to 8
+(section Pilot estimator). Each finger tracks its path on the pilot bursts.
 The pilot estimates weight the fingers of the serving sector, which are combined into soft
 symbols for the host FPGA. The MAC channel gives reverse power control (RPC) and DRCLock
 for up to six sectors, and a selector maps the filtered SINR to a 4-bit DRC once a slot.
@@ -317,47 +317,24 @@ Pilot estimator
 ---------------
 
 ``pilot_est`` receives the pilot report of each stream and keeps, in ``u_est_ram``, the
-previous report's P and Dp and a count of valid history bursts. The count is cleared by
-reset, by loss of alignment and by a report marked ``first``, and saturates at 2 (the
-late pilot-filter change uses two previous bursts).
+stream's two previous bursts, the previous report's Dp, S and N, the |Dp|16 of the report
+before it and a count of valid history bursts. The count is cleared by reset, by loss of alignment and by a report marked
+``first``, and saturates at 2. The estimate E serves the data and MAC chips of the same half
+slot, which the finger reads after its pilot. S and N are kept for the DRC selector.
 
-For the current report (P, Dp) and the previous one (Pprev, Dpprev):
+Three-burst pilot filter
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-- filtered pilot F = P when the count is 0, else floor((P + Pprev) / 2), per part;
-- channel estimate E = sat8(floor(F / 128)) per part, the weight is conj(E);
-- signal S = floor(Re F / 16)^2 + floor(Im F / 16)^2;
-- noise N = |Dp|16 when the count is 0, else floor((|Dp|16 + |Dpprev|16) / 2), where
-  |v|16 = floor(Re v / 16)^2 + floor(Im v / 16)^2.
-
-The estimate E serves the data and MAC chips of the same half slot, which the finger
-reads after its pilot. S and N are kept for the DRC selector.
-
-The sector sums of S and N are kept as the reports come. Each stream has a counted flag,
-which its report sets when the report is of an odd half slot and clears when it is of an
-even one, and which the decision and loss of alignment clear for every stream. A report of
-an odd half slot adds its S, N and one member to its sector's sums. A report whose stream
-was counted first takes the stored report's S, N and member back out of the stored report's
-sector, so the sums always hold the streams whose latest report is of the odd half slot.
-The flag is read and set when the report arrives, so a report that waits behind another job
-meets the decision in arrival order. Loss of alignment ends a report that is under way,
-drops one that is waiting, and starts the sweep that writes zero to every word.
-
-The 64x64 RAM holds four 32-bit entries for each of up to 32 streams. Word {s, 0} holds
-Pprev (bits 31..0: I in 15..0, Q in 31..16) and the burst before it (bits 63..32, for the
-pilot-filter change), word {s, 1} holds Dpprev in bits 31..0 and the count in bits 33..32.
-
-Three-burst pilot filter (ECO)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The late change filters the channel weight of each stream over the current burst and the
-two bursts before it. In the changed chip F, and with it E and S, is given by A below, and N
-by the same weights, in place of the rules above, which stay the frozen chip's. Let P, Pprev and Pprev2 be the bursts of the report, of the report
-before and of the one before that, and c the count of valid history bursts, taken as 0 for
-a report marked ``first``. Per part (I and Q separately) the filter forms
+The channel weight of each stream is filtered over the current burst and the two bursts
+before it. Let P, Pprev and Pprev2 be the bursts of the report, of the report before and of
+the one before that, and c the count of valid history bursts, taken as 0 for a report
+marked ``first``. Per part (I and Q separately) the filter forms
 
    A = w0 P + w1 Pprev + w2 Pprev2,   F = floor(A / 4),   E = sat8(floor(A / 512))
 
-with fixed weights, and the weight is conj(E) as before:
+where sat8 and sat16 limit a value to the two's-complement range of 8 and 16 bits
+(-128..127 and -32768..32767). The weight of the stream is conj(E), and the weights w0, w1
+and w2 are fixed by the count:
 
 =======  ==========  ==================================
 Count c  w0, w1, w2  F
@@ -371,35 +348,47 @@ The weights are 3-bit unsigned constants that sum to 4, so every product is a sh
 16-bit part and the complex multiply-accumulate is two shift-and-add trees. A is an 18-bit
 signed accumulator, which holds any three 16-bit parts without overflow. The magnitude of F
 never exceeds that of the largest operand part, so F fits 16 bits and is not saturated.
-Both divisions are arithmetic shifts (floor), and E keeps the 8-bit saturation of the
-frozen chip. Counts 0 and 1 give the frozen filter exactly.
+Both divisions are arithmetic shifts (floor).
 
 The requirements name no fading rate, so we keep half the weight on the current burst.
-Against a single burst, the noise power in F drops to 3/8 (1/2 in the frozen filter, 1/3 for
-equal thirds) while the filter's delay grows to 0.75 burst spacings, 0.625 ms (0.5 frozen,
-1.0 for equal thirds). Equal thirds would need a true multiplier for little more averaging
-at a third more delay. The weights are fixed because no requirement asks the host to set
-them, and a weight register would change the register map and the host's software.
+Against a single burst, the noise power in F drops to 3/8 (1/2 for two equal bursts, 1/3
+for equal thirds), and the filter's delay is 0.75 burst spacings, 0.625 ms (0.5 for two
+equal bursts, 1.0 for equal thirds). Equal thirds would need a true multiplier for little
+more averaging at a third more delay. The weights are fixed because no requirement asks the
+host to set them, and a weight register would change the register map and the host's
+software.
 
-S and N follow the same filter. S is formed from F as in the frozen chip, S =
-floor(Re F / 16)^2 + floor(Im F / 16)^2, and N weights |Dp|16 of the current report and of
-the two before it with the same weights:
+S and N follow the same filter. With Dp, Dpprev and Dpprev2 the differences of the same
+three reports and |v|16 = floor(Re v / 16)^2 + floor(Im v / 16)^2,
+
+   S = floor(Re F / 16)^2 + floor(Im F / 16)^2
 
    N = floor((w0 |Dp|16 + w1 |Dpprev|16 + w2 |Dpprev2|16) / 4)
 
-so counts 0 and 1 give the frozen N, and count 2 gives floor((2 |Dp|16 + |Dpprev|16 +
-|Dpprev2|16) / 4). Weights and SINR then rest on one estimate of the channel, and the DRC is
-chosen on the F that the combiner uses. A report that is taken back from the sector sums
-(its stream reported again before the decision) takes back exactly the S and N that it
-added.
+so count 2 gives N = floor((2 |Dp|16 + |Dpprev|16 + |Dpprev2|16) / 4). The combiner and the
+MAC decoder weight with E, and the DRC selector sums the S and N of the same F, so weights
+and SINR rest on one estimate of the channel.
+
+Sector sums
+~~~~~~~~~~~
+
+The sector sums of S and N are kept as the reports come. Each stream has a counted flag,
+which its report sets when the report is of an odd half slot and clears when it is of an
+even one, and which the decision and loss of alignment clear for every stream. A report of
+an odd half slot adds its S, N and one member to its sector's sums. A report whose stream
+was counted first takes the stored report's S, N and member back out of the stored report's
+sector, exactly as they were added, so the sums always hold the streams whose latest report
+is of the odd half slot. The flag is read and set when the report arrives, so a report that
+waits behind another job meets the decision in arrival order. Loss of alignment ends a
+report that is under way, drops one that is waiting, and starts the sweep that writes zero
+to every word.
 
 Storage
 ~~~~~~~
 
-The change needs two more values a stream: |Dp|16 of the report before the stored one
-(24 bits), and the stored report's S and N (24 bits each), since its F would need a third
-burst. They are kept in words of ``u_est_ram`` that the frozen map leaves to streams 16 to
-23, so the change adds no register and no RAM:
+The 64x64 RAM holds the history of each stream s and the sums of each sector j. A stored
+report's S and N are kept with it, since forming them again for a take-back would need a
+burst that is no longer stored.
 
 ========  ==============================  ==================================================
 Word      Bits                            Content
@@ -411,25 +400,20 @@ Word      Bits                            Content
 48 + j    28..0, 57..29, 62..58           S, N and member count of sector j
 ========  ==============================  ==================================================
 
-Streams 0 to 15 use words 0 to 31 and words 32 to 47, so the changed chip serves
-``FINGERS`` from 6 to 8 (the frozen map serves up to 12). The RTL stops at elaboration for
-more than 8 fingers. The built size (6 fingers, 12 streams) uses words 0 to 23, 32 to 43 and
-48 to 53. The storage costs no area. The logic that the change adds to the estimator is the
-three-term adder tree of A (two 18-bit trees), the 26-bit sum of N and the multiplexers of
-the new RAM fields. On the closed layout the ECO adds 2,758 cells and removes 1,745, since
-the registers whose cones change are copied with their whole cones (yser_fld-pilot-14, run
-record of the pilot-filter ECO).
+Streams 0 to 15 use words 0 to 31 and words 32 to 47, so the chip serves ``FINGERS`` from 6
+to 8, and the RTL stops at elaboration for more than 8 fingers. The built size (6 fingers,
+12 streams) uses words 0 to 23, 32 to 43 and 48 to 53.
 
 Each report writes word {s, 0} as {Pprev, P}, so the burst that it read as Pprev moves to
 bits 63..32, and word {s, 1} with |Dpprev|16 in bits 57..34, so the value that it squared as
 |Dpprev|16 becomes the next report's |Dpprev2|16. Both history bursts therefore arrive with
-the frozen step-1 read of word {s, 0}, which stays in the read register from step 4 to step
-12. The squarer, which served four pairs in the frozen chip, serves three: Dp, the stored Dp
-and F. The weighted sum of N is formed in the squarer's accumulator after the stored Dp's
-square, and stays below 2^25 because no part of Dp exceeds 24,384 in magnitude. The stored
-report's S and N are read from word 32 + s in step 11, while the estimator waits for the
-sector word, and the report's own S and N are written there in step 15. Step n of a report is cycle n + 2 after ``pil_valid`` when the estimator is idle,
-and at most 4 cycles later when a sector fetch is under way.
+the step-1 read of word {s, 0}, which stays in the read register from step 4 to step 12. One
+squarer serves three pairs in turn: Dp, the stored Dp and F. The weighted sum of N is formed
+in the squarer's accumulator after the stored Dp's square, and stays below 2^25 because no
+part of Dp exceeds 24,384 in magnitude. The stored report's S and N are read from word
+32 + s in step 11, while the estimator waits for the sector word, and the report's own S and
+N are written there in step 15. Step n of a report is cycle n + 2 after ``pil_valid`` when
+the estimator is idle, and at most 4 cycles later when a sector fetch is under way.
 
 ======  ==========================================  ===================================
 Step    ``u_est_ram``                               Filter
@@ -439,7 +423,7 @@ Step    ``u_est_ram``                               Filter
 3                                                   c and the stored Dp from {s, 1}
                                                     (c = 0 for ``first``)
 4                                                   A from P and word {s, 0}
-5                                                   E stored (as frozen), |Dp|16 kept
+5                                                   E stored, |Dp|16 kept
 8       write {s, 1}: Dp, min(c + 1, 2),            N summed (steps 8 and 9)
         |Dpprev|16, sector
 9       write {s, 0}: {Pprev, P}
@@ -452,12 +436,12 @@ Step    ``u_est_ram``                               Filter
 18      last step, one idle cycle follows
 ======  ==========================================  ===================================
 
-A report now holds the port for 20 cycles with 10 accesses, and its last step comes at most
-24 cycles after its ``pil_valid``, as in the frozen chip. A finger's two reports are 41
-cycles apart and the first reports of two fingers at least 76, so a finger's antenna-1
-report and the next finger's antenna-0 report are at least 35 cycles apart and every report
-finds the port free. At most three reports start in a 96-cycle frame (30 accesses), and at
-8 fingers the 16 reports of a half slot take 8 turns of the report scheduler.
+A report holds the port for 20 cycles with up to 10 accesses, and its last step comes at
+most 24 cycles after its ``pil_valid``. A finger's two reports are 41 cycles apart and the
+first reports of two fingers at least 76, so a finger's antenna-1 report and the next
+finger's antenna-0 report are at least 35 cycles apart and every report finds the port
+free. At most three reports start in a 96-cycle frame (30 accesses), and at 8 fingers the
+16 reports of a half slot take 8 turns of the report scheduler.
 
 The count is cleared by reset and by loss of alignment, when the sweep writes zero to every
 word, and a report marked ``first`` uses c = 0 whatever is stored. A ``first`` report
@@ -466,19 +450,8 @@ while the count is 1, and w2 = 0 keeps it out of F. Such a report also writes th
 of the Dp that it finds stored, which the next report (count 1, w2 = 0) leaves out of N. The
 second report after the clear writes count 2 together with {Pprev, P} and the |Dpprev|16 of
 the first, all of the new path, so Pprev2 and |Dpprev2|16 enter F and N only once they are
-valid. Word 32 + s always holds S and N of the
-stream's stored report, whatever its count, and the sweep clears it with the rest.
-
-At the ports the values of the symbol bytes on ``sym_data`` change in half slots where a
-serving stream reports with c = 2, and so can the RPC and DRCLock bits on ``fb_rpc`` and in
-RPC_LAST, since the MAC decoder weights its chips with the same E, and the DRC and cover on
-``fb_drc`` and in the feedback word, since S and N change with it. Pins, registers and their
-reset values, and the timing and number of symbols and feedback words, stay as they are.
-
-The frozen chip's RTL stays as it is, so make still rebuilds its database. The change is
-carried as a patch in eco/ that make applies to a copy of the RTL, with the adders placed in
-the free area beside ``u_est_ram``, and the changed chip is signed off by its own
-configuration with the frozen limits.
+valid. Word 32 + s always holds S and N of the stream's stored report, whatever its count,
+and the sweep clears it with the rest.
 
 Combiner
 --------
@@ -500,9 +473,10 @@ Readout follows a reference path at the deskew lag L (register DESKEW_LAG, in ch
 0 to 200). It starts half slot k when ``wr_chip`` becomes V(k) = 1024k + 562 + L, and reads
 out period p when ``wr_chip`` becomes V(k) + Q(p), with Q(p) = 116 + 16p for p < 25 and
 Q(p) = 644 + 16(p - 25) for p >= 25. That is four frames after a finger with
-floor((D - 2) / 4) = L has finished the period. Each readout sends the 16 codes in order,
-each as sat8(floor(acc / 2^SYM_SHIFT)) for I and Q, and clears the address. A transfer for a
-period already read out is dropped and sets STATUS.LATE_SYMBOL.
+floor((D - 2) / 4) = L has finished the period, so a finger with floor((D - 2) / 4) <= L is
+always combined. Each readout sends the 16 codes in order, each as
+sat8(floor(acc / 2^SYM_SHIFT)) for I and Q, and clears the address. A later finger may lose
+transfers. A transfer for a period already read out is dropped and sets STATUS.LATE_SYMBOL.
 
 Half slot k is sent only if some serving finger reported its pilot for half slot k. The
 first byte of period 0 carries ``sym_hslot``.
@@ -517,10 +491,14 @@ finger of sector j the decoder forms v as the combiner does and adds
 sign * floor(Re v / 64) to the RPC sum and sign * floor(Im v / 64) to the DRCLock sum of
 sector j, over both half slots of a slot and all fingers of the sector.
 
-At the reference path's frame 1000 of the second half slot of each slot (``wr_chip`` =
-V(2n + 1) + 1000), the decoder decides for each sector: RPC = 1 when the RPC sum is
-negative, DRCLock = 1 when the DRCLock sum is not negative. Sectors without a finger give
-0 and 0. The sums are then cleared.
+The MAC decoder and the DRC selector decide for slot n when ``wr_chip`` becomes
+
+   X(n) = 1024(2n + 1) + 1562   (modulo 32768)
+
+which is chip 538 of half slot 2n + 2 (subsection Fixed decision point). The decoder decides
+for each sector: RPC = 1 when the RPC sum is negative, DRCLock = 1 when the DRCLock sum is
+not negative. Sectors without a finger give 0 and 0, and a sector has a finger when a MAC
+transfer of it was added since the last decision. The sums are then cleared.
 
 At the same point the DRC selector sums S and N of the streams whose latest pilot report is
 of half slot 2n + 1, per sector. For sector j, DRC(j) is the number of thresholds k = 1..15
@@ -528,25 +506,14 @@ of half slot 2n + 1, per sector. For sector j, DRC(j) is the number of threshold
 sector is the one with the highest DRC (the lowest number on a tie). The chip sends
 DRC = DRC(best) and cover = best + 1, or DRC 0 and cover 0 when that DRC is 0.
 
-Fixed decision point (ECO)
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fixed decision point
+~~~~~~~~~~~~~~~~~~~~
 
-In the frozen and the pilot-filter chips the decision follows the reference path, so it
-moves with L. A finger reports half slot k about 95 chips after its start event T(k), and
-its report of half slot 2n + 2 comes before the decision when floor((D - 2) / 4) <= L - 120.
-That report takes back the counted report of 2n + 1, and a sector whose fingers all lie that
-far ahead of L has no member at the decision (design review, E6). With L = 200 this holds
-for every finger at D = 325 or less.
-
-The decision-point ECO, made on the pilot-filter chip, decides at a fixed system time. The
-MAC decoder and the DRC selector decide for slot n when ``wr_chip`` becomes
-
-   X(n) = 1024(2n + 1) + 1562   (modulo 32768)
-
-which is chip 538 of half slot 2n + 2 and the frozen point for L = 0. The first decision
-after an alignment comes in half slot 2, as in the frozen chip. X(n) lies between the last
-work of slot n and the first report of slot n + 1 for every delay from 0 to 1023 and every
-L from 0 to 200:
+Decision n must come after the last MAC transfer and the last pilot report of half slot
+2n + 1, and before any report of 2n + 2, since a report of 2n + 2 takes back the counted
+report of 2n + 1 and can leave its sector without a member (design review, E6). A finger reports half slot k about 95 chips
+after its start event T(k). X(n) lies between the last work of slot n and the first report
+of slot n + 1 for every delay from 0 to 1023 and every L from 0 to 200:
 
 .. list-table::
    :header-rows: 1
@@ -567,32 +534,32 @@ L from 0 to 200:
 A report that waits behind the reports of other fingers comes up to 80 core cycles a finger
 later, about 7 chips at 8 fingers, and a MAC transfer that waits for its Walsh window up to
 48 x ``FINGERS`` + 16 cycles, about 4 chips. Both only move the first two rows away from X(n),
-so the margins stay above 110 chips. The decision no longer depends on L, on SERVING or on
-any finger setting.
+so the margins stay above 110 chips. The decision depends on no L, SERVING or finger
+setting, so the feedback word of slot n leaves at the same system time for every L, and its
+DRC and cover count every finger that reported half slot 2n + 1.
 
 The combiner compares in frame cycle 2 of the frame in which ``wr_chip[10:0]`` is 538, and
-``decide`` is high in frame cycle 3, once its reference path has started. The reference path starts at ``wr_chip`` = 562 + L
-after the alignment, at most 762, so the first decision comes in half slot 2 at every L and
-the change adds no register. The readout, which follows the reference path at L, is
-unchanged. A DESKEW_LAG write in the first two half slots after an alignment can move the
-reference path's offset past 0 before it starts. Two such writes (200 to 100 at chip 700,
-then to 0 at chip 1650) delay the start past X(0), so the first decision comes a slot later
-and one feedback word fewer is sent. The start sequence of the integration notes writes
-DESKEW_LAG before the RESYNC that aligns the chip, so this does not arise there.
+``decide`` is high in frame cycle 3, once its reference path has started. The reference
+path starts at ``wr_chip`` = 562 + L after the alignment, at most 762, so the first decision
+after an alignment comes in half slot 2 at every L. A DESKEW_LAG write in the first two half
+slots after an alignment can move the reference path's offset past 0 before it starts. Two
+such writes (200 to 100 at chip 700, then to 0 at chip 1650) delay the start past X(0), so
+the first decision comes a slot later and one feedback word fewer is sent. The start
+sequence of the integration notes writes DESKEW_LAG before the RESYNC that aligns the chip,
+so this does not arise there.
 
-The counted flag, the take-back and the three-burst S and N work as before, and the order of
-events around the decision follows from the table:
+The order of events around the decision follows from the table:
 
 - Every report of half slot 2n + 1 arrives before X(n) and every report of 2n + 2 after it,
   so decision n counts exactly the streams that reported half slot 2n + 1. A report of an
   even half slot finds its flag cleared by the decision, and a report of an odd half slot
   finds it cleared by the even report or by the decision. No report takes anything back in
-  steady operation, and the take-back logic stays in the design unchanged.
+  steady operation.
 - A finger disabled after its counted report of 2n + 1 stops at its start event of 2n + 2,
   which comes at least 23 chips after X(n), so its streams count in decision n and not in
   n + 1. Enabled again, the finger's first reports carry ``first`` and find the flags
   cleared by decision n, so they take nothing back (design review, E5). A commit never takes
-  effect between a counted report and its decision: the finger reads its half slot 2n + 1
+  effect between a counted report and its decision. The finger reads its half slot 2n + 1
   until at least 1024(2n + 2) + 560, 22 chips after X(n), and a start event that finds more
   than one word left does not apply a commit.
 - A write of DESKEW_LAG or SERVING while symbols flow changes the readout and the combined
@@ -603,17 +570,9 @@ events around the decision follows from the table:
   is sent for that slot.
 - The decision meets no report, MAC transfer or start event in one cycle. The threshold
   search takes about 1,570 core cycles after ``decide`` and reads each threshold bit in its
-  own shift-and-add step, as in the frozen chip. A DRC_THR write during the search can
-  therefore leave one level compared with a product of old and new bits, which is neither
-  threshold, so the host writes DRC_THR outside the 17 chips after X(n) (interface note,
-  Requests that meet).
-
-At the ports, the feedback word of slot n leaves L chips earlier than in the earlier chips,
-at the same system time for every L, and its DRC and cover count every finger that reported
-half slot 2n + 1. Pins, registers, reset values and the number of feedback words stay as
-they are. The change is a patch to ``combiner`` in eco/, applied after the pilot-filter
-patch, and the decision-point chip is made by a second ECO on the closed layout of the
-pilot-filter chip. It is signed off by its own configuration with the same limits.
+  own shift-and-add step. A DRC_THR write during the search can therefore leave one level
+  compared with a product of old and new bits, which is neither threshold, so the host
+  writes DRC_THR outside the 17 chips after X(n) (interface note, Requests that meet).
 
 Feedback port
 ~~~~~~~~~~~~~
@@ -698,7 +657,7 @@ or ``spi_cs_n`` is high, and ``spi_cs_n`` is timed as a recovery check against `
      - Keeps
      - Minimum length
    * - ``rst_n``
-     - everything but the FIFO words
+     - everything but the FIFO words. It alone clears DRC_LAST and RPC_LAST, which the datapath and sample resets keep.
      - the FIFO words
      - 200 ns (covers two synchronizer stages and the FIFO reset handshake of the slower clock)
    * - CTRL.DP_RESET (datapath)
@@ -719,8 +678,8 @@ A reset released in one clock domain reaches registers of the other only through
 ``rst_sync`` clocked there, so those registers see the release in their own clock. The word
 stores of the two FIFOs take no reset at all. A clear of the words while both sides are in
 reset would be released by whichever side leaves reset first, which for 536 flops is a
-release from the other clock domain across the die. That release missed recovery by
-0.678 ns on 70 endpoints in yser_fld-signoff-3.
+release from the other clock domain across the die. In an early layout of the top such a
+release missed recovery by 0.678 ns on 70 endpoints (yser_fld-signoff-3).
 
 The words need no reset, for these reasons:
 
@@ -797,11 +756,12 @@ Clock trees
 
 ``clk_core`` enters through a buffer beside its pad. The tree builder sees the registers
 only: the SRAM clock pins and the rake's pin leave the net before the tree is built, since
-the builder put them on a macro tree of their own that clocked the SRAMs 10.9 ns late. After
+the builder put them on a macro tree of their own, which clocked the SRAMs 10.9 ns late in
+an early layout of the top (yser_fld-cts-1). After
 the tree each SRAM gets a buffer beside its clock pin, fed from the net that feeds the
 nearest leaf buffer. The rake's pin takes the tree net whose arrival leaves the rake's
-registers at the median of the top's (the rake's own mean latency, 1.45 ns at slow, comes
-with its views), with delay cells for what no nearby net gives. Leaf nets that arrive
+registers at the median of the top's (the rake's own mean latency comes with its views),
+with delay cells for what no nearby net gives. Leaf nets that arrive
 early, the capture gates' branches among them, get a delay cell ahead of their driver.
 
 ``clk_sample`` serves three islands by its pads: the sample input and the write side of
@@ -837,8 +797,8 @@ up), and the two face a channel of at least 80 um that holds the capture flops a
 first OR level. The columns are split by a gap of about 80 um that carries the one 64-bit
 read bus north, with the write bus and controls (review finding R1). ``rake`` sits north
 of the E3 read register with its ``rd_*`` pins on its south edge. ``pilot_est`` and
-``u_est_ram``, and ``combiner`` with ``u_deskew_ram``, sit to the east of the rake, with
-free area beside ``u_est_ram`` for the pilot-filter change. The sample input sits by the
+``u_est_ram``, and ``combiner`` with ``u_deskew_ram``, sit to the east of the rake. The
+sample input sits by the
 west pads, the symbol port by the east pads, and ``fb_tx`` by the south-east pads, so
 ``clk_sample`` reaches three islands without crossing the band.
 
