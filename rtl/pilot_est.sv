@@ -38,8 +38,7 @@ module pilot_est
   // Word 32 + s: N of the stored report in [23:0] and its S in [47:24].
   // Word 48 + j: sums of sector j over the streams whose latest report is of the second
   // half slot of the slot, S in [28:0], N in [57:29], member count in [62:58].
-  // Words 32 to 47 belong to streams 16 to 23 in the frozen chip, so this map serves up to
-  // 8 fingers.
+  // Streams 16 and up would need words 32 to 47, so this map serves up to 8 fingers.
   localparam logic [5:0] SECTOR_BASE = 6'd48;
 
   if (STREAMS > 16) begin : g_stream_limit
@@ -206,7 +205,7 @@ module pilot_est
   // One squarer serves three pairs in turn: Dp (|Dp|16, kept in noise), the stored Dp
   // (|Dp|16 of the report before, left in pair for word {s, 1}) and F (S). The stored Dp is
   // taken from registers, so ram_q reaches square_in only through the filter, which the
-  // changed chip's constraints time over two cycles like the weights. The stored report's
+  // constraints time over two cycles like the weights. The stored report's
   // S and N come back from word 32 + s for the sector sums.
   logic signed [11:0] square_in;
   logic [22:0]        square_out;
