@@ -76,11 +76,14 @@
       "+test=colocated",
       "+test=resets",
       "+test=spi",
-      "+test=frame",
-      "+test=strobe",
-      "+test=reassign",
-      "+test=drc",
-      "+test=modes"
+      "+test=frame,frame_gap",
+      "+test=strobe,strobe_reset",
+      "+test=drc,quiet",
+      "+test=modes,lag_max",
+      "+test=qcode",
+      "+test=lag",
+      "+test=late_report",
+      "+test=fctl"
     ]
   },
   "spec": "doc/spec.rst",

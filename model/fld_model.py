@@ -69,9 +69,10 @@ WALSH16 = walsh_matrix(16)
 
 def short_codes():
     # Positions 0..32766 follow the recurrences from the window (1, 0, ..., 0), and
-    # position 32767 is the inserted zero.
+    # position 32767 is the inserted zero. A term x^e of a characteristic polynomial of
+    # degree 15 is the delay 15 - e of its recurrence.
     taps_i = (2, 6, 7, 8, 10, 15)
-    taps_q = (3, 4, 5, 6, 10, 11, 12, 15)
+    taps_q = (3, 4, 5, 9, 10, 11, 12, 15)
     codes = []
     for taps in (taps_i, taps_q):
         bits = np.zeros(15 + PN_PERIOD, dtype=np.int64)
@@ -311,19 +312,161 @@ def start_event(half_slot, delay):
     return HALF_SLOT * half_slot + 562 + chip_lag(delay)
 
 
+def period_offset(period):
+    """Chips from V(k) to the readout of the period, Q(p)."""
+    return 116 + 16 * period if period < 25 else 644 + 16 * (period - 25)
+
+
+class Timeline:
+    """A register that the case writes while it runs, as (chip, tolerance, value) landings.
+
+    A write lands while wr_chip holds its chip, give or take its tolerance. side -1 and 1
+    move every landing to the ends of its tolerance, so that a rule that gives one outcome
+    at both ends and at the nominal chip holds wherever the writes land."""
+
+    SIDES = (-1, 0, 1)
+
+    def __init__(self, initial, writes=()):
+        self.initial = initial
+        self.writes = sorted(writes)
+
+    def segments(self, side=0):
+        """(first chip, value) in time order."""
+        result = [(-PN_PERIOD, self.initial)]
+        for chip, tolerance, value in self.writes:
+            result.append((chip + side * tolerance, value))
+        return result
+
+    def value_at(self, chip, side=0):
+        value = self.initial
+        for first, segment_value in self.segments(side):
+            if chip >= first:
+                value = segment_value
+        return value
+
+    def values_between(self, low, high):
+        """Every value that the register can hold at a chip from low to high."""
+        values = set()
+        for side in self.SIDES:
+            segments = self.segments(side)
+            for index, (first, value) in enumerate(segments):
+                end = segments[index + 1][0] if index + 1 < len(segments) else PN_PERIOD * 2
+                if first <= high and end > low:
+                    values.add(value)
+        return values
+
+
+def readout_chip(half_slot, period, lag, side=0):
+    """wr_chip at which the period is read out: its time at the lag in use, or at once
+    when a write of DESKEW_LAG moves that time into the past."""
+    base = HALF_SLOT * half_slot + 562 + period_offset(period)
+    segments = lag.segments(side)
+    for index, (first, value) in enumerate(segments):
+        end = segments[index + 1][0] if index + 1 < len(segments) else PN_PERIOD * 2
+        chip = max(first, base + value)
+        if chip < end:
+            return chip
+    raise AssertionError("no readout chip")
+
+
+def readout_span(half_slot, period, lag):
+    chips = [readout_chip(half_slot, period, lag, side) for side in Timeline.SIDES]
+    return min(chips), max(chips)
+
+
+def finger_schedule(index, setup, commits, half_slots):
+    """Settings of a finger by half slot under commits that land at given chips.
+
+    A commit is ready when wr_chip has changed eight times after its FCTL write. Until then
+    the start events of the settings in use count, and after that only the start events of
+    the committed delay, of which the first that finds the finger idle or with at most one
+    word left applies the commit. A later FCTL write replaces a commit that has not taken
+    effect. Returns the settings of each half slot (None while the finger is stopped), the
+    half slots whose reports are marked first, and the delay in use at the end."""
+    events = {}
+    for commit in commits:
+        events.setdefault(commit["chip"], []).append(commit)
+    active = dict(enable=0, track=0, sector=0, delay=0, offset=0)
+    pending = dict(setup)
+    ready = 0
+    started = None
+    schedule = [None] * half_slots
+    first = set()
+    end = HALF_SLOT * half_slots + 562 + 256
+    for chip in range(end):
+        few_left = started is None or chip >= started + HALF_SLOT - 1
+        if pending is not None and chip >= ready:
+            delay = pending["delay"]
+            offset = chip - 562 - chip_lag(delay)
+            if offset >= 0 and offset % HALF_SLOT == 0 and few_left:
+                active = pending
+                pending = None
+                if active["enable"]:
+                    k = offset // HALF_SLOT
+                    if k < half_slots:
+                        schedule[k] = dict(active)
+                    first.add(k)
+                    started = chip
+        elif active["enable"]:
+            offset = chip - 562 - chip_lag(active["delay"])
+            if offset >= 0 and offset % HALF_SLOT == 0 and few_left:
+                k = offset // HALF_SLOT
+                if k < half_slots:
+                    schedule[k] = dict(active)
+                started = chip
+        for commit in events.get(chip, []):
+            pending = dict(commit["settings"])
+            ready = chip + COMMIT_READY
+        if started is not None and chip >= started + HALF_SLOT and not active["enable"]:
+            started = None
+    for settings in schedule:
+        if settings is not None and settings["track"]:
+            raise CaseError("finger %d tracks while it has timed commits, so its start events "
+                            "depend on its path" % index)
+    return schedule, first, active["delay"]
+
+
+def timed_schedules(setup_fingers, timed, half_slots):
+    """Schedules of the fingers that timed commits move, the same wherever each write lands
+    inside its tolerance."""
+    commits = {}
+    for item in timed:
+        if item.get("settings") is not None:
+            commits.setdefault(item["finger"], []).append(item)
+    schedules = {}
+    for index, finger_commits in commits.items():
+        outcomes = set()
+        result = None
+        for side in Timeline.SIDES:
+            moved = [dict(commit, chip=commit["chip"] + side * commit["tolerance"])
+                     for commit in finger_commits]
+            schedule, first, delay = finger_schedule(index, setup_fingers[index], moved,
+                                                     half_slots)
+            key = (repr(schedule), tuple(sorted(first)), delay)
+            outcomes.add(key)
+            if side == 0:
+                result = (schedule, first, delay)
+        if len(outcomes) != 1:
+            raise CaseError("the commits of finger %d take effect at other start events "
+                            "within the tolerance of their writes" % index)
+        schedules[index] = result
+    return schedules
+
+
 def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, trace=None,
         settled_end=True, moves=(), clear_on_commit=True, pilot_weights=PILOT_WEIGHTS,
-        decision_point=FIXED_POINT):
+        decision_point=FIXED_POINT, timed=()):
     """Compute what the chip sends for a sample stream, its slot strobes and register writes.
 
     half_slots is the number of whole half slots expected on the symbol port. The feedback
     words of the slots that these half slots complete are returned with them. moves lists
     (half slot, finger register writes) of commits made while the case runs, each taking
-    effect at the start event of that half slot. clear_on_commit False keeps the pilot
-    history across a commit, which shows what a chip without the first flag would send.
-    pilot_weights TWO_BURST_WEIGHTS gives what the frozen chip's pilot filter would send.
-    decision_point REFERENCE_POINT gives what release 1.1, which decides on the reference
-    path, would send.
+    effect at the start event of that half slot. timed lists writes that land at a given
+    wr_chip: SERVING and DESKEW_LAG, and finger commits with their settings. clear_on_commit
+    False keeps the pilot history across a commit, which shows what a chip without the first
+    flag would send. pilot_weights TWO_BURST_WEIGHTS gives what the frozen chip's pilot
+    filter would send. decision_point REFERENCE_POINT gives what release 1.1, which decides
+    on the reference path, would send.
     """
     registers = Registers(writes)
     codes = short_codes()
@@ -333,12 +476,21 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     groups, tag, status = receive(lines, strobes, tail_groups, tail_fill)
     z = decimate(groups, tag)
 
-    configured = [f for f, cfg in enumerate(registers.fingers) if cfg["enable"]]
+    serving_line = Timeline(registers.serving, [(item["chip"], item["tolerance"], item["value"] & 7)
+                                                for item in timed if item.get("register") == REG_SERVING])
+    lag_line = Timeline(registers.deskew_lag, [(item["chip"], item["tolerance"], min(item["value"] & 0xFF, 200))
+                                               for item in timed if item.get("register") == REG_DESKEW_LAG])
+    for item in timed:
+        if item.get("register") not in (None, REG_SERVING, REG_DESKEW_LAG):
+            raise CaseError("register %02x is written at a chip; only SERVING, DESKEW_LAG and "
+                            "finger commits are" % item["register"])
+    schedules = timed_schedules(registers.fingers, timed, run_half_slots)
+
+    configured = [f for f, cfg in enumerate(registers.fingers) if cfg["enable"] or f in schedules]
     current = {f: dict(registers.fingers[f]) for f in configured}
     streams = {(f, a): Stream(pilot_weights) for f in configured for a in range(2)}
     fresh = set(configured)
     last_event = {f: 0 for f in configured}
-    lag = registers.deskew_lag
 
     move_writes = {}
     for half_slot, commit_writes in moves:
@@ -349,6 +501,9 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
             if not REG_FINGER <= address < REG_FINGER + 4 * FINGERS:
                 raise CaseError("register %02x written while the case runs; only finger "
                                 "registers are timed by the model" % address)
+            if (address - REG_FINGER) >> 2 in schedules:
+                raise CaseError("finger %d has both timed commits and commits by half slot"
+                                % ((address - REG_FINGER) >> 2))
         move_writes.setdefault(half_slot, []).extend(commit_writes)
 
     # RAKE AND PILOT ESTIMATOR
@@ -378,6 +533,10 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
             current[finger] = new
             if clear_on_commit:
                 fresh.add(finger)
+        for index, (schedule, first, _) in schedules.items():
+            current[index] = dict(schedule[k]) if schedule[k] is not None else dict(enable=0)
+            if k in first and clear_on_commit:
+                fresh.add(index)
 
         hslot = {}
         for index in configured:
@@ -410,6 +569,9 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
         reports.append(hslot)
 
     # COMBINER
+    # A half slot is sent when, by the readout of its period 0, a finger whose sector was
+    # SERVING when its report arrived has reported its pilot for it. Data transfers count for
+    # the sector that is SERVING when they arrive.
     symbols = []
     combined = []
     sent_half_slots = 0
@@ -417,18 +579,48 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     for k in range(half_slots):
         accumulator = [np.zeros((50, 16), dtype=np.int64), np.zeros((50, 16), dtype=np.int64)]
         magnitude = [np.zeros((50, 16), dtype=np.int64), np.zeros((50, 16), dtype=np.int64)]
-        serving = [f for f, result in reports[k].items() if result["sector"] == registers.serving]
-        for index in serving:
-            behind = chip_lag(delays[index][k]) - lag
-            if behind >= LATE_MARGIN:
+        first_readout, last_readout = readout_span(k, 0, lag_line)
+        send = False
+        contributors = []
+        for index, result in reports[k].items():
+            event = start_event(k, delays[index][k])
+            report = event + 97
+            serving_values = serving_line.values_between(report - REPORT_MARGIN, report + REPORT_MARGIN)
+            if len(serving_values) != 1:
+                raise CaseError("finger %d reports half slot %d within %d chips of a SERVING write"
+                                % (index, k, REPORT_MARGIN))
+            if result["sector"] in serving_values:
+                if report + REPORT_MARGIN < first_readout:
+                    send = True
+                elif report - REPORT_MARGIN <= last_readout:
+                    raise CaseError("finger %d reports half slot %d within %d chips of the readout "
+                                    "of its period 0" % (index, k, REPORT_MARGIN))
+            data_serving = serving_line.values_between(event + 97, event + HALF_SLOT + 8)
+            if result["sector"] not in data_serving:
+                continue
+            if len(data_serving) != 1:
+                contributors.append((index, None))
+                continue
+            spans = [readout_span(k, p, lag_line) for p in range(50)]
+            earliest = min(first - HALF_SLOT * k - 562 - period_offset(p) for p, (first, _) in enumerate(spans))
+            latest = max(last - HALF_SLOT * k - 562 - period_offset(p) for p, (_, last) in enumerate(spans))
+            behind_early = chip_lag(delays[index][k]) - earliest
+            behind_late = chip_lag(delays[index][k]) - latest
+            if behind_late >= LATE_MARGIN:
                 late_transfers = True
                 continue
-            if behind > 0:
+            if behind_early > 0:
                 raise CaseError("finger %d ends its periods of half slot %d within %d frames "
                                 "of the deskew readout" % (index, k, LATE_MARGIN))
+            contributors.append((index, result))
+        if send and any(result is None for _, result in contributors):
+            raise CaseError("a SERVING write falls inside the data of half slot %d, which is sent" % k)
+        for index, result in contributors:
+            if result is None:
+                continue
             v_i = 0
             v_q = 0
-            for antenna in reports[k][index]["antennas"]:
+            for antenna in result["antennas"]:
                 w_i, w_q = complex_weight(antenna["data"][0], antenna["data"][1],
                                           *antenna["estimate"])
                 v_i = v_i + w_i
@@ -440,10 +632,11 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
         if max(magnitude[0].max(), magnitude[1].max()) > 32767:
             raise CaseError("deskew sums of half slot %d may saturate, so their value "
                             "depends on the order of the fingers" % k)
-        out_i = saturate(accumulator[0] >> registers.sym_shift, 8)
-        out_q = saturate(accumulator[1] >> registers.sym_shift, 8)
+        shift = registers.sym_shift
+        out_i = saturate(accumulator[0] >> shift, 8)
+        out_q = saturate(accumulator[1] >> shift, 8)
         combined.append((out_i, out_q))
-        if not serving:
+        if not send:
             continue
         sent_half_slots += 1
         for p in range(50):
@@ -457,6 +650,7 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
     feedback = []
     decisions = []
     for n in range(half_slots // 2):
+        lag = lag_line.value_at(decision_time(n, 0))
         taken_back = check_decision_order(reports, delays, n, decision_time(n, lag, decision_point),
                                           early_reports=decision_point == REFERENCE_POINT)
         rpc_bits = [0] * SECTORS
@@ -495,7 +689,8 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
                     noise += antenna["noise"]
             rpc_bits[sector] = 1 if rpc_sum < 0 else 0
             lock_bits[sector] = 1 if lock_sum >= 0 else 0
-            if counted:
+            # A sector that hears nothing (S and N both 0) has no SINR and counts no threshold.
+            if counted and (signal or noise):
                 drc[sector] = sum(1 for k in range(1, 16)
                                   if 16 * signal >= registers.drc_thr[k] * noise)
             decisions.append(dict(slot=n, sector=sector, rpc_sum=rpc_sum, lock_sum=lock_sum,
@@ -515,10 +710,12 @@ def run(lines, strobes, writes, half_slots, tail_groups=None, tail_fill=None, tr
         if settled_end and (steps[index][half_slots - 1] or steps[index][half_slots]):
             raise CaseError("finger %d still steps near the end of the case, so FSTAT "
                             "depends on when it is read" % index)
-        if delays[index][half_slots] is None:
-            fstat.append(current[index]["delay"])
-        else:
+        if delays[index][half_slots] is not None:
             fstat.append(delays[index][half_slots] | (1 << 15))
+        elif index in schedules:
+            fstat.append(schedules[index][2])
+        else:
+            fstat.append(current[index]["delay"])
 
     return dict(symbols=symbols, feedback=feedback, fstat=fstat, status=status,
                 half_slots=sent_half_slots, fingers=len(configured), combined=combined,

@@ -173,12 +173,7 @@ module yser_fld_tb;
   localparam int MAX_REGS = 1024;
   localparam int MAX_FB = 1024;
 
-  // The changed chip reads its own cases, made by the model with the three-burst pilot filter.
-  // The decision-point runs read theirs, made with the fixed decision point.
-  localparam string CASES = "tests/cases/eco_";
-  localparam string DECISION_CASES = "tests/cases/decision_";
-
-  string case_prefix = CASES;
+  localparam string CASES = "tests/cases/";
 
   logic [31:0] meta_mem [0:7];
   logic [8:0]  smp_mem [0:MAX_SMP-1];
@@ -202,7 +197,7 @@ module yser_fld_tb;
   task automatic load_case(input string name);
     string dir;
     int fd;
-    dir = {case_prefix, name, "/"};
+    dir = {CASES, name, "/"};
     fd = $fopen({dir, "meta.hex"}, "r");
     if (fd == 0) begin
       fail({"vectors missing: ", dir, "meta.hex"});
@@ -417,6 +412,10 @@ module yser_fld_tb;
   // Nothing can leave before the first readout or decision after alignment, so earlier
   // words are stale.
   real check_start = 0.0;
+  real last_sym_time = 0.0;
+  bit  period_gaps_checked = 1'b1;   // cleared where a DESKEW_LAG write may read periods at once
+  real chip_zero_time = 0.0;          // see CHIP TIMES
+  bit  chips_measured = 1'b0;
 
   function automatic void restart_check();
     check_start = $realtime;
@@ -424,7 +423,36 @@ module yser_fld_tb;
     fb_next = 0;
     fb_bits_left = 0;
     marker_time.delete();
+    chips_measured = 1'b0;
     out_mode = OUT_CHECK;
+  endfunction
+
+  // A period leaves as one burst of 32 bytes, and the next period's readout comes at least
+  // 16 chips later. As with symbol bytes, bursts after the fourth out of place count without
+  // a message.
+  int burst_faults = 0;
+
+  function automatic void check_burst(input int index);
+    real gap;
+    string message;
+    message = "";
+    if (index > 0) begin
+      gap = ($realtime - last_sym_time) / chip_ns();
+      check_count++;
+      if (index % PERIOD_BYTES != 0 && gap > 2.0)
+        message = $sformatf("symbol burst: %0s comes %0.2f chips after the byte before it", sym_position(index), gap);
+      else if (index % PERIOD_BYTES == 0 && period_gaps_checked && gap < 4.0)
+        message = $sformatf("symbol burst: %0s comes %0.2f chips after the last byte of the period before",
+                            sym_position(index), gap);
+    end
+    if (message != "") begin
+      burst_faults++;
+      if (burst_faults <= 4)
+        fail(message);
+      else
+        error_count++;
+    end
+    last_sym_time = $realtime;
   endfunction
 
   function automatic void take_sym_byte(input logic [8:0] seen);
@@ -435,6 +463,7 @@ module yser_fld_tb;
       if ($realtime - check_start < 600.0 * chip_ns())
         fail($sformatf("symbol byte %03h only %0.1f chips after alignment", seen, ($realtime - check_start) / chip_ns()));
       if (sym_next < sym_lines) begin
+        check_burst(sym_next);
         if (seen !== sym_mem[sym_next]) begin
           sym_mismatches++;
           if (sym_mismatches <= 8)
@@ -724,6 +753,8 @@ module yser_fld_tb;
   endtask
 
   task automatic power_on(input real low_ns = 1000.0);
+    out_mode = OUT_IGNORE;
+    fb_drc_known = 1'b0;
     spi_sck = 1'b0;
     spi_mosi = 1'b0;
     slot_strobe = 1'b0;
@@ -1403,6 +1434,58 @@ module yser_fld_tb;
     check_irq(1'b0, "irq at the end");
   endtask
 
+  // STROBE ACROSS A RESET
+  // The strobe rises while a reset holds the chip and falls some sample cycles after the
+  // reset ends. That is no edge, so the chip stays armed until the next rising edge, and
+  // system time counts from that one.
+  task automatic test_strobe_reset();
+    int highs [4] = '{2, 6, 12, 23};
+    string kinds [3] = '{"rst_n", "SMP_RESET", "DP_RESET"};
+    logic [15:0] value;
+    power_on();
+    start_filler();
+    foreach (kinds[j]) begin
+      foreach (highs[i]) begin
+        wait_samples(8);
+        note($sformatf("strobe high across the end of %0s, falling %0d cycles after it", kinds[j], highs[i]));
+        fork
+          case (kinds[j])
+            "rst_n": pulse_rst_n(200.0);
+            "SMP_RESET": pulse_ctrl(CTRL_SMP_RESET);
+            default: pulse_ctrl(CTRL_DP_RESET);
+          endcase
+          begin
+            if (kinds[j] == "rst_n")
+              #(50.0);
+            else
+              wait (sample_reset_window || core_reset_window);
+            slot_strobe = 1'b1;
+          end
+        join
+        wait_samples(highs[i]);
+        slot_strobe = 1'b0;
+        if (stream == STREAM_IDLE)
+          start_filler();
+        #(6.0 * chip_ns());
+        spi_expect(REG_STATUS, 16'h0200, $sformatf("STATUS after %0s with the strobe high %0d cycles past its end", kinds[j],
+                                                   highs[i]));
+        #(20.0 * chip_ns());
+        spi_expect(REG_STATUS, 16'h0200, $sformatf("STATUS 30 chips after %0s with the strobe high %0d cycles past its end",
+                                                   kinds[j], highs[i]));
+        strobe_in(2 + $urandom_range(0, 3), 4);
+        #(3.0 * chip_ns());
+        spi_read(REG_SYSTIME, value);
+        check_count++;
+        if (value < 1 || value > 8)
+          fail($sformatf("SYSTIME %0d some 5 chips after the strobe that follows %0s (strobe high %0d cycles past its end)",
+                         value, kinds[j], highs[i]));
+        spi_expect(REG_STATUS, 16'h0100, $sformatf("STATUS after the strobe that follows %0s (strobe high %0d cycles past its end)",
+                                                   kinds[j], highs[i]));
+        spi_write(REG_STATUS, 16'h007f);
+      end
+    end
+  endtask
+
   // REASSIGN TEST
   // Each write of reassign.hex must land while wr_chip is inside its span, or the commit
   // takes effect at another start event than the model's. The write is aimed at the middle
@@ -1417,15 +1500,89 @@ module yser_fld_tb;
   task automatic load_moves(input string name);
     foreach (move_mem[i])
       move_mem[i] = '1;
-    $readmemh({case_prefix, name, "/reassign.hex"}, move_mem);
+    $readmemh({CASES, name, "/reassign.hex"}, move_mem);
     move_lines = 0;
     while (move_lines < MAX_MOVES && !move_mem[move_lines][63])
       move_lines++;
     if (move_lines == 0) begin
-      fail({"no mid-run writes in ", case_prefix, name, "/reassign.hex"});
+      fail({"no mid-run writes in ", CASES, name, "/reassign.hex"});
       finish_run();
     end
     note($sformatf("case %0s: %0d mid-run writes", name, move_lines));
+  endtask
+
+  // CHIP TIMES
+  // Items with bit 31 set must land inside one chip, closer than SYSTIME polling can aim.
+  // Their last SPI edge is placed from measured chip times: chip_zero_time is the time from
+  // which a SYSTIME read would show 0, so a read shows c from chip_zero_time + c chips on.
+  // A write lands about as long after its last edge as a read samples after its address.
+  task automatic read_systime_at(input real when, output int value, output real sampled);
+    logic [15:0] data;
+    wait (!spi_busy);
+    wait_until(spi_free_at);
+    wait_until(when - 15.0 * spi_half_ns);
+    spi_read(REG_SYSTIME, data);
+    value = int'(data[14:0]);
+    sampled = spi_address_time;
+  endtask
+
+  // Halve the window of the next wr_chip change nine times, to a fiftieth of a chip.
+  task automatic measure_chips();
+    int base_value;
+    real base_time;
+    int value;
+    real sampled;
+    real low;
+    real high;
+    real middle;
+    int chips;
+    read_systime_at(0.0, base_value, base_time);
+    low = 0.0;
+    high = chip_ns();
+    repeat (9) begin
+      middle = (low + high) / 2.0;
+      chips = int'((spi_free_at + 20.0 * spi_half_ns - base_time) / chip_ns()) + 1;
+      read_systime_at(base_time + real'(chips) * chip_ns() + middle, value, sampled);
+      if (value == base_value + chips + 1)
+        high = middle;
+      else if (value == base_value + chips)
+        low = middle;
+      else
+        fail($sformatf("bench error: SYSTIME %0d where %0d or %0d was due", value, base_value + chips,
+                       base_value + chips + 1));
+    end
+    chip_zero_time = base_time + (low + high) / 2.0 - real'(base_value + 1) * chip_ns();
+    chips_measured = 1'b1;
+    note($sformatf("chip 0 read from %0.3f us, within %0.1f ns", chip_zero_time / 1000.0, high - low));
+  endtask
+
+  task automatic precise_write(input int index);
+    int chip;
+    int value;
+    real sampled;
+    real last_edge;
+    real check_at;
+    chip = (int'(move_mem[index][62:48]) + int'(move_mem[index][46:32])) / 2;
+    last_edge = chip_zero_time + (real'(chip) + 0.45) * chip_ns();
+    wait (!spi_busy);
+    if (last_edge - 63.0 * spi_half_ns < $realtime || last_edge - 63.0 * spi_half_ns < spi_free_at) begin
+      fail($sformatf("bench error: the write of %04h to %02h for chip %0d comes too late", move_mem[index][15:0],
+                     move_mem[index][22:16], chip));
+      return;
+    end
+    wait_until(last_edge - 63.0 * spi_half_ns);
+    spi_write(move_mem[index][22:16], move_mem[index][15:0]);
+    note($sformatf("write of %04h to %02h placed in chip %0d", move_mem[index][15:0], move_mem[index][22:16], chip));
+
+    // the chip times must still hold after the write
+    check_at = chip_zero_time + (real'(chip) + 0.5) * chip_ns();
+    while (check_at < spi_free_at + 20.0 * spi_half_ns)
+      check_at += chip_ns();
+    read_systime_at(check_at, value, sampled);
+    check_count++;
+    if (value != int'((check_at - chip_zero_time) / chip_ns()))
+      fail($sformatf("bench error: SYSTIME %0d at %0.3f us, %0d by the measured chip times", value, sampled / 1000.0,
+                     int'((check_at - chip_zero_time) / chip_ns())));
   endtask
 
   task automatic make_moves();
@@ -1434,8 +1591,23 @@ module yser_fld_tb;
     int last;
     int aim;
     int systime_before;
+    bit precise;
+    precise = 1'b0;
+    for (int i = 0; i < move_lines; i++)
+      precise |= move_mem[i][31];
     spi_read(REG_SYSTIME, systime);
+    if (precise) begin
+      while (int'(systime[14:0]) < 16)
+        spi_read(REG_SYSTIME, systime);
+      measure_chips();
+      spi_read(REG_SYSTIME, systime);
+    end
     for (int i = 0; i < move_lines; i++) begin
+      if (move_mem[i][31]) begin
+        precise_write(i);
+        spi_read(REG_SYSTIME, systime);
+        continue;
+      end
       first = int'(move_mem[i][62:48]);
       last = int'(move_mem[i][46:32]);
       aim = (first + last) / 2;
@@ -1666,6 +1838,8 @@ module yser_fld_tb;
     finished = 1'b1;
     if (sym_mismatches > 0)
       $display("BENCH FAIL %0s: %0d symbol bytes differ in all", test_name, sym_mismatches);
+    if (burst_faults > 0)
+      $display("BENCH FAIL %0s: %0d symbol bursts out of place in all", test_name, burst_faults);
     $display("%0s: %0d checks, %0d failures, %0.1f us simulated", test_name, check_count, error_count,
              $realtime / 1000.0);
     if (error_count == 0)
@@ -1684,87 +1858,10 @@ module yser_fld_tb;
     end
   end
 
-  initial begin : main
-    real phase_fraction;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("seed=%d", seed));
-
-    // each run meets the clocks at its own phase, and its watchdog allows about twice its length
-    case (test_name)
-      "colocated": begin
-        phase_fraction = 0.06;
-        watchdog_us = 8000.0;
-      end
-      "resets": begin
-        phase_fraction = 0.71;
-        watchdog_us = 10000.0;
-      end
-      "spi": begin
-        phase_fraction = 0.16;
-        watchdog_us = 5000.0;
-      end
-      "frame": begin
-        phase_fraction = 0.53;
-        watchdog_us = 1000.0;
-      end
-      "strobe": begin
-        phase_fraction = 0.88;
-        watchdog_us = 8000.0;
-      end
-      "reassign": begin
-        phase_fraction = 0.47;
-        watchdog_us = 8000.0;
-      end
-      "drc": begin
-        phase_fraction = 0.62;
-        watchdog_us = 5000.0;
-      end
-      "modes": begin
-        phase_fraction = 0.25;
-        watchdog_us = 3000.0;
-      end
-      "assign": begin
-        phase_fraction = 0.41;
-        watchdog_us = 10000.0;
-      end
-      "history": begin
-        phase_fraction = 0.79;
-        watchdog_us = 14000.0;
-      end
-      "filter": begin
-        phase_fraction = 0.12;
-        watchdog_us = 16000.0;
-      end
-      "far": begin
-        phase_fraction = 0.57;
-        watchdog_us = 8000.0;
-      end
-      "lag_zero": begin
-        phase_fraction = 0.93;
-        watchdog_us = 8000.0;
-      end
-      "lag_max": begin
-        phase_fraction = 0.29;
-        watchdog_us = 8000.0;
-      end
-      "rejoin": begin
-        phase_fraction = 0.66;
-        watchdog_us = 12000.0;
-      end
-      default: begin
-        phase_fraction = 0.34;
-        watchdog_us = 16000.0;
-      end
-    endcase
-    void'($value$plusargs("phase=%f", phase_fraction));
-    sample_phase_ns = phase_fraction * period_ns;
-    void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    void'($urandom(seed));
-    settings_ready = 1'b1;
-    note($sformatf("test %0s, clk_core %0.3f ns, clk_sample %0.3f ns rising %0.3f ns after clk_core, FINGERS %0d, seed %0d",
-                   test_name, period_ns, sample_ns(), sample_phase_ns, FINGERS, seed));
-    case (test_name)
+  // A run names one test or several, separated by commas, which run in turn.
+  task automatic run_test(input string name);
+    period_gaps_checked = 1'b1;
+    case (name)
       "workload": test_workload();
       "colocated": test_workload("colocated");
       "resets": test_resets();
@@ -1777,20 +1874,87 @@ module yser_fld_tb;
       "assign": test_moves("assign");
       "history": test_history();
       "filter": begin
-        // the SINR case, then the RPC case, in one run to keep within the run limit
         test_workload("sinr");
         test_workload("rpc");
       end
-      "far", "lag_zero", "lag_max": begin
-        case_prefix = DECISION_CASES;
-        test_workload(test_name);
+      "far", "lag_zero", "lag_max": test_workload({"decision_", name});
+      "rejoin": test_moves("decision_rejoin");
+      "qcode": test_workload("qcode");
+      "strobe_reset": test_strobe_reset();
+      "lag": begin
+        period_gaps_checked = 1'b0;
+        test_moves("lag");
       end
-      "rejoin": begin
-        case_prefix = DECISION_CASES;
-        test_moves("rejoin");
-      end
-      default: fail({"unknown test ", test_name});
+      "late_report": test_moves("late_report");
+      "fctl": test_moves("fctl");
+      "quiet": test_workload("quiet");
+      "frame_gap": test_workload("frame_gap");
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Each run meets the clocks at its own phase, and its watchdog allows about twice its length.
+  function automatic void test_settings(input string name, output real phase, output real watchdog);
+    case (name)
+      "colocated": begin phase = 0.06; watchdog = 8000.0; end
+      "resets": begin phase = 0.71; watchdog = 10000.0; end
+      "spi": begin phase = 0.16; watchdog = 5000.0; end
+      "frame": begin phase = 0.53; watchdog = 1000.0; end
+      "strobe": begin phase = 0.88; watchdog = 8000.0; end
+      "reassign": begin phase = 0.47; watchdog = 8000.0; end
+      "drc": begin phase = 0.62; watchdog = 5000.0; end
+      "modes": begin phase = 0.25; watchdog = 3000.0; end
+      "assign": begin phase = 0.41; watchdog = 10000.0; end
+      "history": begin phase = 0.79; watchdog = 14000.0; end
+      "filter": begin phase = 0.12; watchdog = 16000.0; end
+      "far": begin phase = 0.57; watchdog = 8000.0; end
+      "lag_zero": begin phase = 0.93; watchdog = 8000.0; end
+      "lag_max": begin phase = 0.29; watchdog = 8000.0; end
+      "rejoin": begin phase = 0.66; watchdog = 12000.0; end
+      "qcode": begin phase = 0.44; watchdog = 5000.0; end
+      "strobe_reset": begin phase = 0.21; watchdog = 3000.0; end
+      "lag": begin phase = 0.58; watchdog = 6000.0; end
+      "late_report": begin phase = 0.37; watchdog = 8000.0; end
+      "fctl": begin phase = 0.74; watchdog = 10000.0; end
+      "quiet": begin phase = 0.83; watchdog = 5000.0; end
+      "frame_gap": begin phase = 0.09; watchdog = 8000.0; end
+      default: begin phase = 0.34; watchdog = 16000.0; end
+    endcase
+  endfunction
+
+  initial begin : main
+    string names [$];
+    real phase_fraction;
+    real phase;
+    real watchdog;
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    watchdog_us = 0.0;
+    foreach (names[i]) begin
+      test_settings(names[i], phase, watchdog);
+      if (i == 0)
+        phase_fraction = phase;
+      watchdog_us += watchdog;
+    end
+    void'($value$plusargs("phase=%f", phase_fraction));
+    sample_phase_ns = phase_fraction * period_ns;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    void'($urandom(seed));
+    settings_ready = 1'b1;
+    note($sformatf("test %0s, clk_core %0.3f ns, clk_sample %0.3f ns rising %0.3f ns after clk_core, FINGERS %0d, seed %0d",
+                   test_name, period_ns, sample_ns(), sample_phase_ns, FINGERS, seed));
+    foreach (names[i])
+      run_test(names[i]);
     finish_run();
   end
 
