@@ -25,8 +25,8 @@ if {![info exists ::env(BLOCK_VIEW)]} {
     set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk_core]
 }
 # The top's nets from the rake's outputs run to the combiner and the pilot estimator beside
-# it (80 fF on ds_sector[2] in yser_fld-signoff-5), so the rake's output buffers are sized
-# for that load.
+# it, up to 80 fF (ds_sector[2] in yser_fld-signoff-5). The rake's outputs are sized for
+# 60 fF, and the top buffers each output whose loads lie more than 100 um from the pin.
 set_load 0.06 [all_outputs]
 
 # PORT BUDGETS

@@ -33,20 +33,8 @@ step time-base make own-time-base own-time-base-bad
 # RESET BYPASS IN TEST MODE, AND ITS FAILING INPUT
 step reset-bypass make own-reset-bypass own-reset-bypass-bad
 
-# PILOT-FILTER ECO ON ITS PATCHED COPIES
-step eco-patch make eco-changed build/eco/stamp/tb.done build/eco/stamp/model.done
-# The changed chip's configuration includes the except list of its frozen placement, which
-# the ECO's apply step writes; CI reads the configuration for its function checks alone, so
-# an empty list stands in where no ECO has run.
-except_list=build/yser_fld/results/ihp-sg13g2/yser_fld/eco/frozen_except.toml
-[ -f "$except_list" ] || { mkdir -p "$(dirname "$except_list")"; printf '[frozen]\nexcept = []\n' > "$except_list"; }
-step eco-function signoff run signoff/yser_fld_eco.toml -j "$THREADS" --only lock,design,bench --out build/ci/eco-function
-
-# DECISION-POINT ECO ON ITS PATCHED COPIES
-step decision-patch make decision-lint decision-changed build/decision/stamp/tb.done build/decision/stamp/model.done
-except_list=build/yser_fld/results/ihp-sg13g2/yser_fld/decision/frozen_except.toml
-[ -f "$except_list" ] || { mkdir -p "$(dirname "$except_list")"; printf '[frozen]\nexcept = []\n' > "$except_list"; }
-step decision-function signoff run signoff/yser_fld_eco2.toml -j "$THREADS" --only lock,design,bench --out build/ci/decision-function
+# DEFECT RUNS ON THE RTL BEFORE THEIR MENDS
+step bench-bad make bench-bad
 
 # RAKE THROUGH GLOBAL PLACEMENT
 # ci-flow also runs the constraint gate, the floorplan check and its failing example.

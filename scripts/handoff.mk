@@ -10,7 +10,6 @@ HANDOFF_RAKE_SIGNOFF ?= $(BUILD)/signoff/rake
 HANDOFF_RAKE_VIEWS ?= $(BUILD)/rake/abstract
 HANDOFF_GDS ?= $(BUILD)/yser_fld/gds/yser_fld.gds
 HANDOFF_SRAMS ?= $(YSER_FLD_SRAMS)
-# The top's functional constraints as one file that sources nothing.
 HANDOFF_FUNC_SDC ?= constraints/yser_fld_func.sdc
 HANDOFF_THREADS ?= $(shell echo $$(( $(NUM_CORES) < 4 ? $(NUM_CORES) : 4 )))
 HANDOFF_CORNERS := slow typ fast
@@ -49,7 +48,6 @@ HANDOFF_FILES :=
 $(eval $(call handoff_copy,$(handoff_top)/gds/yser_fld.gds,$(HANDOFF_GDS)))
 $(eval $(call handoff_copy,$(handoff_top)/netlist/yser_fld.v,$(HANDOFF_TOP_SIGNOFF)/layout/final.v))
 $(eval $(call handoff_copy,$(handoff_top)/netlist/yser_fld.pg.v,$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v))
-$(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_func.sdc,$(HANDOFF_FUNC_SDC)))
 $(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_shift.sdc,constraints/yser_fld_shift.sdc))
 $(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_flow.sdc,$(HANDOFF_TOP_RESULTS)/6_final.sdc))
 $(eval $(call handoff_copy,$(handoff_top)/pad_list.rst,doc/pad_list.rst))
@@ -57,13 +55,96 @@ $(eval $(call handoff_copy,$(handoff_rake)/gds/rake.gds,$(HANDOFF_RAKE_RESULTS)/
 $(eval $(call handoff_copy,$(handoff_rake)/netlist/rake.v,$(HANDOFF_RAKE_SIGNOFF)/layout/final.v))
 $(eval $(call handoff_copy,$(handoff_rake)/netlist/rake.pg.v,$(HANDOFF_RAKE_SIGNOFF)/layout/final.pg.v))
 $(eval $(call handoff_copy,$(handoff_rake)/lef/rake.lef,$(HANDOFF_RAKE_VIEWS)/rake.lef))
-$(eval $(call handoff_copy,$(handoff_rake)/sdc/rake_func.sdc,constraints/rake_func.sdc))
-$(eval $(call handoff_copy,$(handoff_rake)/sdc/rake_shift.sdc,constraints/rake_shift.sdc))
 $(eval $(call handoff_copy,$(handoff_rake)/sdc/rake_flow.sdc,$(HANDOFF_RAKE_RESULTS)/6_final.sdc))
 $(foreach corner,$(HANDOFF_CORNERS), \
   $(eval $(call handoff_copy,$(handoff_top)/spef/yser_fld_$(handoff_spef.$(corner)).spef,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.$(corner)).spef)) \
   $(eval $(call handoff_copy,$(handoff_rake)/spef/rake_$(handoff_spef.$(corner)).spef,$(HANDOFF_RAKE_SIGNOFF)/parasitics/$(handoff_spef.$(corner)).spef)) \
   $(eval $(call handoff_copy,$(handoff_rake)/lib/rake_$(corner).lib,$(HANDOFF_RAKE_VIEWS)/rake_$(corner).lib)))
+
+# CONSTRAINTS
+# The project's SDCs source the sign-off command's script for the port budgets that count
+# from the mean clock arrival, so the hand-off files are written out by write_sdc from the
+# final layout with the sign-off parasitics, where each such budget resolves to a value and
+# a register pin. The rake's budgets follow its clock tree at each corner, so it gets a file
+# for each corner. The top's functional budgets are fixed values, and the slow session
+# writes its one file. The top's shift constraints source nothing and are copied.
+handoff_rake_libs = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(handoff_spef.$(1)).lib
+
+# $(call handoff_sdc,target,database,libs,parasitics,constraints)
+define handoff_sdc
+$(1): $(2) $(3) $(4) $(5) scripts/handoff_sdc.tcl
+	@mkdir -p $$(@D) $(handoff_work)/sdc
+	env -u SCAN_ENABLE_FREE HANDOFF_DESIGN=$(2) HANDOFF_LIBS="$(3)" HANDOFF_SPEF=$(4) HANDOFF_SDC=$(5) \
+	  HANDOFF_OUT=$$@ openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_sdc.tcl \
+	  > $(handoff_work)/sdc/$$(@F).log 2>&1 || { tail -20 $(handoff_work)/sdc/$$(@F).log; exit 1; }
+HANDOFF_FILES += $(1)
+HANDOFF_SDCS += $(1)|$(2)|$(3)|$(4)|$(5)
+endef
+
+HANDOFF_SDCS :=
+$(eval $(call handoff_sdc,$(handoff_top)/sdc/yser_fld_func.sdc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(call handoff_libs,slow),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.slow).spef,$(HANDOFF_FUNC_SDC)))
+$(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_shift.sdc,constraints/yser_fld_shift.sdc))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift, \
+  $(eval $(call handoff_sdc,$(handoff_rake)/sdc/rake_$(mode)_$(corner).sdc,$(HANDOFF_RAKE_RESULTS)/6_final.odb,$(call handoff_rake_libs,$(corner)),$(HANDOFF_RAKE_SIGNOFF)/parasitics/$(handoff_spef.$(corner)).spef,constraints/rake_$(mode).sdc))))
+
+# Each written file must give every port path the slack, to 1 ps, that the project's SDC
+# gives on the final database in OpenROAD, and must load in a plain STA session on the
+# sign-off netlist with the same port paths. The top's file is checked at the slow and the
+# fast corner.
+HANDOFF_SDC_TOLERANCE ?= 0.001
+handoff_check_dir = $(BUILD)/handoff_sdc
+
+# $(call handoff_sdc_check,name,written SDC,database,libs,parasitics,project SDC,netlists,top)
+define handoff_sdc_check
+$(handoff_check_dir)/$(1).pass: $(2) $(3) $(5) $(6) scripts/sdc_alone.tcl scripts/compare_slacks.py
+	@mkdir -p $$(@D)
+	@env -u SCAN_ENABLE_FREE CHECK_REFERENCE=1 CHECK_SDC=$(6) CHECK_DESIGN=$(3) CHECK_LIBS="$(4)" CHECK_SPEF=$(5) \
+	  CHECK_LISTING=$(handoff_check_dir)/$(1).reference openroad -exit -no_init -threads $(HANDOFF_THREADS) \
+	  scripts/sdc_alone.tcl > $(handoff_check_dir)/$(1).reference.log 2>&1 \
+	  || { grep -E '^FAIL|ERROR' $(handoff_check_dir)/$(1).reference.log | head -5; exit 1; }
+	@CHECK_SDC=$(2) CHECK_DESIGN=$(3) CHECK_LIBS="$(4)" CHECK_SPEF=$(5) CHECK_LISTING=$(handoff_check_dir)/$(1).written \
+	  openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/sdc_alone.tcl \
+	  > $(handoff_check_dir)/$(1).written.log 2>&1 || { grep -E '^FAIL|ERROR' $(handoff_check_dir)/$(1).written.log | head -5; exit 1; }
+	@CHECK_SDC=$(2) CHECK_NETLISTS="$(7)" CHECK_TOP=$(8) CHECK_LIBS="$(4)" CHECK_SPEF=$(5) \
+	  CHECK_LISTING=$(handoff_check_dir)/$(1).alone sta -no_init -exit scripts/sdc_alone.tcl \
+	  > $(handoff_check_dir)/$(1).alone.log 2>&1 || { grep -E '^FAIL|^Error' $(handoff_check_dir)/$(1).alone.log | head -5; exit 1; }
+	python3 scripts/compare_slacks.py --tolerance $(HANDOFF_SDC_TOLERANCE) --name $(1) \
+	  $(handoff_check_dir)/$(1).reference $(handoff_check_dir)/$(1).written
+	python3 scripts/compare_slacks.py --count-only --name $(1)-sta \
+	  $(handoff_check_dir)/$(1).reference $(handoff_check_dir)/$(1).alone
+	@touch $$@
+HANDOFF_SDC_CHECKS += $(handoff_check_dir)/$(1).pass
+endef
+
+HANDOFF_SDC_CHECKS :=
+$(foreach corner,slow fast,$(eval $(call handoff_sdc_check,yser_fld_func_$(corner),$(handoff_top)/sdc/yser_fld_func.sdc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(call handoff_libs,$(corner)),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.$(corner)).spef,$(HANDOFF_FUNC_SDC),$(HANDOFF_TOP_SIGNOFF)/layout/final.v,yser_fld)))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift,$(eval $(call handoff_sdc_check,rake_$(mode)_$(corner),$(handoff_rake)/sdc/rake_$(mode)_$(corner).sdc,$(HANDOFF_RAKE_RESULTS)/6_final.odb,$(call handoff_rake_libs,$(corner)),$(HANDOFF_RAKE_SIGNOFF)/parasitics/$(handoff_spef.$(corner)).spef,constraints/rake_$(mode).sdc,$(HANDOFF_RAKE_SIGNOFF)/layout/final.v,rake))))
+
+.PHONY: handoff-sdc handoff-sdc-bad
+handoff-sdc: $(HANDOFF_SDC_CHECKS)
+	@echo "$(words $(HANDOFF_SDC_CHECKS)) hand-off SDC checks: each file loads alone and gives the port slacks of the project's SDC"
+
+# The project's own top SDC, which sources the sign-off script, must fail the load check,
+# and the rake's slow file with one input delay 0.1 ns larger must fail the comparison.
+handoff-sdc-bad: $(handoff_check_dir)/rake_func_slow.pass
+	@mkdir -p $(handoff_check_dir)/bad
+	@bad=$(handoff_check_dir)/bad; \
+	if CHECK_SDC=$(HANDOFF_FUNC_SDC) CHECK_NETLISTS=$(HANDOFF_TOP_SIGNOFF)/layout/final.v CHECK_TOP=yser_fld \
+	  CHECK_LIBS="$(call handoff_libs,slow)" CHECK_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.slow).spef \
+	  CHECK_LISTING=$$bad/top.alone sta -no_init -exit scripts/sdc_alone.tcl > $$bad/top.log 2>&1; then \
+	  echo "the load check passed $(HANDOFF_FUNC_SDC), which sources the sign-off script"; exit 1; fi; \
+	grep -q '^FAIL $(HANDOFF_FUNC_SDC) calls source' $$bad/top.log || { tail -5 $$bad/top.log; exit 1; }; \
+	grep '^FAIL' $$bad/top.log; \
+	python3 scripts/compare_slacks.py --shift-input-delay 0.1 --rewrite $(handoff_rake)/sdc/rake_func_slow.sdc $$bad/rake_func_slow.sdc; \
+	CHECK_SDC=$$bad/rake_func_slow.sdc CHECK_DESIGN=$(HANDOFF_RAKE_RESULTS)/6_final.odb \
+	  CHECK_LIBS="$(call handoff_rake_libs,slow)" CHECK_SPEF=$(HANDOFF_RAKE_SIGNOFF)/parasitics/$(handoff_spef.slow).spef \
+	  CHECK_LISTING=$$bad/rake.written openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/sdc_alone.tcl \
+	  > $$bad/rake.log 2>&1 || { grep -E '^FAIL|ERROR' $$bad/rake.log | head -5; exit 1; }; \
+	if python3 scripts/compare_slacks.py --tolerance $(HANDOFF_SDC_TOLERANCE) --name rake_func_slow_shifted \
+	  $(handoff_check_dir)/rake_func_slow.reference $$bad/rake.written > $$bad/compare.log 2>&1; then \
+	  echo "the comparison passed a rake SDC with its input delays 0.1 ns larger"; exit 1; fi; \
+	head -3 $$bad/compare.log
+	@echo "the hand-off SDC checks fail on the project's own top SDC and on a shifted input delay, as they must"
 
 # TOP LIBERTY AND LEF
 # The rake's abstract script, one corner per session, on the top's final database with the

@@ -130,8 +130,7 @@ own-modes-xprop-bad:
 # RESET BYPASS
 # In test mode every reset synchronizer passes rst_n straight through, so that rst_n resets
 # and releases every register without a clock edge. The testbench runs the RTL in Verilator
-# and reads the synchronizer outputs and one register behind five of them. It takes the
-# changed chip's RTL when ECO_OWN points the four-state reset run at that chip's netlist.
+# and reads the synchronizer outputs and one register behind five of them.
 SIM_RTL_DIR ?= $(RTL_DIR)
 SIM_RESET_BYPASS_TIMEOUT ?= 60
 
