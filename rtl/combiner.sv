@@ -48,104 +48,106 @@ module combiner
   output logic                     sym_overflow
 );
 
-  localparam logic [CHIP_W-1:0] REFERENCE_START = 15'd562;   // V(k) - 1024k - L
+  localparam logic [CHIP_W-1:0] FIRST_READ = 15'd678;       // V(0) + Q(0) at lag 0
 
-  // REFERENCE PATH
-  // ref_chip = wr_chip - 562 - L holds the half slot k in [14:10] and the chip offset
-  // since V(k) in [9:0]. The readout offsets 116 + 16p, 644 + 16(p - 25) and 1028 (period
-  // 49, seen as offset 4 of the next half slot) are all 4 modulo 16.
+  // READOUT SCHEDULE
+  // next_hslot and next_period name the next period to read out, and read_chip holds its
+  // chip V(k) + Q(p) at lag 0. The period is due once wr_chip - L has reached read_chip, so
+  // a lag change moves the due chip of the periods not yet read and never skips or repeats
+  // one.
   logic [7:0]        lag;
-  logic [CHIP_W-1:0] ref_chip;
-  logic [4:0]        ref_hslot;
-  logic [9:0]        ref_offset;
-  logic [5:0]        ref_row;                 // ref_offset / 16
-  logic              ref_started;
-  logic              ref_has_previous;
+  logic [CHIP_W-1:0] lead;                    // wr_chip - L - read_chip
+  logic              due;
+  logic              chip_parity;
+  logic              chip_moved;
+  logic              decision_armed;
   logic              was_aligned;
   logic              trigger;
-  logic [4:0]        trigger_hslot;
-  logic [5:0]        trigger_period;
+  logic [4:0]        next_hslot;
+  logic [5:0]        next_period;
+  logic [CHIP_W-1:0] read_chip;
+  logic              readout_pending;
 
   assign lag = (deskew_lag > 8'd200) ? 8'd200 : deskew_lag;
-  assign ref_hslot = ref_chip[14:10];
-  assign ref_offset = ref_chip[9:0];
-  assign ref_row = ref_offset[9:4];
+  assign lead = wr_chip - CHIP_W'(lag) - read_chip;
 
-  always_comb begin
-    trigger = 1'b0;
-    trigger_hslot = ref_hslot;
-    trigger_period = '0;
-    if (aligned && ref_started && (frame_cycle == 7'd2) && (ref_offset[3:0] == 4'd4)) begin
-      if ((ref_row >= 6'd7) && (ref_row <= 6'd31)) begin
-        trigger = 1'b1;
-        trigger_period = ref_row - 6'd7;
-      end else if (ref_row >= 6'd40) begin
-        trigger = 1'b1;
-        trigger_period = ref_row - 6'd15;
-      end else if ((ref_row == 6'd0) && ref_has_previous) begin
-        trigger = 1'b1;
-        trigger_hslot = ref_hslot - 5'd1;
-        trigger_period = 6'd49;
-      end
-    end
-  end
+  // While aligned wr_chip steps by one chip or stays, so its lowest bit shows a new chip.
+  assign chip_moved = wr_chip[0] != chip_parity;
+
+  // A readout outlasts its frame, so periods that a lower lag has made overdue are read
+  // one in every second chip.
+  assign trigger = aligned && due && chip_moved && (frame_cycle == 7'd2) && !readout_pending;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      ref_chip <= '0;
-      ref_started <= 1'b0;
-      ref_has_previous <= 1'b0;
+      due <= 1'b0;
+      chip_parity <= 1'b0;
       was_aligned <= 1'b0;
+      decision_armed <= 1'b0;
       decide <= 1'b0;
+      next_hslot <= '0;
+      next_period <= '0;
+      read_chip <= FIRST_READ;
     end else begin
       was_aligned <= aligned;
       if (frame_cycle == 7'd1) begin
-        ref_chip <= wr_chip - REFERENCE_START - CHIP_W'(lag);
+        due <= !lead[CHIP_W-1];
+      end
+      if (frame_cycle == 7'd2) begin
+        chip_parity <= wr_chip[0];
       end
 
-      // The decision comes at chip 538 of every even half slot, where the reference path
-      // at lag 0 has its offset 1000, so that no finger reports the next slot before it at
-      // any DESKEW_LAG. The reference path starts by chip 762, well before the first one.
-      decide <= aligned && ref_started && (frame_cycle == 7'd2) && (wr_chip[10:0] == 11'd538);
+      // The decision comes at chip 538 of every even half slot from half slot 2 on, so
+      // that no finger reports the next slot before it at any DESKEW_LAG.
+      decide <= aligned && decision_armed && chip_moved && (frame_cycle == 7'd2) &&
+                (wr_chip[10:0] == 11'd538);
 
       if (!aligned) begin
-        ref_started <= 1'b0;
-        ref_has_previous <= 1'b0;
-      end else if ((frame_cycle == 7'd2) && (ref_offset == 10'd0)) begin
-        ref_started <= 1'b1;
-        ref_has_previous <= ref_started;
+        decision_armed <= 1'b0;
+        next_hslot <= '0;
+        next_period <= '0;
+        read_chip <= FIRST_READ;
+      end else begin
+        if (wr_chip[10]) begin
+          decision_armed <= 1'b1;
+        end
+        if (trigger) begin
+          if (next_period == 6'd49) begin
+            next_hslot <= next_hslot + 5'd1;
+            next_period <= '0;
+            read_chip <= read_chip + 15'd112;
+          end else begin
+            next_period <= next_period + 6'd1;
+            read_chip <= read_chip + ((next_period == 6'd24) ? 15'd144 : 15'd16);
+          end
+        end
       end
     end
   end
 
-  // READOUT POINTER AND PILOT FLAGS
-  // A half slot is sent only if a serving finger reported its pilot for it. Readouts of
-  // one half slot end before the pilot of the half slot two later, so a flag per parity
-  // of k is enough.
-  logic       pointer_valid;
-  logic [4:0] pointer_hslot;
-  logic [5:0] pointer_period;
+  // PILOT FLAGS
+  // reported[k mod 2] collects the serving reports of half slot k and is cleared by the
+  // readout of its period 49, after the last report of k and before the first of k + 2.
+  // The send decision is taken once, at the trigger of period 0, and a report in that
+  // cycle still counts. Later reports of k cannot start the half slot in its middle.
   logic [1:0] reported;
+  logic       serving_report;
+  logic       send_hslot;
+
+  assign serving_report = pil_valid && (pil_sector == serving);
+  assign send_hslot = reported[next_hslot[0]] ||
+                      (serving_report && (pil_hslot[0] == next_hslot[0]));
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      pointer_valid <= 1'b0;
-      pointer_hslot <= '0;
-      pointer_period <= '0;
       reported <= '0;
     end else if (!aligned) begin
-      pointer_valid <= 1'b0;
       reported <= '0;
     end else begin
-      if (trigger) begin
-        pointer_valid <= 1'b1;
-        pointer_hslot <= trigger_hslot;
-        pointer_period <= trigger_period;
+      if (trigger && (next_period == 6'd49)) begin
+        reported[next_hslot[0]] <= 1'b0;
       end
-      if (trigger && (trigger_period == 6'd49)) begin
-        reported[trigger_hslot[0]] <= 1'b0;
-      end
-      if (pil_valid && (pil_sector == serving)) begin
+      if (serving_report) begin
         reported[pil_hslot[0]] <= 1'b1;
       end
     end
@@ -225,9 +227,8 @@ module combiner
   logic in_mac_term;
   logic [3:0] in_block;
 
-  // Late when the pointer is at or up to half the {k, p} range past the transfer.
-  assign in_late = pointer_valid &&
-                   (11'({pointer_hslot, pointer_period} - {in_hslot, in_period}) < 11'd1024);
+  // Late when the transfer lies up to half the {k, p} range before the next period to read.
+  assign in_late = 11'({in_hslot, in_period} - {next_hslot, next_period}) >= 11'd1024;
   assign in_data = in_valid && !in_mac;
   assign in_mac_term = in_valid && in_mac;
   assign in_block = {in_hslot[2:0], 1'b0} + in_period[3:0];
@@ -383,7 +384,6 @@ module combiner
   // the multiplier pipe. It then issues a symbol every eight cycles, a little slower than
   // the port sends them (six), so the symbol FIFO holds a word or two and drains at once
   // when the alignment is lost.
-  logic        readout_pending;
   logic [3:0]  readout_wait;
   logic [3:0]  readout_block;
   logic [3:0]  readout_code;
@@ -423,10 +423,12 @@ module combiner
     end else if (trigger) begin
       readout_pending <= 1'b1;
       readout_wait <= 4'd12;
-      readout_block <= {trigger_hslot[2:0], 1'b0} + trigger_period[3:0];
+      readout_block <= {next_hslot[2:0], 1'b0} + next_period[3:0];
       readout_code <= '0;
-      readout_send <= reported[trigger_hslot[0]];
-      readout_first <= trigger_period == 6'd0;
+      if (next_period == 6'd0) begin
+        readout_send <= send_hslot;
+      end
+      readout_first <= next_period == 6'd0;
     end else begin
       if (readout_wait != 4'd0) begin
         readout_wait <= readout_wait - 4'd1;

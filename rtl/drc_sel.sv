@@ -50,6 +50,7 @@ module drc_sel
   logic [3:0]           best_drc;
   logic [2:0]           best_sector;
   logic [15:0]          threshold;
+  logic                 heard;
   logic                 pass;
   logic [3:0]           sector_drc;
   logic                 sector_done;
@@ -64,7 +65,10 @@ module drc_sel
     end
   end
 
-  assign pass = active && (PRODUCT_W'({signal, 4'd0}) >= product);
+  // A sector whose S and N are both zero heard nothing and passes no threshold, although
+  // 0 >= THR(k) 0 holds.
+  assign heard = (signal != '0) || (noise != '0);
+  assign pass = active && heard && (PRODUCT_W'({signal, 4'd0}) >= product);
   assign sector_drc = level_count + 4'(pass);
   assign sector_done = (search == SEARCH_RUN) && (step == 5'd0) && (level == 4'd15);
   assign finish = sector_done && (32'(sector) == SECTORS - 1);

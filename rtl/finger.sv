@@ -90,8 +90,10 @@ module finger
 
   logic take_commit;
   logic write_fctl;
+  logic age_step;
 
   assign write_fctl = cfg_we & (cfg_reg == 2'd0);
+  assign age_step = chip_tick & pending_valid & (pending_age != 4'd8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,7 +132,7 @@ module finger
       if (take_commit) begin
         pending_valid <= 1'b0;
       end
-      if (chip_tick && pending_valid && (pending_age != 4'd8)) begin
+      if (age_step) begin
         pending_age <= pending_age + 4'd1;
       end
     end
@@ -342,9 +344,12 @@ module finger
   end
 
   // SHORT CODES
-  // The seek register prepares chip 464 of the next start while the finger runs, then
-  // chip 0 of the running half slot for the second run.
-  localparam logic [1:0] SEEK_NEXT = 2'd0;
+  // The seek register prepares chip 464 of the pending commit's first start while the finger
+  // runs, then chip 0 of the running half slot for the second run. The next-start copy in
+  // pn_gen holds chip 464 of the next start event of the settings in use, and a start
+  // without a commit takes it from there, so a late FCTL write never leaves that start
+  // without its code.
+  localparam logic [1:0] SEEK_PENDING = 2'd0;
   localparam logic [1:0] SEEK_HOLD = 2'd1;
   localparam logic [1:0] SEEK_RUN2 = 2'd2;
 
@@ -357,58 +362,63 @@ module finger
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seek_mode <= SEEK_NEXT;
+      seek_mode <= SEEK_PENDING;
     end else if (!aligned) begin
-      seek_mode <= SEEK_NEXT;
+      seek_mode <= SEEK_PENDING;
     end else if (start) begin
       seek_mode <= SEEK_HOLD;
     end else if (pair_end && pilot_start) begin
       seek_mode <= SEEK_RUN2;
     end else if (pair_end && run2_start) begin
-      seek_mode <= SEEK_NEXT;
+      seek_mode <= SEEK_PENDING;
     end
   end
 
-  // The next start is the pending set's first event at least eight chip changes after the
-  // write, unless an event of the settings in use comes before that. The choice, the half
-  // slot and the seek target are registered in turn, since they change only slowly.
-  logic [9:0]         active_distance;
+  // The pending set starts at its first event at least eight chip changes after the write.
+  // In the cycle in which wr_chip changes, pending_age has not yet counted that change, so
+  // the lead takes it off here. The half slot and the seek target are registered in turn.
   logic [3:0]         pending_lead;
-  logic               active_first;
-  logic               use_pending;
-  logic [9:0]         next_position;
-  logic [10:0]        next_from; // wr_chip[9:0] plus the lead, may pass 1023
+  logic [10:0]        ready_from; // wr_chip[9:0] plus the lead, may pass 1023
   logic [HSLOT_W-1:0] next_number;
-  logic               next_use_pending;
 
-  assign active_distance = active_position - wr_chip[9:0];
-  assign pending_lead = 4'd8 - pending_age;
-  assign active_first = pending_valid & (pending_age != 4'd8) & active_enable
-                      & (active_distance < {6'd0, pending_lead});
-  assign next_position = use_pending ? pending_position : active_position;
-  assign next_from = {1'b0, wr_chip[9:0]} + (use_pending ? {7'd0, pending_lead} : 11'd0);
+  assign pending_lead = 4'd8 - pending_age - {3'd0, age_step};
+  assign ready_from = {1'b0, wr_chip[9:0]} + {7'd0, pending_lead};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      use_pending <= 1'b0;
       next_number <= '0;
-      next_use_pending <= 1'b0;
       seek_jumps <= '0;
       seek_pilot <= 1'b0;
     end else begin
-      use_pending <= pending_valid & ~active_first;
-      next_number <= wr_chip[14:10] + {4'd0, next_from > {1'b0, next_position}};
-      next_use_pending <= use_pending;
+      next_number <= wr_chip[14:10] + {4'd0, ready_from > {1'b0, pending_position}};
       if (seek_mode == SEEK_RUN2) begin
         seek_jumps <= {return_number, 4'd0} - active_offset;
         seek_pilot <= 1'b0;
       end else begin
-        seek_jumps <= {next_number, 4'd0} - (next_use_pending ? pending_offset : active_offset)
-                    + PILOT_JUMPS;
+        seek_jumps <= {next_number, 4'd0} - pending_offset + PILOT_JUMPS;
         seek_pilot <= 1'b1;
       end
     end
   end
+
+  // Each start event of the settings in use, taken or not, moves the next-start copy on one
+  // half slot, and a commit sets it one half slot past the commit's start. When the new target
+  // 16(n + 1) + 7 - o, modulo 512, is below 16, jumps from half slot n would pass position
+  // 32767 without its inserted zero, so the copy seeks that target afresh, as it does for
+  // half slot 0 while the chip is not aligned.
+  logic [HSLOT_W-1:0] following_number;
+  logic [8:0]         following_active;
+  logic [8:0]         following_pending;
+  logic [8:0]         following_jumps;
+  logic               next_move;
+  logic               next_restart;
+
+  assign following_number = aligned ? wr_chip[14:10] + 5'd1 : 5'd0;
+  assign following_active = {following_number, 4'd0} + PILOT_JUMPS - active_offset;
+  assign following_pending = {following_number, 4'd0} + PILOT_JUMPS - pending_offset;
+  assign following_jumps = take_commit ? following_pending : following_active;
+  assign next_move = decide & (active_match | take_commit);
+  assign next_restart = ~aligned | (next_move & (following_jumps < 9'd16));
 
   // CHIP PASS
   // After both words of a chip are in, eight steps despread one value each. In a pilot chip
@@ -473,18 +483,23 @@ module finger
   end
 
   pn_gen u_pn_gen (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .step       (pass_end),
-    .load_seek  (pair_end & (pilot_start | run2_start)),
-    .load_saved (pair_end & run3_start),
-    .save       (pass_end & pass_last),
-    .seek_hold  (seek_mode == SEEK_HOLD),
-    .seek_jumps (seek_jumps),
-    .seek_pilot  (seek_pilot),
-    .code_i     (code_i),
-    .code_q     (code_q),
-    .seek_done  (seek_done)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .step           (pass_end),
+    .load_seek      (pair_end & (pilot_start | run2_start)),
+    .load_saved     (pair_end & run3_start),
+    .save           (pass_end & pass_last),
+    .seek_hold      ((seek_mode == SEEK_HOLD) | ((seek_mode == SEEK_PENDING) & ~pending_valid)),
+    .seek_jumps     (seek_jumps),
+    .seek_pilot     (seek_pilot),
+    .seek_from_next (start_active),
+    .next_restart   (next_restart),
+    .next_jumps     (following_jumps),
+    .next_from_seek (take_commit),
+    .next_advance   (decide & active_match & ~take_commit),
+    .code_i         (code_i),
+    .code_q         (code_q),
+    .seek_done      (seek_done)
   );
 
   seek_in_time: assert property (@(posedge clk)

@@ -31,11 +31,12 @@ module smp_rx (
   // SLOT STROBE EDGE
   // The synchronizer and edge detector sit on the chip reset, so a sample or datapath reset
   // never shows a strobe that is already high as a new edge. After the chip reset the edge
-  // detector waits until the chain holds real samples.
+  // detector opens at the fourth clock edge, when strobe_d4, the last of the four stages,
+  // holds a real sample.
   logic       strobe_sync;
   logic       strobe_d3;
   logic       strobe_d4;
-  logic [1:0] strobe_warmup;
+  logic [2:0] strobe_warmup;
   logic       strobe_rise;
 
   sync2 #(.WIDTH(1)) u_strobe_sync (
@@ -53,13 +54,13 @@ module smp_rx (
     end else begin
       strobe_d3 <= strobe_sync;
       strobe_d4 <= strobe_d3;
-      if (strobe_warmup != 2'd3) begin
-        strobe_warmup <= strobe_warmup + 2'd1;
+      if (strobe_warmup != 3'd4) begin
+        strobe_warmup <= strobe_warmup + 3'd1;
       end
     end
   end
 
-  assign strobe_rise = (strobe_warmup == 2'd3) && strobe_d3 && !strobe_d4;
+  assign strobe_rise = (strobe_warmup == 3'd4) && strobe_d3 && !strobe_d4;
 
   // GROUP FRAMING
   logic       locked;                      // first smp_frame seen
