@@ -112,7 +112,7 @@ Two failing cases were found after the reviews, one by a probe of the bench's su
 Three-burst pilot filter
 ------------------------
 
-The pilot-filter change (specification, Pilot estimator, Three-burst pilot filter (ECO)) was
+The pilot-filter change (specification, Pilot estimator, Three-burst pilot filter) was
 reviewed in the same way against the requirements, the specification, the frozen RTL and
 the run records of the closed chip. Cases were worked for the history count at a new
 assignment, a reset and a loss of alignment, the ``u_est_ram`` schedule at 12 fingers, the
@@ -210,7 +210,7 @@ widths, field positions, access steps and port spacing held. Five findings follo
    * - E6
      - With DESKEW_LAG L = 200 and the only finger of sector 0 at D = 10 (floor((D - 2) / 4) = 2), the finger's report of half slot 2n + 2 comes 79 chips before the decision at V(2n + 1) + 1000, takes back its counted report of 2n + 1, and the sector has no member: DRC 0 and cover 0 in every slot. This holds for any finger more than about 118 chips earlier than L. The fault is the frozen chip's decision point and is not introduced by the change.
      - medium
-     - None in the frozen and the pilot-filter chips. The decision-point ECO decides at a fixed point between the last report of 2n + 1 and the first of 2n + 2 (specification, Fixed decision point (ECO)). The exact bound is floor((D - 2) / 4) <= L - 120, not 118 (D3).
+     - None in the frozen and the pilot-filter chips. The decision-point ECO decides at a fixed point between the last report of 2n + 1 and the first of 2n + 2 (specification, Fixed decision point). The exact bound is floor((D - 2) / 4) <= L - 120, not 118 (D3).
      - The decision-point chip's run ``far`` (DESKEW_LAG 200, sole finger of sector 0 at D = 10) passes on its RTL and fails the pilot-filter RTL on DRC and cover alone (``make decision-sim``, ``make decision-sim-bad``).
    * - E7
      - The order between the sweep after a loss of alignment and a report that is under way or waiting was not stated, and in one permitted order a report run after the sweep would write a burst from before the loss.
@@ -226,7 +226,7 @@ widths, field positions, access steps and port spacing held. Five findings follo
 Fixed decision point
 --------------------
 
-The decision-point change (specification, Fixed decision point (ECO)) was reviewed apart
+The decision-point change (specification, Fixed decision point) was reviewed apart
 from its design, with only the requirements, the specification, the frozen RTL, both
 patches and the model. A copy of the bench with a monitor printed ``decide``, the
 pilot reports, the MAC transfers, the take-backs and the start events, and new cases were
@@ -249,8 +249,8 @@ made with the model deciding at X(n). Eight findings follow.
    * - D2
      - ``decide`` is not tied to a change of ``wr_chip``. The sample buffer tolerates one frame without a ring write, and if that frame is the one at chip 538, ``wr_chip`` stays there for two frames and ``decide`` fires twice. ``drc_sel`` ignores the second pulse, but ``mac_dec`` clears its sums and the slot's word carries all RPC and DRCLock bits at 0 (2000 for 2002 in the monitored run). The frozen chip has the same exposure at its decision and in the readout triggers.
      - low
-     - None. A fix needs a register that marks a changed ``wr_chip``, which the closed layout does not hold, and the exposure is the frozen chip's. A missed ring write is a loss of sample timing that the buffer reports as an underflow when it repeats.
-     - Not simulated. Open.
+     - The combiner starts a readout and decides only in a frame in which ``wr_chip`` has changed (F7). Closed.
+     - Bench run ``frame,frame_gap`` (F7).
    * - D3
      - The E6 bound was written as floor((D - 2) / 4) < L - 120 in the first text and L - 118 in the integration notes. On the pilot-filter RTL at L = 200 a sole finger at D = 325 reports 0.31 chip before the decision and never counts, and one at D = 326 counts.
      - low
@@ -269,8 +269,8 @@ made with the model deciding at X(n). Eight findings follow.
    * - D6
      - Two DESKEW_LAG writes before the reference path starts (200 at the alignment, 100 at chip 700, 0 at chip 1650) move its offset past 0 twice, so it starts at chip 2610, after X(0) = 2586. The first decision is skipped and one feedback word is missing.
      - low
-     - The specification states the case. The integration notes' start sequence writes DESKEW_LAG before the RESYNC that aligns the chip.
-     - Monitored run with the combiner's input forced (review record). Not in the bench.
+     - The reference path is gone: a period counter reads each period once at the lag in use, and the decision waits only for ``wr_chip`` to reach 1024 after the alignment, so the first decision is X(0) for every write (F3). Closed.
+     - Bench run ``lag`` (DESKEW_LAG 200 at the alignment, then 71, 30 and 191), which compares every feedback word with the model (F3).
    * - D7
      - The interface note gave no time for the feedback word. In the decision-point chip the word is ready about 16.3 chips after X(n) (2602 for 2586), the same for every L, and at L = 200 it sits about 13 periods earlier in the symbol stream than in release 1.1.
      - low
@@ -287,7 +287,64 @@ frozen compare picks the same frame and cycle. Over 34 half slots at L = 200 wit
 decisions at 31,258, 538 and 2,586 straddle the PN wrap, and all 17 feedback words match the
 model. A DESKEW_LAG write from 200 to 0 at chip 4,734 leaves the decisions at 4,634 and
 6,682 with the model's words, where the pilot-filter chip skips slot 1's decision. L above
-200 is clamped in the readout only, and ``ref_started`` is set by chip 762. Loss of
+200 is clamped in the readout only. Loss of
 alignment beats ``decide`` in the same cycle. The MAC sums see no transfer of 2n + 2 before
 X(n) + 535, so RPC and DRCLock are unchanged. The ECO's layout, the timing of the new
 ``wr_chip`` to ``decide`` path and a build at 8 fingers were not part of the review.
+
+Function defects of the decision-point chip
+-------------------------------------------
+
+Eight defects were found in the chip with both changes folded in (the RTL that was to ship
+as release 1.2), on legal input. Each has a bench run that fails on that RTL (commit
+``c34d609``, ``make bench-bad``) and passes on the mended RTL (``make bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The Q short code used the reciprocal polynomial: ``TAPS_Q`` and the specification's recurrence had q(n-6) where the standard code has q(n-9). Every symbol, estimate, DRC and RPC bit from a real base station was wrong, and the model shared the error, so the bench passed.
+     - high
+     - ``TAPS_Q`` and the specification give q(n-9), the term x^e of the polynomial being the delay 15 - e. The model and every case were made again with the standard codes.
+     - Run ``qcode`` (one serving finger at D = 77, PN offset 333): the old RTL differs in 3,149 symbol bytes and the first feedback word.
+   * - F2
+     - A ``slot_strobe`` high when ``rst_n`` ends and falling 6 to 23 sample cycles later aligned the chip: the detector opened after three edges, while the fourth stage still held its reset 0.
+     - medium
+     - The detector opens after four edges. No other detector behind a synchronizer has the fault.
+     - Run ``strobe,strobe_reset``: STATUS must read 0x0200 until the next strobe after each of the three resets.
+   * - F3
+     - A DESKEW_LAG write moved the reference path by a jump, so periods were skipped or read twice, half slots were lost or merged, and a late start lost half slots and a feedback word (D6).
+     - high
+     - A period counter reads each period once at the lag in use, those already due after a decrease one every second chip. The decision no longer waits for the readout.
+     - Run ``lag``: four writes, with every symbol byte, marker and feedback word compared with the model.
+   * - F4
+     - A half slot whose first serving report came after the readout of period 0 was sent from the middle, without ``sym_hslot``, because the send flag was read at every period.
+     - medium
+     - The send decision is taken at the readout of period 0 and kept for the half slot.
+     - Run ``late_report``: fingers 34, 100 and 101 chips after the lag, and a SERVING write between an on-time and a late report.
+   * - F5
+     - An FCTL write near a start event left the PN seek unfinished (assertion ``seek_in_time``): a replacement commit moved the one seek register back to the running settings two chips before the event, and in the cycle in which ``wr_chip`` changed the pending lead lagged by one.
+     - high
+     - A next-start copy in ``pn_gen`` holds the running settings' next start, and the lead counts that cycle's increment.
+     - Run ``fctl`` (replacement commit two chips before its event). The case of the lead was run on its own with a copy of that case: it fails on the old RTL and passes on the mended RTL, but it is not part of any bench run.
+   * - F6
+     - With no signal at all, S = N = 0 passed every threshold, so the chip asked for DRC 15.
+     - medium
+     - A sector with S = 0 and N = 0 counts no threshold.
+     - Run ``drc,quiet``. The other case of the fault, a quiet input whose pilot sums stay within 0 to 15, has no run of its own.
+   * - F7
+     - A frame without a ring write at a readout chip or at X(n) read the period twice or decided twice (D2).
+     - low
+     - Readouts and the decision need a changed ``wr_chip``.
+     - Run ``frame,frame_gap``.
+   * - F8
+     - The hand-off SDCs sourced the sign-off command's own script, so they did not load on a machine without it.
+     - medium
+     - ``make handoff`` writes them out by ``write_sdc`` from the final layout, and ``make handoff-sdc`` checks that they load alone and give the project SDC's port slacks.
+     - ``make handoff-sdc`` and its failing input ``make handoff-sdc-bad``.

@@ -266,7 +266,11 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of both levels under ``build/handoff/``, with a
-SHA256SUMS file over them, from the final layouts and their sign-off runs.
+SHA256SUMS file over them, from the final layouts and their sign-off runs. The project's
+SDCs take some port budgets from the sign-off command's own script, so the hand-off SDCs
+are written out by ``write_sdc`` with those budgets as values and register pins. ``make
+handoff-sdc`` requires each to give every port path the project SDC's slack, to 1 ps, on
+the final database, and to load in a plain STA session on the sign-off netlist.
 
 .. list-table::
    :header-rows: 1
@@ -290,8 +294,8 @@ SHA256SUMS file over them, from the final layouts and their sign-off runs.
      - the sign-off extraction at each corner
      - as the top
    * - SDC
-     - ``func`` and ``shift`` constraints, and the flow's final SDC
-     - as the top
+     - ``func`` written out from the final layout (one file, sourcing nothing), ``shift`` as the project has it, and the flow's final SDC
+     - ``func`` and ``shift`` written out from the final layout for each corner, since its port budgets count from the mean clock arrival at its registers, and the flow's final SDC
    * - Pad list
      - Yser-FLD pad list
      -
@@ -307,8 +311,9 @@ Open items
 The chip has not yet been laid out from its present RTL, so it has no sign-off run. The
 release 1.1 build laid out two earlier forms of it, one with a two-burst pilot filter and
 one with the three-burst filter, both deciding on the reference path. Neither is signed
-off. Each form's sign-off ended with one item open, the routing check's top layer, which is a
-``tool:`` row for the bond pads that are the ports. The project's own check of the top
+off. Each form's sign-off ended with one item open, routing's ``top_layer`` item, which is a
+``tool:`` row for the bond pads that are the ports. Only that item is open, and the
+pending row names it alone (``yser_fld:routing:top_layer``), so any other routing item fails. The project's own check of the top
 layer stands in for it and passed (yser_fld-signoff-16, yser_fld_eco-signoff-10).
 ``signoff run --release``, which takes no pending row, failed on that row alone on both
 (yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port budgets, clocks, IR drop,

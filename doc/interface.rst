@@ -172,8 +172,10 @@ Symbol port
 
 Each symbol is two bytes on consecutive or separate cycles with ``sym_valid`` high, I first.
 Symbols of a half slot come in order of period (0 to 49) and code (0 to 15), 800 symbols, 1600
-bytes. The gap between bytes is free. A half slot is sent only when a finger of the serving
-sector reported its pilot for it.
+bytes, with ``sym_hslot`` on the first byte. The gap between bytes is free. A half slot is
+sent whole or not at all: it is sent when, by the readout of its period 0, a finger whose
+sector was SERVING when its report arrived has reported its pilot for it (specification,
+Combiner).
 
 Feedback port
 -------------
@@ -337,9 +339,11 @@ Requests that meet
    * - SPI write of a finger register while the finger runs
      - the shadow changes at once; the running half slot is unchanged; an FCTL write latches the shadow, and the commit applies at the first start event of the new delay after eight ``wr_chip`` changes that finds at most one word left
    * - two FCTL writes before the commit takes effect
-     - the last one counts
-   * - SPI write of SERVING, SYM_SHIFT, DESKEW_LAG or MAC_INDEX while symbols flow
-     - used from the next transfer or readout that reads it; symbols of one half slot may mix old and new values, the order is free
+     - the last one counts, and its eight ``wr_chip`` changes count from its own write; the running settings keep their start events until then
+   * - SPI write of SERVING, SYM_SHIFT or MAC_INDEX while symbols flow
+     - used from the next transfer or readout that reads it; symbols of one half slot may mix old and new values, the order is free; a SERVING write changes the send decision only of half slots whose period 0 is read after it
+   * - SPI write of DESKEW_LAG while symbols flow
+     - periods not yet read are read at the new lag, those already due after a decrease one every second chip; every period is read once and in order, and the decision and feedback words do not move
    * - SPI write of DRC_THR during the threshold search (about 1,570 ``clk_core`` cycles after the decision)
      - each threshold bit is read in its own step, so one level of that decision can be compared with a mix of old and new bits; the host writes DRC_THR outside the search
    * - STATUS write of 1 in the same cycle as a new event of that bit

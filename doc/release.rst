@@ -7,7 +7,7 @@ Release 1.1
 -----------
 
 Release 1.1 hands off the changed chip with S, N and E all formed from the three-burst
-pilot filter (specification, Three-burst pilot filter (ECO)), the frozen chip that it is
+pilot filter (specification, Three-burst pilot filter), the frozen chip that it is
 made from, and the rake. Its design, constraints, flow and sign-off configurations are those
 of commit ``8a653ff``, at which the release build below ran; the commits after it change
 records and documents only: ``runs/signoff.csv``, which the build's ``--record`` renewed,
@@ -166,7 +166,7 @@ miss, E1, R5, the FLW 983 figure and the extra rules on the final GDS are closed
 1.1 (above).
 
 Release 1.0 hands off the Yser-FLD chip with the three-burst pilot filter (specification,
-Three-burst pilot filter (ECO)) and the frozen chip that it was made from. It is commit
+Three-burst pilot filter) and the frozen chip that it was made from. It is commit
 ``b324612``, which completes this note. Its design, constraints, flow and
 sign-off configurations are those of commit ``a03a9f0``, at which the whole build below
 ran; the commits after it change records, documents and ``signoff/pending`` only.

@@ -139,7 +139,9 @@ Later tags are compared with system time while STATUS.ALIGNED is set (tags betwe
 aligning tag and the write of chip 0 are ignored). Group n falls in chip floor(n / 8). If
 the tagged group falls in a chip whose ``sys_chip`` is not 32767, 0 or 1,
 STATUS.STROBE_ERR is set. System time does not move. A strobe that is already high when a
-reset ends is not an edge.
+reset ends is not an edge. After ``rst_n`` the rise detector opens at the fourth
+``clk_sample`` edge, once both stages of the synchronizer and the two stages behind it
+hold samples taken after the reset.
 
 Chips before the aligning tag are not written into the ring, a new alignment drops any
 chip left from the old one, an overflow counts only after the aligning tag and an
@@ -172,8 +174,9 @@ Each finger has an enable, a tracking enable, a sector number (0 to 5), a delay 
 quarter chips (0 to 1023) and a PN offset o in units of 64 chips (0 to 511). FDELAY and
 FPN are written into shadow registers, and a write of FCTL latches them with its own
 fields as one commit; a later FDELAY or FPN write needs another FCTL write. The commit is
-ready eight ``wr_chip`` changes after the write (the PN seek is done by then). Until it is
-ready the start events of the current settings count; after that only the start events of
+ready eight ``wr_chip`` changes after the write (the PN seek is done by then), and an FCTL
+write before that replaces it and starts the count again. Until it is ready the start
+events of the current settings count; after that only the start events of
 the committed delay count, and the first one that finds the finger idle or with at most
 one word left to read applies the commit. A finger that starts under a new commit marks
 the first pilot reports of both its streams as ``first``. A commit with the enable clear
@@ -250,10 +253,11 @@ The I and Q short codes are the two 15-stage sequences with the recurrences
 
    i(n) = i(n-2) xor i(n-6) xor i(n-7) xor i(n-8) xor i(n-10) xor i(n-15)
 
-   q(n) = q(n-3) xor q(n-4) xor q(n-5) xor q(n-6) xor q(n-10) xor q(n-11) xor q(n-12) xor q(n-15)
+   q(n) = q(n-3) xor q(n-4) xor q(n-5) xor q(n-9) xor q(n-10) xor q(n-11) xor q(n-12) xor q(n-15)
 
 (the characteristic polynomials x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1 and
-x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1). Position 0 of the PN period starts
+x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1, whose term x^e is the delay 15 - e).
+Position 0 of the PN period starts
 with the window (x(-15), ..., x(-1)) = (1, 0, ..., 0) for both codes, positions 0 to 32766
 follow the recurrence, and position 32767 is the inserted zero (both codes 0). The window
 then returns to its start. A bit b maps to 1 - 2b, and the code of chip n is
@@ -265,6 +269,14 @@ The start of every half slot is a multiple of 64 chips, so a new offset is reach
 position 0 in at most 511 steps of 64 chips, well inside the eight frames that a commit
 allows. The seek starts from position 0 for chip 0 or from position 16 for chip 464
 (16 + 7 x 64), and the state at chip 560 is kept for the third run.
+
+Two registers hold a seek. The next-start copy holds chip 464 of the next start event of
+the running settings. It moves on 16 steps of 64 chips at every start event of those
+settings, taken or skipped, is set from the seek register when a commit applies, and
+seeks again from position 16 where a move would cross position 32767. The seek register
+serves the pending commit, and a start without a commit takes the next-start copy. A
+later FCTL write therefore never takes the running settings' code away. The copy has
+first use of the 64-chip step.
 
 Despreading and Walsh transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -469,17 +481,35 @@ and u is added, with 16-bit saturation per part, into the deskew RAM at address
 update per finger, and a forwarding register covers back-to-back updates of one address,
 so no update is lost when two fingers sit at the same delay.
 
-Readout follows a reference path at the deskew lag L (register DESKEW_LAG, in chips,
-0 to 200). It starts half slot k when ``wr_chip`` becomes V(k) = 1024k + 562 + L, and reads
-out period p when ``wr_chip`` becomes V(k) + Q(p), with Q(p) = 116 + 16p for p < 25 and
-Q(p) = 644 + 16(p - 25) for p >= 25. That is four frames after a finger with
+Readout runs at the deskew lag L (register DESKEW_LAG, in chips, 0 to 200; larger values
+count as 200). A counter holds the next period to read, (k, p), from (0, 0) at the
+alignment. Period p of half slot k is due when ``wr_chip`` - L has reached
+R(k, p) = 1024k + 562 + Q(p), with Q(p) = 116 + 16p for p < 25 and Q(p) = 644 + 16(p - 25)
+for p >= 25 (modulo 32768, compared over half the range). The check is made in frame cycle
+1 with L as it stands then, and a due period is read in frame cycle 2 of a frame in which
+``wr_chip`` has changed and no readout runs. The counter then moves to p + 1, or to
+(k + 1, 0) after period 49. With L unchanged, period p is read when ``wr_chip`` becomes
+V(k) + Q(p), V(k) = 1024k + 562 + L. That is four frames after a finger with
 floor((D - 2) / 4) = L has finished the period, so a finger with floor((D - 2) / 4) <= L is
 always combined. Each readout sends the 16 codes in order, each as
 sat8(floor(acc / 2^SYM_SHIFT)) for I and Q, and clears the address. A later finger may lose
-transfers. A transfer for a period already read out is dropped and sets STATUS.LATE_SYMBOL.
+transfers. A transfer for a period before the counter is dropped and sets
+STATUS.LATE_SYMBOL.
 
-Half slot k is sent only if some serving finger reported its pilot for half slot k. The
-first byte of period 0 carries ``sym_hslot``.
+A DESKEW_LAG write moves the readout of the periods not yet read. After a larger L they
+wait for their new time. After a smaller L the periods already due are read in order, one
+every second chip from the chip after the write, since a readout takes longer than a
+frame: each is read at the later of V(k) + Q(p) at the new L and two chips after the
+readout before it. A write after frame cycle 1 of chip c counts from chip c + 1. Every
+period of every half slot is therefore read once and in order, whatever the writes.
+
+A half slot is sent whole or not at all. It is sent when, by the readout of its period 0, a
+finger whose sector was SERVING when its report arrived has reported its pilot for it. A
+report of half slot k sets a flag of parity k mod 2, which the readout of period 49 of
+half slot k and a loss of alignment clear, and the readout of period 0 takes the flag once
+for the half slot. A finger reports about 1024k + 657 + floor((D - 2) / 4), and period 0 is
+read at V(k) + 116 = 1024k + 678 + L, so a serving sector whose fingers all lie more than
+about 20 chips after L sends nothing. The first byte of period 0 carries ``sym_hslot``.
 
 MAC decoder and DRC selector
 ----------------------------
@@ -502,7 +532,8 @@ transfer of it was added since the last decision. The sums are then cleared.
 
 At the same point the DRC selector sums S and N of the streams whose latest pilot report is
 of half slot 2n + 1, per sector. For sector j, DRC(j) is the number of thresholds k = 1..15
-(register DRC_THR, 16 bits) with 16 S(j) >= THR(k) N(j), or 0 when the sector has no finger. The best
+(register DRC_THR, 16 bits) with 16 S(j) >= THR(k) N(j), or 0 when the sector has no finger
+or when S(j) and N(j) are both 0, since a sector that hears nothing has no SINR. The best
 sector is the one with the highest DRC (the lowest number on a tie). The chip sends
 DRC = DRC(best) and cover = best + 1, or DRC 0 and cover 0 when that DRC is 0.
 
@@ -538,15 +569,11 @@ so the margins stay above 110 chips. The decision depends on no L, SERVING or fi
 setting, so the feedback word of slot n leaves at the same system time for every L, and its
 DRC and cover count every finger that reported half slot 2n + 1.
 
-The combiner compares in frame cycle 2 of the frame in which ``wr_chip[10:0]`` is 538, and
-``decide`` is high in frame cycle 3, once its reference path has started. The reference
-path starts at ``wr_chip`` = 562 + L after the alignment, at most 762, so the first decision
-after an alignment comes in half slot 2 at every L. A DESKEW_LAG write in the first two half
-slots after an alignment can move the reference path's offset past 0 before it starts. Two
-such writes (200 to 100 at chip 700, then to 0 at chip 1650) delay the start past X(0), so
-the first decision comes a slot later and one feedback word fewer is sent. The start
-sequence of the integration notes writes DESKEW_LAG before the RESYNC that aligns the chip,
-so this does not arise there.
+The combiner compares in frame cycle 2 of a frame in which ``wr_chip`` has changed and
+``wr_chip[10:0]`` is 538, once ``wr_chip`` has reached 1024 since the alignment, and
+``decide`` is high in frame cycle 3. The first decision after an alignment is therefore
+X(0) = 2586 for every L and every DESKEW_LAG write, and a frame that repeats ``wr_chip``
+(a frame without a ring write) neither reads a period again nor decides again.
 
 The order of events around the decision follows from the table:
 
@@ -564,9 +591,9 @@ The order of events around the decision follows from the table:
   than one word left does not apply a commit.
 - A write of DESKEW_LAG or SERVING while symbols flow changes the readout and the combined
   symbols only. The decision, the sector sums and the feedback words do not change.
-- Loss of alignment stops the reference path with the rest (section Pilot estimator), so
-  no decision follows until the next alignment, whose first decision again comes in half
-  slot 2. If the loss and ``decide`` fall in one cycle, the loss wins and no feedback word
+- Loss of alignment returns the period counter to (0, 0) with the rest (section Pilot
+  estimator), so no decision follows until the next alignment, whose first decision again
+  comes at X(0). If the loss and ``decide`` fall in one cycle, the loss wins and no feedback word
   is sent for that slot.
 - The decision meets no report, MAC transfer or start event in one cycle. The threshold
   search takes about 1,570 core cycles after ``decide`` and reads each threshold bit in its

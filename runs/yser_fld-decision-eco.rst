@@ -1,7 +1,7 @@
 Decision-point ECO on the pilot-filter chip
 ===========================================
 
-The decision-point change (specification, Fixed decision point (ECO)) changes the input of
+The decision-point change (specification, Fixed decision point) changes the input of
 one register, ``u_combiner.decide``, which now compares ``wr_chip[10:0]`` with 538 instead of
 the reference path's offset with 1000. We made it on the closed database of the release 1.1
 pilot-filter chip, in a build folder copied from the release 1.1 build, with 8 threads for

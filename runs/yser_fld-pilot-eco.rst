@@ -309,7 +309,7 @@ S and N on the three-burst filter (yser_fld-pilot-8 to -14)
 -----------------------------------------------------------
 
 The change now forms S from the same three-burst F as E, and N from |Dp|16 of the report and
-the two before it with the same weights (specification, Three-burst pilot filter (ECO),
+the two before it with the same weights (specification, Three-burst pilot filter,
 Storage). The stored report's S and N live in words 32 + s of ``u_est_ram``, so no register
 is added, and the squarer, the accumulator ``pair``, ``noise``, ``signal`` and the RAM port
 get new cones. ``make eco-changed`` leaves 14 nets unproven, all of the change. Every run

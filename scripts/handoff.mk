@@ -83,7 +83,6 @@ endef
 
 HANDOFF_SDCS :=
 $(eval $(call handoff_sdc,$(handoff_top)/sdc/yser_fld_func.sdc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(call handoff_libs,slow),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_spef.slow).spef,$(HANDOFF_FUNC_SDC)))
-$(eval $(call handoff_copy,$(handoff_top)/sdc/yser_fld_shift.sdc,constraints/yser_fld_shift.sdc))
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,func shift, \
   $(eval $(call handoff_sdc,$(handoff_rake)/sdc/rake_$(mode)_$(corner).sdc,$(HANDOFF_RAKE_RESULTS)/6_final.odb,$(call handoff_rake_libs,$(corner)),$(HANDOFF_RAKE_SIGNOFF)/parasitics/$(handoff_spef.$(corner)).spef,constraints/rake_$(mode).sdc))))
 
