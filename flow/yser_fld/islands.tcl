@@ -80,6 +80,7 @@ set islands [list \
   south_east [list $south_x0 [expr {[$core yMin] + $margin}] [expr {[$core xMax] - $margin}] [expr {[$core yMin] + $width}]] \
     {u_fb_tx.*}]
 
+set island_cells {}
 foreach {name box patterns} $islands {
   set members {}
   foreach inst [$block getInsts] {
@@ -92,6 +93,7 @@ foreach {name box patterns} $islands {
   }
   set named [dict size $members]
   set members [grow_island $members]
+  set island_cells [dict merge $island_cells $members]
 
   # The members' own spread, mapped linearly into the box.
   set xs {}
@@ -114,4 +116,19 @@ foreach {name box patterns} $islands {
   }
   utl::info FLW 908 [format "Island %s: %d cells (%d by name) moved into %.0f x %.0f um." $name \
     [dict size $members] $named [expr {($box_x1 - $box_x0) / double($dbu)}] [expr {($box_y1 - $box_y0) / double($dbu)}]]
+}
+
+# PLACEMENT ROUND THE ISLANDS
+# Global placement runs again with the flow's own arguments while the islands' cells stand
+# fixed, so that the unnamed logic round them, such as the sample FIFO's write and read
+# multiplexers, follows the islands to their boxes. Left where the first placement put it,
+# that logic ties the west island to cells east of the rake, and the resizer's repeaters on
+# those nets stand inside the rake's outline, from where detailed placement moves them
+# hundreds of microns into the channels along its edges.
+dict for {inst member} $island_cells {
+  $inst setPlacementStatus FIRM
+}
+do_placement $::global_placement_args
+dict for {inst member} $island_cells {
+  $inst setPlacementStatus PLACED
 }
