@@ -64,7 +64,11 @@
     "seconds": 40,
     "instance": "dut.u_rake",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reassign",
+      "+test=assign",
+      "+test=fctl"
     ]
   },
   "spec": "doc/spec.rst",

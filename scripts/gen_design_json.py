@@ -8,6 +8,10 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 RAKE_TOP = "rake"
+# The rake's own sign-off bench: the workload, and the runs that reset it mid-run, move and
+# assign fingers and replace a commit near a start event, which reach the finger settings,
+# the first-report flags and the next-start copy.
+RAKE_RUNS = ["+test=workload", "+test=resets", "+test=reassign", "+test=assign", "+test=fctl"]
 CHIP_TOP = "yser_fld"
 
 
@@ -90,7 +94,7 @@ def main():
         "reset": reset,
         "bench": {"top": "yser_fld_tb", "files": rest + bench_files, "inc": [],
                   "data": ["tests/cases"], "seconds": 40,
-                  "instance": "dut.u_rake", "plusargs": ["+test=workload"]},
+                  "instance": "dut.u_rake", "plusargs": RAKE_RUNS},
         "spec": "doc/spec.rst",
         "model": "model/fld_model.py",
         "macros": [],
