@@ -304,7 +304,14 @@ if {$repair ni {full size}} {
   utl::error FLW 968 "ECO_REPAIR is $repair, not full or size"
 }
 if {$mode eq "func" && $repair eq "full"} {
+  # The reset bypass's nets are constant in both modes (test_mode 0 in func, rst_n 1 in
+  # shift), so the resizer skips them, while sign-off holds their slew to the cells' limit.
+  # With the islands placed apart, the NAND of test_mode and rst_n drove the west, north
+  # and south-east reset multiplexers over 0.72 pF at 7.8 ns. test_mode is freed for this
+  # repair alone.
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports test_mode]
   report_state "$mode after repair_design (mixed)"
   # Removing a buffer merges two nets, and the incremental global route then stopped on a net
   # that it had not routed (GRT-0013), so this repair only sizes, swaps, buffers and clones.
