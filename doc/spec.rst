@@ -758,25 +758,29 @@ after global placement:
      - Lock-up latches
      - Length
    * - 0
-     - 2609
-     - 1148
-     - 11
-     - 3757
-   * - 1
-     - 2610
-     - 1150
-     - 11
-     - 3760
-   * - 2
-     - 2610
+     - 2786
      - 1149
      - 11
-     - 3759
-   * - 3
-     - 2610
-     - 1151
+     - 3935
+   * - 1
+     - 2787
+     - 1149
      - 11
-     - 3761
+     - 3936
+   * - 2
+     - 2787
+     - 1149
+     - 11
+     - 3936
+   * - 3
+     - 2787
+     - 1150
+     - 11
+     - 3937
+
+The lengths are those of the final netlist of the mended build (``make own-scan-shift``,
+yser_fld-own-17): 15,744 flops, 11,147 of them in the rake. They are written again whenever
+the layout changes.
 
 Clock trees
 ~~~~~~~~~~~

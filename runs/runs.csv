@@ -138,3 +138,15 @@ yser_fld_eco2-own-1,yser_fld,own checks,,,,,,,"yser_fld-decision-2: utilization 
 yser_fld-decision-3,yser_fld,decision-point ECO,,,,0,0,,"repeaters.tcl: sg13g2_buf_8 on the three cone nets over 300 um (1,060, 334 and 333 um); 38 cells added, 4 removed; no setup or hold violation before the repair; frozen except 4 removed, 0 moved"
 yser_fld_eco2-signoff-3,yser_fld,sign-off,0.171,,0.052,,0,,"yser_fld-decision-3 at -j 10, 66 min: SIGNOFF FAIL, 30 passed, failed only record (no row for the new configuration before a --record run), open routing (tool row); electrical 19 of 19, frozen 6 of 6, goals 38 added, 0 moved, 87 nets rerouted; bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, lvs 27 of 27, drc 3 of 3; IR 1.78%; shift port skew 0.855 ns"
 yser_fld_eco2-own-2,yser_fld,own checks,0.171,,0.052,,,,"yser_fld-decision-3: flat timing +0.171 setup at slow, +0.052 hold at fast; clk_sample insertion 3.023 to 3.497 ns, skew 0.474 ns (as release 1.1); utilization 52.89%; top layer 36,365 nets; scan shift; xprop; modes-xprop; reset bypass; macro placement 269; strict antennas in six parallel runs, nothing at a limit (1,216 s); every failing input fails"
+yser_fld-route-28,yser_fld,global route,,,,5645,,,"first layout trial of the folded RTL (858b53e: three-burst filter and fixed decision point in the RTL, before the mends), in a scratch build: placement probe overflow 3986 (band 2477, gap 62, 1713 s); flow global route 5645 over capacity after 30 extra iterations (Metal3 2946, Metal2 1176, Metal4 1107), almost all in gcells of capacity 0 over the band's top row and inside the rake; stopped before detailed routing"
+yser_fld-place-9,yser_fld,detailed placement,-1.658,-49.964,-0.489,10,,,"release 1.1 RTL (f17a58c) with the same rake and scripts, for comparison: placement probe overflow 10, band 0, 461 s"
+yser_fld-place-10,yser_fld,detailed placement,,,,,,,"present RTL (1ec4c99 top): placement probe had not ended after 38 minutes (congested as yser_fld-route-28); stopped"
+yser_fld-place-11,yser_fld,detailed placement,,,,,,,"present RTL with the rake 8 rows further north (E3 channel of 24 rows): placement probe stopped on GRT-0229 (vertical edge usage 65535 at gcell 75,159)"
+yser_fld-place-12,yser_fld,detailed placement,,,,,,,"present RTL with the islands grown by every cell whose inputs all come from the island (the sample FIFO's read multiplexer joins the west island, 957 cells for 670): placement probe stopped on GRT-0228 (horizontal edge usage 65535 at gcell 159,374)"
+rake-final-6,rake,final,0.233,0.000,0.044,0,,956085,"present RTL (1ec4c99: standard Q code, next-start copy in each finger): 11,147 flops (+234), 39,434 cells without buffers; CTS WNS and hold from the flow; global route overflow 0; 31.6 min at 8 threads"
+yser_fld-route-29,yser_fld,detailed route,-0.187,-0.205,0.030,0,0,,"present RTL with the islands' second global placement (islands.tcl), scratch build with the rake views of 858b53e: probe overflow 0 (35 s); first global route 0 over capacity (3.17 m of wire against 6.69 m), 0 after repair; WNS and hold at global-route estimates; detailed route 0 violations in 646 s at 4 threads"
+yser_fld-place-13,yser_fld,detailed placement,0.250,0.000,-0.514,0,,,"build of the present RTL (2358887) on rake-final-6: placement probe overflow 0, band 0, gap 0"
+rake-signoff-13,rake,sign-off,0.436,,0.054,,0,1122800,"rake-final-6 at -j 4, 70 min: SIGNOFF FAIL, 25 passed; mutants 73.3% of all (22 of 30, at least 85), control 80%, survivors in the next-start copy, the commit age, the first-report flags and two registers without reset, on the workload run alone; record: 42,257 synthesized cells against 39,748 recorded; IR, DRC, LVS, timing pass; 134.08 mW"
+rake-signoff-14,rake,sign-off,0.436,,0.054,,0,1122770,"rake-final-6 at -j 6 with the rake bench of b1be8a6 (workload, resets, reassign, assign, fctl), --record: SIGNOFF FAIL, 25 passed, failed only mutants: 80% of all (24 of 30, at least 85), control 80%; the next-start copy's two survivors now caught; left: finger 5's return_first and start_first, finger 2's commit age, finger 1's next_number and start_phase, finger 5's Walsh half-slot bit at a flush, two registers without reset; record renewed; 72 min"
+yser_fld-final-1,yser_fld,final,0.193,0.000,0.070,0,0,,"mended build (2358887 on rake-final-6), 03:00 to 04:50: probe 0, global route 0 after repair, detailed route 21 min, 108 buffers at the rake's outputs, three timing-ECO passes (flow extraction: setup -0.306/hold -0.072 before the first, +0.193/+0.070 before the second and third), diodes at 108 rake pins and 66 gate pins; one net over its slew limit left (reset bypass NAND, 5.9 ns against 2.51), which no pass repairs; sign-off not run"
+yser_fld-own-17,yser_fld,own checks,,,,,,,"yser_fld-final-1: utilization 52.27% (44.02% by cells), top layer 34,401 nets, xprop 10 outputs, scan shift 15,744 flops in chains of 3,935 to 3,937 (seed 1455261410), modes-xprop pass; flat timing, clock sample, strict antenna and hand-off SDC not run (they read sign-off's exports)"

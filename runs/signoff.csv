@@ -1,17 +1,17 @@
 name,figure,value
 rake,bench_chip_cycles,96
-rake,cell_area_um2,1.0891e+06
+rake,cell_area_um2,1.12277e+06
 rake,core_area_um2,1.67045e+06
 rake,die_area_um2,1.6927e+06
 rake,excepted_endpoints,0
 rake,exceptions,3
-rake,hold_slack_ns,0.029589
+rake,hold_slack_ns,0.053917
 rake,period_ns,8.477
-rake,power_mw,132.958
-rake,setup_slack_ns,0.438055
-rake,synth_cells,39748
-rake,timed_endpoints,54927
-rake,wire_length_um,2.30375e+06
+rake,power_mw,134.076
+rake,setup_slack_ns,0.435671
+rake,synth_cells,42257
+rake,timed_endpoints,56097
+rake,wire_length_um,2.40757e+06
 yser_fld,bench_chip_cycles,96
 yser_fld,cell_area_um2,648009
 yser_fld,core_area_um2,6.90654e+06

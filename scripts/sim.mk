@@ -17,7 +17,7 @@ sim_scan = python3 scripts/scan_shift.py --simulator $(SIM_SIMULATOR) --jobs $(S
 sim_xprop = python3 scripts/xprop.py --netlist $(SIM_XPROP_NETLIST) --rake-netlist $(SIM_RAKE_NETLIST)
 
 # The test-mode run needs the scan chains, so it reads both final netlists. Its first load
-# and its checked shift each run past the longest chain (3,880 flops). The scan inputs change
+# and its checked shift each run past the longest chain (3,937 flops). The scan inputs change
 # every eighth cycle only, which cut the run from about 480 s to 290 s.
 SIM_MODES_LOAD ?= 4000
 SIM_MODES_SHIFT ?= 4000

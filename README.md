@@ -9,21 +9,36 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the routed top of the release 1.1 build (yser_fld-diodes-3): pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
+![the routed top of the release 1.1 build (yser_fld-diodes-3), before the fold: pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
 
 **Status: release 1.1 is the last release. Its design, constraints, flow and sign-off
 configurations are those of commit `8a653ff`, built and signed off once from an empty
-`build/` (`runs/release-1.1-build.rst`). The rake is signed off (`SIGNOFF PASS`); both chips
-end `SIGNOFF OPEN` with only the routing check's `tool:` row open, so neither chip is signed
-off.** Main also holds the decision-point ECO, the chip that is to ship in release 1.2
-(section Decision-point ECO), which has not yet been built as a release. The figures below
-are release 1.1's.
+`build/` (`runs/release-1.1-build.rst`); the first picture above and the table of the next section are its. The rake
+is signed off (`SIGNOFF PASS`); both chips of that release end `SIGNOFF OPEN` with only
+routing's `top_layer` item open on a `tool:` row, so neither chip is signed off.**
+
+Main holds the chip that is to ship as release 1.2: the RTL with the three-burst pilot
+filter and the fixed decision point folded in, and eight function defects mended (design
+review, F1 to F8). Its bench passes (section Function of the present RTL). It is laid out
+once (`runs/mended-build.rst`) but not signed off:
+
+- rake: every sign-off check passes but `mutants`, 80% of 30 against 85%, which stands in
+  `signoff/pending` with its survivors (rake-signoff-14); setup +0.436 ns, hold +0.054 ns;
+- top: placed and routed with global-route overflow 0 after the placement fix of
+  `runs/yser_fld-fold.rst` (yser_fld-final-1); utilization 52.27%, scan shift, top layer and
+  both four-state runs pass (yser_fld-own-17). One net, the reset bypass's NAND of
+  `test_mode` and `rst_n`, is over its slew limit (5.9 ns against 2.51) because it is
+  constant in both modes and no repair sees it; the timing ECO of `6d3bb0f` mends it, and the
+  layout is to be built again from that stage and then signed off. The top's sign-off has
+  not been run on this layout.
+
+![the routed top of the mended build (yser_fld-final-1): SRAM band in the south-west, rake north of it, pilot and deskew RAMs in the north-east](runs/mended-final.png)
 
 ## Release 1.1
 
 One `make -j4 signoff NUM_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` in a clean clone of
 `8a653ff` with an empty `build/`, not taken on after any fix: started 02:24 UTC on
-2026-12-27, ended 08:42 UTC (6 h 18 min). Every figure in this README comes from that build, and each names
+2026-12-27, ended 08:42 UTC (6 h 18 min). Every figure in this section and its table comes from that build, and each names
 its run (`runs/runs.csv`, `runs/release-1.1-build.rst`):
 
 - rake: `SIGNOFF PASS`, 27 passed (rake-signoff-12); `signoff run --release` passes, 28
@@ -91,8 +106,10 @@ Changes since release 1.0 (`doc/release.rst` gives them in full):
 | Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only the routing `tool:` row open; `--release` fails on that row alone on both chips, every other item passing | rake-signoff-12, rake-release-2, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-release-4, yser_fld_eco-release-3 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
-`tool:`: sign-off's routing check counts the top's bond pads, which are its ports and lie on
-TopMetal2, as nets above Metal5. `scripts/top_layer.py` (`make own-top-layer`) stands in for
+`tool:`, keyed to routing's `top_layer` item alone (`yser_fld:routing:top_layer`), so any
+other routing item fails the run: sign-off's routing check counts the top's bond pads, which
+are its ports and lie on TopMetal2, as nets above Metal5. Only that item was open in release
+1.1, whose runs showed the other five items passing. `scripts/top_layer.py` (`make own-top-layer`) stands in for
 that item: it reads every wire and via of the signal and clock nets, and passes (35,318 nets
 on the top, 36,331 on the changed chip).
 
@@ -113,10 +130,10 @@ three-burst weights applied to E alone. Its note, its build and its figures are 
 | `rtl/` | SystemVerilog, one module per file; `fld_pkg.sv` sets `FINGERS` |
 | `tb/` | the self-checking top-level testbench and its run list |
 | `model/` | the bit-true reference model and the test signal generator |
-| `tests/cases/` | scenarios and the vectors generated from them (`eco_*` for the ECO) |
-| `eco/` | the pilot-filter ECO: patches, cone copy and its layout steps |
+| `tests/cases/` | scenarios and the vectors that the model makes from them |
+| `eco/` | the two ECOs of release 1.1 and its successor, outside the build and CI (section Late changes) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library (`lib/`) and the setup, floorplan, clock and ECO files of each level |
+| `flow/` | the Tcl flow library (`lib/`) and the setup, floorplan, clock and timing-ECO files of each level |
 | `signoff/` | sign-off configurations; `*.limits.toml` are the specification's limits |
 | `scripts/` | the project's own checks and the CI driver |
 | `doc/` | specification, interface note, design review, integration notes |
@@ -134,121 +151,71 @@ Icarus Verilog, KLayout, Python 3 with numpy, and the sign-off command `signoff`
     make all                        # both levels to GDS, the rake's views from its routed layout
     make gds-yser_fld               # the top's seal ring and fill
     make final-yser_fld             # the top to its final database, through the timing-ECO stages eco, eco2 and eco3 and the diodes stage
-    make -j4 signoff SIGNOFF_JOBS=6 # the release: every layout, and the chip that ships with every
-                                    # sign-off step and own check, independent steps side by side;
-                                    # logs in build/signoff_steps; SIGNOFF_RECORD=1 renews runs/signoff.csv
-    make -j4 signoff-released       # the frozen and the pilot-filter chip's own sign-off runs and checks
+    make -j4 signoff SIGNOFF_JOBS=6 # the release: both layouts, every sign-off step and own check,
+                                    # independent steps side by side; logs in build/signoff_steps;
+                                    # SIGNOFF_RECORD=1 renews runs/signoff.csv
     make synth-rake place-rake      # the rake through global placement
-    make place-yser_fld             # the top with the rake as a block
-    make eco-sim                    # the pilot-filter ECO's bench on the patched RTL, model and testbench
-    make eco-gds                    # the ECO on the closed database: cones, routing, timing repair, seal and fill
-    make signoff-eco                # signoff on signoff/yser_fld_eco.toml and the own checks on the changed chip
-    make signoff-levels signoff-own # signoff on both levels; the own checks of the frozen chip
-    make handoff handoff-eco        # the hand-off views of the frozen and the changed chip under build/
-    make pad-list-eco PAD_LIST_RUN=...  # doc/pad_list.rst from the changed chip and its sign-off parasitics
-    make decision-sim decision-sim-bad  # the decision-point ECO's bench on its RTL, and the release 1.1 RTL on it
-    make decision-gds               # the decision-point ECO on the pilot-filter chip's closed database
-    make signoff-decision           # signoff on signoff/yser_fld_eco2.toml, its own checks and extra rules
-    make handoff-decision pad-list-decision PAD_LIST_RUN=...  # the decision-point chip's views and pad list
-    signoff run signoff/yser_fld_extra.toml --only drc   # the kit's extra rules on the top, with patience 8
-    python3 scripts/gen_design_json.py   # writes design.json and the three files in designs/
+    make dplace-yser_fld            # the top through detailed placement and its congestion probe
+    make bench bench-bad            # every bench run on the RTL; the defect runs on the RTL before their mends
+    make signoff-levels signoff-own # signoff on both levels; the own checks
+    make handoff handoff-sdc        # the hand-off views under build/handoff; its SDCs checked
+    make pad-list PAD_LIST_RUN=...  # doc/pad_list.rst from the final database and a sign-off run's parasitics
+    signoff run signoff/yser_fld_extra.toml --only drc   # the kit's extra rules on the top
+    python3 scripts/gen_design_json.py   # writes design.json and the files in designs/
     python3 model/gen_case.py tests/cases/workload   # regenerates a case's vectors
 
-`make signoff` builds the rake, the frozen chip, the pilot-filter chip and the
-decision-point chip, which ships. It judges the rake, the decision-point chip with its
-sign-off run, every own check, its bad inputs and the kit's extra rules, and the checks that
-belong to no chip. The frozen and the pilot-filter chips are judged by `make
-layouts-as-released`, which requires their final databases, DEF and netlists to equal those
-of release 1.1 (`runs/release-1.1-layouts.sha256`), so that release's sign-off stands for
-them. Their own sign-off runs, own checks and extra rules take about four and a half hours
-of the machine between them and are in `make signoff-released`, so that the release build
-fits in six hours.
+`make signoff` builds the rake and the top to sealed GDS and runs both levels' sign-off, every
+own check with its failing input, the whole bench and its defect runs (`make bench
+bench-bad`), the hand-off SDC check and the kit's extra rules. It ends with one line a step:
+the last `SIGNOFF` line of each sign-off run, and pass or FAIL for each own check. It exits 0
+only when every step passed and every sign-off run ended `SIGNOFF PASS`, or `SIGNOFF
+PARTIAL` for the run of the kit's extra DRC rules (`--only drc`). A chip that ends `SIGNOFF
+OPEN` makes the target fail, although every step still runs and keeps its log.
+`signoff-levels` and `signoff-own` judge their steps in the same way.
 
-`make signoff` ends with one line a step: the last `SIGNOFF` line of each sign-off run, and
-pass or FAIL for each own check. It exits 0 only when every step passed and every sign-off
-run ended `SIGNOFF PASS`, or `SIGNOFF PARTIAL` for the runs of the kit's extra DRC rules
-(`--only drc`, started as soon as the chip's GDS is written). A chip that ends `SIGNOFF OPEN`
-makes the target fail, although every step still runs and keeps its log.
-`signoff-released`, `signoff-levels`, `signoff-own`, `signoff-eco` and `signoff-decision`
-judge their steps in the same way.
+`build/` holds every result and is not part of the repository. `design.json` and the files
+in `designs/` are written by `scripts/gen_design_json.py`.
 
-`build/` holds every result and is not part of the repository. `design.json`,
-`designs/rake.json`, `designs/yser_fld_eco.json` and `designs/yser_fld_eco2.json` are
-written by `scripts/gen_design_json.py`.
+## Function of the present RTL
 
-## Pilot-filter ECO
+The bench (`tb/yser_fld_tb.sv`, with the cases of `tests/cases` made by the model) has 19
+runs, listed in `tb/runs.txt`. The sign-off bench takes 12 of them; `make bench` runs all
+19. Seven runs cover the defects of design review F1 to F7: `qcode`, `strobe,strobe_reset`,
+`lag`, `late_report`, `fctl`, `drc,quiet` and `frame,frame_gap`. `make bench-bad` builds the
+bench on the RTL before the mends (commit `c34d609`) and requires `qcode` to fail there, and,
+with only the Q code corrected in that copy, each other defect run to fail on its own kinds
+of mismatch and every other run to pass. F8, the hand-off SDCs, is checked by `make
+handoff-sdc` and its failing input `make handoff-sdc-bad`, which need a finished build.
+On the present RTL, `make bench` passes 19 of 19 runs. In clean-clone CI on `1b3acd2`,
+`signoff run --only lock,design,bench,mutants,coverage` passes all five checks (bench 17 of
+17 items) and `make bench-bad` passes. The sign-off bench's runs took 43 s there, over the 40
+s that `design.json` gives them, which sign-off notes as slowing gatesim and mutants; that CI
+took 61 minutes on a machine shared with layout runs, against the 20 minutes it aims at.
 
-The late change (specification, Three-burst pilot filter) lives in `eco/`: the RTL, model
-and testbench changes as patches that make applies to copies under `build/eco`, the
-generated cases in `tests/cases/eco_*`, and the steps on the closed database
-(`eco/layout.mk`). `make eco-changed` proves with Yosys that the patch changes only the
-estimator's weights, filter, squarer schedule, N, S and RAM port; `eco/cones.py` takes the
-patched synthesis's cones of those registers and reads a net of the closed database where
-its cone is equal, or where it reads the same registers and agrees on 8,192 and then 2^18
-random patterns; `eco/apply.tcl` puts the cones in, spreads them by a global placement of
-their own with every other cell locked, and legalises them. The changed chip has its own
-sign-off configuration, `signoff/yser_fld_eco.toml`, with the frozen limits and a `[frozen]`
-table whose placement item excepts the removed cells and those that the repair resized and
-moved (`eco/frozen_except.tcl`); `scripts/macro_frozen.tcl` also holds the pad ring's
-corners and fillers, which that item does not judge.
+Not covered by a bench run: the FCTL case whose commit becomes ready in the frame of its
+own start event (F5, run alone on a copy of the `fctl` case, where it fails before the mend
+and passes after), and a quiet input whose pilot sums stay within 0 to 15 (F6).
 
-With S and N on the three-burst filter the ECO adds 2,758 cells (171 fanout buffers) and
-removes 1,745 on the frozen chip's final database (yser_fld-pilot-15, release 1.1 build;
-`runs/yser_fld-pilot-eco.rst` for how it was brought there). Its functional constraints time
-the adder tree into the weight stores and into the squarer over two cycles
-(`eco/yser_fld_func.sdc`), since the operands hold from step 4 to step 9, which the patched
-RTL checks in every simulation. Its repair only resizes cells on the routed extraction.
+## Late changes
 
-`make handoff-eco` collects the changed chip's views under `build/handoff_eco/`: sealed,
-filled GDS, the final netlist, LEF, Liberty at slow, typical and fast, SPEF at each corner,
-SDC by mode (the functional one written out with the frozen constraints in place), the pad
-list, and the rake's views. `doc/pad_list.rst` comes from yser_fld_eco-signoff-10.
-
-## Decision-point ECO
-
-The second change (specification, Fixed decision point (ECO)) moves the MAC and DRC decision
-of each slot to chip 538 of the next even half slot, whatever DESKEW_LAG, which removes
-design review finding E6. It is made on the closed layout of the pilot-filter chip, as a
-second ECO, and lives in `eco/decision/`: an RTL patch to `combiner` that make applies after
-the pilot-filter patch (`make decision-rtl`), the model and testbench patches with the cases
-in `tests/cases/decision_*` (`make decision-sim`, `make decision-sim-bad`), and the steps on
-the closed database (`eco/decision/layout.mk`: `make decision-gds`). `make decision-changed`
-proves with Yosys that only the `decide` register's input changes. The cone copy uses
-`eco/cones.py` and `eco/apply.tcl` as the first ECO does, with its own names and only nets
-that the RTL names, since the first ECO's synthesis numbers its other nets differently from
-the closed layout.
-
-The layout holds no spare cells, so this is not a metal-only ECO: the 35 cells of the new
-cone are placed, a buffer goes on each of the cone's nets that runs more than 300 um
-(`eco/decision/repeaters.tcl`), and every layer is open to the router. The chip has its own sign-off
-configuration, `signoff/yser_fld_eco2.toml`, with the same limits, a `[frozen]` table that
-starts from the pilot-filter chip's final database and goals from its own cone. `make
-signoff-decision` runs its sign-off, own checks and extra rules.
-
-A trial of the ECO on a copy of the release 1.1 build (`runs/yser_fld-decision-eco.rst`)
-added 38 cells and rerouted 87 nets, moved no cell, and left setup at +0.171 ns, hold at
-+0.052 ns and the sample clock's insertion at 3.023 to 3.497 ns. Its sign-off run,
-yser_fld_eco2-signoff-3, passed 30 checks and failed only the record item, which has no row
-for the new configuration until a release build writes it, with routing open on the same
-`tool:` row as the other chips. Every own check passed on it. The release build of 1.2 has
-not been run.
-
-The release 1.1 RTL of the pilot-filter chip fails the runs `far` (E6's case, DESKEW_LAG
-200 with the sole finger of sector 0 at D = 10) and `lag_max` on DRC and cover alone, and
-passes `lag_zero`, where both decision points coincide, and `rejoin` (E5's case), where no
-finger reports before either point.
+Release 1.1 made two changes after its layout as ECOs on the closed database: the
+three-burst pilot filter, and the fixed decision point of release 1.2's first form. Both are
+now part of the RTL, so the chip is laid out from the RTL as one design. Their patches, cone
+copy and layout steps stay in `eco/` and `eco/decision/`, with the configurations
+`signoff/yser_fld_eco*.toml`, outside the build and CI. They run at commit `f17a58c`, the last
+commit before the fold (`runs/yser_fld-pilot-eco.rst`, `runs/yser_fld-decision-eco.rst`).
 
 ## Test-mode checks
 
 Two checks cover what the interface note's Test mode section states and the two-state bench
-cannot show. Both run on each chip and are steps of `make signoff`.
+cannot show. Both are steps of `make signoff`.
 
 - Four-state test mode (`make own-modes-xprop`). Icarus runs the top's final netlist with the
   rake's, four-state, with the kit's cell and SRAM models, the SRAMs starting from random
   content. The chains are first loaded with zeros, standing in for the tester's first shift,
   since the symbol FIFO's 272 store bits have no reset. The chip then takes 2 us of framed
   sample bytes in func mode and goes through test mode: 8 capture cycles, a 4,000-cycle
-  shift of random scan data (the longest chain has 3,880 flops), 8 more capture cycles,
+  shift of random scan data (the longest chain has 3,937 flops), 8 more capture cycles,
   the return to func mode and a 200 ns reset. No control output may be X or Z from the first
   reset on, nor a scan output in any shift cycle. The failing input (`make
   own-modes-xprop-bad`) drives `fb_rpc` in test mode from a flop with no reset and no scan
@@ -269,6 +236,6 @@ cannot show. Both run on each chip and are steps of `make signoff`.
 
 It runs the testbench through `signoff` (lock, design, bench, mutants, coverage), the
 time-base testbench and its failing input, the reset-bypass testbench and its failing input,
-the patch checks and bench of both changed chips, the
-rake through global placement with its constraint gate, `signoff run --early` on both
-levels, and the floorplan check, and ends with a line of passed and failed steps.
+the defect runs on the RTL before their mends (`make bench-bad`), the rake through global
+placement with its constraint gate, `signoff run --early` on both levels, and the floorplan
+check, and ends with a line of passed and failed steps.
