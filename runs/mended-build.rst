@@ -66,6 +66,15 @@ in ``signoff/pending`` with its figure. The run renewed the rake's rows of
 ``runs/signoff.csv``. The rake's scan shift (11,147 flops in four chains) and its strict
 antenna check pass.
 
+The rake's six hand-off SDCs (``func`` and ``shift`` at each corner), written out by
+``write_sdc`` from the final layout with rake-signoff-14's parasitics, give every port path
+the project SDC's slack to 1 ps (590 in func, 588 in shift) and load in plain ``sta`` with
+the same paths::
+
+   PASS rake_func_slow: 590 port checks equal within 0.001 ns
+   PASS rake_func_slow-sta: 590 port paths on 590 port checks, as expected
+   PASS rake_shift_fast: 588 port checks equal within 0.001 ns
+
 Top
 ---
 
@@ -97,8 +106,34 @@ defect runs on the old RTL, the time-base and reset-bypass benches with their fa
 and the strict antenna deck's failing input passed in the same build folder (``make bench
 bench-bad``, 19 of 19 runs).
 
-Not run: the top's sign-off, and the checks that read its exports (flat timing, the sample
-clock, the hand-off SDCs, the own checks' failing inputs on the timing reports) and the
-strict antenna check of the top's GDS. The layout has the slew miss above, and the copy that
-mends it had not reached its final database when the session ended, so the next build
-starts from its timing ECO.
+A partial sign-off run of the top (yser_fld-signoff-17, ``--only`` all checks but the bench,
+coverage, mutants, gatesim, rtl, drc and record, at ``-j 10``, from 05:08) reads the layout
+as sign-off does::
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   15 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 14 pins over; worst _29244_/B1 5.819 ns (at most 2.507)
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/typ_1p20V_25C: 191.23 ps (at most 150), u_smp_buf.select_e1[5]$_DFF_PN0_/CLK; 1 of 4641 pins over
+
+Setup +0.195 ns at slow (``u_smp_buf.u_bank0`` read into its capture flop), hold +0.070 ns
+at fast in func (``spi_mosi`` into the shift register) and +0.092 ns in shift. Placement,
+grid, macros, crossings, equivalence, antenna, parasitics, corners, constraints, SDC,
+exceptions and power pass. The electrical miss is the reset bypass's net above, in both
+modes. The clock miss is new: one capture-branch register of bank 5, behind the delay cells
+that the timing ECO put ahead of that bank's capture gate, reads 191 ps of clock slew at the
+typical corner against 150 ps. It was not diagnosed further. IR drop passes, 1.77% on VDD and 1.50% on VSS, with the
+rake's 134.1 mW. LVS, routing and levels had not ended at 05:38, when this record was
+written, and the run was stopped with the session.
+
+A copy of the build restarted from the timing ECO with ``6d3bb0f``. Its first pass freed
+``test_mode`` for ``repair_design``, which found 45 slew violations and inserted 118 buffers
+in 66 nets (more than the 14 in 4 nets of the trial on the eco3 database, since the repair
+now reads the extracted loads of every test-mode net); after it, only the pad pins were over
+a slew limit. The session ended before that copy reached its final database, so the next
+build starts from its timing ECO.
+
+Not run: the top's bench, coverage, mutants, gatesim, rtl equivalence and DRC in sign-off,
+the checks that read sign-off's exports of a full run (flat timing, the sample clock, the
+top's hand-off SDCs, the own checks' failing inputs on the timing reports) and the strict
+antenna check of the top's GDS.

@@ -29,8 +29,10 @@ once (`runs/mended-build.rst`) but not signed off:
   both four-state runs pass (yser_fld-own-17). One net, the reset bypass's NAND of
   `test_mode` and `rst_n`, is over its slew limit (5.9 ns against 2.51) because it is
   constant in both modes and no repair sees it; the timing ECO of `6d3bb0f` mends it, and the
-  layout is to be built again from that stage and then signed off. The top's sign-off has
-  not been run on this layout.
+  layout is to be built again from that stage and then signed off. A partial sign-off run
+  (yser_fld-signoff-17, without bench, coverage, mutants, gatesim, rtl, drc and record)
+  passes slack (setup +0.195 ns, hold +0.070 ns) and fails electrical on that net and clocks
+  on one capture-branch clock pin of bank 5 at the typical corner (191 ps against 150).
 
 ![the routed top of the mended build (yser_fld-final-1): SRAM band in the south-west, rake north of it, pilot and deskew RAMs in the north-east](runs/mended-final.png)
 
