@@ -136,18 +136,56 @@ foreach entry $::macro_clock_pins {
 # cell ahead of an early leaf's driver brings it up to the band below the target, in a
 # few passes with the timing updated between them.
 # Registers that hang on a net of the tree's inner levels move to a leaf buffer of their
-# own, which can then be balanced like the others.
-proc split_mixed_nets {root_net gates label} {
+# own, which can then be balanced like the others. A register of an ungated inner net first
+# joins the nearest ungated leaf within reach that has room below the fanout limit: a lone
+# register in the full channel between two SRAM rows got a buffer that legalising put
+# 540 um away, and its clock pin read 191 ps of slew at typical against 150
+# (u_smp_buf.select_e1[5], yser_fld-signoff-17), where a leaf buffer stood 70 um from it.
+proc split_mixed_nets {root_net gates label reach} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set ungated [dict create]
+  set hosts {}
+  foreach net [tree_nets $root_net 0] {
+    dict set ungated [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [pure_leaf $net]
+        && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      lappend hosts [list $net [center [$driver getInst]]]
+    }
+  }
   set split 0
+  set joined 0
   foreach net [tree_nets $root_net $gates] {
     if {[pure_leaf $net]} {
       continue
     }
-    set registers [lmap iterm [$net getITerms] {
-      expr {[is_register_clock $iterm] ? $iterm : [continue]}
-    }]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![is_register_clock $iterm]} {
+        continue
+      }
+      set best ""
+      if {[dict exists $ungated [$net getName]]} {
+        lassign [center [$iterm getInst]] x y
+        set best_distance $reach
+        foreach host $hosts {
+          lassign $host host_net host_center
+          set distance [expr {abs([lindex $host_center 0] - $x) + abs([lindex $host_center 1] - $y)}]
+          if {$distance < $best_distance && [llength [$host_net getITerms]] < 9} {
+            set best $host_net
+            set best_distance $distance
+          }
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr joined
+      } else {
+        lappend registers $iterm
+      }
+    }
     if {[llength $registers] == 0} {
       continue
     }
@@ -169,10 +207,34 @@ proc split_mixed_nets {root_net gates label} {
     $buffer setPlacementStatus PLACED
     incr split
   }
-  if {$split > 0} {
+  if {$split + $joined > 0} {
     estimate_parasitics -placement
   }
-  utl::info FLW 941 "$label: $split inner nets gave their registers a leaf buffer."
+  utl::info FLW 941 "$label: $joined registers of inner nets joined a leaf near them; $split inner nets gave the rest a leaf buffer."
+}
+
+# After legalising, the farthest register of each leaf buffer that split_mixed_nets made.
+proc report_split_reach {} {
+  set block [ord::get_db_block]
+  set worst 0
+  set worst_name ""
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*_split_* [$inst getName]]} {
+      continue
+    }
+    lassign [center $inst] x y
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[is_register_clock $iterm]} {
+        lassign [center [$iterm getInst]] register_x register_y
+        set distance [expr {(abs($register_x - $x) + abs($register_y - $y)) / double([$block getDbUnitsPerMicron])}]
+        if {$distance > $worst} {
+          set worst $distance
+          set worst_name [$inst getName]
+        }
+      }
+    }
+  }
+  utl::info FLW 996 [format "Split leaf buffers: farthest register %.1f um from its buffer (%s)." $worst $worst_name]
 }
 
 proc balance_leaves {root_net gates target band label} {
@@ -280,7 +342,8 @@ proc rehang_late_leaves {root_net target band reach label} {
 
 # The core tree and the capture branches meet the registers' median; the sample tree
 # meets its own latest leaf.
-split_mixed_nets $core_root 1 core
+set leaf_reach [expr {round(100 * [$block getDbUnitsPerMicron])}]
+split_mixed_nets $core_root 1 core $leaf_reach
 set core_target [median [lmap leaf [leaf_arrivals [tree_nets $core_root 1]] {lindex $leaf 1}]]
 balance_leaves $core_root 1 $core_target 0.10 core
 rehang_late_leaves $core_root $core_target 0.50 [expr {round(200 * [$block getDbUnitsPerMicron])}] core
@@ -291,7 +354,7 @@ if {$sample_root eq "NULL"} {
 }
 source $::env(YSER_FLD_DIR)/sample_tree.tcl
 balance_sample_islands
-split_mixed_nets $sample_root 0 sample
+split_mixed_nets $sample_root 0 sample $leaf_reach
 set sample_arrivals [lmap leaf [leaf_arrivals [tree_nets $sample_root 0]] {lindex $leaf 1}]
 balance_leaves $sample_root 0 [tcl::mathfunc::max {*}$sample_arrivals] 0.25 sample
 
@@ -393,6 +456,7 @@ feed_test_clock u_spi_sck_mux.u_cell clk_spi $core_mean $core_root spi
 
 global_connect
 detailed_placement
+report_split_reach
 estimate_parasitics -placement
 foreach net {clk_smp_west clk_smp_east clk_smp_south_east clk_spi} {
   utl::info FLW 956 [format "%s: registers at %.3f ns in test mode, core registers' mean %.3f." \
