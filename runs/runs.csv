@@ -151,3 +151,4 @@ rake-signoff-14,rake,sign-off,0.436,,0.054,,0,1122770,"rake-final-6 at -j 6 with
 yser_fld-final-1,yser_fld,final,0.193,0.000,0.070,0,0,,"mended build (2358887 on rake-final-6), 03:00 to 04:50: probe 0, global route 0 after repair, detailed route 21 min, 108 buffers at the rake's outputs, three timing-ECO passes (flow extraction: setup -0.306/hold -0.072 before the first, +0.193/+0.070 before the second and third), diodes at 108 rake pins and 66 gate pins; one net over its slew limit left (reset bypass NAND, 5.9 ns against 2.51), which no pass repairs; sign-off not run"
 yser_fld-own-17,yser_fld,own checks,,,,,,,"yser_fld-final-1: utilization 52.27% (44.02% by cells), top layer 34,401 nets, xprop 10 outputs, scan shift 15,744 flops in chains of 3,935 to 3,937 (seed 1455261410), modes-xprop pass; flat timing, clock sample, strict antenna and hand-off SDC not run (they read sign-off's exports)"
 yser_fld-signoff-17,yser_fld,sign-off,0.195,,0.070,,,,"partial run on yser_fld-final-1 (--only all but bench, coverage, mutants, gatesim, rtl, drc, record; -j 10): slack 36 of 36 (setup +0.195 slow, hold +0.070 func fast, +0.092 shift); electrical fails on the reset bypass net (5.819 ns against 2.507, both modes); clocks fails on u_smp_buf.select_e1[5] CLK at typical (191 ps against 150); IR 1.77% VDD, 1.50% VSS; placement, grid, macros, crossings, equiv, antenna, parasitics, corners, constrained, sdc, exceptions, power pass; lvs, routing and levels not ended when the session stopped"
+rake-mutants-1,rake,sign-off,,,,,,,"--only mutants on the RTL with the extended assign and fctl cases (finger 5 tracking down one chip while a word is unread, finger 1's commit at half slot 4, finger 2's commit five chips before a start event): all 93.3% (28 of 30, at least 85), control 90% (18 of 20); caught now: finger 5's return_first and Walsh half-slot bit at a flush, finger 2's commit age, finger 1's next_number; left: term_i and the Walsh queue without reset, start_first and start_phase, none of which a legal input exposes; 13 min at -j 4"

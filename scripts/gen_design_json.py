@@ -63,6 +63,12 @@ def main():
     runs_file = ROOT / "tb" / "runs.txt"
     runs = [line.strip() for line in runs_file.read_text().splitlines()
             if line.strip() and not line.startswith("#")]
+    # Every rake run is a run of make bench too, sign-off or bench alone.
+    bench_runs = [line.strip().removeprefix("#") for line in runs_file.read_text().splitlines()
+                  if line.startswith(("+", "#+"))]
+    missing = [run for run in RAKE_RUNS if run not in bench_runs]
+    if missing or len(RAKE_RUNS) > 12:
+        sys.exit(f"RAKE_RUNS: {len(RAKE_RUNS)} runs, not in tb/runs.txt: {missing}")
     reset = {"port": "rst_n", "active": "low", "sync": False}
     chip = {
         "top": CHIP_TOP,

@@ -1562,6 +1562,7 @@ module yser_fld_tb;
     real sampled;
     real last_edge;
     real check_at;
+    int check_chip;
     chip = (int'(move_mem[index][62:48]) + int'(move_mem[index][46:32])) / 2;
     last_edge = chip_zero_time + (real'(chip) + 0.45) * chip_ns();
     wait (!spi_busy);
@@ -1574,15 +1575,18 @@ module yser_fld_tb;
     spi_write(move_mem[index][22:16], move_mem[index][15:0]);
     note($sformatf("write of %04h to %02h placed in chip %0d", move_mem[index][15:0], move_mem[index][22:16], chip));
 
-    // the chip times must still hold after the write
+    // the chip times must still hold after the write, read in the middle of a chip
+    check_chip = chip;
     check_at = chip_zero_time + (real'(chip) + 0.5) * chip_ns();
-    while (check_at < spi_free_at + 20.0 * spi_half_ns)
+    while (check_at < spi_free_at + 20.0 * spi_half_ns) begin
       check_at += chip_ns();
+      check_chip++;
+    end
     read_systime_at(check_at, value, sampled);
     check_count++;
-    if (value != int'((check_at - chip_zero_time) / chip_ns()))
+    if (value != check_chip)
       fail($sformatf("bench error: SYSTIME %0d at %0.3f us, %0d by the measured chip times", value, sampled / 1000.0,
-                     int'((check_at - chip_zero_time) / chip_ns())));
+                     check_chip));
   endtask
 
   task automatic make_moves();
