@@ -188,6 +188,11 @@ bench on the RTL before the mends (commit `c34d609`) and requires `qcode` to fai
 with only the Q code corrected in that copy, each other defect run to fail on its own kinds
 of mismatch and every other run to pass. F8, the hand-off SDCs, is checked by `make
 handoff-sdc` and its failing input `make handoff-sdc-bad`, which need a finished build.
+The rake's sign-off bench runs `workload`, `resets`, `reassign`, `assign` and `fctl`; the
+`assign` and `fctl` cases also move, track and commit fingers 1, 2 and 5 at the edges of
+the commit and start-event rules, and sign-off's mutant draw of the rake catches 28 of 30
+(rake-mutants-1). The two left, `term_i` of `despread` and the Walsh queue without a reset,
+are read only after a reset has written them, so no input shows them.
 On the present RTL, `make bench` passes 19 of 19 runs. In clean-clone CI on `1b3acd2`,
 `signoff run --only lock,design,bench,mutants,coverage` passes all five checks (bench 17 of
 17 items) and `make bench-bad` passes. The sign-off bench's runs took 43 s there, over the 40
@@ -240,4 +245,6 @@ It runs the testbench through `signoff` (lock, design, bench, mutants, coverage)
 time-base testbench and its failing input, the reset-bypass testbench and its failing input,
 the defect runs on the RTL before their mends (`make bench-bad`), the rake through global
 placement with its constraint gate, `signoff run --early` on both levels, and the floorplan
-check, and ends with a line of passed and failed steps.
+check, and ends with a line of passed and failed steps. Three groups run side by side (the
+top's function, the small checks, the flow), with `THREADS` (default: every core) shared
+among them; a step that never reports counts as failed.
