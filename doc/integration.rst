@@ -302,21 +302,19 @@ the final database, and to load in a plain STA session on the sign-off netlist.
 
 ``make pad-list PAD_LIST_RUN=<run>`` writes the pad list again from the chip's final
 database, the named sign-off run's parasitics and the constraints of both modes. The
-committed list comes from yser_fld_eco-signoff-10, the changed chip's sign-off in the
-release 1.1 build.
+committed list still comes from yser_fld_eco-signoff-10, the changed chip's sign-off in the
+release 1.1 build; it has not been written again from the mended build.
 
 Open items
 ----------
 
-The chip has not yet been laid out from its present RTL, so it has no sign-off run. The
-release 1.1 build laid out two earlier forms of it, one with a two-burst pilot filter and
-one with the three-burst filter, both deciding on the reference path. Neither is signed
-off. Each form's sign-off ended with one item open, routing's ``top_layer`` item, which is a
-``tool:`` row for the bond pads that are the ports. Only that item is open, and the
-pending row names it alone (``yser_fld:routing:top_layer``), so any other routing item fails. The project's own check of the top
-layer stands in for it and passed (yser_fld-signoff-16, yser_fld_eco-signoff-10).
-``signoff run --release``, which takes no pending row, failed on that row alone on both
-(yser_fld-release-4, yser_fld_eco-release-3). Setup, hold, port budgets, clocks, IR drop,
-DRC, LVS and the project's own checks passed. The release note and the README give each
-figure and the run that measured it, and the pad list states the run whose layout and
-parasitics its slacks come from.
+The chip is laid out from its present RTL once (yser_fld-final-2) and is not signed off.
+Its sign-off (yser_fld-signoff-19) ends with one item open, routing's ``top_layer`` item,
+which is a ``tool:`` row for the bond pads that are the ports. The pending row names that
+item alone (``yser_fld:routing:top_layer``), so any other routing item fails, and the other
+five pass. The project's own check of the top layer stands in for it and passes
+(yser_fld-own-18). Setup, hold, port budgets, clocks, IR drop, DRC, LVS and the project's
+own checks pass. The rake is signed off (rake-signoff-15). ``signoff run --release``, which
+takes no pending row, has not run on this layout. The README gives each figure and the run
+that measured it, and the pad list states the run whose layout and parasitics its slacks
+come from.

@@ -61,8 +61,9 @@ rake-signoff-14 (72 minutes)::
 The longer bench caught the two survivors in the next-start copy. Six survive: finger 5's
 ``return_first``, finger 2's commit age, finger 1's ``next_number``, finger 5's Walsh
 half-slot bit at a flush, and ``term_i`` and ``queue``, which have no reset. Each sits in
-one finger, and no run moves or restarts that finger where it would show. The item stands
-in ``signoff/pending`` with its figure. The run renewed the rake's rows of
+one finger, and no run moves or restarts that finger where it would show. The item stood
+in ``signoff/pending`` with its figure until the longer ``assign`` and ``fctl`` cases of
+rake-signoff-15 (below). The run renewed the rake's rows of
 ``runs/signoff.csv``. The rake's scan shift (11,147 flops in four chains) and its strict
 antenna check pass.
 
@@ -120,9 +121,9 @@ Setup +0.195 ns at slow (``u_smp_buf.u_bank0`` read into its capture flop), hold
 at fast in func (``spi_mosi`` into the shift register) and +0.092 ns in shift. Placement,
 grid, macros, crossings, equivalence, antenna, parasitics, corners, constraints, SDC,
 exceptions and power pass. The electrical miss is the reset bypass's net above, in both
-modes. The clock miss is new: one capture-branch register of bank 5, behind the delay cells
-that the timing ECO put ahead of that bank's capture gate, reads 191 ps of clock slew at the
-typical corner against 150 ps. It was not diagnosed further. IR drop passes, 1.77% on VDD and 1.50% on VSS, with the
+modes. The clock miss is new: one register of bank 5's select logic reads 191 ps of clock slew at
+the typical corner against 150 ps. The cause was a split leaf buffer 540 um from it, not the
+capture gates' delay cells (``runs/yser_fld-clock-leaf.rst``). IR drop passes, 1.77% on VDD and 1.50% on VSS, with the
 rake's 134.1 mW. LVS, routing and levels had not ended at 05:38, when this record was
 written, and the run was stopped with the session.
 
@@ -137,3 +138,60 @@ Not run: the top's bench, coverage, mutants, gatesim, rtl equivalence and DRC in
 the checks that read sign-off's exports of a full run (flat timing, the sample clock, the
 top's hand-off SDCs, the own checks' failing inputs on the timing reports) and the strict
 antenna check of the top's GDS.
+
+Second top layout and the sign-off of both levels
+-------------------------------------------------
+
+The next session built the top again in the same build folder from its clock tree on
+(``9b7989b``: the leaf fix of ``runs/yser_fld-clock-leaf.rst``, with the timing ECO of
+``6d3bb0f``), 06:38 to 07:59 at 8 threads (yser_fld-final-2). Synthesis, floorplan and
+placement stood from yser_fld-final-1, since their inputs had not changed. Global route 0
+after repair, detailed route 0 violations in 17 minutes. The first timing-ECO pass buffered
+66 nets (123 buffers) with ``test_mode`` free, the reset bypass's among them, and the passes
+read setup and hold on the flow's extraction of -0.210/-0.063, +0.193/+0.070 and
++0.199/+0.070 ns before each. Only pad pins were left over a slew limit.
+
+The rake's bench of ``025e07a`` extends the ``assign`` and ``fctl`` cases, and sign-off's
+mutant draw then caught 28 of 30 (rake-mutants-1). The rake signed off on its unchanged
+layout (rake-signoff-15, 87 minutes at ``-j 4``)::
+
+   SIGNOFF PASS rake: 27 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults, record
+   figures: synth_cells=42257 cell_area_um2=1.1228e+06 power_mw=134.08 setup_slack_ns=0.43567 hold_slack_ns=0.053917
+
+The top's first full run (yser_fld-signoff-18, 80 minutes at ``-j 6``) started beside it
+and read the rake's previous run::
+
+   FAIL  levels       0 of 1 items passed
+         fail rake: build/signoff/rake/report.json says FAIL
+   OPEN  routing      5 of 6 items passed
+         fail top_layer: 36 nets above Metal5: clk_core on TopMetal2 at 1610.000 3202.000 um, ... [open: tool: ...]
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       13 of 13 items passed
+   SIGNOFF FAIL yser_fld (not signed off): 28 passed; failed: levels; open: routing
+
+Every other check passed: setup +0.201 ns at slow (bank 5's read into its capture flop),
+hold +0.070 ns in func and +0.098 ns in shift at fast, worst clock pin 64.94 ps at typical,
+IR 1.76% on VDD and 1.50% on VSS, mutants 90.0% and 85.0%, gatesim 24 of 24, drc 3 of 3, lvs
+27 of 27. Routing's five other items pass under the row keyed ``yser_fld:routing:top_layer``.
+The bench's twelve runs took 49 s, over the 40 s that sign-off advises.
+
+The top's sign-off ran again once the rake's run had passed (yser_fld-signoff-19, below).
+
+Own checks on this layout (yser_fld-own-18), each run as its make target on the build::
+
+   PASS utilization 6_final.odb: 52.22% of the core (limit 53.00%); 43.97% with partitions by their cells
+   PASS top_layer: none of 34251 routed signal and clock nets (1550550 wire and via shapes) has wiring above Metal5
+   PASS scan_shift yser_fld: 4 chains, 15744 flops, seed 68780340
+   PASS flat yser_fld_func slow_1p08V_125C: setup WNS 0.201 TNS 0.000, hold WNS 0.282 TNS 0.000, rake edge setup 0.529, rake edge hold 0.598 (ns)
+   PASS flat yser_fld_func fast_1p32V_m40C: setup WNS 2.762 TNS 0.000, hold WNS 0.070 TNS 0.000, rake edge setup 3.687, rake edge hold 0.116 (ns)
+   PASS clk_sample slow_1p08V_125C: 452 sinks, insertion 2.580 to 3.162 ns, skew 0.581 ns (limits 3.500 and 0.600 ns)
+   PASS antenna_strict yser_fld: 0 violations above the allowance of 1 x limit (0 report items), 0 within it (0 report items), no ratio at or above a limit of the deck
+
+The rake's scan shift, xprop, modes-xprop, the time-base and reset-bypass benches and the
+rake's strict antenna check pass, and every failing input fails (``own-checks-bad``,
+``own-sim-bad``, ``antenna-strict-bad``, ``own-modes-xprop-bad``, ``own-time-base-bad``,
+``own-reset-bypass-bad``). The sample clock's skew at slow, 0.581 ns against 0.6, keeps 19 ps.
+The hand-off SDCs pass ``make handoff-sdc`` (the rake's six and the top's two files, port
+slacks equal to 1 ps and the same paths in plain ``sta``), and ``make handoff-sdc-bad``
+fails both bad inputs. The kit's extra rules pass on the sealed GDS (yser_fld-extra-6, drc 3
+of 3).

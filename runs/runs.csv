@@ -152,3 +152,10 @@ yser_fld-final-1,yser_fld,final,0.193,0.000,0.070,0,0,,"mended build (2358887 on
 yser_fld-own-17,yser_fld,own checks,,,,,,,"yser_fld-final-1: utilization 52.27% (44.02% by cells), top layer 34,401 nets, xprop 10 outputs, scan shift 15,744 flops in chains of 3,935 to 3,937 (seed 1455261410), modes-xprop pass; flat timing, clock sample, strict antenna and hand-off SDC not run (they read sign-off's exports)"
 yser_fld-signoff-17,yser_fld,sign-off,0.195,,0.070,,,,"partial run on yser_fld-final-1 (--only all but bench, coverage, mutants, gatesim, rtl, drc, record; -j 10): slack 36 of 36 (setup +0.195 slow, hold +0.070 func fast, +0.092 shift); electrical fails on the reset bypass net (5.819 ns against 2.507, both modes); clocks fails on u_smp_buf.select_e1[5] CLK at typical (191 ps against 150); IR 1.77% VDD, 1.50% VSS; placement, grid, macros, crossings, equiv, antenna, parasitics, corners, constrained, sdc, exceptions, power pass; lvs, routing and levels not ended when the session stopped"
 rake-mutants-1,rake,sign-off,,,,,,,"--only mutants on the RTL with the extended assign and fctl cases (finger 5 tracking down one chip while a word is unread, finger 1's commit at half slot 4, finger 2's commit five chips before a start event): all 93.3% (28 of 30, at least 85), control 90% (18 of 20); caught now: finger 5's return_first and Walsh half-slot bit at a flush, finger 2's commit age, finger 1's next_number; left: term_i and the Walsh queue without reset, start_first and start_phase, none of which a legal input exposes; 13 min at -j 4"
+yser_fld-final-2,yser_fld,final,0.199,0.000,0.070,0,0,,"mended build from the clock tree on with the leaf fix (9b7989b) and the timing ECO's free test_mode (6d3bb0f), on yser_fld-final-1's placement and rake-final-6, 06:38 to 07:59 at 8 threads: 422 registers join a nearby leaf, 72 split buffers, farthest register 92.5 um from its split buffer; global route 0 after repair, detailed route 0 violations in 17 min; 108 buffers at the rake's outputs; timing-ECO passes on the flow's extraction: setup -0.210/hold -0.063 before the first (123 buffers in 66 nets by repair_design), +0.193/+0.070 before the second, +0.199/+0.070 before the third; only pad pins over a slew limit; diodes at 108 rake pins and 67 gate pins"
+yser_fld-signoff-18,yser_fld,sign-off,0.201,,0.070,,0,613171,"yser_fld-final-2 at -j 6, --record, 80 min: SIGNOFF FAIL, 28 passed; failed only levels (it read the rake's run of rake-signoff-14, which failed mutants); routing open on top_layer alone under yser_fld:routing:top_layer, the other 5 items pass; electrical 19 of 19 and clocks 13 of 13 (worst clock pin 64.94 ps at typical); hold +0.098 in shift; IR 1.76% VDD, 1.50% VSS; mutants 90.0% and 85.0%; gatesim 24 of 24; drc 3 of 3, lvs 27 of 27; bench runs 49 s; 180.9 mW"
+rake-signoff-15,rake,sign-off,0.436,,0.054,,0,1122770,"rake-final-6 with the bench of 025e07a at -j 4, --record, 87 min beside the top's sign-off: SIGNOFF PASS, 27 passed; mutants 93.3% (28 of 30) and 90% (18 of 20); record unchanged"
+yser_fld-extra-6,yser_fld,sign-off,,,,,0,,"kit's extra DRC rules on yser_fld-final-2's sealed GDS (--only drc, -j 3): drc 3 of 3, SIGNOFF PARTIAL; 81 min"
+yser_fld-own-18,yser_fld,own checks,,,,,,,"yser_fld-final-2: utilization 52.22% (43.97% by cells), top layer 34,251 nets, scan shift 15,744 flops in chains of 3,935 to 3,937 (seed 68780340), rake 11,147 (seed 1428199185), xprop and modes-xprop, time base, reset bypass, strict antenna on both levels (0 findings; the top's at ANTENNA_JOBS=3 in 40 min), flat timing +0.201 setup, +0.070 hold func, +0.085 shift, rake edge +0.529/+0.116, sample clock insertion 2.580 to 3.162 ns and skew 0.581 ns at slow; every failing input fails; hand-off SDCs: rake's six and the top's two pass to 1 ps and load in sta, the bad inputs fail"
+ci-1,ci,landing checks,,,,,,,"clean clone of 025e07a with the grouped scripts/ci.sh, THREADS=8, beside sign-off runs: 9 of 9 steps in 2,222 s (top-function 2,221 s, bench-bad 1,453 s, rake-function 393 s, flow group 481 s)"
+yser_fld-signoff-19,yser_fld,sign-off,0.201,,0.070,,0,613171,"yser_fld-final-2 again at -j 8, --record, after rake-signoff-15 passed, 66 min: SIGNOFF OPEN, 29 passed; open only routing's top_layer under yser_fld:routing:top_layer (5 of 6 items pass); levels passes; every other figure as yser_fld-signoff-18"

@@ -9,121 +9,76 @@ MAC channel gives RPC and DRCLock for up to six sectors, and a DRC is chosen onc
 core runs at 117.9648 MHz (96 cycles a chip), the sample bus and the output ports at
 39.3216 MHz, inside a 56-pad ring. The rake is a hardened partition.
 
-![the routed top of the release 1.1 build (yser_fld-diodes-3), before the fold: pad ring, SRAM band of eight banks in two columns in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/yser_fld-final.png)
+![the routed top of the mended build (yser_fld-final-2): pad ring, SRAM band of eight banks in the south-west, rake block north of it, pilot and deskew RAMs in the north-east; Metal2 to Metal5 and the top metals](runs/mended-final.png)
 
-**Status: release 1.1 is the last release. Its design, constraints, flow and sign-off
-configurations are those of commit `8a653ff`, built and signed off once from an empty
-`build/` (`runs/release-1.1-build.rst`); the first picture above and the table of the next section are its. The rake
-is signed off (`SIGNOFF PASS`); both chips of that release end `SIGNOFF OPEN` with only
-routing's `top_layer` item open on a `tool:` row, so neither chip is signed off.**
+**Status: main holds the chip that is to ship as release 1.2. It is laid out once, and every
+sign-off step has run on that layout, though not yet as one `make signoff` from an empty
+`build/`. The rake is signed off; the top ends `SIGNOFF OPEN` with only routing's
+`top_layer` item open on a `tool:` row, so the chip is not signed off. Release 1.1 (commit
+`8a653ff`, `doc/release.rst`) is the last release.**
 
-Main holds the chip that is to ship as release 1.2: the RTL with the three-burst pilot
-filter and the fixed decision point folded in, and eight function defects mended (design
-review, F1 to F8). Its bench passes (section Function of the present RTL). It is laid out
-once (`runs/mended-build.rst`) but not signed off:
+The RTL has the three-burst pilot filter and the fixed decision point folded in, and eight
+function defects mended (design review, F1 to F8). It is laid out as one design
+(`runs/mended-build.rst`): the rake of rake-final-6 and the top of yser_fld-final-2, whose
+clock tree carries the leaf fix of `runs/yser_fld-clock-leaf.rst`. On that build:
 
-- rake: every sign-off check passes but `mutants`, 80% of 30 against 85%, which stands in
-  `signoff/pending` with its survivors (rake-signoff-14); setup +0.436 ns, hold +0.054 ns;
-- top: placed and routed with global-route overflow 0 after the placement fix of
-  `runs/yser_fld-fold.rst` (yser_fld-final-1); utilization 52.27%, scan shift, top layer and
-  both four-state runs pass (yser_fld-own-17). One net, the reset bypass's NAND of
-  `test_mode` and `rst_n`, is over its slew limit (5.9 ns against 2.51) because it is
-  constant in both modes and no repair sees it; the timing ECO of `6d3bb0f` mends it, and the
-  layout is to be built again from that stage and then signed off. A partial sign-off run
-  (yser_fld-signoff-17, without bench, coverage, mutants, gatesim, rtl, drc and record)
-  passes slack (setup +0.195 ns, hold +0.070 ns) and fails electrical on that net and clocks
-  on one capture-branch clock pin of bank 5 at the typical corner (191 ps against 150).
+- rake: `SIGNOFF PASS`, 27 passed (rake-signoff-15); setup +0.436 ns, hold +0.054 ns, mutants
+  93.3% and 90.0%;
+- top: `SIGNOFF OPEN`, 29 passed, open only routing's `top_layer` item on its `tool:` row
+  (yser_fld-signoff-19); the other five routing items pass;
+- every own check passes, and each failing input fails (yser_fld-own-18);
+- the kit's extra DRC rules: `drc` passes 3 of 3 on the sealed GDS (yser_fld-extra-6), which
+  as an `--only drc` run ends `SIGNOFF PARTIAL`;
+- the hand-off SDCs of both levels load without the sign-off command and give the project
+  SDC's port slacks to 1 ps (`make handoff-sdc`), and the failing inputs fail.
 
-![the routed top of the mended build (yser_fld-final-1): SRAM band in the south-west, rake north of it, pilot and deskew RAMs in the north-east](runs/mended-final.png)
+The steps ran by hand on one build folder: the top's layout from its clock tree on (the
+stages before it were the same as those of yser_fld-final-1), the sign-off runs, the own checks and the hand-off check. A release build
+repeats them as one `make signoff` in a clean clone.
 
-## Release 1.1
-
-One `make -j4 signoff NUM_CORES=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` in a clean clone of
-`8a653ff` with an empty `build/`, not taken on after any fix: started 02:24 UTC on
-2026-12-27, ended 08:42 UTC (6 h 18 min). Every figure in this section and its table comes from that build, and each names
-its run (`runs/runs.csv`, `runs/release-1.1-build.rst`):
-
-- rake: `SIGNOFF PASS`, 27 passed (rake-signoff-12); `signoff run --release` passes, 28
-  passed (rake-release-2);
-- top: `SIGNOFF OPEN`, 29 passed, open only routing's `tool:` row (yser_fld-signoff-16);
-  `signoff run --release`, which takes no pending row, fails on that row alone, 30 passed
-  (yser_fld-release-4);
-- changed chip: `SIGNOFF OPEN`, 30 passed, open only routing's `tool:` row
-  (yser_fld_eco-signoff-10); `signoff run --release` fails on that row alone, 31 passed (yser_fld_eco-release-3);
-- every own check passes on both chips' final layouts (yser_fld-own-16, yser_fld_eco-own-8),
-  and each check's failing input fails;
-- the kit's extra DRC rules: `drc` passes 3 of 3 on both chips' sealed GDS (yser_fld-extra-5, yser_fld_eco-extra-3),
-  which as `--only drc` runs end `SIGNOFF PARTIAL`; the 752 markers that sign-off leaves
-  uncounted lie inside the kit's own pad cells, where a bond pad meets its I/O cell.
-
-`make signoff` therefore exits nonzero: the chips are `SIGNOFF OPEN`, not signed off.
-
-Changes since release 1.0 (`doc/release.rst` gives them in full):
-
-- The bench's `modes` run checks what the interface note's Test mode section states. Its
-  old form expected a status bit to survive a scan shift, which no scan-inserted netlist can
-  give (design review P2); both chips' gatesim pending rows are gone.
-- The changed chip forms S and N from the three-burst filter as well as E (design review
-  E3), with the stored report's S and N in spare words of `u_est_ram`, so it adds no
-  register and serves 6 to 8 fingers (E4). Bench cases `eco_sinr` and `eco_rpc` (one run,
-  `filter`) turn the DRC and an RPC bit between the filters (E1, E3), and `make eco-sim-bad`
-  fails the frozen RTL on exactly those kinds of mismatch.
-- The ECO's cone copy reads nets of the closed database whose function it confirms on
-  2^18 random patterns, spreads the new cells by a global placement of their own, and gives
-  the patched netlist's unnamed registers the frozen names; sign-off's frozen placement item
-  now judges the changed chip, with the removed and the resized-and-moved cells excepted
-  (`eco/frozen_except.tcl`).
-- The strict antenna check holds every gate to the deck's limit, and the top's diodes stage
-  protects every gate pin above 150 in an estimate of that deck
-  (`flow/yser_fld/gate_antennas.py`).
-- A testbench of the time base alone covers the strobe at system chip 32767 (review R5).
-- `make signoff` runs the kit's extra DRC rules on both chips, prints each sign-off run's
-  verdict line and fails unless every chip ends `SIGNOFF PASS`; FLW 983 reports the overflow
-  of the route that it names.
-- The second design review of the change (E4 to E8) is in the design review.
-
-### Targets and results of release 1.1
+## Targets and results of the mended build
 
 | Target | Requirement | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.438 ns; top +0.096 ns (`u_time_base.frame_cycle[0]` to `u_smp_buf.write_word[40]`); flat across both levels +0.096 ns, +0.210 ns at the rake's edge; changed chip +0.171 ns (flat +0.171 ns), the weight stores and the squarer's operands timed over two cycles | rake-signoff-12, yser_fld-signoff-16, yser_fld-own-16, yser_fld_eco-signoff-10, yser_fld_eco-own-8 |
-| Hold at fast | 50 ps uncertainty | rake +0.030 ns; top +0.052 ns in func, +0.101 ns in shift; flat +0.052 ns; changed chip +0.052 ns in func, +0.101 ns in shift | rake-signoff-12, yser_fld-signoff-16, yser_fld_eco-signoff-10 |
-| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 3.023 to 3.497 ns, skew 0.474 ns at slow, 0.253 ns at typical, 0.154 ns at fast, both chips: passes | `make own-clock-sample` in yser_fld-own-16 and yser_fld_eco-own-8 |
-| Clock slew | the Liberty limits (the SDCs set no clock-path limit) | worst clock pin 61.2 ps in sign-off's clock check; no pin over its slew limit: passes | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
-| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | passes in both modes (output setup +0.715 ns at slow, clk_sample port skew 0.275 ns against 0.763); per pad in `doc/pad_list.rst` (generated from yser_fld_eco-signoff-10) | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
-| Shift-mode port skew | 1.2 ns | 0.861 ns at slow, 0.687 ns at typical, 0.570 ns at fast; changed chip 0.855 ns at slow: passes | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
-| Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip, frozen and changed chip | bench of yser_fld-signoff-16 and yser_fld_eco-signoff-10 |
-| Cells | about 31,000, `FINGERS` 6 to 12 | 39,748 synthesized cells in the rake (36,893 logic cells) and 25,860 at the top (23,780 logic cells); `FINGERS` = 6, the nearest to the estimate from the first synthesis | rake-signoff-12, yser_fld-signoff-16 |
-| Square core at 53% | 53% of the final layout | 52.73% with the rake counted by its outline (43.99% by its cells), on a 2628.96 um core; changed chip 52.89% (44.15%): the ECO's cells inside the frozen die | `make own-utilization` in yser_fld-own-16 and yser_fld_eco-own-8 |
-| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um (10,946,502 um2) | yser_fld-signoff-16 |
-| SRAM band routability (review R1) | no overflow | first global route 40 over capacity, 0 after the router's repair; zero detailed-routing violations | yser_fld-eco-12, yser_fld-signoff-16 |
-| Scan | four chains through both levels | 15,511 flops in four chains of 3,876 to 3,880 with 44 lock-up latches; the shift simulation on the final netlists passes; rake 10,913 flops | `make own-scan-shift` (seed 943195589; changed chip 1165042975), `own-scan-shift-rake` (seed 1219764417) |
-| Four-state reset | outputs known from reset | passes: 10 control outputs known from reset to 20 us, frozen and changed chip | `make own-xprop`, `eco-own-xprop` |
-| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.19% on VDD and VSS; top 1.78% on VDD and 1.51% on VSS, with the rake's 133 mW; changed chip the same | rake-signoff-12, yser_fld-signoff-16, yser_fld_eco-signoff-10 |
-| DRC, LVS | clean | rake, top and changed chip: both pass, drc 3 of 3 (main and density decks), lvs 27 of 27; the rake's run includes the kit's extra rules, and the chips' own runs of the extra rules pass 3 of 3 (752 uncounted markers inside the kit's pad cells) | rake-signoff-12, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-extra-5, yser_fld_eco-extra-3 |
-| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`, `make eco-gds`); density judged by sign-off's drc, which passes | yser_fld-signoff-16, yser_fld_eco-signoff-10 |
-| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes on all three; the strict copy of the kit's deck, held to the deck's limit: rake and top pass with no ratio at or above a limit; changed chip passes in the same way | rake-signoff-12, yser_fld-own-16, yser_fld_eco-own-8 |
-| Mutants | 85% and 70% | top 90.0% and 85.0%; changed chip 90.0% and 85.0%; rake 86.7% and 90.0% | yser_fld-signoff-16, yser_fld_eco-signoff-10, rake-signoff-12 |
-| Pilot-filter ECO | the changed chip signs off at the frozen limits, die, pads, pins and macros kept | `SIGNOFF OPEN`, only routing's `tool:` row open; frozen items pass (ports, pins, pin order, outline and placement: 0 changes beyond the except list), goals pass (2,758 cells added, 6 moved, 5,865 nets rerouted); bench 17 of 17 at 96 core cycles a chip and gatesim 24 of 24; equivalence, rtl, drc and lvs pass; 269 macros and pads in place | yser_fld-pilot-15, yser_fld_eco-signoff-10, yser_fld_eco-own-8 |
-| Sign-off | SIGNOFF PASS at every level | rake: SIGNOFF PASS, and `--release` passes; top and changed chip: SIGNOFF OPEN, only the routing `tool:` row open; `--release` fails on that row alone on both chips, every other item passing | rake-signoff-12, rake-release-2, yser_fld-signoff-16, yser_fld_eco-signoff-10, yser_fld-release-4, yser_fld_eco-release-3 |
+| Core clock at slow (1.08 V, 125 C), 5% OCV | 117.9648 MHz, 250 ps setup uncertainty | rake +0.436 ns; top +0.201 ns (`u_smp_buf.u_bank5.u_macro/A_DOUT[26]` to `u_smp_buf.g_capture[5].capture[26]`); flat across both levels +0.201 ns, +0.529 ns at the rake's edge | rake-signoff-15, yser_fld-signoff-19, yser_fld-own-18 |
+| Hold at fast | 50 ps uncertainty | rake +0.054 ns; top +0.070 ns in func, +0.098 ns in shift; flat +0.070 ns in func, +0.085 ns in shift | rake-signoff-15, yser_fld-signoff-19, yser_fld-own-18 |
+| Sample clock insertion and skew | 3.5 ns and 0.6 ns | insertion 2.580 to 3.162 ns, skew 0.581 ns at slow, 0.342 ns at typical, 0.226 ns at fast: passes | `make own-clock-sample` in yser_fld-own-18 |
+| Clock slew | the Liberty limits, 150 ps at typical | worst clock pin 64.94 ps at typical, 0 of 4,641 pins over | yser_fld-signoff-19 |
+| Sample bus, outputs, SPI budgets | 13/2 ns in, 13.4 ns out into 10 pF, 40/45 ns, from the pin | pass in both modes (output setup +2.090 ns at slow, clk_sample port skew 0.383 ns against 0.763) | yser_fld-signoff-19 |
+| Shift-mode port skew | 1.2 ns | 0.512 ns at slow, 0.375 ns at typical, 0.301 ns at fast | yser_fld-signoff-19 |
+| Throughput | one chip per 96 core cycles per stream | 96.00 core cycles a chip | bench of yser_fld-signoff-19 |
+| Cells | about 31,000, `FINGERS` 6 to 12 | 42,257 synthesized cells in the rake (39,258 logic cells) and 26,376 at the top (24,199 logic cells); `FINGERS` = 6, the nearest to the estimate from the first synthesis | rake-signoff-15, yser_fld-signoff-19 |
+| Square core at 53% | 53% of the final layout | 52.22% with the rake counted by its outline (43.97% by its cells), on a 2628.96 um core | `make own-utilization` in yser_fld-own-18 |
+| Die area (goal) | at most 10,950,000 um2 | 3309.60 x 3307.50 um (10,946,502 um2) | yser_fld-signoff-19 |
+| SRAM band routability (review R1) | no overflow | global route 0 over capacity after the router's repair, 0 detailed-routing violations | yser_fld-final-2 |
+| Scan | four chains through both levels | 15,744 flops in four chains of 3,935 to 3,937 with 44 lock-up latches; the shift simulation on the final netlists passes; rake 11,147 flops | `make own-scan-shift` (seed 68780340), `own-scan-shift-rake` (seed 1428199185) in yser_fld-own-18 |
+| Four-state reset and test mode | outputs known from reset | 10 control outputs known from reset to 20 us, and through test mode and a 4,000-cycle shift | `make own-xprop`, `own-modes-xprop` in yser_fld-own-18 |
+| Static IR drop | 3% a rail (2% top, 1% rake) | rake 0.18%; top 1.76% on VDD and 1.50% on VSS, with the rake's 134 mW | rake-signoff-15, yser_fld-signoff-19 |
+| Power | no target | top 180.9 mW with the rake's 134.1 mW in it, from the workload run's activity | yser_fld-signoff-19 |
+| DRC, LVS | clean | rake and top: drc 3 of 3 (main and density decks), lvs passes; the rake's run includes the kit's extra rules, and the top's own run of them passes 3 of 3 (752 uncounted markers inside the kit's pad cells) | rake-signoff-15, yser_fld-signoff-19, yser_fld-extra-6 |
+| Seal ring and fill | at the top | the kit's seal ring and a tiled fill in the top cell (`make gds-yser_fld`); density judged by sign-off's drc, which passes | yser_fld-signoff-19 |
+| Antennas across the rake's edge | no violation in the GDS | sign-off's antenna check passes on both levels; the strict copy of the kit's deck, held to the deck's limit: rake and top pass with no ratio at or above a limit | rake-signoff-15, yser_fld-signoff-19, yser_fld-own-18 |
+| Mutants | 85% and 70% | top 90.0% and 85.0%; rake 93.3% and 90.0% | yser_fld-signoff-19, rake-signoff-15 |
+| Sign-off | SIGNOFF PASS at every level | rake: `SIGNOFF PASS`; top: `SIGNOFF OPEN`, only the routing `tool:` row open; `--release` not run on this layout | rake-signoff-15, yser_fld-signoff-19 |
 
 `signoff/pending` holds, for each configuration of the top, one row whose reason starts with
 `tool:`, keyed to routing's `top_layer` item alone (`yser_fld:routing:top_layer`), so any
 other routing item fails the run: sign-off's routing check counts the top's bond pads, which
-are its ports and lie on TopMetal2, as nets above Metal5. Only that item was open in release
-1.1, whose runs showed the other five items passing. `scripts/top_layer.py` (`make own-top-layer`) stands in for
-that item: it reads every wire and via of the signal and clock nets, and passes (35,318 nets
-on the top, 36,331 on the changed chip).
+are its ports and lie on TopMetal2, as nets above Metal5. On the mended build the other five
+routing items pass (yser_fld-signoff-19). `scripts/top_layer.py` (`make own-top-layer`) stands in for
+that item: it reads every wire and via of the signal and clock nets, and passes (34,251 nets,
+yser_fld-own-18).
 
 Estimates: SRAM timing comes from the kit's Liberty views at each corner; nothing here
 rests on a typical-only model.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `b324612`. It handed off the rake signed off and both chips
-`SIGNOFF OPEN`, with the old `modes` check and the routing `tool:` row open and the ECO's
-three-burst weights applied to E alone. Its note, its build and its figures are in
-`doc/release.rst` and `runs/whole-build.rst`.
+Release 1.1 (commit `8a653ff`) handed off the chip of that time with the three-burst filter
+as an ECO on its closed database: the rake `SIGNOFF PASS`, both chips `SIGNOFF OPEN` with only
+routing's `top_layer` item open on a `tool:` row. Its build, figures and changes are in
+`doc/release.rst` and `runs/release-1.1-build.rst`; release 1.0 (commit `b324612`) is there
+as well.
 
 ## Layout of the repository
 
