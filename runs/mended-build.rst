@@ -195,3 +195,11 @@ The hand-off SDCs pass ``make handoff-sdc`` (the rake's six and the top's two fi
 slacks equal to 1 ps and the same paths in plain ``sta``), and ``make handoff-sdc-bad``
 fails both bad inputs. The kit's extra rules pass on the sealed GDS (yser_fld-extra-6, drc 3
 of 3).
+
+yser_fld-signoff-19, the top's run again at ``-j 8`` once rake-signoff-15 had passed (66 minutes)::
+
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN yser_fld (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+Not run on this build: ``make handoff`` (views other than the SDCs), the pad list, and
+``signoff run --release``.
