@@ -779,7 +779,7 @@ after global placement:
      - 3937
 
 The lengths are those of the final netlist of the mended build (``make own-scan-shift``,
-yser_fld-own-17): 15,744 flops, 11,147 of them in the rake. They are written again whenever
+yser_fld-own-18): 15,744 flops, 11,147 of them in the rake. They are written again whenever
 the layout changes.
 
 Clock trees

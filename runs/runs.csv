@@ -159,3 +159,7 @@ yser_fld-extra-6,yser_fld,sign-off,,,,,0,,"kit's extra DRC rules on yser_fld-fin
 yser_fld-own-18,yser_fld,own checks,,,,,,,"yser_fld-final-2: utilization 52.22% (43.97% by cells), top layer 34,251 nets, scan shift 15,744 flops in chains of 3,935 to 3,937 (seed 68780340), rake 11,147 (seed 1428199185), xprop and modes-xprop, time base, reset bypass, strict antenna on both levels (0 findings; the top's at ANTENNA_JOBS=3 in 40 min), flat timing +0.201 setup, +0.070 hold func, +0.085 shift, rake edge +0.529/+0.116, sample clock insertion 2.580 to 3.162 ns and skew 0.581 ns at slow; every failing input fails; hand-off SDCs: rake's six and the top's two pass to 1 ps and load in sta, the bad inputs fail"
 ci-1,ci,landing checks,,,,,,,"clean clone of 025e07a with the grouped scripts/ci.sh, THREADS=8, beside sign-off runs: 9 of 9 steps in 2,222 s (top-function 2,221 s, bench-bad 1,453 s, rake-function 393 s, flow group 481 s)"
 yser_fld-signoff-19,yser_fld,sign-off,0.201,,0.070,,0,613171,"yser_fld-final-2 again at -j 8, --record, after rake-signoff-15 passed, 66 min: SIGNOFF OPEN, 29 passed; open only routing's top_layer under yser_fld:routing:top_layer (5 of 6 items pass); levels passes; every other figure as yser_fld-signoff-18"
+rake-signoff-16,rake,sign-off,0.438,,0.030,,0,,"f17a58c rebuilt from an empty build/ with the routing rows keyed to top_layer, -j 6, --record: SIGNOFF PASS, 26 passed; lock not applicable (no lock beside the worktree at its start); layouts as release 1.1"
+yser_fld-frozen-routing,yser_fld,sign-off,,,,,,,"--only routing on the frozen chip of the f17a58c rebuild (byte for byte release 1.1's) with the row keyed yser_fld:routing:top_layer: routing OPEN, 5 of 6 items pass, only top_layer open on its tool: row; 252 s"
+yser_fld_eco-signoff-11,yser_fld,sign-off,0.171,,0.052,,0,659141,"f17a58c rebuild, pilot-filter chip byte for byte release 1.1's, row keyed yser_fld_eco:routing:top_layer, -j 6, --record, 61 min: SIGNOFF OPEN, 30 passed; routing 5 of 6, only top_layer open; lock, frozen 6 of 6, goals 5 of 5 (2758 added, 6 moved, 5865 rerouted), bench 17 of 17, gatesim 24 of 24, mutants 90%/85%, lvs, drc 3 of 3"
+yser_fld_eco2-signoff-4,yser_fld,sign-off,0.171,,0.052,,0,659430,"f17a58c rebuild, decision-point chip, row keyed yser_fld_eco2:routing:top_layer, -j 6, --record, 75 min: SIGNOFF OPEN, 30 passed; routing 5 of 6, only top_layer open; lock, frozen 6 of 6, goals 5 of 5 (38 added, 0 moved, 87 rerouted), electrical 19 of 19, bench 17 of 17, gatesim 24 of 24, mutants 90%/85%, lvs 27 of 27, drc 3 of 3; 184.08 mW"

@@ -165,7 +165,11 @@ three-burst pilot filter, and the fixed decision point of release 1.2's first fo
 now part of the RTL, so the chip is laid out from the RTL as one design. Their patches, cone
 copy and layout steps stay in `eco/` and `eco/decision/`, with the configurations
 `signoff/yser_fld_eco*.toml`, outside the build and CI. They run at commit `f17a58c`, the last
-commit before the fold (`runs/yser_fld-pilot-eco.rst`, `runs/yser_fld-decision-eco.rst`).
+commit before the fold (`runs/yser_fld-pilot-eco.rst`, `runs/yser_fld-decision-eco.rst`). Built
+there again from an empty `build/` with the `signoff/pending` rows keyed to routing's
+`top_layer` item, the rake, the frozen chip and the pilot-filter chip equal release 1.1's
+layouts byte for byte, and both changed chips end `SIGNOFF OPEN` with only that item open
+(yser_fld_eco-signoff-11, yser_fld_eco2-signoff-4; `runs/eco-chips-routing-key.rst`).
 
 ## Test-mode checks
 
